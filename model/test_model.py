@@ -1,0 +1,231 @@
+"""Hand-worked checks of the reference model, and of the committed case files against it."""
+
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_cases  # noqa: E402
+from vfe_model import (CHANNELS, MAX_POINTS, Point, TileConfig, WeightMemory,  # noqa: E402
+                       bank_of, channel_output, home_slot, linear_layer, make_key,
+                       point_features, quantize, run_tile, split_stream, truncating_mean,
+                       voxel_key)
+
+
+# Weight memory built straight from the layout in the specification
+
+def weight_memory(weight_set, channels):
+    """channels: {channel: (seven weights, bias)}, every other field zero."""
+    rows = {}
+    for channel, (weights, bias) in channels.items():
+        k, rest = divmod(channel, 8)
+        macro, j = divmod(rest, 4)
+        lane = 0
+        for i, weight in enumerate(weights):
+            lane |= (weight & 0xFF) << (8 * i)
+        rows[(macro, 8 * weight_set + k)] = rows.get((macro, 8 * weight_set + k), 0) | lane << (56 * j)
+        half, j = divmod(channel, 16)
+        bias_row = (0, 8 * weight_set + 4 + half)
+        rows[bias_row] = rows.get(bias_row, 0) | (bias & 0xFFFF) << (16 * j)
+    words = [0] * 1024
+    for (macro, row), bits in rows.items():
+        for w in range(8):
+            words[macro * 512 + row * 8 + w] = (bits >> (32 * w)) & 0xFFFFFFFF
+    return WeightMemory(words)
+
+
+GRID16 = TileConfig(origin=(0, 0, 0), recip=(4096, 4096, 4096))
+
+
+def test_quantizer_rounds_down_and_clamps():
+    assert quantize(31, 0, 0x1000) == 1
+    assert quantize(32, 0, 0x1000) == 2
+    assert quantize(-1, 0, 0x1000) == 0
+    assert quantize(4095, 0, 0x1000) == 255
+    assert quantize(4096, 0, 0x1000) == 255
+    assert quantize(99, 0, 3277) == 4
+    assert quantize(100, 0, 3277) == 5
+    assert quantize(1, 0, 0xFFFF) == 0
+    assert quantize(250, -5, 0xFFFF) == 254
+
+    # 17-bit distance at both ends
+    assert quantize(32767, -32768, 0xFFFF) == 255
+    assert quantize(-32768, 32767, 0xFFFF) == 0
+    assert quantize(-32768, 32767, 0) == 0
+
+
+def test_key_and_hash():
+    config = TileConfig(origin=(-100, 0, 1000), recip=(4096, 8192, 2048))
+    point = Point(-100 + 16 * 0x12 + 15, 8 * 0x34, 1000 + 32 * 0x56, 0)
+    key = voxel_key(point, config)
+    assert key == 0x563412
+    assert bank_of(key) == 0
+    assert home_slot(key) == 0x79
+    assert (bank_of(make_key(1, 0, 0)), home_slot(make_key(1, 0, 0))) == (1, 0x01)
+    assert (bank_of(make_key(0, 1, 0)), home_slot(make_key(0, 1, 0))) == (1, 0x08)
+    assert (bank_of(make_key(0, 0, 1)), home_slot(make_key(0, 0, 1))) == (1, 0x20)
+    assert home_slot(make_key(0, 0x80, 0)) == 0x04
+    assert home_slot(make_key(0, 0, 0x80)) == 0x10
+
+
+def test_mean_truncates_toward_zero():
+    assert truncating_mean(-11, 2) == -5
+    assert truncating_mean(-12, 5) == -2
+    assert truncating_mean(-1, 3) == 0
+    assert truncating_mean(11, 2) == 5
+
+    # Offset feature of x = -6 in a voxel with mean -5 is -1, so 100 - f4 peaks at 101
+    memory = weight_memory(0, {0: ((0, 0, 0, 0, -1, 0, 0), 100)})
+    config = TileConfig(origin=(-16, 0, 0), recip=(4096, 4096, 4096))
+    result = run_tile(config, memory, [Point(-5, 0, 0, 0), Point(-6, 0, 0, 0)])
+    assert list(result.voxels) == [0]
+    assert result.voxels[0][0] == 101
+
+
+def test_feature_shift_and_saturation():
+    features, saturated = point_features(Point(300, -300, -3, 255), (290, -200, 0),
+                                         (1, 1, 1, 0, 0, 0, 1))
+    assert features == [127, -128, -2, 127, 10, -100, -2]
+    assert saturated
+
+    features, saturated = point_features(Point(508, -512, -7, 255), (508 - 127, 0, 0),
+                                         (2, 2, 0, 1, 0, 15, 2))
+    assert features == [127, -128, -7, 127, 127, -1, -2]
+    assert not saturated
+
+
+def test_bias_relu_shift_and_saturation():
+    assert channel_output(-5, 0) == (0, False)
+    assert channel_output(7, 1) == (3, False)
+    assert channel_output(65535, 1) == (32767, False)
+    assert channel_output(65536, 1) == (32767, True)
+    assert channel_output(100000, 1) == (32767, True)
+    assert channel_output(2 ** 31 - 1, 31) == (0, False)
+
+    weights = [(1, 2, 3, 4, 5, 6, 7)] + [(0,) * 7] * (CHANNELS - 1)
+    biases = [-10] + [-1] * (CHANNELS - 1)
+    outputs, saturated = linear_layer([1, 1, 1, 1, 1, 1, -1], weights, biases, 1)
+    assert outputs == [2] + [0] * (CHANNELS - 1)
+    assert not saturated
+
+    # Extreme weights and features: -128 * -128 * 7 + 32767
+    weights = [(-128,) * 7] * CHANNELS
+    outputs, saturated = linear_layer([-128] * 7, weights, [32767] * CHANNELS, 4)
+    assert outputs[0] == (7 * 16384 + 32767) >> 4
+    assert not saturated
+
+
+def test_weight_layout_of_every_channel():
+    channels = {c: (tuple((c * 7 + i) % 256 - 128 for i in range(7)), 1000 - 37 * c)
+                for c in range(CHANNELS)}
+    memory = weight_memory(5, channels)
+    weights, biases = memory.layer(5)
+    for c in range(CHANNELS):
+        assert weights[c] == channels[c][0]
+        assert biases[c] == channels[c][1]
+    assert memory.layer(4) == ([(0,) * 7] * CHANNELS, [0] * CHANNELS)
+
+
+def test_scatter_max_per_channel():
+    # Channel 0 follows x, channel 1 follows 50 - x, so their maxima come from different points
+    memory = weight_memory(3, {0: ((1, 0, 0, 0, 0, 0, 0), 0), 1: ((-1, 0, 0, 0, 0, 0, 0), 50)})
+    config = TileConfig(recip=(4096, 4096, 4096), weight_set=3)
+    result = run_tile(config, memory, [Point(16, 0, 0, 9), Point(20, 0, 0, 9), Point(0, 0, 0, 9)])
+    assert result.voxels[make_key(1, 0, 0)][:3] == (20, 34, 0)
+    assert result.voxels[make_key(0, 0, 0)][:3] == (0, 50, 0)
+    assert not result.saturated
+
+
+def bank0_points(count):
+    """Points in `count` distinct voxels of bank 0 on a 16-unit grid."""
+    keys = [(ix, iy) for iy in range(0, 256, 4) for ix in range(0, 256, 4)][:count]
+    return [Point(16 * ix, 16 * iy, 0, 0) for ix, iy in keys]
+
+
+def test_overflow_at_257th_key_of_a_bank():
+    memory = weight_memory(0, {})
+    full = bank0_points(256)
+    others = [Point(16, 16 * i, 0, 0) for i in range(0, 256, 4)]
+    result = run_tile(GRID16, memory, full + others + full)
+    assert not result.aborted
+    assert result.bank_voxels == [256, 64, 0, 0]
+
+    points = full + others + bank0_points(257)[-1:] + full
+    result = run_tile(GRID16, memory, points)
+    assert result.aborted
+    assert result.abort_point == 256 + 64
+    assert result.voxels == {}
+    assert not result.saturated
+
+
+def test_point_limit():
+    memory = weight_memory(0, {0: ((0, 0, 0, 1, 0, 0, 0), 0)})
+    points = [Point(-1000 - i % 7, 0, 0, i % 256) for i in range(MAX_POINTS)]
+    result = run_tile(GRID16, memory, points)
+    assert not result.aborted
+    assert result.voxels[0][0] == 127
+    assert result.saturated
+
+    result = run_tile(GRID16, memory, points + [points[0]])
+    assert result.aborted
+    assert result.abort_point == MAX_POINTS
+    assert result.voxels == {}
+    assert not result.saturated
+
+
+def test_beat_and_register_packing():
+    point = Point(-2, 0x1234, -32768, 0xAB, 0xCD)
+    assert point.tdata() == 0xCDAB_8000_1234_FFFE
+    assert Point.from_tdata(point.tdata()) == point
+    tiles = split_stream([(0, point.tdata()), (1, 0), (1, 5)])
+    assert [len(tile) for tile in tiles] == [2, 1]
+
+    config = TileConfig(origin=(-1, 2, -32768), recip=(0xFFFF, 1, 0),
+                        feat_shift=(1, 2, 3, 4, 5, 6, 15), out_shift=31, weight_set=7)
+    assert config.registers() == [0xFFFF, 2, 0x8000, 0xFFFF, 1, 0, 0xF654321, 0x71F]
+    assert TileConfig.from_registers(config.registers()) == config
+
+
+# Committed cases
+
+def read_hex(path):
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    assert lines[0] == gen_cases.HEADER
+    return [int(line, 16) for line in lines[1:] if line]
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
+def test_committed_case_matches_model(name):
+    folder = gen_cases.CASES_DIR / name
+    registers = read_hex(folder / "cfg.hex")
+    memory = WeightMemory(read_hex(folder / "wgt.hex"))
+    beats = [(value >> 64, value & (2 ** 64 - 1)) for value in read_hex(folder / "pts.hex")]
+    tiles = split_stream(beats)
+    summaries = read_hex(folder / "tiles.hex")
+    voxels = read_hex(folder / "exp.hex")
+    assert len(registers) == 8 * len(tiles) == 8 * len(summaries)
+
+    next_voxel = 0
+    for index, (points, summary) in enumerate(zip(tiles, summaries)):
+        config = TileConfig.from_registers(registers[8 * index:8 * index + 8])
+        result = run_tile(config, memory, points)
+        assert summary & 0xFFF == len(points)
+        assert (summary >> 12) & 0xFFF == result.voxel_count
+        assert (summary >> 24) & 1 == result.aborted
+        assert (summary >> 25) & 1 == result.saturated
+        expected = voxels[next_voxel:next_voxel + result.voxel_count]
+        next_voxel += result.voxel_count
+        for line, key in zip(expected, sorted(result.voxels)):
+            assert line >> 512 == key
+            assert [(line >> (16 * c)) & 0xFFFF for c in range(CHANNELS)] == list(result.voxels[key])
+    assert next_voxel == len(voxels)
+
+
+def test_generator_reproduces_committed_cases(tmp_path):
+    gen_cases.generate(root=tmp_path, verbose=False)
+    for name in gen_cases.CASES:
+        for path in sorted((gen_cases.CASES_DIR / name).glob("*.hex")):
+            assert (tmp_path / name / path.name).read_bytes() == path.read_bytes(), path
