@@ -1,0 +1,86 @@
+# Floorplan and placement of every level
+
+FLOW_LEVELS    = vfe_bank vfe_encoder porgy_vfe
+FLOW_PARTITIONS = vfe_bank vfe_encoder
+FLOW_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK      ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS   ?= 8
+FLOW_PLATFORM  ?= asap7
+FLOW_NETLISTS  ?= $(FLOW_ROOT)/build/synth
+FLOW_SDCS      ?= $(FLOW_ROOT)/constraints
+OPENROAD_EXE   ?= $(shell command -v openroad)
+VIEWER_EXE     ?= $(shell command -v openroad)
+
+# The platform sets its own list, so this one must come from the command line.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+flow_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/base
+flow_logs    = $(FLOW_WORK)/logs/$(FLOW_PLATFORM)/$(1)/base
+flow_reports = $(FLOW_WORK)/reports/$(FLOW_PLATFORM)/$(1)/base
+
+# The netlist is copied in by hand and the stock synthesis step is kept out
+# with -o, or every make call would run it again.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	FLOW_DIR=$(FLOW_ROOT)/flow \
+	FLOW_NETLIST=$(FLOW_NETLISTS)/$(1)/synth.v \
+	FLOW_SDC=$(FLOW_SDCS)/$(1).sdc \
+	FLOW_WORK=$(FLOW_WORK) \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) \
+	OPENROAD_EXE=$(OPENROAD_EXE) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	-o $(call flow_results,$(1))/1_2_yosys.v \
+	-o $(call flow_results,$(1))/1_2_yosys.sdc
+
+.PHONY: floorplan place pictures abstracts
+floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
+place: $(addprefix place-,$(FLOW_LEVELS))
+pictures: $(addprefix picture-,$(FLOW_LEVELS))
+abstracts: $(addprefix abstract-,$(FLOW_PARTITIONS))
+
+# Netlist hand-over
+.PRECIOUS: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
+$(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v: $(FLOW_NETLISTS)/%/synth.v $(FLOW_SDCS)/%.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+	cp $(FLOW_SDCS)/$*.sdc $(dir $@)1_2_yosys.sdc
+	rm -f $(dir $@)1_synth.odb
+
+# Stages
+.PHONY: floorplan-% place-% defs-% picture-% timing-% abstract-%
+floorplan-%: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
+	$(call FLOW_MAKE,$*) floorplan
+
+place-%: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
+	$(call FLOW_MAKE,$*) place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) timing-$*
+
+# Placed timing and congestion
+timing-%:
+	FLOW_REPORTS=$(call flow_reports,$*) \
+	$(call FLOW_MAKE,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_9_report
+
+# DEF copies of the floorplan and the placement, for the pictures and the check
+defs-%:
+	for stage in 2_floorplan 3_place; do \
+	  $(call FLOW_MAKE,$*) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$${stage}_def \
+	    ODB_FILE=$(call flow_results,$*)/$${stage}.odb DEF_FILE=$(call flow_results,$*)/$${stage}.def || exit 1; \
+	done
+
+picture-%: defs-%
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
+	FLOW_DEF=$(call flow_results,$*)/3_place.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$*_placed.png \
+	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" \
+	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
+
+# Partition views for the top
+abstract-%:
+	mkdir -p $(FLOW_WORK)/abstract
+	FLOW_LEVEL=$* FLOW_ABSTRACT=$(FLOW_WORK)/abstract \
+	$(call FLOW_MAKE,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_abstract
+
+# Floorplan check
+.PHONY: check-floorplan
+check-floorplan: $(addprefix defs-,$(FLOW_PARTITIONS))
+	python3 $(FLOW_ROOT)/flow/scripts/check_floorplan.py --work $(FLOW_WORK) $(FLOW_PARTITIONS)

@@ -1,0 +1,29 @@
+# Voxel bank partition, placed four times at the top
+
+export DESIGN_NAME     = vfe_bank
+export DESIGN_NICKNAME = vfe_bank
+export PLATFORM        = asap7
+
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE            = $(FLOW_SDC)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# Outline
+# 2500 sites by 504 rows, with one row kept free at the top and bottom edges
+export DIE_AREA  = 0 0 135.0 136.08
+export CORE_AREA = 0 0.27 135.0 135.81
+export FLOOR_MACROS = fakeram_256x128 fakeram7_256x34
+export FLOOR_MACRO_PLAN = $(FLOW_DIR)/vfe_bank/macros.tcl
+export FLOOR_PIN_EDGE = bottom
+export FLOOR_SCAN_CHAINS = core_clk 4
+
+# Layers and grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
+
+include $(FLOW_DIR)/common/settings.mk
