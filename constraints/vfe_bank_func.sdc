@@ -1,0 +1,6 @@
+# Voxel bank partition, functional mode
+
+source constraints/vfe_bank.sdc
+
+# Scan enable held off
+set_case_analysis 0 [get_ports scan_en]
