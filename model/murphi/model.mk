@@ -2,7 +2,7 @@
 
 MODEL_DIR := model/murphi
 MODEL_BUILD := build/murphi
-MODEL_NAMES := bank_protocol
+MODEL_NAMES := bank_protocol bank_insert
 MODEL_LOGS := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 MODEL_CHECKERS := $(MODEL_NAMES:%=$(MODEL_BUILD)/%)
 MODEL_THREADS ?= 4
