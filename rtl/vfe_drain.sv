@@ -1,0 +1,251 @@
+// Drain. Sends DRAIN_NEXT requests to banks 0 to 3 in turn and passes the
+// returned beats to m_axis_vox. Every request reserves four beats of the
+// buffer, and a request is only sent while the reservations and buffered
+// beats leave room for four more, so up to three requests are in flight.
+// A DRAIN_EMPTY from the bank being drained moves on to the next bank.
+module vfe_drain
+  import vfe_pkg::*;
+#(
+  parameter int DEPTH = 12
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+
+  input  logic                          init,
+  input  logic                          run,
+  output logic                          done,
+  output logic [INDEX_W-1:0]            voxel_count,
+
+  // requests to the crossbar
+  output logic                          drain_valid,
+  output logic [BANK_W-1:0]             drain_bank,
+
+  // slice responses and credits
+  input  logic [BANKS-1:0]              credit,
+  input  logic [BANKS-1:0]              response_valid,
+  input  logic [BANKS-1:0][1:0]         response_kind,
+  input  logic [BANKS-1:0][BEAT_W-1:0]  response_data,
+  input  logic [BANKS-1:0][KEY_W-1:0]   response_key,
+  input  logic [BANKS-1:0]              response_last,
+
+  // voxel stream
+  output logic                          m_axis_vox_tvalid,
+  output logic                          m_axis_vox_tlast,
+  output logic [BEAT_W-1:0]             m_axis_vox_tdata,
+  output logic [KEY_W-1:0]              m_axis_vox_tuser,
+  input  logic                          m_axis_vox_tready
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COMMITTED_W = $clog2(DEPTH + 1);
+  localparam int CREDIT_W = $clog2(BANK_QUEUE_DEPTH + 1);
+  localparam int KEYS = 4;
+
+  typedef struct packed {
+    logic              last;
+    logic [BEAT_W-1:0] data;
+  } beat_t;
+
+  // response selection
+  logic [BANKS-1:0]             is_beat;
+  logic [BANKS-1:0]             is_empty;
+  beat_t                        beat_in;
+  logic [KEY_W-1:0]             key_in;
+
+  // landing register
+  logic                         landed;
+  beat_t                        landing;
+  logic [KEY_W-1:0]             landing_key;
+  logic [BANKS-1:0]             empty_landed;
+
+  // request side
+  logic [BANK_W-1:0]            bank;
+  logic                         finished;
+  logic [BANKS-1:0][CREDIT_W-1:0] credits;
+  logic [COMMITTED_W-1:0]       committed;
+  logic [2:0]                   requests;
+  logic                         issue;
+  logic [2:0]                   empties;
+  logic                         last_landed;
+
+  // beat buffer
+  beat_t                        beats [DEPTH];
+  logic [POINTER_W-1:0]         write_pointer;
+  logic [POINTER_W-1:0]         read_pointer;
+  logic [COMMITTED_W-1:0]       count;
+  logic [KEY_W-1:0]             keys [KEYS];
+  logic [1:0]                   key_write;
+  logic [1:0]                   key_read;
+  logic                         first_in;
+  logic                         first_out;
+
+  // output register
+  logic                         out_valid;
+  logic                         load;
+  logic                         sent;
+
+  always_comb begin
+    beat_in = '0;
+    key_in = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      is_beat[b] = response_valid[b] & (response_kind[b] == RSP_DRAIN_BEAT);
+      is_empty[b] = response_valid[b] & (response_kind[b] == RSP_DRAIN_EMPTY);
+      if (is_beat[b]) begin
+        beat_in = beat_in | {response_last[b], response_data[b]};
+        key_in = key_in | response_key[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      landed <= 1'b0;
+      landing <= '0;
+      landing_key <= '0;
+      empty_landed <= '0;
+    end else begin
+      landed <= |is_beat;
+      landing <= beat_in;
+      landing_key <= key_in;
+      empty_landed <= is_empty;
+    end
+  end
+
+  // requests
+  assign issue = run & ~finished & (credits[bank] != '0) & (committed <= COMMITTED_W'(DEPTH - 4));
+  assign last_landed = landed & landing.last;
+
+  always_comb begin
+    empties = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      empties = empties + 3'(empty_landed[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init) begin
+      bank <= '0;
+      finished <= 1'b0;
+      requests <= '0;
+      committed <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        credits[b] <= CREDIT_W'(BANK_QUEUE_DEPTH);
+      end
+    end else begin
+      if (empty_landed[bank]) begin
+        if (bank == BANK_W'(BANKS - 1)) begin
+          finished <= 1'b1;
+        end else begin
+          bank <= bank + 1'b1;
+        end
+      end
+      requests <= requests + 3'(issue) - empties - 3'(last_landed);
+      committed <= committed + (issue ? COMMITTED_W'(4) : '0)
+                   - COMMITTED_W'({empties, 2'b00}) - COMMITTED_W'(load);
+      for (int b = 0; b < BANKS; b++) begin
+        credits[b] <= credits[b] + CREDIT_W'(credit[b]) - CREDIT_W'(issue && bank == BANK_W'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_valid <= 1'b0;
+      drain_bank <= '0;
+    end else begin
+      drain_valid <= issue;
+      drain_bank <= bank;
+    end
+  end
+
+  // beat buffer and voxel keys
+  assign load = (count != '0) & (~out_valid | m_axis_vox_tready);
+  assign sent = out_valid & m_axis_vox_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        beats[e] <= '0;
+      end
+      for (int k = 0; k < KEYS; k++) begin
+        keys[k] <= '0;
+      end
+    end else begin
+      if (landed) begin
+        beats[write_pointer] <= landing;
+      end
+      if (landed && first_in) begin
+        keys[key_write] <= landing_key;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      key_write <= '0;
+      key_read <= '0;
+      first_in <= 1'b1;
+      first_out <= 1'b1;
+    end else begin
+      if (landed) begin
+        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        first_in <= landing.last;
+        if (first_in) begin
+          key_write <= key_write + 1'b1;
+        end
+      end
+      if (load) begin
+        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        first_out <= beats[read_pointer].last;
+        if (first_out) begin
+          key_read <= key_read + 1'b1;
+        end
+      end
+      count <= count + COMMITTED_W'(landed) - COMMITTED_W'(load);
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (rst || init) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= 1'b1;
+    end else if (sent) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_vox_tdata <= '0;
+      m_axis_vox_tlast <= 1'b0;
+      m_axis_vox_tuser <= '0;
+    end else if (load) begin
+      m_axis_vox_tdata <= beats[read_pointer].data;
+      m_axis_vox_tlast <= beats[read_pointer].last;
+      if (first_out) begin
+        m_axis_vox_tuser <= keys[key_read];
+      end
+    end
+  end
+
+  assign m_axis_vox_tvalid = out_valid & ~rst;
+
+  // voxels sent and end of the drain
+  always_ff @(posedge clk) begin
+    if (rst || init) begin
+      voxel_count <= '0;
+      done <= 1'b0;
+    end else begin
+      if (sent && m_axis_vox_tlast) begin
+        voxel_count <= voxel_count + 1'b1;
+      end
+      done <= run & finished & (requests == '0) & ~landed & (count == '0) & ~out_valid;
+    end
+  end
+
+endmodule
