@@ -1,0 +1,106 @@
+# Porgy-VFE: simulation, synthesis, layout and sign-off
+
+LEVELS := vfe_bank vfe_encoder porgy_vfe
+PARTITIONS := vfe_bank vfe_encoder
+LEVEL ?= porgy_vfe
+CASE ?= workload
+THREADS ?= 8
+
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+# Design files
+# Each level's JSON lists its sources, macros and bench, so the rules read them
+# from there.
+design_json = $(if $(filter porgy_vfe,$(1)),design.json,designs/$(1).json)
+json_get = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := (value or {}).get(key) for key in sys.argv[2:]]; print(" ".join(value) if isinstance(value, list) else value or "")' $(1) $(2))
+design_files = $(call json_get,$(call design_json,$(1)),files)
+design_macros = $(call json_get,$(call design_json,$(1)),macros)
+bench_top = $(call json_get,design.json,bench top)
+bench_files = $(call json_get,design.json,bench files)
+bench_runs = $(shell python3 -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# Libraries at the slow corner, in all three threshold flavours
+# The kit packs most of its Liberty files, so they are unpacked under build/lib.
+FLAVOURS := LVT RVT SLVT
+PACKED_LIBS := $(foreach flavour,$(FLAVOURS),\
+	asap7sc7p5t_AO_$(flavour)_SS_nldm_211120 asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122 \
+	asap7sc7p5t_OA_$(flavour)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120)
+SLOW_LIBS := $(addprefix $(BUILD)/lib/,$(addsuffix .lib,$(PACKED_LIBS))) \
+	$(foreach flavour,$(FLAVOURS),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	mkdir -p $(@D)
+	gzip -dc $< > $@
+
+# Macro views of a level: the kit's SRAMs, and the partitions' own views
+# once the layout has written them.
+macro_libs = $(foreach macro,$(call design_macros,$(1)),\
+	$(if $(filter $(macro),$(PARTITIONS)),$(wildcard $(BUILD)/flow/abstract/$(macro)_slow.lib),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib))
+macro_lefs = $(foreach macro,$(call design_macros,$(1)),\
+	$(if $(filter $(macro),$(PARTITIONS)),$(wildcard $(BUILD)/flow/abstract/$(macro).lef),$(PLATFORM_DIR)/lef/$(macro).lef))
+blackboxes = $(filter $(PARTITIONS),$(call design_macros,$(1)))
+
+# Tool command lines
+include tools/flow.mk
+
+# Floorplan, placement and views
+include flow/flow.mk
+
+# Protocol models, outside CI
+-include model/murphi/model.mk
+
+.PHONY: sim bench synth synth-all eqcheck early model ci signoff clean
+
+sim: $(BUILD)/sim/$(CASE).log
+
+bench: $(foreach run,$(bench_runs),$(BUILD)/sim/$(run).log)
+
+synth: $(BUILD)/synth/$(LEVEL)/synth.v
+
+synth-all: $(foreach level,$(LEVELS),$(BUILD)/synth/$(level)/synth.v)
+
+eqcheck: $(BUILD)/eqcheck/vfe_bank/pass
+
+# Constraints and taps before routing
+# The bank is judged on its placed layout, the other levels on their netlists.
+early_input = $(if $(filter vfe_bank,$(1)),$(call flow_results,vfe_bank)/3_place.def,$(BUILD)/synth/$(1)/synth.v)
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+early-%: $$(if $$(filter vfe_bank,$$*),defs-vfe_bank,$(BUILD)/synth/$$*/synth.v)
+	signoff run signoff/$*.toml --early $(call early_input,$*) --out $(BUILD)/signoff/early/$* -j $(THREADS)
+
+# Checks on every landing
+CI_CHECKS ?= lock,design,bench
+
+ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci/$* -j $(THREADS)
+
+# CI places only the bank, so the floorplan check covers the bank alone.
+ci: $(foreach level,$(LEVELS),ci-function-$(level))
+	$(MAKE) synth-all
+	$(MAKE) place-vfe_bank
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan FLOW_PARTITIONS=vfe_bank
+
+# Sign-off of every level from a clean build, partitions first
+signoff:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/eqcheck $(BUILD)/signoff
+	$(MAKE) $(foreach level,$(PARTITIONS),$(BUILD)/synth/$(level)/synth.v)
+	$(foreach level,$(PARTITIONS),$(call FLOW_MAKE,$(level)) finish || exit 1;)
+	$(MAKE) abstracts
+	$(MAKE) $(BUILD)/synth/porgy_vfe/synth.v
+	$(call FLOW_MAKE,porgy_vfe) finish
+	status=0; for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || status=1; done; exit $$status
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/signoff $(BUILD)/lib

@@ -1,0 +1,94 @@
+{
+  "top": "vfe_bank",
+  "files": [
+    "rtl/vfe_pkg.sv",
+    "rtl/vfe_clock_gate.sv",
+    "rtl/vfe_sram_256x128.sv",
+    "rtl/vfe_sram_256x34.sv",
+    "rtl/vfe_bank.sv",
+    "rtl/vfe_bank_accumulator.sv",
+    "rtl/vfe_bank_directory.sv",
+    "rtl/vfe_bank_divider.sv",
+    "rtl/vfe_bank_feature.sv",
+    "rtl/vfe_bank_first_set.sv",
+    "rtl/vfe_bank_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "porgy_vfe_tb",
+    "files": [
+      "rtl/vfe_ahb_bridge.sv",
+      "rtl/vfe_control.sv",
+      "rtl/vfe_drain.sv",
+      "rtl/vfe_encoder.sv",
+      "rtl/vfe_encoder_features.sv",
+      "rtl/vfe_encoder_lane.sv",
+      "rtl/vfe_encoder_weights.sv",
+      "rtl/vfe_input.sv",
+      "rtl/vfe_insert_queue.sv",
+      "rtl/vfe_pass2_seq.sv",
+      "rtl/vfe_point_store.sv",
+      "rtl/vfe_quantizer.sv",
+      "rtl/vfe_reset_sync.sv",
+      "rtl/vfe_response_buffer.sv",
+      "rtl/vfe_sram_2048x39.sv",
+      "rtl/vfe_sram_64x256.sv",
+      "rtl/vfe_sync2.sv",
+      "rtl/vfe_xbar.sv",
+      "rtl/vfe_xbar_slice.sv",
+      "rtl/porgy_vfe.sv",
+      "tb/vfe_tb_ahb_check.sv",
+      "tb/vfe_tb_edge_check.sv",
+      "tb/porgy_vfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=small",
+      "+test=full",
+      "+test=overflow",
+      "+test=overflow +case=overflow_late",
+      "+test=abort_pair",
+      "+test=config",
+      "+test=commit_race",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_both",
+      "+test=reset_edge"
+    ]
+  },
+  "spec": null,
+  "model": "model/vfe_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/vfe_bank/config.mk",
+    "sdc": [
+      "constraints/vfe_bank.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

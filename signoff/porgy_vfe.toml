@@ -1,0 +1,73 @@
+include = "signoff/porgy_vfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/porgy_vfe/synth.v"
+def = "build/flow/results/asap7/porgy_vfe/base/6_final.def"
+gds = "build/flow/results/asap7/porgy_vfe/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/porgy_vfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/porgy_vfe_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Hardened partitions
+[[macro]]
+name = "vfe_bank"
+
+[[macro]]
+name = "vfe_encoder"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Port budgets of the clocks, resets and test pins
+[[timing.port]]
+name = ["core_clk", "hclk", "core_rst_n", "scan_en"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["hresetn"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
