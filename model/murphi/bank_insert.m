@@ -6,6 +6,7 @@ const
   KEYS: 5;
   INSERTS: 7;
   QUEUE_DEPTH: 4;
+  HELD_ROW_BYPASS: true;
 
 type
   slot_t: 0..SLOTS-1;
@@ -68,10 +69,14 @@ type
 
     hand: resolved_t;
 
-    -- accumulator macro (count only) and its read and write stages
+    -- accumulator macro (count only), stages A1 to A3 and the held row
     acc: array [slot_t] of count_t;
-    read_stage: acc_op_t;
-    write_stage: acc_op_t;
+    a1: acc_op_t;
+    a2: acc_op_t;
+    a3: acc_op_t;
+    held_valid: boolean;
+    held_slot: slot_t;
+    held_value: count_t;
   end;
 
 var
@@ -96,8 +101,10 @@ begin
   b.free_slot := 0;
   b.free_fresh := true;
   b.hand.valid := false;
-  b.read_stage.valid := false;
-  b.write_stage.valid := false;
+  b.a1.valid := false;
+  b.a2.valid := false;
+  b.a3.valid := false;
+  b.held_valid := false;
   arrived := 0;
   answered := 0;
   undefine key_slot;
@@ -184,60 +191,66 @@ ruleset offer: 0..KEYS do
     n := b;
     progress := false;
 
-    -- accumulator write stage
-    if b.write_stage.valid then
-      if !b.write_stage.overflow then
-        n.acc[b.write_stage.slot] := b.write_stage.value;
+    -- A3: write the held row back
+    if b.a3.valid then
+      if !b.a3.overflow then
+        n.acc[b.a3.slot] := b.a3.value;
       endif;
-      retire(b.write_stage);
+      retire(b.a3);
       progress := true;
     endif;
-    undefine n.write_stage;
-    n.write_stage.valid := false;
-    port_busy := b.write_stage.valid & !b.write_stage.overflow;
+    port_busy := b.a3.valid & !b.a3.overflow;
 
-    -- accumulator read stage: add one to the captured row
-    if b.read_stage.valid then
-      n.write_stage := b.read_stage;
-      n.write_stage.value := b.read_stage.value + 1;
+    -- A2: add the point into the held row. The insert just ahead may not have
+    -- written its row yet when this one read it, so a match takes the held row.
+    undefine n.a3;
+    n.a3.valid := false;
+    if b.a2.valid then
+      op := b.a2;
+      if b.a2.new then
+        op.value := 1;
+      elsif !b.a2.overflow then
+        if HELD_ROW_BYPASS & b.held_valid & b.held_slot = b.a2.slot then
+          op.value := b.held_value + 1;
+        else
+          op.value := b.a2.value + 1;
+        endif;
+      endif;
+      n.a3 := op;
+      if !b.a2.overflow then
+        n.held_valid := true;
+        n.held_slot := op.slot;
+        n.held_value := op.value;
+      endif;
     endif;
-    undefine n.read_stage;
-    n.read_stage.valid := false;
 
-    -- accumulator takes the hand-off register
+    -- A1: capture the read data
+    n.a2 := b.a1;
+    undefine n.a1;
+    n.a1.valid := false;
+
+    -- A0: take the hand-off register and read the row
     hand_pop := false;
-    if b.hand.valid then
+    if b.hand.valid & !b.a1.valid & !port_busy then
       undefine op;
       op.valid := true;
       op.key := b.hand.key;
       op.seq := b.hand.seq;
+      op.new := b.hand.new;
+      op.overflow := b.hand.overflow;
       if !b.hand.overflow then
         op.slot := b.hand.slot;
       endif;
-      op.new := b.hand.new;
-      op.overflow := b.hand.overflow;
-      if b.hand.new | b.hand.overflow then
-        if !b.read_stage.valid then
-          if b.hand.new then
-            op.value := 0;
-          endif;
-          n.write_stage := op;
-          if b.hand.new then
-            n.write_stage.value := 1;
-          endif;
-          hand_pop := true;
+      -- A row not written yet reads as 0, which is never a right count.
+      if !b.hand.new & !b.hand.overflow then
+        if isundefined(b.acc[b.hand.slot]) then
+          op.value := 0;
+        else
+          op.value := b.acc[b.hand.slot];
         endif;
-      elsif !port_busy then
-        -- No conflict stall: the directory hands over one hit every two
-        -- cycles at most, so the row's last write is always done.
-        assert !(b.read_stage.valid & b.read_stage.slot = b.hand.slot)
-          "hit read overtakes a read-modify-write of its slot";
-        op.value := b.acc[b.hand.slot];
-        n.read_stage := op;
-        hand_pop := true;
       endif;
-    endif;
-    if hand_pop then
+      n.a1 := op;
+      hand_pop := true;
       undefine n.hand;
       n.hand.valid := false;
       progress := true;
@@ -377,7 +390,7 @@ ruleset offer: 0..KEYS do
     b := n;
 
     -- work pending with no progress for three cycles is a deadlock
-    if progress | (b.queued = 0 & !b.hand.valid & !b.read_stage.valid & !b.write_stage.valid) then
+    if progress | (b.queued = 0 & !b.hand.valid & !b.a1.valid & !b.a2.valid & !b.a3.valid) then
       cycles_waiting := 0;
     else
       assert cycles_waiting < 3 "insert pipeline stuck";
@@ -409,7 +422,7 @@ invariant "every voxel is reachable from its home slot"
   | forall s: slot_t do b.dir[s].valid -> reachable(b.dir[s].key, s) endforall;
 
 invariant "count per key equals its inserts"
-  (b.queued = 0 & !b.hand.valid & !b.read_stage.valid & !b.write_stage.valid)
+  (b.queued = 0 & !b.hand.valid & !b.a1.valid & !b.a2.valid & !b.a3.valid)
   -> forall s: slot_t do
        b.dir[s].valid -> b.acc[s] = key_done[b.dir[s].key]
      endforall;
@@ -424,9 +437,9 @@ cover "three keys in one chain"
 cover "chains merge at slot 1"
   home[2] = 1 & b.dir[1].valid & b.dir[1].key != 2 & !isundefined(key_slot[2]);
 
-cover "hit waits behind the write of its own slot"
-  b.hand.valid & !b.hand.new & b.write_stage.valid & !b.write_stage.overflow
-  & b.write_stage.slot = b.hand.slot;
+cover "hit reads a row whose write is still due"
+  b.a1.valid & !b.a1.new & !b.a1.overflow & b.a3.valid & !b.a3.overflow
+  & b.a3.slot = b.a1.slot;
 
 cover "overflow"
   b.hand.valid & b.hand.overflow;
