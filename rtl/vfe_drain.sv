@@ -3,6 +3,9 @@
 // buffer, and a request is only sent while the reservations and buffered
 // beats leave room for four more, so up to three requests are in flight.
 // A DRAIN_EMPTY from the bank being drained moves on to the next bank.
+// Beats go from the slice registers into the buffer, or straight into the
+// output register when the buffer is empty. Any extra cycle here would hold
+// every reservation a cycle longer and cost the four-cycle voxel rate.
 module vfe_drain
   import vfe_pkg::*;
 #(
@@ -46,17 +49,12 @@ module vfe_drain
     logic [BEAT_W-1:0] data;
   } beat_t;
 
-  // response selection
+  // beats arriving from the slice response registers
   logic [BANKS-1:0]             is_beat;
   logic [BANKS-1:0]             is_empty;
-  beat_t                        beat_in;
-  logic [KEY_W-1:0]             key_in;
-
-  // landing register
-  logic                         landed;
-  beat_t                        landing;
-  logic [KEY_W-1:0]             landing_key;
-  logic [BANKS-1:0]             empty_landed;
+  logic                         arrived;
+  beat_t                        arrival;
+  logic [KEY_W-1:0]             arrival_key;
 
   // request side
   logic [BANK_W-1:0]            bank;
@@ -66,7 +64,7 @@ module vfe_drain
   logic [2:0]                   requests;
   logic                         issue;
   logic [2:0]                   empties;
-  logic                         last_landed;
+  logic                         last_arrived;
 
   // beat buffer
   beat_t                        beats [DEPTH];
@@ -82,43 +80,32 @@ module vfe_drain
   // output register
   logic                         out_valid;
   logic                         load;
+  logic                         bypass;
+  logic                         store;
   logic                         sent;
 
   always_comb begin
-    beat_in = '0;
-    key_in = '0;
+    arrival = '0;
+    arrival_key = '0;
     for (int b = 0; b < BANKS; b++) begin
       is_beat[b] = response_valid[b] & (response_kind[b] == RSP_DRAIN_BEAT);
       is_empty[b] = response_valid[b] & (response_kind[b] == RSP_DRAIN_EMPTY);
       if (is_beat[b]) begin
-        beat_in = beat_in | {response_last[b], response_data[b]};
-        key_in = key_in | response_key[b];
+        arrival = arrival | {response_last[b], response_data[b]};
+        arrival_key = arrival_key | response_key[b];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      landed <= 1'b0;
-      landing <= '0;
-      landing_key <= '0;
-      empty_landed <= '0;
-    end else begin
-      landed <= |is_beat;
-      landing <= beat_in;
-      landing_key <= key_in;
-      empty_landed <= is_empty;
-    end
+    arrived = |is_beat;
   end
 
   // requests
   assign issue = run & ~finished & (credits[bank] != '0) & (committed <= COMMITTED_W'(DEPTH - 4));
-  assign last_landed = landed & landing.last;
+  assign last_arrived = arrived & arrival.last;
 
   always_comb begin
     empties = '0;
     for (int b = 0; b < BANKS; b++) begin
-      empties = empties + 3'(empty_landed[b]);
+      empties = empties + 3'(is_empty[b]);
     end
   end
 
@@ -132,16 +119,16 @@ module vfe_drain
         credits[b] <= CREDIT_W'(BANK_QUEUE_DEPTH);
       end
     end else begin
-      if (empty_landed[bank]) begin
+      if (is_empty[bank]) begin
         if (bank == BANK_W'(BANKS - 1)) begin
           finished <= 1'b1;
         end else begin
           bank <= bank + 1'b1;
         end
       end
-      requests <= requests + 3'(issue) - empties - 3'(last_landed);
+      requests <= requests + 3'(issue) - empties - 3'(last_arrived);
       committed <= committed + (issue ? COMMITTED_W'(4) : '0)
-                   - COMMITTED_W'({empties, 2'b00}) - COMMITTED_W'(load);
+                   - COMMITTED_W'({empties, 2'b00}) - COMMITTED_W'(load | bypass);
       for (int b = 0; b < BANKS; b++) begin
         credits[b] <= credits[b] + CREDIT_W'(credit[b]) - CREDIT_W'(issue && bank == BANK_W'(b));
       end
@@ -160,6 +147,8 @@ module vfe_drain
 
   // beat buffer and voxel keys
   assign load = (count != '0) & (~out_valid | m_axis_vox_tready);
+  assign bypass = arrived & (count == '0) & (~out_valid | m_axis_vox_tready);
+  assign store = arrived & ~bypass;
   assign sent = out_valid & m_axis_vox_tready;
 
   always_ff @(posedge clk) begin
@@ -171,11 +160,11 @@ module vfe_drain
         keys[k] <= '0;
       end
     end else begin
-      if (landed) begin
-        beats[write_pointer] <= landing;
+      if (store) begin
+        beats[write_pointer] <= arrival;
       end
-      if (landed && first_in) begin
-        keys[key_write] <= landing_key;
+      if (store && first_in) begin
+        keys[key_write] <= arrival_key;
       end
     end
   end
@@ -190,9 +179,11 @@ module vfe_drain
       first_in <= 1'b1;
       first_out <= 1'b1;
     end else begin
-      if (landed) begin
+      if (arrived) begin
+        first_in <= arrival.last;
+      end
+      if (store) begin
         write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-        first_in <= landing.last;
         if (first_in) begin
           key_write <= key_write + 1'b1;
         end
@@ -204,7 +195,10 @@ module vfe_drain
           key_read <= key_read + 1'b1;
         end
       end
-      count <= count + COMMITTED_W'(landed) - COMMITTED_W'(load);
+      if (bypass) begin
+        first_out <= arrival.last;
+      end
+      count <= count + COMMITTED_W'(store) - COMMITTED_W'(load);
     end
   end
 
@@ -212,7 +206,7 @@ module vfe_drain
   always_ff @(posedge clk) begin
     if (rst || init) begin
       out_valid <= 1'b0;
-    end else if (load) begin
+    end else if (load || bypass) begin
       out_valid <= 1'b1;
     end else if (sent) begin
       out_valid <= 1'b0;
@@ -224,6 +218,12 @@ module vfe_drain
       m_axis_vox_tdata <= '0;
       m_axis_vox_tlast <= 1'b0;
       m_axis_vox_tuser <= '0;
+    end else if (bypass) begin
+      m_axis_vox_tdata <= arrival.data;
+      m_axis_vox_tlast <= arrival.last;
+      if (first_out) begin
+        m_axis_vox_tuser <= arrival_key;
+      end
     end else if (load) begin
       m_axis_vox_tdata <= beats[read_pointer].data;
       m_axis_vox_tlast <= beats[read_pointer].last;
@@ -244,7 +244,7 @@ module vfe_drain
       if (sent && m_axis_vox_tlast) begin
         voxel_count <= voxel_count + 1'b1;
       end
-      done <= run & finished & (requests == '0) & ~landed & (count == '0) & ~out_valid;
+      done <= run & finished & (requests == '0) & ~arrived & (count == '0) & ~out_valid;
     end
   end
 

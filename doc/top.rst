@@ -1,0 +1,348 @@
+Top level
+=========
+
+The top level ``porgy_vfe`` holds everything that is not a bank or the encoder: the
+front end (input stage, quantizer, insert queue and response buffer), the point store,
+the pass 2 sequencer with the issue register, the crossbar slices, the drain, the phase
+controller and the host interface. It runs on ``core_clk`` except for the AHB side of the
+host interface. Each top unit sits behind its own clock gate, and only the phase controller,
+the input stage's wake flop and the host interface run on the ungated clock.
+
+.. list-table:: Units and their clocks
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Module
+     - Clock
+     - Job
+   * - ``vfe_input``
+     - front, wake flop ungated
+     - AXI4-Stream slave, point index, tready, drop after abort or during FLUSH
+   * - ``vfe_quantizer``
+     - front
+     - origin offset, reciprocal multiply, clamp, 24-bit key
+   * - ``vfe_insert_queue``
+     - front
+     - eight-entry queue, hash, credits, response reservations, insert bus register
+   * - ``vfe_response_buffer``
+     - front
+     - landing registers for four banks, 16-entry packed buffer, point store writes
+   * - ``vfe_point_store``
+     - store
+     - two 2048x39 macros with registered pins
+   * - ``vfe_pass2_seq``
+     - store
+     - point store reads every POINT_PERIOD cycles, issue register
+   * - ``vfe_xbar``, ``vfe_xbar_slice``
+     - crossbar
+     - one slice of port registers per bank, mean OR into the encoder
+   * - ``vfe_drain``
+     - drain
+     - DRAIN_NEXT requests, 12-beat buffer, output register, voxel count
+   * - ``vfe_control``
+     - ungated
+     - phases, partition control ports, clock gate enables, weight access forwarding
+
+Front end
+---------
+
+A beat is taken into the stage 0 register together with its point index, and the point
+then moves through a pipeline that never stalls. Flow control is done once, at the input:
+``vfe_input`` counts the points that have been taken and not yet left the insert queue,
+and raises tready for the next cycle only if one more point still fits in the queue,
+assuming that a point is taken in every cycle in which tready is high. The queue therefore
+never overflows, and the stall path from the banks back to the port is cut by registers.
+
+.. list-table:: Front end pipeline
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Register
+     - Contents
+   * - stage 0
+     - x, y, z, intensity and point index, loaded on a handshake
+   * - stage 1
+     - 17-bit offsets d = p - O for the three axes
+   * - stage 2
+     - for each axis, d times the low byte and d times the high byte of the reciprocal (two
+       17x8 products)
+   * - stage 3
+     - the products added into bits [32:8] of d times R, clamped to 0..255, and the key
+   * - insert queue
+     - eight entries; the bank and home slot are computed from the head entry's key
+   * - insert bus
+     - valid, bank and the 99 request bits, broadcast to the four slices
+
+The tile configuration is copied into registers inside the quantizer, so the long wires from
+the host interface do not end in the multipliers. A point reaches the insert bus five cycles
+after its handshake, and the count of points in flight is decremented a cycle after the point
+leaves the queue. At one point per cycle six points are counted, within the capacity of
+eight, so the front end takes a point in every cycle while the banks keep up.
+
+An insert is sent only with a credit of its bank (``BANK_QUEUE_DEPTH`` per bank, reset at
+the start of every tile) and with a free entry in the response buffer, which stays
+reserved until the response has been written to the point store. The x and y coordinates
+are written to point store macro A from the insert bus, while z, intensity, bank and slot
+go to macro B when the response comes back. This keeps the buffered response at 45 bits.
+
+Response buffer and point store
+-------------------------------
+
+INSERT_DONE responses cannot be held back and all four banks can answer in the same cycle.
+Each slice's response goes first into a landing register of its own, and the landed
+responses are then packed into the 16-entry buffer in bank order in the next cycle. The
+buffer writes one entry per cycle into the point store. Because the insert queue holds at
+most 16 requests in flight, the buffer never overflows.
+
+.. list-table:: Buffers and reservations
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Buffer
+     - Entries
+     - Reservation rule
+   * - insert queue
+     - 8
+     - tready only when points in flight plus one fit
+   * - bank input queue
+     - 4 per bank
+     - one credit per INSERT or DRAIN_NEXT, returned by ``req_credit``
+   * - insert response buffer
+     - 16
+     - one entry reserved per insert, freed when written to the point store
+   * - drain beat buffer
+     - 12
+     - four beats reserved per DRAIN_NEXT, one freed per beat that moves to the output
+       register, four freed by a DRAIN_EMPTY
+
+Every macro pin of the point store is driven by a register. A pass 2 read captures the
+address in the pin registers, the macro in the next cycle, and the read data is captured in
+the cycle after that, which is the only cycle in which it is valid.
+
+Pass 2 and the mean read
+------------------------
+
+Pass 2 starts when the encoder reports that its biases are loaded. The sequencer then reads
+the points in index order, one every POINT_PERIOD (32/C) cycles, and loads each record into
+the issue register at the hub. From there the record goes straight to the encoder's ``pnt_``
+inputs, and the mean read goes through the slice of the point's bank.
+
+.. list-table:: Mean read round trip (the same for every bank)
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Register
+     - Module
+   * - 0
+     - issue register
+     - ``vfe_pass2_seq``
+   * - 1
+     - slice request register (``mrd_valid``, ``mrd_slot``)
+     - ``vfe_xbar_slice``
+   * - 2
+     - bank input port register
+     - ``vfe_bank``
+   * - 3
+     - accumulator macro address
+     - ``vfe_bank``
+   * - 4
+     - bank output port register (``mrd_rvalid``, ``mrd_mean``)
+     - ``vfe_bank``
+   * - 5
+     - slice response register
+     - ``vfe_xbar_slice``
+   * - 6
+     - encoder mean input register
+     - ``vfe_encoder``
+
+The slice's mean register is zero whenever no mean arrives, so the four slices are simply
+ORed into the encoder's ``mean_`` inputs. Updates from the encoder go through the request
+register of their bank's slice as UPDATE, without credits.
+
+Pass 2 ends when every point has been issued, the encoder has reported done, and for 15
+cycles in a row the encoder has not been busy and no update has been seen on the encoder's
+outputs or in a slice request register. The 15 cycles cover the encoder's delay line of
+MEAN_READ_LATENCY cycles and the registers between the encoder's busy flag and the
+controller.
+
+Crossbar
+--------
+
+Each slice registers every port of its bank on the top side: one request register fed by the
+insert bus, the update bus and the drain request register (only one is active in any
+phase), the mean read request, the credit, the response (valid, kind, 128 data bits, key and
+last) and the mean. Every path along the spine therefore runs from one register to another,
+with at most a bank select or a four-way OR in between.
+
+Drain
+-----
+
+The drain asks banks 0 to 3 in turn for their voxels. It sends a DRAIN_NEXT to the bank
+being drained whenever the bank has a credit and the beat buffer has four beats that are
+neither buffered nor reserved. Each request reserves four beats, so up to three requests
+are in flight. Returned beats go from the slice response registers into the 12-beat buffer,
+or straight into the output register on ``m_axis_vox`` when the buffer is empty. A voxel key
+is kept once per voxel in a small key queue and placed on ``m_axis_vox_tuser`` with the
+voxel's first beat.
+
+A DRAIN_EMPTY from the bank being drained moves the drain to the next bank. Requests still in
+flight to the previous bank come back as DRAIN_EMPTY and only release their reservation.
+The drain is done after bank 3 has answered DRAIN_EMPTY, no request is in flight and the
+buffer and output register are empty. It counts the voxels that leave, for LAST_VOXELS.
+
+The first beat of a request reaches the slice response register eight cycles after the
+request register is loaded, and a beat frees its reservation in the cycle after it arrives
+if the output is moving. A voxel then holds its four beats for 9, 10, 11 and 12 cycles,
+plus one cycle each before the freed room is seen by the request logic. That is 46
+beat-cycles, under the 48 that 12 beats give in four cycles, so the drain sends one voxel every
+four cycles while ``m_axis_vox_tready`` stays high. A landing register in front of the
+buffer, or two requests in flight, would cost about one cycle a voxel. On the sustained
+workload the drain takes 2,984 cycles for 734 voxels, including the start of each bank.
+
+Phase controller
+----------------
+
+The controller is a state machine on the ungated clock. Its states map onto the phase codes
+as follows.
+
+.. list-table:: Controller states
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - State
+     - Phase
+     - Leaves when
+   * - BOOT
+     - CLEAR
+     - eight cycles after the core reset, so that the partitions' own reset registers have
+       been released
+   * - CLEAR
+     - CLEAR
+     - every bank has reported done and, after an abort, TLAST has been taken
+   * - ABORT_SET
+     - IDLE
+     - STATUS.ABORT reads back set
+   * - IDLE
+     - IDLE
+     - RUN = 1 and ABORT = 0, with FLUSH = 1 (to FLUSH), or with a beat waiting (to PASS1)
+   * - FLUSH
+     - IDLE
+     - TLAST has been taken
+   * - FLUSH_HOLD
+     - IDLE
+     - CTRL.FLUSH reads back clear
+   * - PASS1
+     - PASS1
+     - TLAST taken, queue empty and every response written (to SWEEP), or an abort
+   * - ABORT
+     - PASS1
+     - queue empty and every insert response back
+   * - SWEEP
+     - SWEEP
+     - every bank has reported done
+   * - PASS2
+     - PASS2
+     - see Pass 2
+   * - DRAIN
+     - DRAIN
+     - the drain is done
+
+Every output of the controller is a register whose input is computed from the next state,
+so a unit sees a command in the cycle after the state changes. The partition ports
+(``ctl_clk_en``, ``ctl_phase``, ``ctl_start``, ``core_rst_n``) have one register for each
+partition, so that each can be placed next to its partition's pins. ``ctl_start`` is only
+sent to the banks for SWEEP and CLEAR, and to the encoder for PASS2.
+
+.. list-table:: Clock enables
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Gate
+     - Open in
+   * - front end
+     - FLUSH, PASS1, ABORT, and CLEAR after an abort until TLAST has been taken
+   * - point store and pass 2
+     - PASS1 to PASS2
+   * - crossbar
+     - PASS1, ABORT, PASS2, DRAIN
+   * - drain
+     - DRAIN
+   * - banks (``ctl_clk_en``)
+     - every state except IDLE, FLUSH, FLUSH_HOLD and ABORT_SET, then eight more cycles
+       and while any bank is busy
+   * - encoder (``ctl_clk_en``)
+     - BOOT, SWEEP and PASS2, during a weight access, then eight more cycles and while
+       the encoder is busy
+
+Each top gate's enable is the controller's register ORed with ``core_rst``. The encoder's
+gate opens at the start of SWEEP, long before its ``ctl_start`` in PASS2, and the banks'
+gates are open from the start of the tile.
+
+Tile start and tready
+^^^^^^^^^^^^^^^^^^^^^
+
+``s_axis_pts_tready`` is a register in the input stage ANDed with the inverse of
+``core_rst``. The register is only set when the controller allows points (PASS1 with RUN,
+or dropping) and, in PASS1, when the insert queue has room. It is cleared right after TLAST
+has been taken, so a beat of the next tile is never taken by mistake.
+
+In IDLE the front end clock is off. The wake flop, on the ungated clock, records a beat that
+waits with tready low. The timeline of a tile start, counted in edges from the one that sets
+the wake flop, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Event
+   * - 0
+     - wake flop set
+   * - 1
+     - controller enters PASS1, opens the front end, store, crossbar and bank gates, pulses
+       ``tile_start`` and ``tile_init``
+   * - 2
+     - first front end edge, tile state cleared; the host interface has copied the tile set
+   * - 3
+     - second front end edge, tready register set
+   * - 4
+     - first point taken
+
+Weight accesses are forwarded to the encoder two cycles after the host interface asks,
+once the encoder's gate has opened, and a tile does not start while one is in progress.
+
+Abort
+^^^^^
+
+A tile aborts when an INSERT_DONE comes back with its overflow bit, when a bank reports
+``sts_overflow``, or when a 2,049th point is offered. The 2,049th point is taken and
+dropped by the input stage itself. From then on:
+
+1. If TLAST has not yet been taken, every beat up to and including TLAST is taken and
+   dropped. If it has, nothing more is taken.
+2. The insert queue is emptied without sending, and the controller waits until every
+   insert in flight has come back.
+3. CLEAR runs in every bank.
+4. When CLEAR is done and TLAST has been taken, ``set_abort`` is pulsed. The controller
+   waits in ABORT_SET until STATUS.ABORT reads back set, so that a waiting beat cannot
+   start a tile in between. tready stays low until firmware clears ABORT.
+
+No voxel of an aborted tile leaves, and TILE_COUNT already counts it.
+
+FLUSH
+^^^^^
+
+With RUN = 1 and ABORT = 0 in IDLE, CTRL.FLUSH opens the front end, which takes and drops
+beats up to and including the next TLAST. The controller then pulses ``flush_clear`` and
+waits for CTRL.FLUSH to read back clear before it goes back to IDLE. No tile starts while
+FLUSH is set.
+
+Reset
+^^^^^
+
+``core_rst_n`` goes through ``vfe_reset_sync`` and two more plain flops, and only the output
+of those four flops (``core_rst``) is used: as the synchronous reset of every top flop, in
+every clock gate enable and in tready. The partitions get ``core_rst_n`` from a register
+fed by ``core_rst``. After the reset ends the controller runs BOOT and CLEAR, and RUN is 0,
+so nothing is taken until firmware sets RUN.
