@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before any design work from the requirements and the
+plan alone. Each finding below was shown with a concrete failing case, and the
+design was changed before the RTL was written. Findings R2-1 to R2-4 came from
+the same kind of review of the later changes to the tile flow and the reset
+scheme. The last column names the testbench run or flow run that shows the fix;
+the testbench runs are described in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - With synchronous resets and the clock gates shut while no tile is in
+       flight, gated flops never see a reset edge. Bank queue valid bits,
+       credit counters and the occupancy vector keep their power-up values, so
+       an all-ones occupancy vector overflows on the first voxel and stale
+       updates merge into the next tile.
+     - Every gate enable is its functional enable OR the synchronized core
+       reset. A partition has no ungated flop. The minimum core reset length is
+       derived from the longest reset pipeline (32 cycles, see the plan).
+     - four-state reset simulation, ``reset_core``, ``reset_both`` (random
+       start state, minimum length)
+   * - DR-2
+     - high
+     - A two-flop synchronizer on ``hresetn`` keeps the bridge in reset during
+       the address phase that AMBA allows in the first cycle after release, so
+       a write is dropped with OKAY and a read returns 0.
+     - ``hresetn`` is synchronous to ``hclk`` and resets the bridge directly.
+     - ``reset_ahb`` (write and read in the first cycle after release)
+   * - DR-3
+     - high
+     - ``s_axis_pts_tready`` was high when the front end could not take a
+       point: from idle, beats 0 and 1 were taken while the data register was
+       still gated; a point inserted during the 256-cycle clear was wiped; and
+       a point or an output beat completed after reset had asserted. After an
+       abort, "low until the drain ends" never ended.
+     - tready only in pass 1, with the core out of reset and the front-end
+       clock on for two cycles. The clear starts after every insert in flight
+       has returned, and tready stays low until it ends.
+     - ``small``, ``full`` (tiles from idle), ``reset_core`` (tile offered
+       during the clear), ``overflow`` (tile offered after an abort),
+       ``reset_edge``
+   * - DR-4
+     - high
+     - Two points of one new voxel, two cycles apart in one bank, with the home
+       slot holding another key: the second lookup reads the home entry before
+       the first insert's link write, allocates a second slot, and the voxel
+       drains twice. A collision also needs three directory accesses, more
+       than the two-cycle insert slot.
+     - Inserts pass the directory in order and a lookup waits behind any
+       pending directory write of its bank. The bank's service time for
+       chains is stated in the plan and the input queue is sized for it.
+     - the insert model (``make model``), bench cases
+       ``chain_back_to_back`` and ``voxel_back_to_back`` in ``full``
+   * - DR-5
+     - high
+     - With one drain request at a time a voxel costs about 10 cycles, so
+       1,024 voxels take 10,240 cycles and the tile 14.5 cycles per point
+       against 13.
+     - The key returns on a 24-bit sideband, two DRAIN_NEXT stay in flight per
+       bank, and the drain buffer reserves their eight beats.
+     - ``workload`` (``cycles_per_point``), ``full`` (about 1,000 voxels)
+   * - DR-6
+     - high
+     - M6 and M8 both run horizontally, so partition M6 power pins meet M8
+       only where straps happen to coincide. One bank row was left unconnected.
+     - Vertical top M7 straps at most about 30 um apart cross every partition
+       M6 strap. Bumps on a 50 um grid per rail feed the M8-M9 mesh.
+     - top sign-off run (grid and IR checks), IR sum script
+   * - DR-7
+     - high
+     - Root gating with ungated flops in the same partition spreads its clock
+       by 175 to 275 ps against 100 ps for the hierarchy, and the enable
+       register becomes a port register that fails the port check.
+     - No ungated flop in a partition. The root gate's enable comes straight
+       from a top register. Skew split 40 ps per partition, 40 ps top, 20 ps
+       between corners.
+     - skew script on the routed design, sign-off runs of every level
+   * - DR-8
+     - medium
+     - An ``hresetn`` one cycle after a request cleared the held address and
+       data while the core was sampling them, so the core wrote 0 to address 0.
+       A core reset between acknowledge and the ``hclk`` sample returned 0
+       with OKAY.
+     - The holding registers have no reset. A core access ends with ERROR if
+       the core was in reset at any time during it.
+     - ``reset_ahb``, ``reset_core``, ``reset_both`` (reset in each cycle of a
+       register write and read)
+   * - DR-9
+     - medium
+     - An overflow returns up to about a dozen cycles after its insert, so the
+       overflow of point 2,042 arrives after TLAST, and "drop to TLAST" then
+       dropped the first half of the tile that firmware sent again.
+     - The abort drops points only while TLAST has not been accepted.
+     - ``overflow_late`` (overflow at each of the last 16 positions, then a
+       normal tile)
+   * - DR-10
+     - medium
+     - The western point-store macro's pins faced the back of the eastern one,
+       with no M4 escape and no room for about 265 hold buffers.
+     - Both macros in R0 east of the front-end strip, each with a 10 um channel
+       in front of its pins.
+     - placement, global route, floorplan check script
+   * - DR-11
+     - medium
+     - Weight writes in pass 2 had no free macro cycle at C = 8 and could change
+       weights in mid-tile at C = 4. Register writes during a tile had the
+       same problem.
+     - Weight accesses only in IDLE, otherwise ERROR. Each tile captures its
+       configuration when it starts.
+     - ``config`` (weight and register writes in pass 2, output checked
+       against the old values)
+   * - DR-12
+     - medium
+     - The hub had no room for the clock root or the east-west buses. About 530
+       wires had to share a 43 um strip because no top signal can cross a
+       partition horizontally (M7 is vertical, M8 is power).
+     - A horizontal spine at mid height carries the crossbar and the clock
+       root. Every partition has its pins on the spine edge.
+     - global route, floorplan check script, round-trip script
+   * - R2-1
+     - high
+     - Two aborted tiles in a row left one status bit, so firmware could not
+       tell that a whole tile had been lost between them.
+     - ABORT is sticky and ``s_axis_pts_tready`` stays low until firmware
+       clears it. TILE_COUNT counts every tile that enters pass 1.
+     - ``abort_twice``
+   * - R2-2
+     - medium
+     - A tile could start while firmware was halfway through writing a new
+       configuration and run with a mix of old and new values.
+     - Configuration registers are staging registers. COMMIT copies all of
+       them in one core cycle, and a tile captures only the committed set.
+     - ``config``, ``config_race``
+   * - R2-3
+     - high
+     - After a core reset in mid-tile, the rest of the interrupted tile was
+       taken as a new tile.
+     - CTRL.RUN is cleared by the reset and required for a tile to start.
+       CTRL.FLUSH drops the input up to the next TLAST.
+     - ``reset_resume``
+   * - R2-4
+     - high
+     - The asynchronous assertion of the reset synchronizer reached
+       synchronous logic and the stream ports, so a handshake could change in
+       the middle of a cycle.
+     - Two more plain flops follow the synchronizer, and only their output
+       drives resets, gate enables and tready.
+     - ``reset_edge``, ``reset_core``
+
+The budget recomputation of the review found the mean-read round trip, the
+SRAM read with merge, the port budgets, the partition areas and the idle power
+estimate consistent with the plan. Those figures are estimates until the
+routed design confirms them.
