@@ -22,7 +22,7 @@ $(BUILD)/synth/%/synth.v: $$(call design_files,$$*) $(ROOT)/constraints/%.sdc $(
 $(BUILD)/sim/%.log: $(call design_files,porgy_vfe) $(bench_files) $(wildcard rtl/models/*.sv)
 	mkdir -p $(@D)
 	poppy sim --top $(bench_top) --seed $(SIM_SEED) -timescale 1ns/1ps \
-		$(call design_files,porgy_vfe) $(wildcard rtl/models/*.sv) $(bench_files) +case=$* > $@.part 2>&1 \
+		$(call design_files,porgy_vfe) $(wildcard rtl/models/*.sv) $(bench_files) $(call bench_args,$*) > $@.part 2>&1 \
 		|| (tail -20 $@.part; exit 1)
 	tail -1 $@.part | grep -qx "BENCH PASS" || (tail -20 $@.part; exit 1)
 	mv $@.part $@
@@ -31,7 +31,7 @@ $(BUILD)/sim/%.log: $(call design_files,porgy_vfe) $(bench_files) $(wildcard rtl
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the build folder's real place with its inputs one folder below.
 EQ_DIR = $(realpath $(BUILD))/eqcheck/vfe_bank
-EQ_NETLIST = $(firstword $(wildcard $(call flow_results,vfe_bank)/3_place.v) $(BUILD)/synth/vfe_bank/synth.v)
+EQ_NETLIST = $(if $(wildcard $(call flow_results,vfe_bank)/3_place.odb),$(call flow_results,vfe_bank)/3_place.v,$(BUILD)/synth/vfe_bank/synth.v)
 EQ_LIBS = $(SLOW_LIBS) $(call macro_libs,vfe_bank)
 comma := ,
 space := $(subst ,, )
@@ -39,7 +39,8 @@ EQ_LIB_LIST = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS
 
 $(call flow_results,vfe_bank)/3_place.v: $(call flow_results,vfe_bank)/3_place.odb
 	$(call FLOW_MAKE,vfe_bank) run RUN_SCRIPT=$(ROOT)/tools/eqcheck/write_netlist.tcl \
-		ODB_FILE=$< NETLIST_FILE=$@
+		RUN_LOG_NAME_STEM=3_9_netlist ODB_FILE=$< NETLIST_FILE=$@
+	test -s $@
 
 $(BUILD)/eqcheck/vfe_bank/pass: $(BUILD)/synth/vfe_bank/synth.v $$(EQ_NETLIST) $(ROOT)/tools/eqcheck/vfe_bank.yaml
 	rm -rf $(EQ_DIR)
