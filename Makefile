@@ -23,7 +23,10 @@ design_files = $(call json_get,$(call design_json,$(1)),files)
 design_macros = $(call json_get,$(call design_json,$(1)),macros)
 bench_top = $(call json_get,design.json,bench top)
 bench_files = $(call json_get,design.json,bench files)
-bench_runs = $(shell python3 -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+# A run is named by its plusargs' values, such as overflow-overflow_late.
+bench_table = python3 -c 'import json, sys; runs = {"-".join(word.split("=", 1)[1] for word in run.split()): run for run in json.load(open("design.json"))["bench"]["plusargs"]}; print(" ".join(runs) if len(sys.argv) == 1 else runs[sys.argv[1]])'
+bench_runs = $(shell $(bench_table))
+bench_args = $(shell $(bench_table) $(1))
 
 # Libraries at the slow corner, in all three threshold flavours
 # The kit packs most of its Liberty files, so they are unpacked under build/lib.

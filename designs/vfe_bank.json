@@ -36,11 +36,13 @@
       "rtl/vfe_encoder_features.sv",
       "rtl/vfe_encoder_lane.sv",
       "rtl/vfe_encoder_weights.sv",
+      "rtl/vfe_host_if.sv",
       "rtl/vfe_input.sv",
       "rtl/vfe_insert_queue.sv",
       "rtl/vfe_pass2_seq.sv",
       "rtl/vfe_point_store.sv",
       "rtl/vfe_quantizer.sv",
+      "rtl/vfe_regs.sv",
       "rtl/vfe_reset_sync.sv",
       "rtl/vfe_response_buffer.sv",
       "rtl/vfe_sram_2048x39.sv",
@@ -64,13 +66,13 @@
       "+test=full",
       "+test=overflow",
       "+test=overflow +case=overflow_late",
-      "+test=abort_pair",
+      "+test=abort_pair +case=overflow",
       "+test=config",
-      "+test=commit_race",
-      "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=reset_both",
-      "+test=reset_edge"
+      "+test=commit_race +case=config",
+      "+test=reset_core +case=small",
+      "+test=reset_ahb +case=small",
+      "+test=reset_both +case=small",
+      "+test=reset_edge +case=small"
     ]
   },
   "spec": null,
