@@ -1,0 +1,606 @@
+Interface
+=========
+
+Porgy-VFE takes lidar points on one AXI4-Stream port, sends voxel features on
+another, and is configured and watched over AHB-Lite. The two streams and the
+engine run on ``core_clk``. The AHB port and ``irq`` run on ``hclk``, which is
+asynchronous to the core. Firmware writes a configuration, commits it, sets
+``CTRL.RUN`` and then streams tiles. Each tile comes back as one four-beat
+record per voxel, followed by ``STATUS.DONE``.
+
+This page is what the testbench checks against. The plan (:doc:`plan`) covers
+how the design gets there.
+
+Ports
+-----
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+   :widths: 24 6 7 12 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - engine clock, 1.0 GHz (10 ns in shift mode)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - engine reset, active low, asserted asynchronously, at least 32
+       ``core_clk`` cycles with both clocks running
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - register bus clock, 400 MHz (10 ns in shift mode)
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - register bus reset, active low, synchronous, at least 2 ``hclk`` cycles
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 25
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 25
+     -
+     - scan chain outputs (0 before scan stitching)
+
+.. list-table:: Point input, west edge
+   :header-rows: 1
+   :widths: 24 6 7 12 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``s_axis_pts_tvalid``
+     - in
+     - 1
+     - core
+     - a point is offered
+   * - ``s_axis_pts_tready``
+     - out
+     - 1
+     - core
+     - the engine takes the point at this edge
+   * - ``s_axis_pts_tdata``
+     - in
+     - 64
+     - core
+     - one point, see below
+   * - ``s_axis_pts_tlast``
+     - in
+     - 1
+     - core
+     - last point of a tile
+
+.. list-table:: Voxel output, east edge
+   :header-rows: 1
+   :widths: 24 6 7 12 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``m_axis_vox_tvalid``
+     - out
+     - 1
+     - core
+     - a beat is offered
+   * - ``m_axis_vox_tready``
+     - in
+     - 1
+     - core
+     - the consumer takes the beat at this edge
+   * - ``m_axis_vox_tdata``
+     - out
+     - 128
+     - core
+     - eight channels of one voxel, see below
+   * - ``m_axis_vox_tuser``
+     - out
+     - 24
+     - core
+     - voxel key, the same on all four beats
+   * - ``m_axis_vox_tlast``
+     - out
+     - 1
+     - core
+     - fourth beat of a voxel
+
+.. list-table:: Register bus, south edge
+   :header-rows: 1
+   :widths: 24 6 7 12 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - ``hclk``
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - 2 expected, other sizes act as word accesses
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - ``hclk``
+     - ignored
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ``hclk``
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data, one cycle after the address phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - the previous transfer on the bus has ended
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - 0 inserts a wait state
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 0 OKAY, 1 ERROR
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - interrupt, level, active high
+
+Point stream
+------------
+
+One beat carries one point. A tile is 1 to 2,048 points and ends with
+``s_axis_pts_tlast``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - [15:0]
+     - x
+     - INT16
+   * - [31:16]
+     - y
+     - INT16
+   * - [47:32]
+     - z
+     - INT16
+   * - [55:48]
+     - intensity
+     - unsigned 8 bits
+   * - [63:56]
+     - ring
+     - ignored
+
+The engine follows the AXI4-Stream handshake: a point moves at a rising edge
+where both ``tvalid`` and ``tready`` are high, and ``tready`` may change
+without ``tvalid``. ``s_axis_pts_tready`` is high only while all of these
+hold:
+
+* the core is out of reset,
+* the engine is in pass 1 of a tile, or is dropping points (after an abort or
+  for ``CTRL.FLUSH``),
+* ``CTRL.RUN`` is 1 and ``STATUS.ABORT`` is 0,
+* the front end's clock has run for at least two cycles.
+
+In idle, a tile starts when ``CTRL.RUN`` is 1, ``STATUS.ABORT`` is 0,
+``CTRL.FLUSH`` is 0 and a point is offered. ``tready`` rises two or more cycles
+after ``tvalid``, so about three cycles are lost per tile. During a tile,
+``tready`` also falls whenever the bank queues are full, so the source must
+hold its beat.
+
+Voxel stream
+------------
+
+Every voxel of a completed tile leaves exactly once, as four beats in
+consecutive handshakes. Beat m (0 to 3) carries channels 8m to 8m+7, channel
+8m+j in bits [16j+15:16j] of ``m_axis_vox_tdata``. Every channel is an INT16
+value of at least 0. ``m_axis_vox_tuser`` holds the voxel key on every beat,
+{idx_z, idx_y, idx_x} with idx_x in bits [7:0], and ``m_axis_vox_tlast`` is 1
+on beat 3. The consumer may hold ``m_axis_vox_tready`` low at any time. The
+engine keeps a beat and its data stable until it is taken.
+
+The voxels of one tile leave in any order, and the testbench compares them by
+key. All voxels of a tile leave before the next tile's first point is taken,
+and ``STATUS.DONE`` is set after the last beat of the tile has been taken.
+An aborted tile sends no voxel.
+
+The arithmetic from point to channel value is that of the reference model
+(:doc:`verification_data`): quantizer, hash, voxel means, seven features,
+linear layer, ReLU with shift and saturation, and scatter-max.
+
+Register bus
+------------
+
+The slave answers 32-bit word accesses. Other sizes access the word that
+contains ``ahb_haddr``. Every transfer is a single transfer: ``hburst`` is
+ignored, an INCR burst is served beat by beat, and SEQ is treated as NONSEQ.
+``hprot`` is ignored. A response is OKAY, or ERROR with the two-cycle response
+of the AMBA specification (``hreadyout`` low with ``hresp`` high, then both
+high).
+
+All registers and the weight memory sit in the core domain. An access to them
+crosses the clock domains by a request and acknowledge handshake with two-flop
+synchronizers each way, so it takes several ``hclk`` wait states (about four
+in the normal case). Unmapped addresses are answered in the ``hclk`` domain
+without wait states.
+
+``irq`` is the level (``STATUS.ABORT`` and ``INT_ENABLE[0]``) or
+(``STATUS.DONE`` and ``INT_ENABLE[1]``), synchronized into ``hclk``. It follows
+a change of those bits within three ``hclk`` cycles.
+
+Registers
+---------
+
+Offsets are byte addresses. Reads of write-only fields and of reserved bits
+return 0, and writes to read-only registers and reserved bits are ignored with
+OKAY. Unmapped addresses in 0x0000-0x7FFF and 0x8800-0xFFFF read 0 and ignore
+writes, with OKAY. Every register is reset by the core reset, not by
+``hresetn``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 14 44
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x5646_4501
+     - design identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - run and flush
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0
+     - engine state and sticky events
+   * - 0x00C
+     - INT_ENABLE
+     - RW
+     - 0
+     - interrupt enables
+   * - 0x010
+     - TILE_COUNT
+     - RO
+     - 0
+     - tiles accepted since the core reset
+   * - 0x014
+     - LAST_VOXELS
+     - RO
+     - 0
+     - voxels of the last completed tile
+   * - 0x020
+     - ORIGIN_X
+     - RW, staging
+     - 0
+     - [15:0] tile origin x, INT16
+   * - 0x024
+     - ORIGIN_Y
+     - RW, staging
+     - 0
+     - [15:0] tile origin y, INT16
+   * - 0x028
+     - ORIGIN_Z
+     - RW, staging
+     - 0
+     - [15:0] tile origin z, INT16
+   * - 0x02C
+     - RECIP_X
+     - RW, staging
+     - 0
+     - [15:0] voxels per unit along x, unsigned with 16 fraction bits
+   * - 0x030
+     - RECIP_Y
+     - RW, staging
+     - 0
+     - [15:0] as RECIP_X, along y
+   * - 0x034
+     - RECIP_Z
+     - RW, staging
+     - 0
+     - [15:0] as RECIP_X, along z
+   * - 0x038
+     - FEAT_SHIFT
+     - RW, staging
+     - 0
+     - [4i+3:4i] right shift of feature i, i = 0 to 6
+   * - 0x03C
+     - OUT_CFG
+     - RW, staging
+     - 0
+     - [4:0] OUT_SHIFT, [10:8] WEIGHT_SET
+   * - 0x040
+     - COMMIT
+     - WO
+     - 
+     - [0] writing 1 commits the staging registers, reads 0
+   * - 0x8000-0x87FF
+     - weights
+     - RW in IDLE
+     - not reset
+     - weight memory window
+
+.. list-table:: CTRL fields
+   :header-rows: 1
+   :widths: 10 14 12 64
+
+   * - Bits
+     - Field
+     - Access
+     - Function
+   * - [0]
+     - RUN
+     - RW
+     - 1 lets tiles start and lets pass 1 take points. Cleared by the core
+       reset.
+   * - [1]
+     - FLUSH
+     - RW, self-clearing
+     - 1 makes the engine, once idle with RUN = 1, take and drop points up to
+       and including the next TLAST, then the bit clears itself. No tile
+       starts while it is 1. Writing 0 cancels a flush that has not seen its
+       TLAST.
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+   :widths: 10 14 12 64
+
+   * - Bits
+     - Field
+     - Access
+     - Function
+   * - [0]
+     - BUSY
+     - RO
+     - a tile is in flight or a clear is running
+   * - [1]
+     - ABORT
+     - RO, W1C
+     - a tile was aborted by a directory overflow or a 2,049th point. While
+       it is 1 the engine takes no point.
+   * - [2]
+     - DONE
+     - RO, W1C
+     - a tile finished its drain
+   * - [3]
+     - SATURATED
+     - RO, W1C
+     - some feature or output channel saturated in a finished tile
+   * - [6:4]
+     - PHASE
+     - RO
+     - IDLE 0, PASS1 1, SWEEP 2, PASS2 3, DRAIN 4, CLEAR 5
+
+.. list-table:: INT_ENABLE fields
+   :header-rows: 1
+   :widths: 10 14 12 64
+
+   * - Bits
+     - Field
+     - Access
+     - Function
+   * - [0]
+     - ABORT
+     - RW
+     - raise ``irq`` while STATUS.ABORT is 1
+   * - [1]
+     - DONE
+     - RW
+     - raise ``irq`` while STATUS.DONE is 1
+
+TILE_COUNT [31:0] counts every entry into pass 1, aborted tiles included, and
+wraps at 2^32. LAST_VOXELS [10:0] is the number of voxels sent by the last
+completed tile (at most 1,024).
+
+Staging and commit
+~~~~~~~~~~~~~~~~~~
+
+The configuration registers from ORIGIN_X to OUT_CFG exist three times. The
+staging copy is what firmware writes and reads back. Writing COMMIT with bit 0
+set copies every staging register into the committed copy in one core cycle.
+When a tile enters pass 1, the committed copy is copied into the tile copy,
+which is the only one the engine uses. A write to staging therefore never
+reaches a tile that has started, and COMMIT during a tile takes effect at the
+next tile.
+
+Weight memory
+~~~~~~~~~~~~~
+
+The window holds two memories of 64 rows of 256 bits. Word w (0 to 7) of row
+r (0 to 63) of memory m (0 or 1) is at 0x8000 + m * 0x400 + r * 0x20 + w * 4
+and holds row bits [32w+31:32w]. The row layout is in the plan (memory
+layouts). A word write is a read-modify-write of its row, so the other seven
+words are kept. The memories are not cleared by any reset.
+
+Weight accesses are allowed only while STATUS.PHASE is IDLE. In any other
+phase, and while the core is in reset, they end with ERROR and change nothing.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one register,
+memory or port, and says where the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Staging register write during a tile
+     - The staging copy changes and reads back the new value. The tile in
+       flight keeps its tile copy.
+   * - COMMIT during a tile
+     - The committed copy changes at once. The tile in flight is not affected,
+       and the next tile uses the new set.
+   * - COMMIT in the same core cycle as a tile start
+     - The tile copy takes the committed set as it was before that cycle. The
+       new set is used from the next tile on. Firmware that needs the new set
+       for a tile commits it before it sets RUN or before the tile's first
+       point is offered.
+   * - Staging writes and COMMIT back to back
+     - The bus serves one access at a time and each ends only when the core
+       has done it, so a COMMIT always copies every earlier staging write.
+   * - CTRL.RUN cleared during a tile
+     - The tile goes on. In pass 1, ``s_axis_pts_tready`` stays low until RUN
+       is set again, and then the tile continues where it stopped. Other
+       phases do not look at RUN.
+   * - CTRL.FLUSH set during a tile
+     - Nothing happens until the tile has ended. The engine then drops points
+       up to and including the next TLAST, which is the whole next tile if
+       the source is between tiles.
+   * - CTRL.FLUSH set with RUN = 0
+     - The flush waits, with ``tready`` low, until RUN is 1.
+   * - STATUS W1C write in the cycle the same bit is set
+     - The set wins, so the bit reads 1 and no event is lost.
+   * - Weight access during a tile or a clear
+     - ERROR, memory unchanged. The tile uses the weights it had.
+   * - Weight access in IDLE while a point is offered
+     - The access started first finishes first. A tile start waits for a
+       weight access in progress (``tready`` rises a few cycles later), and a
+       weight access that arrives after the tile has started ends with ERROR.
+   * - AHB access during a core reset
+     - Register and weight accesses end with ERROR and have no effect.
+       Unmapped addresses answer OKAY as usual.
+   * - AHB access just after a core reset
+     - An access that started while the core was in reset ends with ERROR,
+       even if the reset ended during it. An access that starts after the
+       bridge has seen the reset end is served. The bridge sees the end up to
+       three ``hclk`` cycles after the core does, so a retry may get ERROR
+       once more. During the clear that follows the reset, registers are
+       served and weight accesses end with ERROR.
+   * - ``hresetn`` during an access
+     - The access is abandoned and the master gets no response for it. A
+       write that had already been passed to the core may still be done with
+       its own address and data, and is never done with other values. A read
+       has no effect. The core registers are not reset.
+   * - AHB access in the first cycle after ``hresetn`` ends
+     - Served. If a core access from before the reset is still crossing, the
+       new access gets wait states until that one has finished.
+   * - Overflow that comes back after TLAST
+     - The tile aborts. No further point is dropped, so the next tile is not
+       touched. ``tready`` stays low from then until firmware clears ABORT.
+   * - Overflow before TLAST
+     - The rest of the tile is taken and dropped up to and including TLAST,
+       then the engine stops as above.
+   * - Two aborts in a row
+     - Each abort stops the engine with ABORT = 1, and the next tile can only
+       start once firmware has cleared ABORT, so firmware sees every abort on
+       its own. TILE_COUNT tells which tile was the last one taken.
+   * - Voxel order within a tile
+     - Free. The testbench compares by key.
+   * - Voxel order across tiles
+     - Every voxel of a tile leaves before any point of the next tile is
+       taken.
+   * - Point offered during CLEAR
+     - Not taken (``tready`` low). It is taken once the clear has ended and
+       the conditions for a tile start hold. After a core reset that needs
+       firmware to set RUN.
+   * - Point offered in the cycle ``core_rst_n`` asserts
+     - The synchronized reset reaches the ports two ``core_clk`` edges after
+       ``core_rst_n`` falls. A point taken at one of those two edges belongs
+       to the interrupted tile and is lost with it. From the next cycle on,
+       ``tready`` is low.
+   * - Beat pending when ``core_rst_n`` asserts
+     - As for points, a beat may still be taken at the next two edges. Then
+       ``m_axis_vox_tvalid`` falls, and the voxel in flight may end without
+       its fourth beat (no ``tlast``). The consumer drops such a voxel.
+   * - Source in mid-tile after a core reset
+     - The engine does not take points until firmware sets RUN. Firmware sets
+       FLUSH with RUN, so that the rest of the interrupted tile is dropped up
+       to its TLAST, and then sends the tile again.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Engine and streams
+     - Register bus
+   * - ``core_rst_n`` alone
+     - The tile in flight is lost. Every register returns to its reset value
+       (RUN = 0). ``tready`` and ``m_axis_vox_tvalid`` are low during the
+       reset. After it, the engine clears every bank directory (PHASE = CLEAR,
+       BUSY = 1, at least 256 cycles) and then goes to IDLE.
+     - Bridge unaffected. Core accesses end with ERROR as described above.
+       ``irq`` falls because the status bits are cleared.
+   * - ``hresetn`` alone
+     - Unaffected. A tile in flight completes and the status bits keep their
+       values.
+     - The bridge returns to idle with ``hreadyout`` high and OKAY. The
+       access in progress is abandoned as described above. ``irq`` is valid
+       again within three ``hclk`` cycles after release.
+   * - Both
+     - As ``core_rst_n`` alone.
+     - As ``hresetn`` alone, and then as after a core reset.
+
+While a reset is asserted, no port accepts a transfer for the logic behind it:
+the stream ports keep ``tready`` and ``tvalid`` low, and the bridge keeps
+``hreadyout`` high and ignores transfers, as AMBA requires during reset.
