@@ -51,11 +51,11 @@ macro_lefs = $(foreach macro,$(call design_macros,$(1)),\
 	$(if $(filter $(macro),$(PARTITIONS)),$(wildcard $(BUILD)/flow/abstract/$(macro).lef),$(PLATFORM_DIR)/lef/$(macro).lef))
 blackboxes = $(filter $(PARTITIONS),$(call design_macros,$(1)))
 
-# Tool command lines
-include tools/flow.mk
-
 # Floorplan, placement and views
 include flow/flow.mk
+
+# Tool command lines
+include tools/flow.mk
 
 # Protocol models, outside CI
 -include model/murphi/model.mk
