@@ -1,0 +1,722 @@
+Plan
+====
+
+Porgy-VFE turns lidar points into voxel features. A tile of up to 2,048
+points is read twice. Pass 1 quantizes every point to a 24-bit voxel key,
+inserts it into one of four voxel banks and sums its coordinates there. After
+a sweep has turned the sums into means, pass 2 reads every point again from
+the point store, builds seven INT8 features from the point and the mean of its
+voxel, runs them through a 7-to-32 linear layer and merges the 32 channels
+into the voxel by scatter-max. The voxels then drain out with their keys. The
+design is in ASAP7 at 1.0 GHz and has three levels: the top ``porgy_vfe``, the
+bank partition ``vfe_bank`` (placed four times as ``u_bank0`` to ``u_bank3``)
+and the encoder partition ``vfe_encoder`` (``u_encoder``).
+
+What is seen at the ports and registers is in :doc:`interface`. This page
+explains how the design meets it, and gives the sizes and budgets that the
+layout and the testbench use.
+
+Tile flow
+---------
+
+The top's phase controller runs one phase at a time and starts a phase only
+when every unit has retired the one before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Phase
+     - Work
+     - Ends when
+   * - IDLE
+     - Clock gates closed except for the control unit, the input stage's valid
+       flop and the AHB bridge.
+     - RUN = 1, ABORT = 0, FLUSH = 0 and a point is offered
+   * - PASS1
+     - Quantize, hash, insert into the banks, accumulate sums and counts,
+       store every point with its bank and slot.
+     - TLAST taken, every insert back and written to the point store
+   * - SWEEP
+     - Every bank divides its sums by the counts, all banks at once.
+     - every bank has pulsed ``sts_done``
+   * - PASS2
+     - Read each point, read its voxel mean, encode, send four feature updates.
+     - every update has reached its bank and every bank reports idle
+   * - DRAIN
+     - Ask each bank in turn for its voxels, two requests in flight, and send
+       four beats per voxel.
+     - every bank has answered DRAIN_EMPTY and the last beat has left
+   * - CLEAR
+     - Invalidate every directory entry and the occupancy vectors. Runs only
+       after a core reset or an aborted tile.
+     - every bank has pulsed ``sts_done``
+
+When a tile starts, the control unit copies the committed configuration into
+the tile copy, counts the tile in TILE_COUNT and opens the clock gates. The
+input stage raises ``tready`` once its clock has run for two cycles. In a
+normal tile the drain invalidates each directory entry as it sends the voxel,
+so the banks are empty at the end of the drain and no clear is needed between
+tiles.
+
+An abort is caused by a directory overflow or by a 2,049th point. If TLAST has
+not been taken yet, the input stage takes and drops the rest of the tile up to
+and including TLAST. Once every insert in flight has come back, CLEAR runs,
+then ABORT is set and the engine waits with ``tready`` low until firmware
+clears it. No voxel of an aborted tile is sent.
+
+The phase controller never ends pass 2 on an ``sts_busy`` level that is older
+than its last update. An update needs two edges to reach the bank's input
+register, and the bank's ``sts_busy`` needs two more to come back, so the
+controller ignores ``sts_busy`` until the encoder and the update path have been
+quiet for at least four cycles. The message model found the case that this
+rule closes (see Protocol models).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Unit
+     - Level
+     - Job
+   * - Input stage
+     - top, west
+     - AXI4-Stream slave for points, tready control, drop mode for aborts and
+       FLUSH
+   * - Quantizer and hash
+     - top, west
+     - key from origin and reciprocal voxel size, bank and home slot by XOR
+       hash
+   * - Point store
+     - top, west
+     - two 2048x39 macros with each point's coordinates, intensity, bank and
+       slot
+   * - Pass 2 sequencer
+     - top, west and spine
+     - reads the point store in index order, one point every 32/C cycles, and
+       sends it to the issue register at the hub
+   * - Crossbar
+     - top, spine
+     - one slice under each bank's port edge, steering inserts, mean reads,
+       updates and drain requests by phase and bank, with credits per bank
+   * - Drain
+     - top, hub and spine
+     - DRAIN_NEXT requests, beat buffer with reserved room, AXI4-Stream master
+       on the east edge
+   * - Control
+     - top, hub
+     - phase controller, clock enables, status events
+   * - Host interface
+     - top, hub
+     - AHB-Lite bridge on ``hclk``, clock crossing, register file, weight
+       window forwarding
+   * - Directory
+     - bank
+     - 256x34 macro, coalesced chaining, occupancy vector, lowest free slot
+   * - Accumulator
+     - bank
+     - 256x128 macro, sums and count per slot, sweep to means, mean-read port
+   * - Feature store
+     - bank
+     - four 256x128 macros, eight INT16 channels per macro, scatter-max merge
+       beside each macro
+   * - Feature builder
+     - encoder
+     - seven INT8 features with shifts and saturation
+   * - Linear layer
+     - encoder
+     - C lanes of 7 INT8 products plus bias, ReLU, shift, INT16 saturation
+   * - Weight store
+     - encoder
+     - two 64x256 macros, eight weight sets, biases loaded into registers at
+       the start of pass 2
+
+The unit notes are :doc:`top`, :doc:`bank`, :doc:`encoder` and :doc:`host`.
+C is ``CHANNELS_PER_CYCLE`` in the RTL package (4, and 2 or 8 allowed).
+
+Throughput
+----------
+
+The requirements allow 5 + 32/C cycles per point for a whole tile on the
+sustained workload. The budget below is for a full tile of 2,048 points with
+1,024 voxels, the most the banks can hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 12 12 12
+
+   * - Phase
+     - Cycles per tile
+     - Per point
+     - C = 2
+     - C = 4
+     - C = 8
+   * - Pass 1
+     - about 2,300
+     - 1.12
+     - 1.12
+     - 1.12
+     - 1.12
+   * - Sweep (3 per slot, 256 slots)
+     - 768
+     - 0.38
+     - 0.38
+     - 0.38
+     - 0.38
+   * - Pass 2
+     - 2,048 x 32/C
+     - 32/C
+     - 16.0
+     - 8.0
+     - 4.0
+   * - Drain (4 per voxel)
+     - 4,096
+     - 2.0
+     - 2.0
+     - 2.0
+     - 2.0
+   * - Tile start, phase changes, pipeline tails
+     - about 100
+     - 0.05
+     - 0.05
+     - 0.05
+     - 0.05
+   * - Total
+     -
+     -
+     - 19.55
+     - 11.55
+     - 7.55
+   * - Limit 5 + 32/C
+     -
+     -
+     - 21
+     - 13
+     - 9
+
+Every C keeps about 1.45 cycles per point in hand. Pass 1 takes one point per
+cycle when the points spread over the banks, and a bank takes one insert every
+two cycles. A tile whose points all fall into one bank takes 2 cycles per point
+in pass 1, which still fits (12.4 at C = 4). The drain reaches 4 cycles per
+voxel only with two DRAIN_NEXT in flight per bank, because one request takes
+about six cycles to bring back its first beat.
+
+Bank protocol
+-------------
+
+Each bank has a request channel and a response channel of 128 data bits, and a
+separate mean-read lane so that updates never delay a mean read.
+
+* INSERT and DRAIN_NEXT travel under credits. The crossbar holds
+  ``BANK_QUEUE_DEPTH`` (4) credits per bank, spends one per request and gets
+  one back with every ``req_credit`` pulse.
+* UPDATE needs no credit. Updates to one bank address different macros in
+  turn, and one macro sees at most one update every 32/C cycles.
+* Responses have no backpressure. The front end reserves a place in its
+  response buffer before it sends an INSERT, and the drain reserves four beats
+  before it sends a DRAIN_NEXT.
+* A DRAIN_NEXT is answered by four DRAIN_BEATs of the bank's lowest valid slot
+  in consecutive cycles, or by one DRAIN_EMPTY.
+* ``ctl_phase`` and the requests reach the bank through the same number of
+  registers, so a request sent after a phase change never arrives before it.
+
+Inserts pass the directory in order, and a lookup waits behind every directory
+write of the insert before it. The directory serves one insert at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Insert
+     - Directory cycles
+     - Example
+   * - new key, home slot free
+     - 1
+     - first point of a voxel
+   * - key found at chain position i (home is 0)
+     - 2 + i
+     - 2 at home
+   * - new key after a chain of L entries
+     - L + 3
+     - 4 behind a foreign home entry
+   * - overflow after a chain of L entries
+     - L + 2
+     -
+
+The accumulator takes an insert at most every other cycle, so a bank never
+serves more than one insert per two cycles. The credit loop (slice register,
+bank input register, queue, ``req_credit`` register, top register) is about six
+cycles, so three credits cover the sustained rate and the fourth absorbs a
+chain step. Longer chains fill the queue and hold ``tready`` low. Nothing is
+lost.
+
+Memory layouts
+--------------
+
+.. list-table:: Point store, two 2048x39 macros, address = point index
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Macro
+     - Bits
+     - Content
+   * - A
+     - [15:0]
+     - x, written when the insert leaves
+   * - A
+     - [31:16]
+     - y
+   * - B
+     - [15:0]
+     - z, written when INSERT_DONE returns
+   * - B
+     - [23:16]
+     - intensity
+   * - B
+     - [25:24]
+     - bank
+   * - B
+     - [33:26]
+     - slot
+
+Bits [38:32] of A and [38:34] of B are unused.
+
+.. list-table:: Directory, 256x34 per bank, address = slot
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Content
+   * - [33]
+     - valid
+   * - [32:9]
+     - key
+   * - [8]
+     - link valid
+   * - [7:0]
+     - link, the next slot of the chain
+
+The accumulator (256x128 per bank, address = slot) holds Sx, Sy and Sz (32-bit
+signed sums of the raw coordinates) and the count N (12 bits) in pass 1. The
+sweep writes the means Mx, My and Mz (INT16, S/N truncated toward zero) over
+the sums. The bit positions are in :doc:`bank`.
+
+Feature macro m (0 to 3, 256x128 per bank, address = slot) holds channels 8m
+to 8m+7 of every voxel, channel 8m+j as INT16 in bits [16j+15:16j], the same
+layout as the update and the output beat. A new voxel's four rows are written
+with zeros in pass 1.
+
+The weight store has two 64x256 macros W0 and W1, with eight weight sets of
+eight rows. For set S:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Row
+     - Content
+   * - W0 8S+k, k = 0 to 3
+     - channels 8k to 8k+3. Channel j of the row uses bits [56j+55:56j], and
+       its weight for feature i is the INT8 in bits [56j+8i+7:56j+8i].
+       Bits [255:224] are unused.
+   * - W1 8S+k, k = 0 to 3
+     - channels 8k+4 to 8k+7, same layout
+   * - W0 8S+4
+     - INT16 biases of channels 0 to 15, channel j in bits [16j+15:16j]
+   * - W0 8S+5
+     - INT16 biases of channels 16 to 31
+   * - W0 8S+6, 8S+7, W1 8S+4 to 8S+7
+     - unused
+
+Mean-read round trip
+--------------------
+
+A mean read goes from the issue register at the hub to the bank and back to
+the encoder through six registers. The count is the same for every bank,
+because every bank's port edge lies on the spine at the same distance from the
+crossbar's centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - issue register
+     - spine, at the hub
+   * - 1
+     - crossbar slice, request side
+     - spine, under the bank
+   * - 2
+     - bank input port register
+     - bank, spine edge
+   * - 3
+     - accumulator macro captures the address
+     - bank, hub end
+   * - 4
+     - bank output port register (``mrd_mean``)
+     - bank, spine edge
+   * - 5
+     - crossbar slice, response side
+     - spine, under the bank
+   * - 6
+     - encoder input port register
+     - encoder, spine edge
+
+``MEAN_READ_LATENCY`` in the RTL package is 6, against the limit of 8. The
+point record goes from the issue register straight to the encoder's ``pnt_``
+input register at edge 1, and the encoder delays it by
+``MEAN_READ_LATENCY`` - 1 cycles so that point and mean meet. If the farthest
+bank needs a repeater stage, every bank gets it and the parameter becomes 7.
+The round-trip script measures the edges on the routed design.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 / 10 ps
+   * - ``hclk``
+     - 2.5 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - 75 / 10 ps
+
+The modes are ``func`` and ``shift``. Only the AHB bridge, its half of the
+crossing and ``irq`` run on ``hclk``.
+
+``core_rst_n`` is asserted asynchronously. It passes a two-flop reset
+synchronizer (the only asynchronous flops of the design) and then two plain
+``core_clk`` flops, whose output ``core_rst`` is the only signal used for
+synchronous resets, clock-gate enables and ``tready`` gating. So no
+asynchronous edge reaches a port or a synchronous flop. Each partition gets
+``core_rst_n`` from a top register fed by ``core_rst`` and registers it once
+more behind its root gate. Every gate enable is ORed with the reset, so gated
+flops see reset edges.
+
+``hresetn`` is released synchronously to ``hclk`` by the system, and the bridge
+uses it directly as its synchronous reset. A transfer in the first cycle after
+its release is served.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must last until every flop behind it has seen at least one clock edge
+with its reset high, and until every handshake that crosses into the other
+domain has seen it.
+
+.. list-table:: ``core_rst_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``core_clk`` cycles
+   * - reset synchronizer
+     - 2
+   * - two plain flops to ``core_rst``
+     - 2
+   * - top partition reset register
+     - 1
+   * - partition root gate opens (enable through the ICG latch)
+     - 1
+   * - partition reset register behind the gate
+     - 1
+   * - first reset edge at every partition flop
+     - 1
+   * - "core in reset" flag register, two-flop synchronizer and bridge register
+       on ``hclk`` (3 x 2.5 ns)
+     - 8
+   * - total
+     - 16
+
+The top units behind their own gates are covered by the same count (enable
+register, gate, reset edge after ``core_rst``). We double the 16 cycles to cover
+the phase of ``hclk`` against ``core_clk`` and the synchronizer's uncertain
+cycle on both crossings, so the minimum is 32 ``core_clk`` cycles with both
+clocks running.
+
+``hresetn`` must be low for at least 2 ``hclk`` cycles. The first edge clears
+the bridge's state and its request flop. The second registers ``hreadyout``
+high and OKAY from the cleared state, so the master sees an idle slave in the
+first cycle after release. The bridge then waits for a crossing left over from
+before the reset to finish before it starts a new one.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone loses the tile in flight, returns every register to its
+reset value and runs CLEAR before IDLE. The bridge keeps running and answers
+every core access that overlaps the reset with ERROR. An ``hresetn`` alone
+resets only the bridge. The engine, the registers and the tile in flight are
+unaffected, and a write that had already crossed is done with its own address
+and data (the holding registers have no reset). The interface page gives the
+outcome at the ports for each case.
+
+No port accepts a transfer while the logic behind it is in reset. ``tready``
+and ``m_axis_vox_tvalid`` are gated with ``core_rst``, core accesses end with
+ERROR while the core is in reset, and the bridge answers nothing while
+``hresetn`` is low.
+
+Clock gating and skew
+~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has one clock gate right at its clock pin and no ungated flop.
+The top has a gate in front of the front end, the point store, the crossbar
+and the drain. The control unit, the input stage's valid flop and the host
+interface run on the ungated clock. The enables are registers in the control
+unit on the ungated clock, ORed with ``core_rst``, and reach a partition's gate
+through ``ctl_clk_en`` with no logic other than that OR. They rise at least two
+cycles before the first request, so the tree is running when work arrives.
+
+The core clock enters at the south edge under the hub and runs north to the
+root at the die centre on the spine, then along the spine to each partition's
+clock pin in the middle of its spine edge. Skew across all core registers of
+all levels, SRAM clock pins included, is held to 100 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Skew
+   * - inside each partition
+     - 40 ps
+   * - top, balanced against each partition's insertion delay
+     - 40 ps
+   * - spread between corners
+     - 20 ps
+   * - total
+     - 100 ps
+
+The skew script checks the total on the routed design, and every level's
+sign-off run checks its own share.
+
+Floorplan
+---------
+
+The die is about 430 um by 290 um (1.5:1). A horizontal spine of top logic,
+about 20 um tall, runs across the die at mid height and carries the crossbar.
+The four banks stand above and below it, two on each side of the hub, with
+their port edges on the spine, so every bank is the same distance from the
+crossbar's centre. Points enter at the west end of the spine and features leave
+at its east end.
+
+.. code-block:: text
+
+   +--------+-------------+--------------+--------------+
+   | front  | u_bank0 R0  | u_encoder    | u_bank2 MY   |
+   | end    | macros N    | pins S       | macros N     |
+   | and    | pins S      |              | pins S       |
+   | point  +==== spine: crossbar slices, issue register, clock root ====+
+   | store  | u_bank1 MX  | drain,       | u_bank3 R180 |
+   |        | pins N      | control, AHB | pins N       |
+   |        | macros S    | clock entry  | macros S     |
+   +--------+-------------+--------------+--------------+
+    points in (west)        AHB, clocks, scan (south)    features out (east)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Region
+     - First size
+     - Contents
+   * - Front end
+     - 71 x 290 um
+     - input stage, quantizer, hash and pass 2 sequencer in a strip along the
+       west edge, both point-store macros east of it in R0, each with a 10 um
+       channel in front of its pins
+   * - Bank
+     - 135 x 136 um
+     - five 256x128 macros in a row on the edge away from the spine, the
+       directory at the hub end, a merge channel on the pin side of each
+       feature macro, logic and all pins along the spine edge
+   * - Spine
+     - full width x 20 um
+     - crossbar slices, shared buses, issue register, clock root, drain output
+       stage at the east end
+   * - Hub
+     - about 86 x 136 um each side
+     - encoder partition above the spine, drain, control, host interface and
+       the clock, reset and test pins below
+   * - Channels
+     - at most 12 um
+     - between the front end, the banks and the hub
+
+No horizontal top signal can cross a partition, because M7 runs vertically and
+M8 carries power. So every east-west bus runs in the spine and every
+partition's pins face it. The bank copies are mirrored so that every port edge
+lies on the spine and every directory and accumulator sits at the hub end.
+
+The first sizes come from estimated cell areas. They are recomputed from the
+first synthesis:
+
+.. math::
+
+   A_p = \frac{N_p \, a_{cell} + \sum A_{macro}}{U_p}, \qquad
+   W_p = \frac{A_p}{H_p}
+
+with :math:`N_p` the cell count of partition p, :math:`a_{cell}` the mean cell
+area from synthesis (0.14 um\ :sup:`2` with scan as the first estimate),
+:math:`A_{macro}` the macro areas with their halos, :math:`U_p` 0.54 for the
+bank and 0.55 for the encoder, and :math:`H_p` the height set by the macro row
+and the logic band (136 um). The die height is then
+:math:`H = 2 H_{bank} + H_{spine}`, here 2 x 136 + 20 = 292 um, and the
+width :math:`W = 1.5 H`, about 435 um. The front end and the hub take the width
+that the banks and channels leave. The flow settings hold the outline in use
+(444.5 x 297.0 um, 1.497:1).
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered on both sides, so each crossing is one
+register-to-register path of one 1.0 ns cycle. Budgets count from the mean
+clock arrival at the registers. After the 30 ps setup uncertainty, 970 ps are
+shared as 600 ps for the top and 400 ps for the partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part of the path
+     - Top side (600 ps)
+     - Partition side (400 ps)
+   * - clock-to-output of the launching register
+     - about 50 ps
+     - about 50 ps
+   * - wire and buffers, spine slice to pin (up to about 250 um)
+     - about 375 ps
+     -
+   * - pin to port register (up to about 50 um)
+     -
+     - about 100 ps
+   * - setup
+     - about 20 ps
+     - about 20 ps
+   * - skew share
+     - 40 ps
+     - 40 ps
+   * - margin
+     - about 115 ps
+     - about 190 ps
+
+A partition input therefore gets an input delay of 600 ps and a partition
+output an output delay of 600 ps, leaving 400 ps inside. ``ctl_clk_en`` and
+``core_rst_n`` get 500 ps, because the root gate is clocked ahead of the
+registers by the depth of the tree behind it.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals and power on M1 to M6, with their power pins on
+horizontal M6 straps. The top routes signals up to M7. Because M6 and M8 both
+run horizontally, the top places vertical M7 power straps over every partition,
+at most about 30 um apart, crossing every M6 strap of the partition below. M8
+and M9 form the top mesh. The package is modelled as bumps on a 50 um grid for
+each rail, each a 16 um pad on the M9 straps, and these pads are the sources of
+the IR analysis.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add: 2% for the top (from the bumps to every partition pin and top
+cell) and 1% inside each partition (from its M6 pins). The SRAM loads for the
+analysis are 3.0 mW per 256x128, 1.2 mW per 256x34, 2.5 mW per 64x256 and
+3.5 mW per 2048x39, 76.8 mW in all. The IR sum script adds each partition's
+worst drop to the top's drop at that partition's pins.
+
+Cell mix and idle power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At most 25% of the cells may be SLVT. Synthesis may use all three threshold
+flavours, reports the share of each after every run, and is held to the limit
+there and at sign-off. Idle standard-cell power,
+with clocks running and no tile in flight, must be at most 15% of full load.
+In idle only the control unit, the input stage's valid flop, the host
+interface and the clock tree up to the gates are clocked, which we estimate at
+about 5% of full load. The sustained workload marks a full-load window and an
+idle window for the power analysis.
+
+Protocol models
+---------------
+
+The bank protocol was model-checked in Murphi before the bank RTL, at the
+smallest sizes at which requests collide. ``make model`` runs both models with
+four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - Model
+     - Size
+     - States
+     - Run time
+   * - message model
+     - 2 banks, 2 credits each, 4 points per tile, 4 keys, 2 slots per bank,
+       2 INSERT_DONE places, 8 beat places, tiles in a loop
+     - 2.5 million
+     - about 1 minute
+   * - insert model
+     - 1 bank, 4 slots, 5 keys on 3 home slots, 7 inserts, queue of 4
+     - 3.5 million
+     - 20 s to 1 minute
+
+The message model (``bank_protocol.m``) has the crossbar, two banks and the
+phase controller exchanging messages: inserts under credits, INSERT_DONE with
+reserved room, mean reads, updates, DRAIN_NEXT with two in flight and four
+beats, phase changes, abort and clear. A message that a state does not expect
+is an error. It checks credit conservation, reserved response room, that no
+insert or voxel is lost or duplicated, that every drained voxel carries the
+merge of all its points, that the banks are empty at each tile start, and that
+every tile returns to idle (no deadlock). It leaves out the bank internals
+(an insert is one step), the four update macros (one update per point), the
+2,049th-point abort, FLUSH and resets.
+
+The insert model (``bank_insert.m``) runs one bank cycle by cycle: the
+single-port directory with its read data valid for one cycle, coalesced
+chaining with the lowest free slot, the occupancy vector, the registered slot
+finder, the one-entry hand-off register and the accumulator's four stages
+(read, capture, add into the held row, write). Three keys share one home slot,
+and a fourth key's home is a slot that the chain takes. It checks one slot per
+key, never two keys in a slot, that every voxel is reachable from its home
+slot, that the count of each key equals its inserts, that answers leave in
+insert order, and that work pending never waits more than three cycles. It
+leaves out the sums (the count stands for them), the feature row zeroing, the
+sweep, the drain and the clear.
+
+What the models found:
+
+* Pass 2 may not end on a stale ``sts_busy``. In the first message model the
+  controller sampled the banks idle while the last update was still on its way
+  and started the drain, and a voxel left without its last merge. Since then
+  the controller ignores ``sts_busy`` until its last request has reached the
+  bank (the four-cycle rule in the tile flow). Bench case
+  ``pass2_last_update``: the last point of a tile is the only point of its
+  voxel, in the bank drained first.
+* The accumulator needs its held-row bypass. An insert reads its row two
+  cycles after the insert ahead of it, one cycle before that insert writes.
+  Without the bypass, three points of one new voxel back to back lose a count.
+  Bench case ``voxel_back_to_back``: several points of one voxel in
+  consecutive beats, into one bank.
+* A lookup must wait for the link write of the insert before it. A variant
+  that kept the link write in a register and let the next lookup go first put
+  one key into two slots with the sequence A, B, B on one home slot, which is
+  the case of finding DR-4. Bench case ``chain_back_to_back``: two points of a
+  new key back to back behind a home slot taken by another key.
+* The mean read must travel with ``ctl_phase``. The first message model let a
+  mean read overtake the PASS2 phase change. In the design both take the same
+  number of registers, so the model now sends them on one ordered path.
+
+The models also showed what is not needed: the registered slot finder's result
+is never stale when the directory uses it in pass 1, and the drain never sees
+a response without its reserved room.
