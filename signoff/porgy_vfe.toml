@@ -39,6 +39,32 @@ name = "vfe_bank"
 [[macro]]
 name = "vfe_encoder"
 
+# Clock and reset crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the core reset port is asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_bridge.request*"]
+reason = "the bridge's request level, two flops on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_regs.acknowledge*", "u_host.u_regs.irq_level*", "core_rst$*"]
+reason = "the acknowledge, the interrupt level and the core-in-reset flag, two flops each on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_bridge.hold_*"]
+reason = "the held address, direction and write data stand still while the request is up, and the core reads them only once the request has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_regs.hold_rdata*", "u_host.u_regs.hold_error*"]
+reason = "the held read data and error stand still while the acknowledge is up, and the bridge reads them only once the acknowledge has crossed"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
