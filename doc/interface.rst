@@ -283,14 +283,15 @@ without wait states.
 
 ``irq`` is the level (``STATUS.ABORT`` and ``INT_ENABLE[0]``) or
 (``STATUS.DONE`` and ``INT_ENABLE[1]``), synchronized into ``hclk``. It follows
-a change of those bits within three ``hclk`` cycles.
+a change of those bits within one ``core_clk`` cycle and three ``hclk``
+cycles.
 
 Registers
 ---------
 
 Offsets are byte addresses. Reads of write-only fields and of reserved bits
 return 0, and writes to read-only registers and reserved bits are ignored with
-OKAY. Unmapped addresses in 0x0000-0x7FFF and 0x8800-0xFFFF read 0 and ignore
+OKAY. Unmapped addresses in 0x0000-0x7FFF and 0x9000-0xFFFF read 0 and ignore
 writes, with OKAY. Every register is reset by the core reset, not by
 ``hresetn``.
 
@@ -378,7 +379,7 @@ writes, with OKAY. Every register is reset by the core reset, not by
      - WO
      - 
      - [0] writing 1 commits the staging registers, reads 0
-   * - 0x8000-0x87FF
+   * - 0x8000-0x8FFF
      - weights
      - RW in IDLE
      - not reset
@@ -471,7 +472,7 @@ Weight memory
 ~~~~~~~~~~~~~
 
 The window holds two memories of 64 rows of 256 bits. Word w (0 to 7) of row
-r (0 to 63) of memory m (0 or 1) is at 0x8000 + m * 0x400 + r * 0x20 + w * 4
+r (0 to 63) of memory m (0 or 1) is at 0x8000 + m * 0x800 + r * 0x20 + w * 4
 and holds row bits [32w+31:32w]. The row layout is in the plan (memory
 layouts). A word write is a read-modify-write of its row, so the other seven
 words are kept. The memories are not cleared by any reset.
@@ -525,7 +526,11 @@ memory or port, and says where the order is free.
        weight access that arrives after the tile has started ends with ERROR.
    * - AHB access during a core reset
      - Register and weight accesses end with ERROR and have no effect.
-       Unmapped addresses answer OKAY as usual.
+       Unmapped addresses answer OKAY as usual. The bridge sees a reset up to
+       three ``hclk`` cycles late, so an access whose core side had already
+       finished when the reset asserted can still end with OKAY. Its read data
+       is then the value read before the reset, and its write took effect
+       before the reset.
    * - AHB access just after a core reset
      - An access that started while the core was in reset ends with ERROR,
        even if the reset ended during it. An access that starts after the
