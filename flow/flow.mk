@@ -82,5 +82,6 @@ abstract-%:
 
 # Floorplan check
 .PHONY: check-floorplan
-check-floorplan: $(addprefix defs-,$(FLOW_PARTITIONS))
-	python3 $(FLOW_ROOT)/flow/scripts/check_floorplan.py --work $(FLOW_WORK) $(FLOW_PARTITIONS)
+FLOW_CHECK_LEVELS ?= $(FLOW_PARTITIONS)
+check-floorplan:
+	python3 $(FLOW_ROOT)/flow/scripts/check_floorplan.py --work $(FLOW_WORK) $(FLOW_CHECK_LEVELS)

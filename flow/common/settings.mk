@@ -16,7 +16,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/common/macros.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/common/pins.tcl
+export PRE_IO_PLACEMENT_TCL ?= $(FLOW_DIR)/common/pins.tcl
 export PLACE_PINS_ARGS ?= -min_distance 4 -min_distance_in_tracks
 export PLACE_DENSITY_LB_ADDON ?= 0.20
 export GPL_TIMING_DRIVEN = 1

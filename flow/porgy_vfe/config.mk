@@ -15,17 +15,23 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                          $(FLOW_WORK)/abstract/vfe_encoder_slow.lib
 
 # Outline
-# 8232 sites by 1100 rows (444.5 x 297.0 um, 1.497:1), with one row kept free
+# 8393 sites by 1119 rows (453.2 x 302.1 um, 1.500:1), with one row kept free
 # at the top and bottom edges
-export DIE_AREA  = 0 0 444.528 297.0
-export CORE_AREA = 0 0.27 444.528 296.73
+export DIE_AREA  = 0 0 453.222 302.13
+export CORE_AREA = 0 0.27 453.222 301.86
 export FLOOR_MACROS = fakeram7_2048x39
 export FLOOR_BLOCKS = vfe_bank vfe_encoder
 export FLOOR_MACRO_PLAN = $(FLOW_DIR)/porgy_vfe/macros.tcl
 export FLOOR_FRONT_END = 71.0
 export FLOOR_STORE_CHANNEL = 10.0
-export FLOOR_SPINE = 20.0
+export FLOOR_SPINE = 40.0
 export FLOOR_SCAN_CHAINS = core_clk 4 hclk 1
+
+# Placement
+# The unit regions leave the placer's lower bound of density meaningless, so
+# the top takes a fixed target.
+export PLACE_DENSITY_LB_ADDON =
+export PLACE_DENSITY = 0.50
 
 # The core clock enters under the hub, everything else by interface.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/porgy_vfe/pins.tcl

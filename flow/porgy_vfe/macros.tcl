@@ -38,3 +38,38 @@ put_macro $south_west $west [expr { $spine_bottom - $bank_height }] MX
 put_macro $north_east $east $spine_top MY
 put_macro $south_east $east [expr { $spine_bottom - $bank_height }] R180
 put_macro $encoder $hub $spine_top R0
+
+# Unit regions
+# Each crossbar slice is held in the half of the spine under its bank. Without
+# that the placer pulls the slices toward the front end, which feeds all four,
+# and the bank requests cross the die twice. Flat synthesis keeps hierarchical
+# names on registers only, so the regions hold the registers and the logic
+# follows them.
+proc unit_region { name pattern x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [string map {\\ {}} [$inst getName]]] } {
+      $group addInst $inst
+      incr members
+    }
+  }
+  utl::info FLW 904 "Region $name: $members registers."
+}
+
+set spine_middle $middle
+set slice_spans [list \
+  [list $west $spine_middle [expr { $west + $bank_width }] $spine_top] \
+  [list $west $spine_bottom [expr { $west + $bank_width }] $spine_middle] \
+  [list $east $spine_middle [expr { $east + $bank_width }] $spine_top] \
+  [list $east $spine_bottom [expr { $east + $bank_width }] $spine_middle]]
+foreach bank $banks span $slice_spans {
+  regexp {(\d+)$} [$bank getName] -> index
+  unit_region slice$index "u_xbar.g_slice\\\[$index\\\].*" {*}$span
+}
+

@@ -14,7 +14,7 @@ TARGETS = {
     "vfe_encoder": {"utilization": 55.0, "chains": 4, "pin_edge": "bottom", "max_layer": "M6"},
     "porgy_vfe": {"chains": 5, "max_layer": "M7", "aspect": 1.5},
 }
-UTILIZATION_TOLERANCE = 1.5
+UTILIZATION_TOLERANCE = 1.0
 HALO_UM = 2.0
 MAX_CHANNEL_UM = 12.0
 TOP_PIN_EDGES = [
@@ -41,6 +41,24 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def netlist_area(path, sizes):
+    cells = 0.0
+    macros = 0.0
+    count = 0
+    with open(path) as netlist:
+        for match in re.finditer(r"^\s*(\w+)\s+\\?\S+\s*\(", netlist.read(), re.MULTILINE):
+            master = match.group(1)
+            if master not in sizes:
+                continue
+            area = sizes[master][0] * sizes[master][1]
+            if master.startswith("fakeram") or master.startswith("vfe_"):
+                macros += area
+            else:
+                cells += area
+                count += 1
+    return count, cells, macros
+
+
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}}
     section = None
@@ -54,9 +72,13 @@ def read_def(path):
         for x, y, count, step in re.findall(r"ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+)", body)
     ]
     components = body[body.index("\nCOMPONENTS"):body.index("END COMPONENTS")]
-    for name, master, x, y, orient in re.findall(
-            r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", components):
-        design["components"][name.replace("\\", "")] = (master, float(x) / units, float(y) / units, orient)
+    for entry in components.split(";"):
+        match = re.search(r"- (\S+) (\S+)", entry)
+        if not match:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", entry)
+        x, y, orient = (float(place.group(1)) / units, float(place.group(2)) / units, place.group(3)) if place else (0.0, 0.0, None)
+        design["components"][match.group(1).replace("\\", "")] = (match.group(2), x, y, orient)
     pins = body[body.index("\nPINS"):body.index("END PINS")]
     for entry in pins.split(";"):
         match = re.search(r"- (\S+) \+ NET", entry)
@@ -117,7 +139,6 @@ def check_level(level, work, flow_dir, sizes):
     targets = TARGETS[level]
     results = os.path.join(work, "results", "asap7", level, "base")
     settings = read_settings(os.path.join(flow_dir, level, "config.mk"))
-    floorplan = read_def(os.path.join(results, "2_floorplan.def"))
     placed = read_def(os.path.join(results, "3_place.def"))
     die = placed["die"]
     core = [float(v) for v in settings["CORE_AREA"].split()]
@@ -127,10 +148,10 @@ def check_level(level, work, flow_dir, sizes):
     check.expect(settings.get("MAX_ROUTING_LAYER") == targets["max_layer"],
                  f"top routing layer {settings.get('MAX_ROUTING_LAYER')}, limit {targets['max_layer']}")
 
-    # Starting utilization: cells and macros of the floorplan over the core
+    # Starting utilization: cells and macros of the synthesized netlist over the core
     if "utilization" in targets:
-        used = sum(sizes[m][0] * sizes[m][1] for m, *_ in floorplan["components"].values() if m in sizes)
-        utilization = 100.0 * used / core_area
+        _, cells, macro_area = netlist_area(os.path.join(results, "1_2_yosys.v"), sizes)
+        utilization = 100.0 * (cells + macro_area) / core_area
         check.expect(abs(utilization - targets["utilization"]) <= UTILIZATION_TOLERANCE,
                      f"starting utilization {utilization:.1f}%, target {targets['utilization']:.0f}%")
 
@@ -159,7 +180,7 @@ def check_level(level, work, flow_dir, sizes):
             check.expect(not overlaps(macros[a], macros[b]), f"{a} and {b} do not overlap")
     cells_in_halo = 0
     for name, (master, x, y, orient) in placed["components"].items():
-        if name in macros or master not in sizes:
+        if name in macros or master not in sizes or orient is None:
             continue
         box = footprint(sizes, master, x, y, orient)
         for mx0, my0, mx1, my1, *_ in macros.values():
@@ -179,10 +200,16 @@ def check_level(level, work, flow_dir, sizes):
             if match:
                 facing = match[0][1] >= middle if orient in ("N", "FN") else match[0][3] <= middle
                 check.expect(facing, f"{name} port edge faces the spine")
-        blocks = sorted((box for box in macros.values() if box[4].startswith("vfe_")), key=lambda b: b[0])
-        for a, b in zip(blocks, blocks[1:]):
-            if a[1] < b[3] and b[1] < a[3] and b[0] >= a[2]:
-                check.expect(b[0] - a[2] <= MAX_CHANNEL_UM, f"channel {b[0] - a[2]:.2f} um between {a[4]} and {b[4]}")
+        # Plain channels: front end to the west banks, and between the blocks
+        # above the spine. The hub below the spine holds top logic.
+        front_end = float(settings["FLOOR_FRONT_END"])
+        for name in ("u_bank0", "u_bank1"):
+            gap = macros[name][0] - front_end
+            check.expect(gap <= MAX_CHANNEL_UM, f"channel of {gap:.2f} um between the front end and {name}")
+        north = sorted((box for name, box in macros.items() if box[4].startswith("vfe_") and box[1] >= middle),
+                       key=lambda box: box[0])
+        for a, b in zip(north, north[1:]):
+            check.expect(b[0] - a[2] <= MAX_CHANNEL_UM, f"channel of {b[0] - a[2]:.2f} um between {a[4]} and {b[4]}")
 
     # Pins: edge and layer
     clock = "core_clk"
@@ -190,7 +217,8 @@ def check_level(level, work, flow_dir, sizes):
         edge = edge_of(x, y, die)
         if level == "porgy_vfe":
             wanted = next(e for prefix, e in TOP_PIN_EDGES if name.startswith(prefix))
-            check.expect(edge == wanted, f"pin {name} on the {edge} edge") if edge != wanted else None
+            if edge != wanted:
+                check.expect(False, f"pin {name} on the {edge} edge, wanted {wanted}")
         else:
             ok = edge == targets["pin_edge"] and layer == "M5"
             if not ok:

@@ -12,9 +12,9 @@ read_def $::env(FLOW_DEF)
 
 # Cells, macros and the upper straps; the rails would hide the cells.
 set options {}
-foreach layer {M1 M2 M3 M4 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options [list Layers/$layer false]
 }
 lappend options {Misc/Instances/Pins false}
-save_image -width 700 {*}[concat {*}[lmap option $options { list -display_option $option }]] \
+save_image -width 480 {*}[concat {*}[lmap option $options { list -display_option $option }]] \
   $::env(FLOW_IMAGE)

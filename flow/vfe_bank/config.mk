@@ -13,9 +13,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
 # Outline
-# 2500 sites by 504 rows, with one row kept free at the top and bottom edges
-export DIE_AREA  = 0 0 135.0 136.08
-export CORE_AREA = 0 0.27 135.0 135.81
+# 2461 sites by 484 rows at 54% from the first synthesis, with one row kept
+# free at the top and bottom edges
+export DIE_AREA  = 0 0 132.894 130.68
+export CORE_AREA = 0 0.27 132.894 130.41
 export FLOOR_MACROS = fakeram_256x128 fakeram7_256x34
 export FLOOR_MACRO_PLAN = $(FLOW_DIR)/vfe_bank/macros.tcl
 export FLOOR_PIN_EDGE = bottom

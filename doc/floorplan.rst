@@ -1,0 +1,159 @@
+Floorplan
+=========
+
+Porgy-VFE is laid out around one horizontal spine of top logic. The four voxel
+banks stand above and below it, two on each side of a central hub, and every
+partition turns its port edge to the spine. Points enter at the west end and
+features leave at the east end, so the bulk traffic of every phase runs along
+the spine and never has to cross a partition. The scripts that build it are in
+``flow/``, and ``make floorplan``, ``make place`` and ``make pictures`` run
+them per level (``floorplan-vfe_bank`` and so on).
+
+.. image:: images/porgy_vfe_placed.png
+
+Sizes
+-----
+
+Each partition is sized from its first synthesized netlist, at the starting
+utilization of the requirements (Targets), counting cells and macros over the
+core. ``flow/scripts/size_floorplan.py`` does the sum from the LEF sizes of the
+netlist's cells, so the figures below can be repeated after every new
+synthesis. The synthesis report's own area is not used, because it counts the
+macros by their Liberty area.
+
+=============  =======  ==========  ===========  =========  ============  =================
+Level          Cells    Cells, um2  Macros, um2  Target     Core, um2     Die, um
+=============  =======  ==========  ===========  =========  ============  =================
+vfe_bank       13,729   1,939.0     7,397.5      54%        17,295        132.894 x 130.68
+vfe_encoder    13,286   1,902.7     3,112.2      55%        9,122         70.092 x 130.68
+=============  =======  ==========  ===========  =========  ============  =================
+
+Both partitions are 484 rows tall. The top and bottom rows are left empty, so
+that the rails stay inside the outline, and the core is 482 rows (130.14 um).
+The encoder is as tall as a bank, so the hub above the spine is exactly the
+encoder's width.
+
+The die follows from the blocks. Its width is the front end (71 um), two bank
+columns, the hub and four channels. Its height is two bank rows and the spine.
+With the spine at 40 um (see below) the die is 453.222 x 302.13 um, which is
+1.500 to 1, and the channels come out at 11.6 um, under the 12 um limit of the
+requirements.
+
+Partitions
+----------
+
+The bank's five 256x128 macros and its directory stand in one row along the
+north edge, away from the spine. Every macro has its pins on one long edge on
+M4, and they face each other in pairs across a channel of 13.45 um, which
+holds the merge logic of both. The pairs stand back to back otherwise. From
+west to east the row is:
+
+=====================  ===========  =================================
+Macro                  Orientation  Pins face
+=====================  ===========  =================================
+feature 0              MY           channel 1
+feature 1              R0           channel 1
+feature 2              MY           channel 2
+feature 3              R0           channel 2
+accumulator            MY           channel 3
+directory              R0           channel 3, at the hub end (east)
+=====================  ===========  =================================
+
+Below the row, a band of 46 um along the south edge holds the queue, the
+conflict arbiter and the port registers. All signal pins are on the south edge
+on M5, spaced at least four tracks apart, with ``core_clk`` in the middle of
+the edge. The macros are found by master name, and the accumulator by its
+instance name (``*acc*``).
+
+The encoder's two 64x256 weight macros are stacked in the north-east corner in
+R0, with their pins facing the lanes to the west. A hub of 70 um has no room
+for them side by side with a channel. The encoder's 389 pins share its south
+edge at three tracks apart.
+
+Top
+---
+
+================  ==========================  ===========================================
+Region            Place                       Contents
+================  ==========================  ===========================================
+Front end         x 0 to 71 um, full height   input stage, quantizer, hash, pass 2 sequencer, point store
+Spine             40 um at mid height         crossbar slices, issue register, clock root
+Banks             west and east columns       ``u_bank0`` R0 and ``u_bank2`` MY above, ``u_bank1`` MX and ``u_bank3`` R180 below
+Hub, north        between the bank columns    ``u_encoder`` R0
+Hub, south        between the bank columns    drain, control, AHB bridge
+================  ==========================  ===========================================
+
+The two point-store macros face west (R0) east of a strip of front-end logic,
+each with a 10 um channel in front of its pins. The orientations of the banks
+put every port edge on the spine and every directory and accumulator at the
+hub end. Each crossbar slice is held in the half of the spine under its bank
+by a placement region on its registers. Without it the placer pulled the
+slices into the front end, which feeds all four (see ``runs/top-2.rst``).
+
+The top's pins are placed by interface: ``s_axis_pts_*`` on the west edge,
+``m_axis_vox_*`` on the east edge, and the AHB, interrupt, clock, reset and
+test pins on the south edge, with ``core_clk`` under the centre of the hub.
+
+Spine height
+~~~~~~~~~~~~
+
+No top signal can cross a partition horizontally, since the partitions use M1
+to M6 and M7 runs vertically. Every east-west wire therefore runs in the spine
+on M2, M4 and M6. At 20 um the spine gave 220,649 overflowing global-route
+edges and 19% of the die over capacity, and at 40 um 6,365 and 0.6%
+(``runs/top-3.rst``). The extra height costs 20 um of die height and brings
+the channels from 4.1 to 11.6 um at the same aspect ratio.
+
+Power grid
+----------
+
+The partitions have rails on M1 and M2, straps on M5 (0.12 um every 5.4 um)
+and on M6 (0.288 um every 5.4 um), and their supply pins are the M6 straps.
+The macros' M4 supply bars meet the M5 straps above them.
+
+The top repeats that pattern outside the blocks and adds:
+
+- M7 straps of 0.544 um, one pair every 27 um, over the whole die. Over a
+  partition they are the only way down, and each crosses every M6 pin strap of
+  the partition below. They take about a tenth of the M7 tracks.
+- M8 and M9 straps of 1.6 um every 25 um, the mesh that the bumps feed.
+- V6 and V8 cut arrays at pitches of 0.078 and 0.114 um, because the default
+  arrays break the via spacing rules of the kit's deck.
+
+Taps come from the platform's tap script at 25 um. Channel rows between the
+macros (about 9.5 um) get their taps as end caps.
+
+Scan
+----
+
+After the floorplan every ``DFFHQN`` and ``DFFLQN`` is replaced by the
+``SDFH`` or ``SDFL`` of the same drive and threshold flavour, with SE on
+``scan_en``. The asynchronous flops of the reset synchronizer stay as they are.
+After the first global placement the scan flops of each clock are cut into
+chains by x and stitched in bands of 10 um, from the free ``scan_in`` ports to
+the tied-off ``scan_out`` ports in index order. A chain never ends on the
+first stage of a synchronizer. ``scan_en`` is buffered by the placement repair.
+
+=============  =================  ===================================
+Level          Chains             Ports
+=============  =================  ===================================
+vfe_bank       4 on core_clk      ``scan_in[3:0]``, ``scan_out[3:0]``
+vfe_encoder    4 on core_clk      ``scan_in[3:0]``, ``scan_out[3:0]``
+porgy_vfe      4 on core_clk,     ``scan_in[24:20]`` and
+               1 on hclk          ``scan_out[4:0]``
+=============  =================  ===================================
+
+Checks
+------
+
+``make check-floorplan`` runs ``flow/scripts/check_floorplan.py`` on the
+placed levels. It holds the starting utilization to its target within one
+point, the macros to the core, to upright orientations with free pin edges and
+to their keep-outs, the pins to their edges and layer, the clock pin to the
+middle of the spine edge, the top's bank orientations, channels and aspect
+ratio, the scan chains to their count with every scan flop stitched, and the
+routing layers to M6 in the partitions and M7 at the top.
+
+The top is placed against abstracts of the placed partitions (LEF and a slow
+timing view written from ``3_place.odb``), so its timing and congestion are
+estimates until the partitions are routed.
