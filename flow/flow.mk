@@ -52,14 +52,16 @@ $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v: $(FLOW_NETLISTS)/%/syn
 floorplan-%: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
 	$(call FLOW_MAKE,$*) floorplan
 
+# Placed timing and congestion
+FLOW_TIMING = FLOW_REPORTS=$(call flow_reports,$(1)) \
+	$(call FLOW_MAKE,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_9_report
+
 place-%: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
 	$(call FLOW_MAKE,$*) place
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) timing-$*
+	$(call FLOW_TIMING,$*)
 
-# Placed timing and congestion
 timing-%:
-	FLOW_REPORTS=$(call flow_reports,$*) \
-	$(call FLOW_MAKE,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_9_report
+	$(call FLOW_TIMING,$*)
 
 # DEF copies of the floorplan and the placement, for the pictures and the check
 defs-%:
