@@ -20,6 +20,19 @@ sdc = ["constraints/vfe_encoder_shift.sdc"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# Macros elsewhere in the top, for the bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
