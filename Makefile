@@ -60,7 +60,7 @@ include tools/flow.mk
 # Protocol models, outside CI
 -include model/murphi/model.mk
 
-.PHONY: sim bench synth synth-all eqcheck early model ci signoff clean
+.PHONY: sim bench synth synth-all eqcheck early model ci ci-floorplan signoff clean
 
 sim: $(BUILD)/sim/$(CASE).log
 
@@ -82,18 +82,25 @@ early-%: $$(if $$(filter vfe_bank,$$*),defs-vfe_bank,$(BUILD)/synth/$$*/synth.v)
 	signoff run signoff/$*.toml --early $(call early_input,$*) --out $(BUILD)/signoff/early/$* -j $(THREADS)
 
 # Checks on every landing
+# Every step runs even after one has failed, and CI fails if any did. CI
+# places only the bank, so the floorplan check covers the bank alone.
 CI_CHECKS ?= lock,design,bench
+CI_STEPS := $(foreach level,$(LEVELS),ci-function-$(level)) synth-all place-vfe_bank eqcheck \
+	$(foreach level,$(LEVELS),early-$(level)) ci-floorplan
 
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci/$* -j $(THREADS)
 
-# CI places only the bank, so the floorplan check covers the bank alone.
-ci: $(foreach level,$(LEVELS),ci-function-$(level))
-	$(MAKE) synth-all
-	$(MAKE) place-vfe_bank
-	$(MAKE) eqcheck
-	$(MAKE) early
+ci-floorplan:
 	$(MAKE) check-floorplan FLOW_PARTITIONS=vfe_bank
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Sign-off of every level from a clean build, partitions first
 signoff:
