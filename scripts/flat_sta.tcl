@@ -1,0 +1,102 @@
+# Flat timing session across the hierarchy, one mode and corner
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner $::env(FLAT_CORNER)
+set output [open $::env(FLAT_OUT) w]
+
+# Libraries
+# Every threshold flavour is read, since the netlists mix them. The SRAMs have
+# one view, which serves both corners.
+set process [dict get {slow SS fast FF} $corner]
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 SEQ_%s_%s_nldm_220123} {
+    set stem asap7sc7p5t_[format $group $flavour $process]
+    read_liberty [lindex [glob $platform/$stem.lib $platform/$stem.lib.gz] 0]
+  }
+}
+foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256 fakeram7_2048x39} {
+  read_liberty $platform/$macro.lib
+}
+
+# Netlists and parasitics
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+foreach {instance spef} $::env(FLAT_SPEFS) {
+  if {$instance eq "."} {
+    read_spef $spef
+  } else {
+    read_spef -path $instance $spef
+  }
+}
+
+# Constraints, with the clocks propagated through the built trees
+set ::clock_tree_built 1
+source $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+proc ps {time} {
+  format %.1f [sta::time_sta_ui $time]
+}
+
+# Worst and total slack
+if {"slack" in $::env(FLAT_TASKS)} {
+  foreach {check side} {setup max hold min} {
+    puts $output "slack $check [ps [sta::worst_slack_cmd $side]] [ps [sta::total_negative_slack_cmd $side]] [sta::endpoint_violation_count $side]"
+  }
+  with_output_to_variable text {
+    report_checks -path_delay max -group_path_count 3 -format end -digits 1
+    report_checks -path_delay min -group_path_count 3 -format end -digits 1
+  }
+  foreach line [split $text "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      puts $output "path [string trim $line]"
+    }
+  }
+}
+
+# Clock arrival at every core_clk register and SRAM clock pin, the mean of
+# early and late, so that the derate does not count as skew
+if {"arrivals" in $::env(FLAT_TASKS)} {
+  set clock [get_clocks core_clk]
+  set sinks [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
+    lappend sinks {*}[get_pins -of_objects $cell -filter "name == clk"]
+  }
+  foreach pin [lsort -unique $sinks] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    # An unclocked pin reads as infinite.
+    if {[string is double -strict $early] && [string is double -strict $late] && max(abs($early), abs($late)) < 1e9} {
+      puts $output "arrival [get_full_name $pin] [format %.2f [expr {($early + $late) / 2.0}]]"
+    } else {
+      puts $output "unclocked [get_full_name $pin]"
+    }
+  }
+}
+
+# Register-to-register hops, worst setup slack of each
+if {"hops" in $::env(FLAT_TASKS)} {
+  source $::env(FLAT_HOPS)
+  foreach hop $hops {
+    lassign $hop name from to
+    set from_cells [lmap instance $from { sta::find_instance $instance }]
+    set to_pins [lmap pin $to { sta::find_pin $pin }]
+    if {"NULL" in $from_cells || "NULL" in $to_pins} {
+      puts $output "hop $name missing"
+      continue
+    }
+    set ends [find_timing_paths -from $from_cells -to $to_pins -path_delay max -group_path_count 1]
+    if {[llength $ends] == 0} {
+      puts $output "hop $name untimed"
+      continue
+    }
+    set end [lindex $ends 0]
+    puts $output "hop $name [format %.1f [get_property $end slack]] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
+  }
+}
+
+puts $output end
+close $output
