@@ -1,0 +1,116 @@
+Project checks
+==============
+
+Porgy-VFE is signed off level by level, with each partition hardened on its
+own and the top timed against the partitions' views. Some targets of the
+requirements (Targets) only show once the levels are put together, and others
+are not measured by the sign-off command at all. The scripts in ``scripts/``
+cover them. Each one prints a single line, ``CHECK name PASS figure`` or
+``CHECK name FAIL figure``, and exits with 1 on a failure or when an input is
+missing or cannot be read. ``make checks`` runs all of them, and
+``make check-NAME`` runs one.
+
+The three timing checks link the routed netlists of all levels flat
+(``6_final.v`` of the top, one bank and the encoder) and read each level's
+``6_final.spef``, the partitions' at every instance (``read_spef -path``). They
+run in OpenSTA with the top's constraints of the mode, the slow corner's
+Liberty at SS and the fast corner's at FF, and the clocks propagated. ASAP7 has
+one set of extraction rules, so the same SPEF serves both corners. A check that
+is given no SPEF for some level still reports its figures, but it fails.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 34 18 18
+
+   * - Check
+     - Target
+     - How it is measured
+     - Inputs
+     - What it leaves out
+   * - ``check-roundtrip``
+     - Mean read: same stage count for every bank, at most 8 cycles, and
+       equal to ``MEAN_READ_LATENCY``. Every hop meets 1.0 ns at SS.
+     - For each bank, a breadth-first search over register stages from the
+       issue register bits (``u_pass2_seq.issue_slot``) through that bank's
+       accumulator macro to the first encoder register. Only the bank's
+       ``mrd_`` ports and the encoder's ``mean_x``, ``mean_y`` and ``mean_z``
+       ports are joined. Each hop is then timed from the registers of one
+       stage to the data pins of the next (worst setup slack, func mode, SS).
+     - Final netlists and SPEF of all levels, the kit's LEF for pin
+       directions, the package.
+     - Contention and bypasses. The mean valid bit, which takes the same
+       route, is not traced.
+   * - ``check-skew``
+     - Core clock skew at most 100 ps at each corner and across corners,
+       with at most 40 ps inside each partition and 40 ps at the top.
+     - Arrival (mean of early and late) at every ``core_clk`` register and
+       SRAM clock pin of all levels, func mode, at SS and FF. The top's share
+       is the spread of its own sinks together with each partition's mean
+       arrival. Across corners, each arrival is taken from the mean of its
+       corner.
+     - As above.
+     - Clock gates, which are not sinks, and ``hclk``.
+   * - ``check-flat-timing``
+     - No negative setup or hold slack across the hierarchy.
+     - Worst and total negative slack, setup and hold, in the func and shift
+       modes at SS and FF (four sessions).
+     - As above, and the top's SDC of each mode.
+     - Paths inside a level that its own sign-off already times the same way.
+   * - ``check-ir``
+     - Static IR drop at most 3% per rail, shared as 2% for the top and 1%
+       inside each partition.
+     - The drop per rail from the IR check of each level's sign-off report,
+       the top's and the worse partition's added up.
+     - ``build/signoff/LEVEL/report.json`` of the three levels.
+     - Current density. The sum is an upper bound, since the top's worst point
+       need not be the one that feeds the partition's worst cell.
+   * - ``check-slvt``
+     - SLVT cells at most 25% of the standard cells of each level.
+     - Instances whose cell name ends in ``_SL`` over all standard cells of the
+       netlist, without taps, fill and decap.
+     - Final netlist of each level.
+     - Cell area. A partition counts once, not once per instance.
+   * - ``check-utilization``
+     - Bank 54% and encoder 55% at the start, and the placed layout within
+       52 to 68% (bank) and 53 to 69% (encoder).
+     - Area of cells, taps and macros over the core, whose box is taken from
+       the rows.
+     - Placed DEF of each partition (``3_place.def``, or another stage by
+       ``CHECK_UTILIZATION_STAGE``).
+     - Fill and decap cells.
+   * - ``check-channels``
+     - Plain channels between partitions, and between the front end's macros
+       and the banks, at most 12 um wide.
+     - Every pair of blocks that face each other with no block between them,
+       at least one of them a partition. The spine (the gap across the die's
+       mid height) and the hub across the spine from the encoder hold the
+       top's own logic, so they are printed but not judged.
+     - The top's DEF (``6_final.def``) and the partitions' LEF views.
+     - Gaps between the front end's own macros and to the die edge.
+
+The band of the utilization check reaches 14 points above the starting figure,
+because taps, scan, the clock tree and repair buffers are added after the
+floorplan is sized. It reaches 2 points below it, since a layout that comes out
+emptier than planned was given too large an outline.
+
+Running on other inputs
+-----------------------
+
+Every script takes ``--help``. The timing checks accept ``--netlist LEVEL=PATH``
+and ``--spef LEVEL=PATH`` (``none`` for no parasitics), so they can be run on
+the synthesized or placed netlists while the routed ones do not exist yet, for
+example::
+
+   python3 scripts/check_roundtrip.py \
+       --netlist porgy_vfe=build/synth/porgy_vfe/synth.v \
+       --netlist vfe_bank=build/synth/vfe_bank/synth.v \
+       --netlist vfe_encoder=build/synth/vfe_encoder/synth.v \
+       --spef porgy_vfe=none --spef vfe_bank=none --spef vfe_encoder=none
+
+On the synthesized netlists this finds six stages for every bank (issue
+register, crossbar slice, bank input, accumulator macro, bank output, crossbar
+slice, encoder input) and fails, because the netlists have no clock tree and
+no parasitics. The session logs are kept in ``build/checks/``.

@@ -1,0 +1,37 @@
+# Checks of the targets that sign-off does not measure
+
+CHECK_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECK_PYTHON ?= python3
+CHECK_JOBS ?= 2
+CHECK_UTILIZATION_STAGE ?= 3_place
+CHECKS := roundtrip skew flat-timing ir slvt utilization channels
+
+.PHONY: checks $(addprefix check-,$(CHECKS))
+
+# Every check runs, and the target fails if any of them failed.
+checks:
+	status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; done; exit $$status
+
+# Flat timing of the routed levels
+check-roundtrip:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_roundtrip.py
+
+check-skew:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_skew.py
+
+check-flat-timing:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py --jobs $(CHECK_JOBS)
+
+# Sign-off reports
+check-ir:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_ir.py
+
+# Netlists and layouts
+check-slvt:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_slvt.py
+
+check-utilization:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_utilization.py --stage $(CHECK_UTILIZATION_STAGE)
+
+check-channels:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_channels.py
