@@ -1,0 +1,32 @@
+# Command lines of the simulator for the project's own checks
+#
+# The scripts in tests/ fill in {top}, {files} (a file list), {args}
+# (plusargs) and {vcd} (a dump file).
+
+CHECK_SIM_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+CHECK_SIM_SEED ?= 1
+CHECK_SIM_RTL = poppy sim --seed $(CHECK_SIM_SEED) -timescale 1ns/1ps --top {top} -f {files} {args}
+CHECK_SIM_GATES = poppy sim --seed $(CHECK_SIM_SEED) -timescale 1ns/1ps -nospecify --top {top} -f {files} {args}
+CHECK_SIM_DUMP = $(CHECK_SIM_RTL) -vcd {vcd} +vcd_arrays
+
+.PHONY: check-reset-x check-scan check-idle-power checks-sim
+
+# Four-state run of the RTL from an unknown start
+check-reset-x:
+	python3 tests/reset_x.py --simulator '$(CHECK_SIM_RTL)'
+
+# Shift through every chain of the latest layout of every level, with the
+# kit's cell models and no timing
+check-scan:
+	python3 tests/scan_chains.py --simulator '$(CHECK_SIM_GATES)'
+
+# Workload run of the RTL, dumped for power on the latest netlists
+check-idle-power:
+	python3 tests/idle_power.py --simulator '$(CHECK_SIM_DUMP)'
+
+checks-sim:
+	status=0; \
+	for target in check-reset-x check-scan check-idle-power; do \
+	  $(MAKE) --no-print-directory -f $(CHECK_SIM_MAKEFILE) $$target || status=1; \
+	done; \
+	exit $$status
