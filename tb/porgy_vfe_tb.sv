@@ -1,0 +1,1847 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of porgy_vfe
+module porgy_vfe_tb;
+
+  // Register map
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CTRL = 16'h0004;
+  localparam logic [15:0] STATUS = 16'h0008;
+  localparam logic [15:0] INT_ENABLE = 16'h000C;
+  localparam logic [15:0] TILE_COUNT = 16'h0010;
+  localparam logic [15:0] LAST_VOXELS = 16'h0014;
+  localparam logic [15:0] ORIGIN_X = 16'h0020;
+  localparam logic [15:0] ORIGIN_Y = 16'h0024;
+  localparam logic [15:0] ORIGIN_Z = 16'h0028;
+  localparam logic [15:0] RECIP_X = 16'h002C;
+  localparam logic [15:0] FEAT_SHIFT = 16'h0038;
+  localparam logic [15:0] OUT_CFG = 16'h003C;
+  localparam logic [15:0] COMMIT = 16'h0040;
+  localparam logic [15:0] WEIGHT_BASE = 16'h8000;
+  localparam logic [31:0] ID_VALUE = 32'h5646_4501;
+
+  localparam logic [31:0] RUN = 32'h1;
+  localparam logic [31:0] FLUSH = 32'h2;
+  localparam logic [31:0] BUSY = 32'h1;
+  localparam logic [31:0] ABORT = 32'h2;
+  localparam logic [31:0] DONE = 32'h4;
+  localparam logic [31:0] SATURATED = 32'h8;
+  localparam logic [31:0] PHASE = 32'h70;
+  localparam int PHASE_IDLE = 0;
+  localparam int PHASE_PASS1 = 1;
+  localparam int PHASE_PASS2 = 3;
+  localparam int PHASE_DRAIN = 4;
+  localparam int PHASE_CLEAR = 5;
+
+  // Writable bits of the eight configuration registers, ORIGIN_X to OUT_CFG
+  localparam logic [31:0] CONFIG_MASK [8] = '{32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF,
+                                              32'h0FFF_FFFF, 32'h0000_071F};
+
+  // AHB encodings
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
+  localparam logic [2:0] WORD = 3'd2;
+
+  // Clock timing (ns)
+  localparam real HCLK_PERIOD = 2.5;
+  localparam real HCLK_START = 0.731;
+  localparam real HCLK_DRIVE = 0.25;
+  localparam real HCLK_SAMPLE = 2.35;
+
+  // Sizes of the case tables
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_VOXELS = 32768;
+  localparam int MAX_TILES = 256;
+  localparam int MAX_SEQ = 128;
+  localparam int MAX_TRANSFERS = 8;
+
+  real core_period = 1.0;
+  real hclk_edge_time = 0.0;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic s_axis_pts_tvalid = 1'b0;
+  logic s_axis_pts_tlast = 1'b0;
+  logic [63:0] s_axis_pts_tdata = '0;
+  logic s_axis_pts_tready;
+  logic m_axis_vox_tvalid;
+  logic m_axis_vox_tlast;
+  logic [127:0] m_axis_vox_tdata;
+  logic [23:0] m_axis_vox_tuser;
+  logic m_axis_vox_tready = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic ahb_hwrite = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = IDLE;
+  logic [2:0] ahb_hsize = WORD;
+  logic [2:0] ahb_hburst = 3'd0;
+  logic [3:0] ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic ahb_hready;
+  logic irq;
+  logic scan_en = 1'b0;
+  logic [24:0] scan_in = '0;
+  logic [24:0] scan_out;
+
+  // The design is the only slave on its bus
+  assign ahb_hready = ahb_hreadyout;
+
+  porgy_vfe dut (
+    .core_clk          (core_clk),
+    .hclk              (hclk),
+    .core_rst_n        (core_rst_n),
+    .hresetn           (hresetn),
+    .s_axis_pts_tvalid (s_axis_pts_tvalid),
+    .s_axis_pts_tlast  (s_axis_pts_tlast),
+    .s_axis_pts_tdata  (s_axis_pts_tdata),
+    .s_axis_pts_tready (s_axis_pts_tready),
+    .m_axis_vox_tvalid (m_axis_vox_tvalid),
+    .m_axis_vox_tlast  (m_axis_vox_tlast),
+    .m_axis_vox_tdata  (m_axis_vox_tdata),
+    .m_axis_vox_tuser  (m_axis_vox_tuser),
+    .m_axis_vox_tready (m_axis_vox_tready),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hready        (ahb_hready),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hburst        (ahb_hburst),
+    .ahb_hprot         (ahb_hprot),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .irq               (irq),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // Protocol checkers
+  bit checks_on = 1'b0;
+  int ahb_check_errors;
+  int edge_check_errors;
+  int period_ps = 1000;
+
+  vfe_tb_ahb_check u_ahb_check (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .htrans    (ahb_htrans),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .irq       (irq),
+    .enable    (checks_on),
+    .errors    (ahb_check_errors)
+  );
+
+  vfe_tb_edge_check u_edge_check (
+    .core_clk     (core_clk),
+    .points_ready (s_axis_pts_tready),
+    .voxels_valid (m_axis_vox_tvalid),
+    .enable       (checks_on),
+    .period_ps    (period_ps),
+    .errors       (edge_check_errors)
+  );
+
+  // Run options
+  string test_name = "workload";
+  string case_name = "";
+  int seed = 1;
+  int gap_percent = 0;
+  int stall_percent = 0;
+  int channels_option = 0;
+  int timeout_us = 0;
+  int unsigned random_state = 32'h1234_5678;
+
+  // Case data
+  logic [67:0] point_memory [0:MAX_BEATS-1];
+  logic [535:0] voxel_memory [0:MAX_VOXELS-1];
+  logic [31:0] tile_memory [0:MAX_TILES-1];
+  logic [31:0] config_memory [0:8*MAX_TILES-1];
+  logic [31:0] weight_memory [0:1023];
+  int tile_total = 0;
+  int tile_beats [MAX_TILES];
+  int tile_voxels [MAX_TILES];
+  bit tile_aborted [MAX_TILES];
+  bit tile_saturated [MAX_TILES];
+  int tile_point_base [MAX_TILES];
+  int tile_voxel_base [MAX_TILES];
+
+  // Run list: sequence number s plays case tile order[s]
+  int order [$];
+  int released = 0;
+  int seq_accepted [MAX_SEQ];
+  bit seq_started [MAX_SEQ];
+  bit seq_ended [MAX_SEQ];
+  bit seq_cut [MAX_SEQ];
+  bit seq_abandoned [MAX_SEQ];
+  bit seq_abort_seen [MAX_SEQ];
+  bit seq_abort_cleared [MAX_SEQ];
+  int seq_received [MAX_SEQ];
+  real seq_first_time [MAX_SEQ];
+  real seq_tlast_time [MAX_SEQ];
+  real seq_first_out_time [MAX_SEQ];
+  real seq_last_out_time [MAX_SEQ];
+
+  // Stream state
+  int drive_seq = 0;
+  int drive_beat = 0;
+  int gap_left = 0;
+  int drain_seq = -1;
+  int tiles_started = 0;
+  int voxel_beat = 0;
+  logic [23:0] voxel_key;
+  logic [511:0] voxel_data;
+  int expected_line [int];
+  bit received_key [int];
+  bit hold_output = 1'b0;
+  bit run_allowed = 1'b0;
+  int core_reset_edges = 0;
+  bit engine_on = 1'b0;
+  logic sampled_ready = 1'b0;
+  logic sampled_valid = 1'b0;
+  int voxel_valid_cycles = 0;
+
+  // Firmware state
+  logic [31:0] staging [8];
+  logic [31:0] committed [8];
+  logic [31:0] int_enable = '0;
+  int last_completed_voxels = 0;
+  int errors = 0;
+  real core_fall_time = -1.0;
+  real core_rise_time = -1.0;
+
+  // AHB transfer list of the master
+  bit transfer_write [MAX_TRANSFERS];
+  logic [15:0] transfer_addr [MAX_TRANSFERS];
+  logic [31:0] transfer_wdata [MAX_TRANSFERS];
+  logic [2:0] transfer_size [MAX_TRANSFERS];
+  logic [1:0] transfer_trans [MAX_TRANSFERS];
+  logic [31:0] transfer_rdata [MAX_TRANSFERS];
+  bit transfer_error [MAX_TRANSFERS];
+  bit transfer_done [MAX_TRANSFERS];
+  real transfer_start_time [MAX_TRANSFERS];
+  real transfer_end_time [MAX_TRANSFERS];
+  bit ahb_busy = 1'b0;
+  bit ahb_cut = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = errors + ahb_check_errors + edge_check_errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random numbers (xorshift, the same in every simulator)
+
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Case data
+
+  task automatic load_case();
+    string folder;
+    int point_base;
+    int voxel_base;
+    folder = {"tests/cases/", case_name, "/"};
+    for (int t = 0; t < MAX_TILES; t++)
+      tile_memory[t] = 32'hFFFF_FFFF;
+    $readmemh({folder, "tiles.hex"}, tile_memory);
+    $readmemh({folder, "cfg.hex"}, config_memory);
+    $readmemh({folder, "wgt.hex"}, weight_memory);
+    $readmemh({folder, "pts.hex"}, point_memory);
+    $readmemh({folder, "exp.hex"}, voxel_memory);
+
+    point_base = 0;
+    voxel_base = 0;
+    tile_total = 0;
+    while (tile_total < MAX_TILES && tile_memory[tile_total] !== 32'hFFFF_FFFF && !$isunknown(tile_memory[tile_total])) begin
+      tile_beats[tile_total] = int'(tile_memory[tile_total][11:0]);
+      tile_voxels[tile_total] = int'(tile_memory[tile_total][23:12]);
+      tile_aborted[tile_total] = tile_memory[tile_total][24];
+      tile_saturated[tile_total] = tile_memory[tile_total][25];
+      tile_point_base[tile_total] = point_base;
+      tile_voxel_base[tile_total] = voxel_base;
+      point_base += tile_beats[tile_total];
+      voxel_base += tile_voxels[tile_total];
+      tile_total++;
+    end
+    if (tile_total == 0) begin
+      fail({"no tiles in ", folder, "tiles.hex"});
+      finish_run();
+    end
+
+    // Stimulus sanity: TLAST exactly on each tile's last beat
+    for (int t = 0; t < tile_total; t++)
+      for (int b = 0; b < tile_beats[t]; b++)
+        if (point_memory[tile_point_base[t] + b][64] !== (b == tile_beats[t] - 1)) begin
+          fail($sformatf("case %s tile %0d beat %0d: TLAST does not match tiles.hex", case_name, t, b));
+          finish_run();
+        end
+    note($sformatf("case %s: %0d tiles, %0d points, %0d voxels", case_name, tile_total, point_base, voxel_base));
+  endtask
+
+  function automatic logic [31:0] tile_config(int t, int i);
+    return config_memory[8 * t + i];
+  endfunction
+
+  function automatic int tile_weight_set(int t);
+    return int'(tile_config(t, 7)[10:8]);
+  endfunction
+
+  function automatic int longest_tile(bit aborted);
+    int best;
+    best = -1;
+    for (int t = 0; t < tile_total; t++)
+      if (tile_aborted[t] == aborted && (best < 0 || tile_beats[t] > tile_beats[best]))
+        best = t;
+    return best;
+  endfunction
+
+  function automatic int add_seq(int t);
+    int s;
+    s = order.size();
+    if (s >= MAX_SEQ) begin
+      fail("run list too long");
+      return s - 1;
+    end
+    order.push_back(t);
+    return s;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+
+  task automatic start_clocks();
+    fork
+      forever begin
+        core_clk = 1'b1;
+        #(core_period / 2.0);
+        core_clk = 1'b0;
+        #(core_period / 2.0);
+      end
+      begin
+        #(HCLK_START);
+        forever begin
+          hclk_edge_time = $realtime;
+          hclk = 1'b1;
+          #(HCLK_PERIOD / 2.0);
+          hclk = 1'b0;
+          #(HCLK_PERIOD / 2.0);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+    #(core_period * 0.1);
+  endtask
+
+  task automatic hsync();
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(posedge hclk);
+    #(HCLK_DRIVE);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stream engine: drives points, takes voxels and checks both streams.
+  // Inputs change 0.1 period after an edge; outputs are sampled 0.1 period before the next.
+
+  function automatic void load_expected(int s);
+    int t;
+    t = order[s];
+    expected_line.delete();
+    received_key.delete();
+    for (int i = 0; i < tile_voxels[t]; i++)
+      expected_line[int'(voxel_memory[tile_voxel_base[t] + i][535:512])] = tile_voxel_base[t] + i;
+  endfunction
+
+  function automatic void check_complete(int s);
+    int t;
+    int missing;
+    t = order[s];
+    if (seq_abandoned[s] || seq_cut[s] || tile_aborted[t])
+      return;
+    if (seq_received[s] != tile_voxels[t]) begin
+      fail($sformatf("tile %0d (case tile %0d): %0d of %0d voxels sent", s, t, seq_received[s], tile_voxels[t]));
+      missing = 0;
+      foreach (expected_line[key])
+        if (!received_key.exists(key) && missing < 4) begin
+          note($sformatf("  missing key %06h", key));
+          missing++;
+        end
+    end
+  endfunction
+
+  function automatic void take_voxel();
+    int s;
+    int t;
+    int line;
+    s = drain_seq;
+    if (s < 0) begin
+      fail($sformatf("voxel %06h sent with no tile draining", voxel_key));
+      return;
+    end
+    t = order[s];
+    if (tile_aborted[t]) begin
+      fail($sformatf("voxel %06h sent by aborted tile %0d", voxel_key, s));
+      return;
+    end
+    if (!expected_line.exists(int'(voxel_key))) begin
+      fail($sformatf("tile %0d: unexpected voxel key %06h", s, voxel_key));
+      return;
+    end
+    if (received_key.exists(int'(voxel_key))) begin
+      fail($sformatf("tile %0d: voxel %06h sent twice", s, voxel_key));
+      return;
+    end
+    received_key[int'(voxel_key)] = 1'b1;
+    line = expected_line[int'(voxel_key)];
+    if (voxel_data !== voxel_memory[line][511:0]) begin
+      for (int c = 0; c < 32; c++)
+        if (voxel_data[16*c +: 16] !== voxel_memory[line][16*c +: 16]) begin
+          fail($sformatf("tile %0d voxel %06h channel %0d: got %04h, expected %04h", s, voxel_key, c,
+                         voxel_data[16*c +: 16], voxel_memory[line][16*c +: 16]));
+          break;
+        end
+    end
+    seq_received[s]++;
+    seq_last_out_time[s] = $realtime;
+  endfunction
+
+  function automatic void take_beat();
+    if (voxel_beat == 0) begin
+      voxel_key = m_axis_vox_tuser;
+      if (drain_seq >= 0 && seq_received[drain_seq] == 0 && seq_first_out_time[drain_seq] < 0.0)
+        seq_first_out_time[drain_seq] = $realtime;
+    end else if (m_axis_vox_tuser !== voxel_key) begin
+      fail($sformatf("TUSER changed within voxel %06h: %06h on beat %0d", voxel_key, m_axis_vox_tuser, voxel_beat));
+    end
+    if (m_axis_vox_tlast !== (voxel_beat == 3))
+      fail($sformatf("voxel %06h beat %0d: TLAST=%b", voxel_key, voxel_beat, m_axis_vox_tlast));
+    voxel_data[128*voxel_beat +: 128] = m_axis_vox_tdata;
+    voxel_beat++;
+    if (voxel_beat == 4) begin
+      voxel_beat = 0;
+      take_voxel();
+    end
+  endfunction
+
+  function automatic void take_point();
+    int s;
+    int t;
+    s = drive_seq;
+    t = order[s];
+    if (!run_allowed && core_rst_n === 1'b1)
+      fail("point accepted while CTRL.RUN is 0");
+    if (core_reset_edges >= 2)
+      fail("point accepted while the core is in reset");
+    seq_accepted[s]++;
+
+    // Cut by a core reset: the design drops the rest of the tile under FLUSH
+    if (seq_cut[s]) begin
+      if (s_axis_pts_tlast)
+        seq_ended[s] = 1'b1;
+      return;
+    end
+
+    if (drive_beat == 0) begin
+      for (int p = s - 1; p >= 0; p--) begin
+        if (seq_cut[p])
+          continue;
+        if (tile_aborted[order[p]] && !seq_abort_cleared[p] && !seq_abandoned[p])
+          fail($sformatf("tile %0d accepted before STATUS.ABORT of tile %0d was cleared", s, p));
+        break;
+      end
+      if (drain_seq >= 0 && !seq_abandoned[drain_seq])
+        check_complete(drain_seq);
+      seq_started[s] = 1'b1;
+      seq_first_time[s] = $realtime;
+      tiles_started++;
+    end
+
+    if (s_axis_pts_tlast) begin
+      seq_ended[s] = 1'b1;
+      seq_tlast_time[s] = $realtime;
+      drain_seq = s;
+      load_expected(s);
+    end
+  endfunction
+
+  // Two edges after core_rst_n falls the reset reaches the ports: whatever was in flight is lost
+  function automatic void abandon_in_flight();
+    if (drain_seq >= 0 && !seq_abandoned[drain_seq] && !tile_aborted[order[drain_seq]]
+        && seq_received[drain_seq] < tile_voxels[order[drain_seq]]) begin
+      note($sformatf("tile %0d abandoned in its drain by core reset (%0d voxels sent)", drain_seq, seq_received[drain_seq]));
+      seq_abandoned[drain_seq] = 1'b1;
+    end
+    if (drain_seq >= 0 && tile_aborted[order[drain_seq]] && !seq_abort_cleared[drain_seq])
+      seq_abandoned[drain_seq] = 1'b1;
+    drain_seq = -1;
+    if (drive_seq < order.size() && drive_beat > 0 && !seq_ended[drive_seq]) begin
+      note($sformatf("tile %0d cut by core reset after %0d points", drive_seq, drive_beat));
+      seq_cut[drive_seq] = 1'b1;
+      seq_abandoned[drive_seq] = 1'b1;
+    end
+    voxel_beat = 0;
+    tiles_started = 0;
+  endfunction
+
+  task automatic stream_engine();
+    int index;
+    forever begin
+      @(posedge core_clk);
+      core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+      #(core_period * 0.1);
+
+      // Next point, with optional gaps between beats
+      if (!s_axis_pts_tvalid || sampled_ready) begin
+        if (s_axis_pts_tvalid && sampled_ready) begin
+          drive_beat++;
+          if (drive_beat == tile_beats[order[drive_seq]]) begin
+            drive_seq++;
+            drive_beat = 0;
+          end
+          if (gap_percent > 0 && random_percent(gap_percent))
+            gap_left = random_range(1, 4);
+        end
+        if (gap_left > 0) begin
+          gap_left--;
+          s_axis_pts_tvalid = 1'b0;
+        end else if (drive_seq < released) begin
+          index = tile_point_base[order[drive_seq]] + drive_beat;
+          s_axis_pts_tvalid = 1'b1;
+          s_axis_pts_tdata = point_memory[index][63:0];
+          s_axis_pts_tlast = point_memory[index][64];
+        end else begin
+          s_axis_pts_tvalid = 1'b0;
+        end
+      end
+
+      m_axis_vox_tready = !hold_output && !(stall_percent > 0 && random_percent(stall_percent));
+
+      // Sample just before the next edge
+      #(core_period * 0.8);
+      sampled_ready = s_axis_pts_tready;
+      sampled_valid = m_axis_vox_tvalid;
+      if (!engine_on)
+        continue;
+      if (!core_rst_n)
+        run_allowed = 1'b0;
+
+      if (core_rst_n === 1'b1 && core_reset_edges == 0 && $isunknown({s_axis_pts_tready, m_axis_vox_tvalid}))
+        fail("tready or m_axis_vox_tvalid unknown");
+      if (core_reset_edges >= 2 && s_axis_pts_tready !== 1'b0)
+        fail("s_axis_pts_tready high while the core is in reset");
+      if (core_reset_edges >= 2 && m_axis_vox_tvalid !== 1'b0)
+        fail("m_axis_vox_tvalid high while the core is in reset");
+      if (core_reset_edges == 2)
+        abandon_in_flight();
+      if (!run_allowed && core_rst_n === 1'b1 && s_axis_pts_tready === 1'b1)
+        fail("s_axis_pts_tready high while CTRL.RUN is 0");
+      for (int p = 0; p < drive_seq && p < MAX_SEQ; p++)
+        if (seq_abort_seen[p] && !seq_abort_cleared[p] && s_axis_pts_tready === 1'b1)
+          fail($sformatf("s_axis_pts_tready high while STATUS.ABORT of tile %0d is set", p));
+
+      // Voxel stream: beat held stable until taken
+      if (m_axis_vox_tvalid === 1'b1 && m_axis_vox_tready === 1'b1)
+        take_beat();
+
+      // Point stream
+      if (s_axis_pts_tvalid && s_axis_pts_tready === 1'b1)
+        take_point();
+    end
+  endtask
+
+  // Voxel beat stability while stalled, away from resets
+  logic held_valid = 1'b0;
+  logic [152:0] held_beat;
+  always @(posedge core_clk) begin
+    #(core_period * 0.9);
+    if (engine_on && core_rst_n && core_reset_edges == 0) begin
+      if (held_valid && m_axis_vox_tvalid !== 1'b1)
+        fail("m_axis_vox_tvalid dropped before its beat was taken");
+      else if (held_valid && {m_axis_vox_tlast, m_axis_vox_tuser, m_axis_vox_tdata} !== held_beat)
+        fail("voxel beat changed while stalled");
+    end
+    held_valid = m_axis_vox_tvalid === 1'b1 && m_axis_vox_tready !== 1'b1 && core_rst_n === 1'b1;
+    held_beat = {m_axis_vox_tlast, m_axis_vox_tuser, m_axis_vox_tdata};
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB master. Tasks start and end 0.25 ns after an hclk edge; transfers are pipelined.
+
+  function automatic void transfer_set(int i, bit write, logic [15:0] addr, logic [31:0] wdata);
+    transfer_write[i] = write;
+    transfer_addr[i] = addr;
+    transfer_wdata[i] = wdata;
+    transfer_size[i] = WORD;
+    transfer_trans[i] = NONSEQ;
+    transfer_done[i] = 1'b0;
+    transfer_error[i] = 1'b0;
+    transfer_rdata[i] = 'x;
+  endfunction
+
+  // Tests post a transfer list and wait; one server process keeps the simulator's code small
+  int ahb_request_count = 0;
+  bit ahb_request_immediate = 1'b0;
+  bit ahb_request = 1'b0;
+
+  task automatic ahb_run(int count, bit immediate);
+    ahb_request_count = count;
+    ahb_request_immediate = immediate;
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+  endtask
+
+  task automatic ahb_server();
+    forever begin
+      wait (ahb_request);
+      ahb_execute(ahb_request_count, ahb_request_immediate);
+      ahb_request = 1'b0;
+    end
+  endtask
+
+  task automatic ahb_execute(int count, bit immediate);
+    int address_index;
+    int data_index;
+    int wait_cycles;
+    bit ready;
+    if (ahb_busy)
+      fail("two AHB sequences at once");
+    ahb_busy = 1'b1;
+    ahb_cut = 1'b0;
+    if (!immediate)
+      hsync();
+    address_index = 0;
+    data_index = -1;
+    wait_cycles = 0;
+    forever begin
+      if (address_index < count) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = transfer_trans[address_index];
+        ahb_haddr = transfer_addr[address_index];
+        ahb_hwrite = transfer_write[address_index];
+        ahb_hsize = transfer_size[address_index];
+        ahb_hburst = (count > 1 && transfer_trans[count - 1] == SEQ) ? 3'b001 : 3'b000;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = IDLE;
+        ahb_hwrite = 1'b0;
+      end
+      if (data_index >= 0 && transfer_write[data_index])
+        ahb_hwdata = transfer_wdata[data_index];
+
+      #(HCLK_SAMPLE - HCLK_DRIVE);
+      if (!hresetn) begin
+        ahb_cut = 1'b1;
+        @(posedge hclk);
+        #(HCLK_DRIVE);
+        break;
+      end
+      ready = ahb_hreadyout === 1'b1;
+      if (ready) begin
+        if (data_index >= 0) begin
+          transfer_rdata[data_index] = ahb_hrdata;
+          transfer_error[data_index] = ahb_hresp === 1'b1;
+          transfer_done[data_index] = 1'b1;
+          transfer_end_time[data_index] = hclk_edge_time + HCLK_PERIOD;
+          if (!transfer_write[data_index] && !transfer_error[data_index] && $isunknown(ahb_hrdata))
+            fail($sformatf("read of %04h returned unknown data", transfer_addr[data_index]));
+        end
+        if (address_index < count) begin
+          transfer_start_time[address_index] = hclk_edge_time + HCLK_PERIOD;
+          data_index = address_index;
+          address_index++;
+        end else begin
+          data_index = -1;
+        end
+      end
+      @(posedge hclk);
+      #(HCLK_DRIVE);
+      if (data_index < 0 && address_index >= count)
+        break;
+      wait_cycles++;
+      if (wait_cycles > 4000) begin
+        fail($sformatf("AHB transfer to %04h never completed", transfer_addr[data_index < 0 ? 0 : data_index]));
+        finish_run();
+      end
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic reg_access(bit write, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    transfer_set(0, write, addr, wdata);
+    ahb_run(1, 1'b0);
+    rdata = transfer_rdata[0];
+    error = transfer_error[0] || !transfer_done[0];
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    reg_access(1'b1, addr, data, rdata, error);
+    if (error)
+      fail($sformatf("write of %08h to %04h: ERROR response", data, addr));
+  endtask
+
+  // Bits that a read may return as 1; reserved bits and unmapped addresses read 0
+  function automatic logic [31:0] defined_bits(logic [15:0] addr);
+    if (addr >= WEIGHT_BASE && addr < 16'h9000)
+      return 32'hFFFF_FFFF;
+    if (addr >= ORIGIN_X && addr <= OUT_CFG)
+      return CONFIG_MASK[(addr - ORIGIN_X) >> 2];
+    case ({addr[15:2], 2'b00})
+      ID: return 32'hFFFF_FFFF;
+      CTRL: return 32'h3;
+      STATUS: return 32'h7F;
+      INT_ENABLE: return 32'h3;
+      TILE_COUNT: return 32'hFFFF_FFFF;
+      LAST_VOXELS: return 32'h7FF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
+    bit error;
+    reg_access(1'b0, addr, '0, data, error);
+    if (error)
+      fail($sformatf("read of %04h: ERROR response", addr));
+    else if ((data & ~defined_bits(addr)) !== 32'h0)
+      fail($sformatf("read of %04h: %08h has reserved bits set", addr, data));
+  endtask
+
+  task automatic reg_expect(logic [15:0] addr, logic [31:0] mask, logic [31:0] value);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %04h reads %08h, expected %08h (mask %08h)", addr, data, value, mask));
+  endtask
+
+  task automatic reg_expect_error(bit write, logic [15:0] addr, logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit error;
+    reg_access(write, addr, wdata, rdata, error);
+    if (!error)
+      fail($sformatf("%s of %04h: OKAY where ERROR was expected", write ? "write" : "read", addr));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(STATUS, status);
+    if (int'(status[6:4]) > PHASE_CLEAR)
+      fail($sformatf("STATUS.PHASE is %0d", status[6:4]));
+  endtask
+
+  // Poll STATUS until (STATUS & mask) == value. ERROR responses count as not yet (core in reset).
+  task automatic do_wait_status(logic [31:0] mask, logic [31:0] value, int gap_cycles, int limit, output logic [31:0] status);
+    bit error;
+    for (int i = 0; i < limit; i++) begin
+      reg_access(1'b0, STATUS, '0, status, error);
+      if (!error && (status & mask) == value)
+        return;
+      if (gap_cycles > 0)
+        core_cycles(gap_cycles);
+    end
+    fail($sformatf("STATUS never matched %08h under mask %08h (last %08h)", value, mask, status));
+    finish_run();
+  endtask
+
+  task automatic do_wait_phase(int phase, output bit reached);
+    logic [31:0] status;
+    reached = 1'b0;
+    for (int i = 0; i < 20000; i++) begin
+      read_status(status);
+      if (int'(status[6:4]) == phase) begin
+        reached = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("STATUS.PHASE never reached %0d", phase));
+  endtask
+
+  task automatic do_wait_idle();
+    logic [31:0] status;
+    do_wait_status(BUSY | PHASE, '0, 4, 5000, status);
+  endtask
+
+  task automatic wait_irq(logic level, int limit);
+    for (int i = 0; i < limit; i++) begin
+      if (irq === level)
+        return;
+      hclk_cycles(1);
+    end
+    fail($sformatf("irq did not go to %b", level));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Firmware
+
+  task automatic do_program_config(int t);
+    bit changed;
+    changed = 1'b0;
+    for (int i = 0; i < 8; i++)
+      if ((tile_config(t, i) & CONFIG_MASK[i]) !== (committed[i] & CONFIG_MASK[i]))
+        changed = 1'b1;
+    if (!changed)
+      return;
+    for (int i = 0; i < 8; i++)
+      if ((tile_config(t, i) & CONFIG_MASK[i]) !== (staging[i] & CONFIG_MASK[i])) begin
+        reg_write(ORIGIN_X + 16'(4 * i), tile_config(t, i));
+        staging[i] = tile_config(t, i);
+      end
+    reg_write(COMMIT, 32'h1);
+    committed = staging;
+  endtask
+
+  task automatic load_weight_set(int set);
+    for (int m = 0; m < 2; m++)
+      for (int r = 8 * set; r < 8 * set + 8; r++)
+        for (int w = 0; w < 8; w++)
+          reg_write(weight_address(m * 512 + r * 8 + w), weight_memory[m * 512 + r * 8 + w]);
+  endtask
+
+  // Word w of row r of memory m is weight word m*512 + r*8 + w, at 0x8000 + 4 times that
+  function automatic logic [15:0] weight_address(int word);
+    return WEIGHT_BASE + 16'(4 * word);
+  endfunction
+
+  task automatic do_load_weights_for_run();
+    bit loaded [8];
+    for (int i = 0; i < 8; i++)
+      loaded[i] = 1'b0;
+    for (int t = 0; t < tile_total; t++)
+      if (!loaded[tile_weight_set(t)]) begin
+        loaded[tile_weight_set(t)] = 1'b1;
+        load_weight_set(tile_weight_set(t));
+      end
+  endtask
+
+  task automatic set_run(logic [31:0] value);
+    if (value[0])
+      run_allowed = 1'b1;
+    reg_write(CTRL, value);
+  endtask
+
+  // After a core reset every core register is back at its reset value
+  function automatic void forget_core_state();
+    for (int i = 0; i < 8; i++) begin
+      staging[i] = '0;
+      committed[i] = '0;
+    end
+    int_enable = '0;
+    last_completed_voxels = 0;
+  endfunction
+
+  task automatic do_check_reset_values();
+    reg_expect(ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_expect(CTRL, 32'h3, 32'h0);
+    reg_expect(STATUS, 32'h7F, 32'h0);
+    reg_expect(INT_ENABLE, 32'h3, 32'h0);
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(LAST_VOXELS, 32'h7FF, 32'h0);
+    for (int i = 0; i < 8; i++)
+      reg_expect(ORIGIN_X + 16'(4 * i), CONFIG_MASK[i], 32'h0);
+    reg_expect(COMMIT, 32'hFFFF_FFFF, 32'h0);
+  endtask
+
+  // Release tile s to the source once its configuration is committed
+  task automatic release_seq(int s);
+    program_config(order[s]);
+    if (released < s + 1)
+      released = s + 1;
+  endtask
+
+  task automatic wait_started(int s);
+    for (int i = 0; i < 2000000 && !seq_started[s] && !seq_cut[s]; i++)
+      core_cycles(1);
+    if (!seq_started[s] && !seq_cut[s]) begin
+      fail($sformatf("tile %0d never started", s));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_ended(int s);
+    for (int i = 0; i < 2000000 && !seq_ended[s]; i++)
+      core_cycles(1);
+    if (!seq_ended[s]) begin
+      fail($sformatf("tile %0d: TLAST never accepted (%0d of %0d points)", s, seq_accepted[s], tile_beats[order[s]]));
+      finish_run();
+    end
+  endtask
+
+  // Firmware's end-of-tile work: status, counters, interrupt, then W1C
+  task automatic do_finish_tile(int s, int abort_hold_cycles = 64);
+    int t;
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [31:0] voxels;
+    int started_before;
+    bit next_ended;
+    t = order[s];
+    wait_ended(s);
+
+    if (tile_aborted[t]) begin
+      if (int_enable[0])
+        wait_irq(1'b1, 200000);
+      do_wait_status(ABORT, ABORT, 16, 100000, status);
+      seq_abort_seen[s] = 1'b1;
+      if (status[2] || status[0] || int'(status[6:4]) != PHASE_IDLE)
+        fail($sformatf("tile %0d aborted: STATUS %08h, expected idle with DONE and BUSY clear", s, status));
+      reg_read(TILE_COUNT, count);
+      if (count !== 32'(tiles_started))
+        fail($sformatf("tile %0d aborted: TILE_COUNT %0d, expected %0d", s, count, tiles_started));
+      reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
+      if (int_enable[0] && irq !== 1'b1)
+        fail("irq low while STATUS.ABORT is set and enabled");
+
+      // Source keeps the next tile waiting; nothing may be taken until ABORT is cleared
+      core_cycles(abort_hold_cycles);
+      seq_abort_cleared[s] = 1'b1;
+      reg_write(STATUS, ABORT);
+      if (int_enable[0])
+        wait_irq(1'b0, 8);
+      note($sformatf("tile %0d (case tile %0d) aborted as expected, TILE_COUNT %0d", s, t, count));
+      return;
+    end
+
+    for (int i = 0; i < 300000 && !seq_abandoned[s] && seq_received[s] < tile_voxels[t]; i++)
+      core_cycles(1);
+    if (int_enable[1])
+      wait_irq(1'b1, 2000);
+    do_wait_status(DONE, DONE, 0, 200000, status);
+    check_complete(s);
+    if (status[1])
+      fail($sformatf("tile %0d: STATUS.ABORT set (%08h)", s, status));
+
+    // A following tile may finish and overwrite these; check only while it can't have
+    started_before = tiles_started;
+    reg_read(TILE_COUNT, count);
+    reg_read(LAST_VOXELS, voxels);
+    next_ended = s + 1 < order.size() && seq_ended[s + 1];
+    if (released <= s + 1 && count !== 32'(started_before))
+      fail($sformatf("tile %0d: TILE_COUNT %0d, expected %0d", s, count, started_before));
+    else if (count < 32'(started_before) || count > 32'(tiles_started + 1))
+      fail($sformatf("tile %0d: TILE_COUNT %0d, expected %0d", s, count, started_before));
+    if (!next_ended) begin
+      if (status[3] !== tile_saturated[t])
+        fail($sformatf("tile %0d: STATUS.SATURATED %b, expected %b", s, status[3], tile_saturated[t]));
+      if (voxels[10:0] !== 11'(tile_voxels[t]))
+        fail($sformatf("tile %0d: LAST_VOXELS %0d, expected %0d", s, voxels[10:0], tile_voxels[t]));
+    end
+    if (int_enable[1] && irq !== 1'b1)
+      fail("irq low while STATUS.DONE is set and enabled");
+    reg_write(STATUS, DONE | SATURATED);
+    if (int_enable[1] && !next_ended)
+      wait_irq(1'b0, 8);
+    last_completed_voxels = tile_voxels[t];
+    note($sformatf("tile %0d (case tile %0d) done: %0d voxels, %0d points", s, t, seq_received[s], tile_beats[t]));
+  endtask
+
+  // Serial: each tile is released once the previous one is checked.
+  // Streamed: the next tile waits at the source while the current one runs.
+  task automatic run_sequence(int first, int last, bit serial);
+    for (int s = first; s <= last; s++) begin
+      if (!serial && s > first)
+        wait_started(s - 1);
+      release_seq(s);
+      if (serial)
+        finish_tile(s);
+      else if (s > first)
+        finish_tile(s - 1);
+    end
+    if (!serial)
+      finish_tile(last);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic do_power_up(int core_length, int hclk_length, logic [31:0] enables);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    fork
+      begin
+        hclk_cycles(hclk_length);
+        hresetn = 1'b1;
+      end
+      begin
+        repeat (core_length) @(posedge core_clk);
+        #(core_period * 0.3);
+        core_rst_n = 1'b1;
+        core_rise_time = $realtime;
+      end
+    join
+    forget_core_state();
+    do_wait_idle();
+    do_check_reset_values();
+    do_load_weights_for_run();
+    if (enables != 0) begin
+      reg_write(INT_ENABLE, enables);
+      int_enable = enables;
+    end
+    set_run(RUN);
+  endtask
+
+  // Core reset with its falling edge at a fraction of the core cycle
+  task automatic core_reset(int length, real fraction);
+    @(posedge core_clk);
+    #(core_period * fraction);
+    core_rst_n = 1'b0;
+    core_fall_time = $realtime;
+    run_allowed = 1'b0;
+    repeat (length) @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    core_rise_time = $realtime;
+  endtask
+
+  task automatic ahb_reset(int length);
+    hresetn = 1'b0;
+    hclk_cycles(length);
+    hresetn = 1'b1;
+  endtask
+
+  // Back to work after a core reset: clear, configuration, RUN, and FLUSH if a tile was cut
+  task automatic do_recover_core(bit reload_weights);
+    bit flush;
+    logic [31:0] control;
+    logic [31:0] data;
+    forget_core_state();
+    do_wait_idle();
+    do_check_reset_values();
+    if (reload_weights)
+      do_load_weights_for_run();
+
+    // The weight memory keeps its contents through every reset
+    if (order.size() > 0) begin
+      reg_read(weight_address(64 * tile_weight_set(order[0]) + 9), data);
+      if (data !== weight_memory[64 * tile_weight_set(order[0]) + 9])
+        fail($sformatf("weight word changed by the core reset: %08h", data));
+    end
+    flush = 1'b0;
+    for (int s = 0; s < order.size(); s++)
+      if (seq_cut[s] && !seq_ended[s])
+        flush = 1'b1;
+    for (int s = 0; s < released && s < order.size(); s++)
+      if (!seq_ended[s] && !seq_cut[s]) begin
+        do_program_config(order[s]);
+        break;
+      end
+    set_run(flush ? (RUN | FLUSH) : RUN);
+    if (flush) begin
+      for (int i = 0; i < 1000; i++) begin
+        reg_read(CTRL, control);
+        if (!control[1])
+          break;
+        core_cycles(16);
+      end
+      if (control[1] || !control[0])
+        fail($sformatf("CTRL reads %08h after the flush, expected RUN only", control));
+      reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'h0);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Firmware server: the long firmware tasks run in one process, the tests call them
+
+  typedef enum int {
+    FIRMWARE_FINISH,
+    FIRMWARE_PROGRAM,
+    FIRMWARE_RECOVER,
+    FIRMWARE_POWER_UP,
+    FIRMWARE_WAIT_PHASE,
+    FIRMWARE_WAIT_IDLE,
+    FIRMWARE_CHECK_RESET,
+    FIRMWARE_LOAD_WEIGHTS
+  } firmware_command_t;
+
+  firmware_command_t firmware_command;
+  int firmware_argument [3];
+  bit firmware_request = 1'b0;
+  bit firmware_result;
+
+  task automatic firmware_server();
+    forever begin
+      wait (firmware_request);
+      case (firmware_command)
+        FIRMWARE_FINISH: do_finish_tile(firmware_argument[0], firmware_argument[1]);
+        FIRMWARE_PROGRAM: do_program_config(firmware_argument[0]);
+        FIRMWARE_RECOVER: do_recover_core(firmware_argument[0] != 0);
+        FIRMWARE_POWER_UP: do_power_up(firmware_argument[0], firmware_argument[1], 32'(firmware_argument[2]));
+        FIRMWARE_WAIT_PHASE: do_wait_phase(firmware_argument[0], firmware_result);
+        FIRMWARE_WAIT_IDLE: do_wait_idle();
+        FIRMWARE_CHECK_RESET: do_check_reset_values();
+        FIRMWARE_LOAD_WEIGHTS: do_load_weights_for_run();
+        default: fail("unknown firmware command");
+      endcase
+      firmware_request = 1'b0;
+    end
+  endtask
+
+  task automatic firmware(firmware_command_t command, int first = 0, int second = 0, int third = 0);
+    firmware_command = command;
+    firmware_argument[0] = first;
+    firmware_argument[1] = second;
+    firmware_argument[2] = third;
+    firmware_request = 1'b1;
+    wait (!firmware_request);
+  endtask
+
+  task automatic finish_tile(int s, int abort_hold_cycles = 64);
+    firmware(FIRMWARE_FINISH, s, abort_hold_cycles);
+  endtask
+
+  task automatic program_config(int t);
+    firmware(FIRMWARE_PROGRAM, t);
+  endtask
+
+  task automatic recover_core(bit reload_weights);
+    firmware(FIRMWARE_RECOVER, int'(reload_weights));
+  endtask
+
+  task automatic power_up(int core_length, int hclk_length, logic [31:0] enables);
+    firmware(FIRMWARE_POWER_UP, core_length, hclk_length, int'(enables));
+  endtask
+
+  task automatic wait_phase(int phase, output bit reached);
+    firmware(FIRMWARE_WAIT_PHASE, phase);
+    reached = firmware_result;
+  endtask
+
+  task automatic wait_idle();
+    firmware(FIRMWARE_WAIT_IDLE);
+  endtask
+
+  task automatic check_reset_values();
+    firmware(FIRMWARE_CHECK_RESET);
+  endtask
+
+  task automatic load_weights_for_run();
+    firmware(FIRMWARE_LOAD_WEIGHTS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_stream(bit serial, int repeats);
+    for (int r = 0; r < repeats; r++)
+      for (int t = 0; t < tile_total; t++)
+        void'(add_seq(t));
+    power_up(40, 4, 32'h3);
+    run_sequence(0, order.size() - 1, serial);
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(order.size()));
+  endtask
+
+  task automatic test_workload();
+    real load_start;
+    real load_end;
+    real idle_start;
+    real idle_end;
+    int points;
+    real estimate;
+    int channels;
+    int longest;
+    for (int t = 0; t < tile_total; t++)
+      void'(add_seq(t));
+    power_up(40, 4, 32'h0);
+    run_sequence(0, order.size() - 1, 1'b0);
+
+    load_start = seq_first_time[0];
+    load_end = seq_last_out_time[order.size() - 1];
+    points = 0;
+    longest = 0;
+    for (int s = 0; s < order.size(); s++) begin
+      points += tile_beats[order[s]];
+      if (tile_beats[order[s]] > tile_beats[order[longest]])
+        longest = s;
+    end
+
+    // Pass 2 dominates TLAST to first voxel, at 32/C cycles a point
+    estimate = 32.0 * tile_beats[order[longest]] * core_period / (seq_first_out_time[longest] - seq_tlast_time[longest]);
+    channels = channels_option;
+    if (channels == 0)
+      channels = estimate > 5.66 ? 8 : (estimate > 2.83 ? 4 : 2);
+    note($sformatf("channels per cycle estimated from pass 2: %0.2f", estimate));
+    $display("FIGURE cycles_per_point %0.3f", (load_end - load_start) / core_period / points);
+    $display("FIGURE channels_per_cycle %0d", channels);
+    $display("FIGURE load_start_ns %0.3f", load_start);
+    $display("FIGURE load_end_ns %0.3f", load_end);
+
+    // Idle with clocks running
+    core_cycles(200);
+    idle_start = $realtime;
+    core_cycles(4000);
+    idle_end = $realtime;
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+    reg_expect(STATUS, BUSY | PHASE, 32'h0);
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(order.size()));
+  endtask
+
+  task automatic test_overflow();
+    for (int t = 0; t < tile_total; t++)
+      void'(add_seq(t));
+    power_up(40, 4, 32'h1);
+    run_sequence(0, order.size() - 1, 1'b0);
+  endtask
+
+  // Two aborts in a row with the source streaming: no tile may be lost or merged
+  task automatic test_abort_pair();
+    int first;
+    logic [31:0] status;
+    first = -1;
+    for (int t = 0; t + 2 < tile_total && first < 0; t++)
+      if (tile_aborted[t] && tile_aborted[t + 1] && !tile_aborted[t + 2])
+        first = t;
+    if (first < 0) begin
+      fail("case has no two aborted tiles in a row followed by a normal one");
+      finish_run();
+    end
+    for (int r = 0; r < 2; r++)
+      for (int t = first; t < first + 3; t++)
+        void'(add_seq(t));
+    power_up(40, 4, 32'h0);
+
+    // First round: firmware takes its time before clearing ABORT
+    program_config(order[0]);
+    released = 3;
+    for (int s = 0; s < 3; s++) begin
+      wait_started(s);
+      if (s < 2)
+        program_config(order[s + 1]);
+      finish_tile(s, 600);
+    end
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'd3);
+
+    // Second round: ABORT cleared at once, the next tile offered during the clear
+    int_enable = 32'h1;
+    reg_write(INT_ENABLE, int_enable);
+    released = 6;
+    for (int s = 3; s < 6; s++) begin
+      wait_started(s);
+      if (s < 5)
+        program_config(order[s + 1]);
+      finish_tile(s, 0);
+    end
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'd6);
+    read_status(status);
+    if (status[1] || status[0])
+      fail($sformatf("STATUS %08h at the end", status));
+  endtask
+
+  // Staging writes and COMMIT in pass 2, weight window refused during a tile
+  task automatic test_config();
+    logic [31:0] data;
+    logic [15:0] weight_addr;
+    logic [31:0] weight_word;
+    logic [15:0] unmapped [5];
+    bit reached;
+    unmapped = '{16'h0044, 16'h0100, 16'h7FFC, 16'h9000, 16'hFFFC};
+    for (int t = 0; t < tile_total; t++)
+      void'(add_seq(t));
+    power_up(40, 4, 32'h3);
+
+    // Register map corners, while idle
+    reg_write(ID, 32'h0);
+    reg_expect(ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_write(TILE_COUNT, 32'h55);
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'h0);
+    reg_write(LAST_VOXELS, 32'h55);
+    reg_expect(LAST_VOXELS, 32'h7FF, 32'h0);
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_expect(STATUS, 32'h7F, 32'h0);
+    reg_expect(COMMIT, 32'hFFFF_FFFF, 32'h0);
+    for (int i = 0; i < 5; i++) begin
+      reg_write(unmapped[i], 32'hA5A5_5A5A);
+      reg_expect(unmapped[i], 32'hFFFF_FFFF, 32'h0);
+    end
+    for (int i = 0; i < 8; i++) begin
+      reg_write(ORIGIN_X + 16'(4 * i), 32'hFFFF_FFFF);
+      reg_expect(ORIGIN_X + 16'(4 * i), CONFIG_MASK[i], 32'hFFFF_FFFF);
+      reg_write(ORIGIN_X + 16'(4 * i), 32'(i + 1) * 32'h0101_0101);
+      reg_expect(ORIGIN_X + 16'(4 * i), CONFIG_MASK[i], 32'(i + 1) * 32'h0101_0101);
+      staging[i] = 32'(i + 1) * 32'h0101_0101;
+    end
+
+    // Byte and halfword sizes act on the whole word
+    transfer_set(0, 1'b1, ORIGIN_X + 16'd2, 32'h00A5_1234);
+    transfer_size[0] = 3'd0;
+    ahb_run(1, 1'b0);
+    if (transfer_error[0])
+      fail("byte write: ERROR response");
+    staging[0] = 32'h00A5_1234;
+    transfer_set(0, 1'b0, ORIGIN_X + 16'd1, '0);
+    transfer_size[0] = 3'd1;
+    ahb_run(1, 1'b0);
+    if (transfer_error[0] || transfer_rdata[0][15:0] !== 16'h1234)
+      fail($sformatf("halfword read of ORIGIN_X: %08h", transfer_rdata[0]));
+
+    // INCR burst, pipelined, SEQ beats taken as single transfers
+    for (int i = 0; i < 3; i++) begin
+      transfer_set(i, 1'b1, ORIGIN_Y + 16'(4 * i), 32'h0000_7000 + 32'(i));
+      transfer_trans[i] = i == 0 ? NONSEQ : SEQ;
+    end
+    ahb_run(3, 1'b0);
+    for (int i = 0; i < 3; i++)
+      transfer_set(i, 1'b0, ORIGIN_Y + 16'(4 * i), '0);
+    transfer_trans[1] = SEQ;
+    transfer_trans[2] = SEQ;
+    ahb_run(3, 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      staging[1 + i] = 32'h0000_7000 + 32'(i);
+      if (transfer_error[i] || transfer_rdata[i][15:0] !== 16'h7000 + 16'(i))
+        fail($sformatf("burst read %0d: %08h error %b", i, transfer_rdata[i], transfer_error[i]));
+    end
+
+    // Every weight word written and read back
+    for (int w = 0; w < 1024; w++)
+      reg_write(weight_address(w), weight_memory[w]);
+    for (int w = 0; w < 1024; w++) begin
+      reg_read(weight_address(w), data);
+      if (data !== weight_memory[w]) begin
+        fail($sformatf("weight word %0d reads %08h, expected %08h", w, data, weight_memory[w]));
+        break;
+      end
+    end
+
+    // Tile 0, with tile 1's set staged and committed in its pass 2
+    program_config(order[0]);
+    released = 1;
+    wait_phase(PHASE_PASS2, reached);
+    for (int i = 0; i < 8; i++) begin
+      reg_write(ORIGIN_X + 16'(4 * i), tile_config(order[1], i));
+      staging[i] = tile_config(order[1], i);
+    end
+    for (int i = 0; i < 8; i++)
+      reg_expect(ORIGIN_X + 16'(4 * i), CONFIG_MASK[i], staging[i]);
+    reg_write(COMMIT, 32'h1);
+    committed = staging;
+    weight_addr = weight_address(tile_weight_set(order[0]) * 64);
+    weight_word = weight_memory[tile_weight_set(order[0]) * 64];
+    reg_expect_error(1'b1, weight_addr, ~weight_word);
+    reg_expect_error(1'b0, weight_addr, '0);
+    reg_expect_error(1'b1, weight_address(512 + tile_weight_set(order[1]) * 64 + 1), 32'h0);
+    reg_expect(STATUS, PHASE, 32'(PHASE_PASS2) << 4);
+    finish_tile(0);
+    reg_expect(weight_addr, 32'hFFFF_FFFF, weight_word);
+    reg_expect(weight_address(512 + tile_weight_set(order[1]) * 64 + 1), 32'hFFFF_FFFF,
+               weight_memory[512 + tile_weight_set(order[1]) * 64 + 1]);
+
+    // Tile 1 runs on what was committed; tile 2's set goes in during its pass 2
+    released = 2;
+    wait_phase(PHASE_PASS2, reached);
+    for (int i = 0; i < 8; i++) begin
+      reg_write(ORIGIN_X + 16'(4 * i), tile_config(order[2], i));
+      staging[i] = tile_config(order[2], i);
+    end
+    reg_write(COMMIT, 32'h1);
+    committed = staging;
+    reg_expect_error(1'b0, weight_address(1023), '0);
+    finish_tile(1);
+    for (int s = 2; s < order.size(); s++) begin
+      release_seq(s);
+      finish_tile(s);
+    end
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(order.size()));
+  endtask
+
+  // A tile must start on one whole committed set, never on staging
+  task automatic test_commit_race();
+    logic [31:0] status;
+    bit reached;
+    if (tile_total < 3) begin
+      fail("case needs three tiles");
+      finish_run();
+    end
+    for (int t = 0; t < 3; t++)
+      void'(add_seq(t));
+    power_up(40, 4, 32'h0);
+    hold_output = 1'b1;
+    program_config(order[0]);
+    released = 2;
+
+    // Tile 1's set staged except its origins, then the drain of tile 0 held
+    wait_started(0);
+    for (int i = 3; i < 8; i++) begin
+      reg_write(ORIGIN_X + 16'(4 * i), tile_config(order[1], i));
+      staging[i] = tile_config(order[1], i);
+    end
+    wait_phase(PHASE_DRAIN, reached);
+    core_cycles(50);
+    if (!s_axis_pts_tvalid || drive_seq != 1 || seq_accepted[1] != 0)
+      fail("tile 1 is not waiting at the source during the drain");
+
+    // Origins one by one while tile 1 waits, then COMMIT
+    for (int i = 0; i < 3; i++) begin
+      reg_write(ORIGIN_X + 16'(4 * i), tile_config(order[1], i));
+      staging[i] = tile_config(order[1], i);
+      reg_expect(STATUS, PHASE, 32'(PHASE_DRAIN) << 4);
+    end
+    reg_write(COMMIT, 32'h1);
+    committed = staging;
+    reg_expect(STATUS, PHASE, 32'(PHASE_DRAIN) << 4);
+    core_cycles(100);
+    if (seq_accepted[1] != 0)
+      fail("tile 1 taken while tile 0 drains");
+    hold_output = 1'b0;
+    finish_tile(0);
+
+    // Tile 2's set committed during tile 1; then junk origins staged while tile 2 waits
+    wait_started(1);
+    for (int i = 0; i < 8; i++) begin
+      reg_write(ORIGIN_X + 16'(4 * i), tile_config(order[2], i));
+      staging[i] = tile_config(order[2], i);
+    end
+    reg_write(COMMIT, 32'h1);
+    committed = staging;
+    hold_output = 1'b1;
+    released = 3;
+    wait_phase(PHASE_DRAIN, reached);
+    reg_write(ORIGIN_X, tile_config(order[2], 0) ^ 32'h0000_0155);
+    reg_write(ORIGIN_Y, tile_config(order[2], 1) ^ 32'h0000_02AA);
+    reg_write(RECIP_X, tile_config(order[2], 3) ^ 32'h0000_1000);
+    staging[0] = tile_config(order[2], 0) ^ 32'h0000_0155;
+    staging[1] = tile_config(order[2], 1) ^ 32'h0000_02AA;
+    staging[3] = tile_config(order[2], 3) ^ 32'h0000_1000;
+    reg_expect(STATUS, PHASE, 32'(PHASE_DRAIN) << 4);
+    hold_output = 1'b0;
+    finish_tile(1);
+    wait_started(2);
+    reg_expect(ORIGIN_X, 32'hFFFF, staging[0]);
+    finish_tile(2);
+    read_status(status);
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'd3);
+  endtask
+
+  // Core reset alone: in pass 1 with the source holding the rest, in the drain with a
+  // beat pending, and in pass 2; AHB accesses during and right after
+  task automatic test_reset_core();
+    int s;
+    logic [31:0] rdata;
+    bit error;
+    bit reached;
+    int long_tile;
+    long_tile = longest_tile(1'b0);
+    void'(add_seq(0));
+    power_up(40, 4, 32'h3);
+    run_sequence(0, 0, 1'b1);
+
+    // Pass 1, tile cut in the middle
+    s = add_seq(long_tile);
+    release_seq(s);
+    wait (seq_accepted[s] >= tile_beats[long_tile] / 3);
+    fork
+      core_reset(150 + random_range(0, 40), 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
+      begin
+        core_cycles(20);
+        reg_expect_error(1'b0, STATUS, '0);
+        reg_expect_error(1'b1, ORIGIN_X, 32'h1111);
+        reg_expect_error(1'b0, ID, '0);
+        reg_expect_error(1'b0, weight_address(7), '0);
+        reg_expect(16'h0100, 32'hFFFF_FFFF, 32'h0);
+      end
+    join
+
+    // First hclk cycle after the release: ERROR, or OKAY with the reset value
+    transfer_set(0, 1'b0, CTRL, '0);
+    transfer_set(1, 1'b1, ORIGIN_Y, 32'h0000_2222);
+    ahb_run(2, 1'b0);
+    if (!transfer_error[0] && transfer_rdata[0][1:0] !== 2'b00)
+      fail($sformatf("CTRL right after core reset reads %08h with OKAY", transfer_rdata[0]));
+    if (!transfer_error[1]) begin
+      reg_expect(ORIGIN_Y, 32'hFFFF, 32'h2222);
+      reg_write(ORIGIN_Y, 32'h0);
+    end
+    reg_expect_error(1'b0, weight_address(7), '0);
+
+    // Nothing taken until RUN; then FLUSH drops the rest of the cut tile
+    core_cycles(500);
+    if (!seq_cut[s])
+      fail("tile not cut by the core reset");
+    recover_core(1'b0);
+    if (!seq_ended[s])
+      fail("the cut tile was not flushed up to its TLAST");
+    s = add_seq(1 < tile_total ? 1 : 0);
+    run_sequence(s, s, 1'b1);
+
+    // Drain with a beat pending, then a tile offered during the clear
+    s = add_seq(0);
+    hold_output = 1'b1;
+    release_seq(s);
+    wait_phase(PHASE_DRAIN, reached);
+    for (int i = 0; i < 1000 && !sampled_valid; i++)
+      core_cycles(1);
+    core_reset(32 + random_range(0, 8), 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
+    hold_output = 1'b0;
+    forget_core_state();
+    core_cycles(16);
+    s = add_seq(long_tile);
+    released = s + 1;
+
+    program_config(order[s]);
+    if (int_enable != 32'h3) begin
+      int_enable = 32'h3;
+      reg_write(INT_ENABLE, int_enable);
+    end
+    reg_read(STATUS, rdata);
+    if (int'(rdata[6:4]) != PHASE_CLEAR)
+      note($sformatf("tile offered after the clear ended (STATUS %08h)", rdata));
+    set_run(RUN);
+    finish_tile(s);
+
+    // Pass 2: no input left to flush
+    s = add_seq(2 < tile_total ? 2 : 0);
+    release_seq(s);
+    wait_phase(PHASE_PASS2, reached);
+    core_reset(32 + random_range(0, 64), 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
+    if (!seq_ended[s])
+      fail("tile ended by reset before its TLAST");
+    seq_abandoned[s] = 1'b1;
+    recover_core(1'b0);
+    reg_expect(LAST_VOXELS, 32'h7FF, 32'h0);
+    s = add_seq(0);
+    run_sequence(s, s, 1'b1);
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'd1);
+  endtask
+
+  // hresetn alone in each cycle of a write and of a read, with a tile running
+  task automatic test_reset_ahb();
+    logic [31:0] values [8];
+    logic [31:0] data;
+    int length;
+    for (int i = 0; i < 8; i++)
+      values[i] = 32'h0000_1000 * 32'(i + 1) + 32'h0000_0011;
+    values[6] = 32'h0765_4321;
+    values[7] = 32'h0000_0000;
+    void'(add_seq(0));
+    power_up(40, 4, 32'h2);
+    release_seq(0);
+    wait_started(0);
+
+    // Length of one register write, address phase to response
+    transfer_set(0, 1'b1, ORIGIN_X, staging[0]);
+    ahb_run(1, 1'b0);
+    length = int'((transfer_end_time[0] - transfer_start_time[0]) / HCLK_PERIOD) + 1;
+    note($sformatf("register write takes %0d hclk cycles", length));
+
+    for (int k = 0; k <= length + 2; k++) begin
+      // Known values in every staging register (never committed)
+      for (int i = 0; i < 6; i++)
+        if (staging[i] !== values[i]) begin
+          reg_write(ORIGIN_X + 16'(4 * i), values[i]);
+          staging[i] = values[i];
+        end
+
+      // Write cut at cycle k, then a write and a pipelined read in the first cycle after
+      transfer_set(0, 1'b1, ORIGIN_X, 32'h0000_ABCD);
+      fork
+        ahb_run(1, 1'b0);
+        begin
+          hsync();
+          hclk_cycles(k);
+          ahb_reset(2);
+        end
+      join
+      if (!ahb_cut && transfer_error[0])
+        fail($sformatf("k=%0d: write completed with ERROR", k));
+      transfer_set(0, 1'b1, ORIGIN_Y, 32'h0000_5A00 + 32'(k));
+      transfer_set(1, 1'b0, ORIGIN_Z, '0);
+      ahb_run(2, 1'b1);
+      if (transfer_error[0] || transfer_error[1])
+        fail($sformatf("k=%0d: ERROR in the first cycle after hresetn", k));
+      if (transfer_rdata[1][15:0] !== values[2][15:0])
+        fail($sformatf("k=%0d: ORIGIN_Z read right after hresetn: %08h, expected %08h", k, transfer_rdata[1], values[2]));
+      staging[1] = 32'h0000_5A00 + 32'(k);
+      reg_read(ORIGIN_X, data);
+      if (data[15:0] !== values[0][15:0] && !(k > 0 && data[15:0] === 16'hABCD))
+        fail($sformatf("k=%0d: ORIGIN_X %08h after a cut write", k, data));
+      staging[0] = data;
+      reg_expect(ORIGIN_Y, 32'hFFFF, staging[1]);
+      for (int i = 2; i < 6; i++)
+        reg_expect(ORIGIN_X + 16'(4 * i), 32'hFFFF, values[i]);
+      reg_expect(CTRL, 32'h3, RUN);
+      reg_expect(INT_ENABLE, 32'h3, 32'h2);
+
+      // Read cut at cycle k, then a read in the first cycle after
+      transfer_set(0, 1'b0, ORIGIN_Y, '0);
+      fork
+        ahb_run(1, 1'b0);
+        begin
+          hsync();
+          hclk_cycles(k);
+          ahb_reset(2);
+        end
+      join
+      if (!ahb_cut && transfer_rdata[0][15:0] !== staging[1][15:0])
+        fail($sformatf("k=%0d: read completed with %08h", k, transfer_rdata[0]));
+      transfer_set(0, 1'b0, ORIGIN_Z, '0);
+      transfer_set(1, 1'b0, RECIP_X, '0);
+      ahb_run(2, 1'b1);
+      if (transfer_error[0] || transfer_rdata[0][15:0] !== values[2][15:0] || transfer_error[1] || transfer_rdata[1][15:0] !== values[3][15:0])
+        fail($sformatf("k=%0d: reads right after hresetn gave %08h, %08h", k, transfer_rdata[0], transfer_rdata[1]));
+    end
+
+    // Committed set untouched: the tile still comes out right
+    finish_tile(0);
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'd1);
+  endtask
+
+  // Judge a core register read that a core reset may have hit
+  function automatic void judge_read(int k, logic [15:0] expected);
+    if (core_fall_time >= 0.0 && core_fall_time <= transfer_start_time[0] && core_rise_time >= transfer_start_time[0]) begin
+      if (!transfer_error[0])
+        fail($sformatf("k=%0d: read starting in core reset got OKAY", k));
+    end else if (!transfer_error[0] && transfer_rdata[0][15:0] !== expected) begin
+      fail($sformatf("k=%0d: read with OKAY returned %08h, expected %04h", k, transfer_rdata[0], expected));
+    end else if (transfer_error[0] && (core_fall_time < 0.0 || core_fall_time > transfer_end_time[0])) begin
+      fail($sformatf("k=%0d: read ended with ERROR before the core reset", k));
+    end
+  endfunction
+
+  // Both resets at their minimum length: alone, together, from random states and
+  // in each cycle of an access crossing the clocks
+  task automatic test_reset_both();
+    int s;
+    int kind;
+    int length;
+    for (int t = 0; t < tile_total; t++)
+      void'(add_seq(t));
+    power_up(32, 2, 32'h3);
+    run_sequence(0, order.size() - 1, 1'b1);
+
+    // Random start states
+    for (int r = 0; r < 6; r++) begin
+      s = add_seq(random_range(0, tile_total - 1));
+      release_seq(s);
+      core_cycles(random_range(0, 40 + 12 * tile_beats[order[s]]));
+      kind = r % 3;
+      note($sformatf("reset %0d (%s) with tile %0d at %0d of %0d points", r,
+                     kind == 0 ? "core" : (kind == 1 ? "hresetn" : "both"), s, seq_accepted[s], tile_beats[order[s]]));
+      if (kind == 1) begin
+        hsync();
+        ahb_reset(2);
+        finish_tile(s);
+      end else begin
+        fork
+          core_reset(32, 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
+          if (kind == 2) begin
+            hsync();
+            ahb_reset(2);
+          end
+        join
+        recover_core(1'b0);
+        if (!seq_started[s] && !seq_cut[s])
+          finish_tile(s);
+        s = add_seq(random_range(0, tile_total - 1));
+        run_sequence(s, s, 1'b1);
+      end
+    end
+
+    // Access length
+    reg_write(ORIGIN_X, 32'h0000_3C3C);
+    staging[0] = 32'h0000_3C3C;
+    transfer_set(0, 1'b0, ORIGIN_X, '0);
+    ahb_run(1, 1'b0);
+    length = int'((transfer_end_time[0] - transfer_start_time[0]) / HCLK_PERIOD) + 1;
+
+    for (int k = 0; k <= length + 1; k++) begin
+      for (kind = 0; kind < 3; kind++) begin
+        if (staging[0] !== 32'h0000_3C3C) begin
+          reg_write(ORIGIN_X, 32'h0000_3C3C);
+          staging[0] = 32'h0000_3C3C;
+        end
+
+        // kind 0: core reset in a read, 1: core reset in a write, 2: both resets in a read
+        transfer_set(0, kind == 1, ORIGIN_X, 32'h0000_9999);
+        core_fall_time = -1.0;
+        fork
+          ahb_run(1, 1'b0);
+          begin
+            hsync();
+            hclk_cycles(k);
+            fork
+              core_reset(32, 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
+              if (kind == 2) begin
+                // Core still in reset in the first cycle after hresetn
+                ahb_reset(2);
+                transfer_set(1, 1'b0, STATUS, '0);
+                transfer_set(0, 1'b0, STATUS, '0);
+                ahb_run(1, 1'b1);
+                if (!transfer_error[0])
+                  fail($sformatf("k=%0d: access right after both resets got OKAY while the core is in reset", k));
+              end
+            join
+          end
+        join
+        if (kind == 0)
+          judge_read(k, 16'h3C3C);
+        recover_core(1'b0);
+        if (kind == 1)
+          reg_expect(ORIGIN_X, 32'hFFFF, 32'h0);
+      end
+    end
+
+    // Normal tiles to finish
+    for (int t = 0; t < tile_total && t < 3; t++) begin
+      s = add_seq(t);
+      run_sequence(s, s, 1'b1);
+    end
+  endtask
+
+  // Core reset asserted at random points of the cycle with tready high or a beat pending
+  task automatic test_reset_edge();
+    int s;
+    int long_tile;
+    bit reached;
+    long_tile = longest_tile(1'b0);
+    void'(add_seq(long_tile));
+    power_up(40, 4, 32'h0);
+    run_sequence(0, 0, 1'b1);
+    for (int r = 0; r < 8; r++) begin
+      s = add_seq(long_tile);
+      if (r % 2 == 0) begin
+        release_seq(s);
+        for (int i = 0; i < 100000 && !(seq_accepted[s] >= 2 && sampled_ready); i++)
+          core_cycles(1);
+      end else begin
+        hold_output = 1'b1;
+        release_seq(s);
+        for (int i = 0; i < 100000 && !sampled_valid; i++)
+          core_cycles(1);
+      end
+      core_reset(32 + random_range(0, 16), 0.02 + 0.96 * random_range(0, 1000) / 1000.0);
+      hold_output = 1'b0;
+      if (seq_ended[s])
+        seq_abandoned[s] = 1'b1;
+      recover_core(1'b0);
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      s = add_seq(t);
+      run_sequence(s, s, 1'b1);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    real period_option;
+    for (int s = 0; s < MAX_SEQ; s++) begin
+      seq_accepted[s] = 0;
+      seq_started[s] = 1'b0;
+      seq_ended[s] = 1'b0;
+      seq_cut[s] = 1'b0;
+      seq_abandoned[s] = 1'b0;
+      seq_abort_seen[s] = 1'b0;
+      seq_abort_cleared[s] = 1'b0;
+      seq_received[s] = 0;
+      seq_first_time[s] = -1.0;
+      seq_tlast_time[s] = -1.0;
+      seq_first_out_time[s] = -1.0;
+      seq_last_out_time[s] = -1.0;
+    end
+    forget_core_state();
+
+    if ($value$plusargs("period_ns=%f", period_option))
+      core_period = period_option;
+    period_ps = int'(core_period * 1000.0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("gaps=%d", gap_percent));
+    void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("channels=%d", channels_option));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
+    if (random_state == 0)
+      random_state = 1;
+    if (case_name == "")
+      case_name = test_name;
+    if (timeout_us == 0)
+      timeout_us = 600;
+    note($sformatf("test %s, case %s, seed %0d, core period %0.3f ns", test_name, case_name, seed, core_period));
+
+    load_case();
+    start_clocks();
+    fork
+      stream_engine();
+      ahb_server();
+      firmware_server();
+      begin
+        #(timeout_us * 1000.0);
+        fail($sformatf("watchdog: no verdict after %0d us", timeout_us));
+        finish_run();
+      end
+    join_none
+    engine_on = 1'b1;
+    #(HCLK_PERIOD * 2);
+    checks_on = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "small": test_stream(1'b1, 1);
+      "full": test_stream(1'b0, 2);
+      "overflow": test_overflow();
+      "abort_pair": test_abort_pair();
+      "config": test_config();
+      "commit_race": test_commit_race();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "reset_both": test_reset_both();
+      "reset_edge": test_reset_edge();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    core_cycles(20);
+    finish_run();
+  end
+
+endmodule
