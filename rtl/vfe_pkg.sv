@@ -1,7 +1,7 @@
 package vfe_pkg;
 
   // Sizing
-  parameter int CHANNELS_PER_CYCLE = 4;
+  parameter int CHANNELS_PER_CYCLE = 8;
   parameter int CHANNELS = 32;
   parameter int POINT_PERIOD = CHANNELS / CHANNELS_PER_CYCLE;
   parameter int MEAN_READ_LATENCY = 6;
