@@ -900,7 +900,7 @@ module porgy_vfe_tb;
   endtask
 
   task automatic wait_started(int s);
-    for (int i = 0; i < 2000000 && !seq_started[s] && !seq_cut[s]; i++)
+    for (int i = 0; i < 150000 && !seq_started[s] && !seq_cut[s]; i++)
       core_cycles(1);
     if (!seq_started[s] && !seq_cut[s]) begin
       fail($sformatf("tile %0d never started", s));
@@ -909,7 +909,7 @@ module porgy_vfe_tb;
   endtask
 
   task automatic wait_ended(int s);
-    for (int i = 0; i < 2000000 && !seq_ended[s]; i++)
+    for (int i = 0; i < 150000 && !seq_ended[s]; i++)
       core_cycles(1);
     if (!seq_ended[s]) begin
       fail($sformatf("tile %0d: TLAST never accepted (%0d of %0d points)", s, seq_accepted[s], tile_beats[order[s]]));
@@ -930,8 +930,8 @@ module porgy_vfe_tb;
 
     if (tile_aborted[t]) begin
       if (int_enable[0])
-        wait_irq(1'b1, 200000);
-      do_wait_status(ABORT, ABORT, 16, 100000, status);
+        wait_irq(1'b1, 40000);
+      do_wait_status(ABORT, ABORT, 16, 4000, status);
       seq_abort_seen[s] = 1'b1;
       if (status[2] || status[0] || int'(status[6:4]) != PHASE_IDLE)
         fail($sformatf("tile %0d aborted: STATUS %08h, expected idle with DONE and BUSY clear", s, status));
@@ -952,11 +952,13 @@ module porgy_vfe_tb;
       return;
     end
 
-    for (int i = 0; i < 300000 && !seq_abandoned[s] && seq_received[s] < tile_voxels[t]; i++)
+    for (int i = 0; i < 100000 && !seq_abandoned[s] && seq_received[s] < tile_voxels[t]; i++)
       core_cycles(1);
+    if (seq_received[s] < tile_voxels[t])
+      fail($sformatf("tile %0d: only %0d of %0d voxels after 100,000 cycles", s, seq_received[s], tile_voxels[t]));
     if (int_enable[1])
       wait_irq(1'b1, 2000);
-    do_wait_status(DONE, DONE, 0, 200000, status);
+    do_wait_status(DONE, DONE, 0, 4000, status);
     check_complete(s);
     if (status[1])
       fail($sformatf("tile %0d: STATUS.ABORT set (%08h)", s, status));
@@ -1054,6 +1056,7 @@ module porgy_vfe_tb;
     bit flush;
     logic [31:0] control;
     logic [31:0] data;
+    bit waiting;
     forget_core_state();
     do_wait_idle();
     do_check_reset_values();
@@ -1070,9 +1073,11 @@ module porgy_vfe_tb;
     for (int s = 0; s < order.size(); s++)
       if (seq_cut[s] && !seq_ended[s])
         flush = 1'b1;
+    waiting = 1'b0;
     for (int s = 0; s < released && s < order.size(); s++)
       if (!seq_ended[s] && !seq_cut[s]) begin
         do_program_config(order[s]);
+        waiting = 1'b1;
         break;
       end
     set_run(flush ? (RUN | FLUSH) : RUN);
@@ -1085,7 +1090,8 @@ module porgy_vfe_tb;
       end
       if (control[1] || !control[0])
         fail($sformatf("CTRL reads %08h after the flush, expected RUN only", control));
-      reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'h0);
+      if (!waiting)
+        reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'h0);
     end
   endtask
 
@@ -1469,6 +1475,7 @@ module porgy_vfe_tb;
     bit error;
     bit reached;
     int long_tile;
+    int next;
     long_tile = longest_tile(1'b0);
     void'(add_seq(0));
     power_up(40, 4, 32'h3);
@@ -1502,15 +1509,18 @@ module porgy_vfe_tb;
     end
     reg_expect_error(1'b0, weight_address(7), '0);
 
-    // Nothing taken until RUN; then FLUSH drops the rest of the cut tile
+    // Nothing taken until RUN; then FLUSH drops the rest of the cut tile, and the
+    // next tile, offered right behind its TLAST, must come through whole
     core_cycles(500);
     if (!seq_cut[s])
       fail("tile not cut by the core reset");
+    next = add_seq(1 < tile_total ? 1 : 0);
+    released = next + 1;
     recover_core(1'b0);
     if (!seq_ended[s])
       fail("the cut tile was not flushed up to its TLAST");
-    s = add_seq(1 < tile_total ? 1 : 0);
-    run_sequence(s, s, 1'b1);
+    s = next;
+    finish_tile(s);
 
     // Drain with a beat pending, then a tile offered during the clear
     s = add_seq(0);

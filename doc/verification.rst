@@ -1,0 +1,403 @@
+Verification
+============
+
+The top-level testbench ``porgy_vfe_tb`` (``tb/porgy_vfe_tb.sv``) drives Porgy-VFE only
+through its ports and checks everything it sees there against the interface specification
+(:doc:`interface`) and the reference model's cases (:doc:`verification_data`). It was
+written from the specification, without reading the RTL. The design stands once, as
+``dut``. Nothing in the bench reaches inside it, overrides a parameter or writes a file.
+
+The simulator builds it from the project's root and runs it once per run below, with
+``+period_ns=1`` added:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -j 4 --top-module porgy_vfe_tb \
+       rtl/vfe_pkg.sv rtl/*.sv rtl/models/*.sv tb/*.sv
+   obj_dir/Vporgy_vfe_tb +test=small +case=small +gaps=30 +stall=30 +seed=1 +period_ns=1
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints a line that
+starts with ``BENCH FAIL``, with the time and what differed, and the run goes on so that
+one fault does not hide the next. The same sources also run in the team's four-state
+simulator.
+
+How the bench works
+-------------------
+
+``core_clk`` takes its period from ``+period_ns``. ``hclk`` runs at 2.5 ns from a start
+offset of 0.731 ns, so its edges drift against the core edges and every phase between
+the two clocks is met in a long run. Inputs change 10% of a period after an edge, and
+outputs are sampled 10% of a period before the next one (0.25 ns and 0.15 ns on ``hclk``).
+
+The bench is built from these parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Job
+   * - stream engine
+     - One process on ``core_clk``. It offers the points of the run's tiles from
+       ``pts.hex``, optionally with random gaps between beats (``+gaps=PCT``), drives
+       ``m_axis_vox_tready`` with random stalls (``+stall=PCT``), assembles voxels from
+       four beats and compares each with ``exp.hex`` by key.
+   * - AHB master
+     - One server process that runs a list of pipelined transfers, so that bursts and
+       back-to-back transfers are possible. ``ahb_hready`` is the slave's
+       ``ahb_hreadyout``, as on a bus with this slave alone.
+   * - firmware
+     - A second server process for the longer sequences: power-up, configuration and
+       COMMIT, the end-of-tile checks with W1C, and the recovery after a core reset.
+   * - ``vfe_tb_ahb_check``
+     - Slave response rules on every ``hclk`` cycle.
+   * - ``vfe_tb_edge_check``
+     - ``s_axis_pts_tready`` and ``m_axis_vox_tvalid`` change only at ``core_clk``
+       edges.
+
+The two server processes are there for the simulator's sake. Every task call is expanded
+in place, and with all firmware written out in each test the main process grew to a
+quarter of a million lines of C++ that took over 20 minutes to compile. Through the
+servers the bench builds in about 15 seconds.
+
+A run plays a list of tiles. Entry *s* of the list plays case tile ``order[s]``, so a
+run can send a case tile more than once. The firmware writes the tile's configuration
+and COMMIT before the source may offer the tile. In a serial run each tile is offered
+after the previous one has been checked. In a streamed run the next tile is offered
+right behind the current TLAST and waits at the source.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Subject
+     - Rule checked
+   * - voxels
+     - Every voxel of a completed tile arrives exactly once, with its 32 channels equal to
+       ``exp.hex``. TUSER is the key on all four beats and TLAST is set on the fourth
+       only. No voxel arrives for an aborted tile, or with no tile draining.
+   * - tile order
+     - All voxels of a tile have left before the first point of the next tile is taken.
+       After an aborted tile, no point is taken until firmware has written the W1C of
+       ABORT.
+   * - voxel beats
+     - A stalled beat keeps ``tvalid`` and its data, key and TLAST until it is taken,
+       except across a core reset.
+   * - ``tready``
+     - Never high while ``CTRL.RUN`` is 0 (from a core reset until firmware writes RUN),
+       while firmware has seen STATUS.ABORT and not yet cleared it, or from the second
+       ``core_clk`` edge after ``core_rst_n`` falls until the reset ends.
+   * - ``m_axis_vox_tvalid``
+     - Low from the second ``core_clk`` edge after ``core_rst_n`` falls. A voxel cut by
+       the reset is dropped by the bench, as the specification allows.
+   * - edges
+     - ``tready`` and ``m_axis_vox_tvalid`` change at a ``core_clk`` rising edge only.
+       Any change at another time fails, and so does any difference between a sample
+       20 ps after an edge and one 20 ps before the next.
+   * - STATUS
+     - DONE at the end of each tile, SATURATED as in ``tiles.hex``, ABORT for aborted
+       tiles (then PHASE is IDLE and BUSY and DONE are 0), PHASE never above 5.
+   * - counters
+     - TILE_COUNT equals the tiles taken since the last core reset, aborted tiles
+       included. LAST_VOXELS is the voxel count of the last completed tile and is kept
+       through an abort.
+   * - ``irq``
+     - Rises while DONE or ABORT is set and enabled, and falls within 8 ``hclk`` cycles
+       of the W1C that clears the bit.
+   * - registers
+     - Reset values, read-back of every staging register, COMMIT reading 0, reserved bits
+       reading 0 on every read, writes to read-only registers ignored with OKAY, unmapped
+       addresses reading 0 with OKAY, byte and halfword sizes acting on the whole word,
+       INCR bursts with SEQ beats.
+   * - weights
+     - All 1,024 words written and read back in IDLE. During a tile, reads and writes end
+       with ERROR and change nothing. The memory keeps its contents through every reset.
+   * - AHB responses
+     - ``hreadyout`` high during ``hresetn`` (from the first edge that samples it, since
+       the reset is synchronous), no wait state or ERROR outside a data phase, ERROR
+       exactly as the two-cycle response, no unknown ``hreadyout``, ``hresp``, ``irq``
+       or read data. Every transfer completes within 4,000 cycles.
+
+Runs
+----
+
+The design review rows and the four review cases (1 to 4) listed below are described
+after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 40 16
+
+   * - Run
+     - Plusargs
+     - Covers
+     - Review
+   * - workload
+     - ``+test=workload +case=workload``
+     - Three 2,048-point tiles streamed with no input gap and no stall, then 4,000 idle
+       cycles with the clocks running. Prints the figures below.
+     - DR-5
+   * - small
+     - ``+test=small +case=small +gaps=30 +stall=30 +seed=1``
+     - The ten short tiles (one point, collisions, chains, one voxel back to back,
+       negative coordinates, clamping), each from idle, with random gaps and stalls and
+       both interrupts enabled.
+     - DR-3, DR-4
+   * - full
+     - ``+test=full +case=full``
+     - The 1,000-voxel tile twice, streamed. The second copy only comes out right if the
+       drain left every directory entry invalid.
+     - DR-4, DR-5
+   * - overflow
+     - ``+test=overflow +case=overflow``
+     - Overflow in mid-tile, the 2,049th point, and two aborts in a row, each followed by a
+       normal tile offered during the clear. ABORT interrupt enabled.
+     - DR-3, DR-9
+   * - overflow_late
+     - ``+test=overflow +case=overflow_late``
+     - Overflow at each of the last 16 points of a tile, each followed by an 8-point
+       tile on the same voxels, which must not be touched.
+     - DR-9
+   * - config
+     - ``+test=config +case=config``
+     - Register map corners and the weight memory in IDLE, then three tiles with their own
+       configuration and weight set. Staging writes and COMMIT in pass 2 only reach the
+       next tile. Weight accesses in pass 2 get ERROR and change nothing.
+     - DR-11
+   * - commit_race
+     - ``+test=commit_race +case=config``
+     - Case 2.
+     - DR-11
+   * - abort_pair
+     - ``+test=abort_pair +case=overflow``
+     - Case 1, played twice: firmware first waits 600 cycles before clearing each ABORT,
+       then clears at once with the interrupt enabled.
+     - DR-3, DR-9
+   * - reset_core
+     - ``+test=reset_core +case=config +seed=2``
+     - Case 3, then a core reset in the drain with a beat pending (the next tile is
+       offered and RUN set during the clear), then one in pass 2. Register, weight and
+       unmapped accesses during the reset, and a read and a write in the first ``hclk``
+       cycle after it.
+     - DR-1, DR-3
+   * - reset_ahb
+     - ``+test=reset_ahb +case=full``
+     - ``hresetn`` alone, two cycles long, in each cycle of a register write and of a
+       register read, while the 2,048-point tile runs.
+     - DR-2, DR-8
+   * - reset_both
+     - ``+test=reset_both +case=small +seed=3``
+     - Minimum lengths only (32 ``core_clk`` and 2 ``hclk`` cycles), from power-up on.
+       Six resets (core, bus, both) at random points of random tiles, then a core reset
+       and both resets in each cycle of a register read and write. Three tiles to end.
+     - DR-1, DR-2, DR-8
+   * - reset_edge
+     - ``+test=reset_edge +case=small +seed=4``
+     - Case 4. Eight core resets whose falling edge lands at a random point of the
+       ``core_clk`` cycle, four with ``tready`` high and four with a voxel beat pending.
+       Then every tile of the case.
+     - DR-1, DR-3
+
+Review cases
+~~~~~~~~~~~~
+
+1. *Two aborts in a row.* The source streams both aborting tiles and the normal one
+   behind them without a gap. After each abort, firmware reads STATUS (ABORT set, engine
+   idle), checks that TILE_COUNT names the aborted tile and only then clears ABORT. The
+   bench fails if the next tile's first point is taken before that write, or if
+   ``tready`` is high while firmware has seen ABORT and not cleared it. Each aborted
+   tile must set ABORT on its own, and the normal tile must come out complete.
+2. *No tile on a half-written configuration.* The drain of tile 0 is held with
+   ``m_axis_vox_tready`` low while tile 1's first point waits. Tile 1's origins are
+   written into staging one at a time, with STATUS read between them to prove that the
+   drain still holds, and then COMMIT. Tile 1 must use that whole set. Tile 2's set is
+   then committed during tile 1, and while tile 1's drain is held again, two origins
+   and one reciprocal are overwritten in staging without COMMIT. Tile 2 must use its
+   committed set and not the staging values, which still read back.
+3. *Core reset with the source in mid-tile.* The reset comes a third of the way into
+   a 400-point tile. The source keeps offering the rest, and the next tile right behind
+   it. No point may be taken until firmware writes RUN and FLUSH together. FLUSH must
+   drop the rest of the tile up to and including its TLAST and then clear itself. The
+   next tile must come through whole, and TILE_COUNT counts only it.
+4. *No asynchronous change at reset.* ``vfe_tb_edge_check`` watches both handshake
+   outputs in every run. ``reset_edge`` places the falling edge of ``core_rst_n`` at
+   random fractions of the cycle while a point is being taken or a beat is waiting.
+
+Design review rows
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Row
+     - Bench coverage
+   * - DR-1
+     - Resets in mid-tile and at the minimum length from random states (``reset_core``,
+       ``reset_both``, ``reset_edge``), each followed by a tile checked against the
+       model. The four-state reset simulation is one of the project's own checks.
+   * - DR-2
+     - A write with a pipelined read, and two reads, in the first cycle after each
+       ``hresetn`` (``reset_ahb``). After both resets, an access in the first cycle
+       gets ERROR because the core is still in reset (``reset_both``).
+   * - DR-3
+     - Every tile of ``small`` starts from idle. A tile is offered during the clear after
+       a core reset (``reset_core``) and after every abort (``overflow``,
+       ``abort_pair``). A point taken and a beat pending as the reset asserts
+       (``reset_edge``).
+   * - DR-4
+     - Collisions on one home slot, chains and one voxel back to back (``small``), and
+       banks near 256 slots (``full``).
+   * - DR-5
+     - ``cycles_per_point`` of ``workload``, and the 1,000-voxel drain of ``full``.
+   * - DR-8
+     - ``hresetn`` in each cycle of a write and a read. The written register must hold
+       its old or its new value and no other register may change. A read in the first
+       cycle after must return its own register, not the abandoned one.
+       ``reset_both`` does the same with the core reset.
+   * - DR-9
+     - ``overflow_late``, and ``abort_pair`` with its overflow on the TLAST point.
+   * - DR-11
+     - ``config`` and ``commit_race``.
+   * - DR-6, DR-7, DR-10, DR-12
+     - Physical design. These are not for the bench.
+
+Core accesses around a core reset are judged from the times at which ``core_rst_n``
+falls and rises and the transfer's address phase and response. An access whose address
+phase falls inside the reset must end with ERROR. An access that the reset hits in
+flight may end with ERROR, or with OKAY and the value from before the reset. One that
+ended before the reset must be OKAY. After the reset every staging register must read 0,
+so a write from before the reset that lands late fails the run.
+
+Figures
+-------
+
+The workload run prints these lines for the sign-off command and the idle power check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Meaning
+   * - ``cycles_per_point``
+     - ``core_clk`` cycles from the first point taken of tile 0 to the last beat of tile 2,
+       divided by the 6,144 points
+   * - ``channels_per_cycle``
+     - C, taken from ``+channels=N`` if given. Otherwise it is estimated from the longest
+       tile as 32 times its points divided by the cycles from its TLAST to its first
+       voxel, which are mostly pass 2, and rounded to 2, 4 or 8
+   * - ``load_start_ns``, ``load_end_ns``
+     - the full-load window, the same span as ``cycles_per_point``
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - 4,000 cycles with no tile in flight, starting 200 cycles after the last tile's
+       checks
+
+Results
+-------
+
+All twelve runs pass on the RTL at 0654fc0, in the simulator and in the four-state
+simulator. The times are the simulator's CPU seconds for each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Run
+     - Result
+     - CPU (s)
+     - Notes
+   * - workload
+     - pass
+     - 0.51
+     - ``cycles_per_point`` 6.868, ``channels_per_cycle`` 8 (estimate 7.40), limit 9
+   * - small
+     - pass
+     - 0.05
+     -
+   * - full
+     - pass
+     - 0.37
+     -
+   * - overflow
+     - pass
+     - 0.17
+     -
+   * - overflow_late
+     - pass
+     - 0.70
+     -
+   * - config
+     - pass
+     - 0.46
+     -
+   * - commit_race
+     - pass
+     - 0.16
+     -
+   * - abort_pair
+     - pass
+     - 0.15
+     -
+   * - reset_core
+     - pass
+     - 0.30
+     -
+   * - reset_ahb
+     - pass
+     - 0.20
+     - a register write takes 7 ``hclk`` cycles from address phase to response
+   * - reset_both
+     - pass
+     - 0.24
+     -
+   * - reset_edge
+     - pass
+     - 0.12
+     -
+
+The twelve runs take 3.4 CPU seconds together. To see that the checks bite, the bench
+was also run on copies of the RTL with one fault each. Every one failed in the runs
+listed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Fault
+     - Failed runs and first message
+   * - tile copy taken from staging instead of the committed set
+     - ``commit_race`` (unexpected voxel keys in tile 2)
+   * - ``tready`` not gated with the synchronized reset
+     - ``reset_edge``, ``reset_core`` (``tready`` high in reset)
+   * - bridge reset held one cycle after ``hresetn`` rises
+     - ``reset_ahb`` (write in the first cycle lost), ``reset_both``
+   * - abort and flush dropping points past TLAST
+     - ``overflow``, ``overflow_late``, ``abort_pair`` (next tile taken before ABORT
+       was cleared), ``reset_core`` (tile after the flush lost)
+
+Not covered
+-----------
+
+* The bench compares only what the ports show. Slot allocation, chain order and the
+  drain order are free in the specification and are not checked.
+* Throughput is measured on ``workload`` alone. Other runs check no cycle counts
+  beyond their time-outs.
+* ``tready`` is not checked against the queue-full condition, which is internal. A
+  wrongly low ``tready`` only shows as lost throughput.
+* Only C = 8 has been run, because C is set in the package, which the bench neither
+  reads nor overrides.
+* ``scan_en`` stays 0, and scan shift is covered by the project's own scan check.
+* The AHB bus has one slave, so ``ahb_hready`` is never low without this slave's own
+  wait state, and ``hsel`` never moves to another slave during a data phase.
+* BUSY htrans, ``hprot`` values and WRAP bursts are not driven.
+* ``irq`` is checked at DONE, ABORT and their W1C only, and not against every STATUS
+  change. The interrupt's latency limit of three ``hclk`` cycles is checked loosely
+  (8 cycles).
+* CTRL.RUN cleared during a tile, FLUSH written during a tile or with RUN = 0, a W1C in
+  the same cycle as the set, COMMIT in the same cycle as a tile start, and weight
+  accesses racing a tile start are in the specification but have no directed test.
+* TILE_COUNT wrapping at 2^32 is not reached.
