@@ -72,21 +72,21 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=small",
-      "+test=full",
-      "+test=overflow",
+      "+test=workload +case=workload",
+      "+test=small +case=small +gaps=30 +stall=30 +seed=1",
+      "+test=full +case=full",
+      "+test=overflow +case=overflow",
       "+test=overflow +case=overflow_late",
-      "+test=abort_pair +case=overflow",
-      "+test=config",
+      "+test=config +case=config",
       "+test=commit_race +case=config",
-      "+test=reset_core +case=small",
-      "+test=reset_ahb +case=small",
-      "+test=reset_both +case=small",
-      "+test=reset_edge +case=small"
+      "+test=abort_pair +case=overflow",
+      "+test=reset_core +case=config +seed=2",
+      "+test=reset_ahb +case=full",
+      "+test=reset_both +case=small +seed=3",
+      "+test=reset_edge +case=small +seed=4"
     ]
   },
-  "spec": null,
+  "spec": "doc/plan.rst",
   "model": "model/vfe_model.py",
   "macros": [
     "fakeram7_2048x39",

@@ -59,8 +59,9 @@ the testbench runs are described in :doc:`verification`.
      - Inserts pass the directory in order and a lookup waits behind any
        pending directory write of its bank. The bank's service time for
        chains is stated in the plan and the input queue is sized for it.
-     - the insert model (``make model``), bench cases
-       ``chain_back_to_back`` and ``voxel_back_to_back`` in ``full``
+     - the insert model (``make model``), bench run ``small`` (its tiles
+       ``voxel_back_to_back`` and ``chain_back_to_back``, collisions and
+       chains) and ``full``
    * - DR-5
      - high
      - With one drain request at a time a voxel costs about 10 cycles, so

@@ -700,18 +700,18 @@ What the models found:
   controller sampled the banks idle while the last update was still on its way
   and started the drain, and a voxel left without its last merge. Since then
   the controller ignores ``sts_busy`` until its last request has reached the
-  bank (the four-cycle rule in the tile flow). Bench case
-  ``pass2_last_update``: the last point of a tile is the only point of its
+  bank (the four-cycle rule in the tile flow). Bench run ``small``,
+  tile ``pass2_last_update``: the last point of a tile is the only point of its
   voxel, in the bank drained first.
 * The accumulator needs its held-row bypass. An insert reads its row two
   cycles after the insert ahead of it, one cycle before that insert writes.
   Without the bypass, three points of one new voxel back to back lose a count.
-  Bench case ``voxel_back_to_back``: several points of one voxel in
+  Bench run ``small``, tile ``voxel_back_to_back``: several points of one voxel in
   consecutive beats, into one bank.
 * A lookup must wait for the link write of the insert before it. A variant
   that kept the link write in a register and let the next lookup go first put
   one key into two slots with the sequence A, B, B on one home slot, which is
-  the case of finding DR-4. Bench case ``chain_back_to_back``: two points of a
+  the case of finding DR-4. Bench run ``small``, tile ``chain_back_to_back``: two points of a
   new key back to back behind a home slot taken by another key.
 * The mean read must travel with ``ctl_phase``. The first message model let a
   mean read overtake the PASS2 phase change. In the design both take the same

@@ -255,7 +255,8 @@ def case_small(rng):
     d = random_key(rng, bank=3, home=0x01)
     add([a, b, c, d, c, a, d, b])
 
-    # One voxel back to back, then interleaved with another voxel of its bank
+    # Protocol model case voxel_back_to_back: one voxel back to back, then
+    # interleaved with another voxel of its bank
     a = random_key(rng, bank=0)
     b = random_key(rng, bank=0, taken={a})
     add([a, a, a, a, a, b, a, b, a, b, b, b])
@@ -273,6 +274,17 @@ def case_small(rng):
     # One home slot in every bank, which must not collide
     keys = [random_key(rng, bank=bank, home=0x81) for bank in range(BANKS)]
     add(keys + keys[::-1])
+
+    # Protocol model case chain_back_to_back: a new key twice in a row behind a
+    # home slot that another key holds
+    a, b = distinct_keys_at(rng, 2, bank=2, home=0x66)
+    add([a, b, b, b, a])
+
+    # Protocol model case pass2_last_update: the last point is the only point of
+    # its voxel, in bank 0, which the drain takes first
+    keys = [key for bank in range(1, BANKS) for key in distinct_keys(rng, 2, bank=bank)]
+    last = random_key(rng, bank=0)
+    add(keys + keys + [last])
 
     return random_weight_words(rng), tiles
 
