@@ -57,10 +57,14 @@ include flow/flow.mk
 # Tool command lines
 include tools/flow.mk
 
+# Own checks of the targets that sign-off does not measure
+include scripts/checks.mk
+include tools/sim.mk
+
 # Protocol models, outside CI
 -include model/murphi/model.mk
 
-.PHONY: sim bench synth synth-all eqcheck early model ci ci-floorplan signoff clean
+.PHONY: sim bench synth synth-all eqcheck early model model-test ci ci-floorplan signoff clean
 
 sim: $(BUILD)/sim/$(CASE).log
 
@@ -85,8 +89,12 @@ early-%: $$(if $$(filter vfe_bank,$$*),defs-vfe_bank,$(BUILD)/synth/$$*/synth.v)
 # Every step runs even after one has failed, and CI fails if any did. CI
 # places only the bank, so the floorplan check covers the bank alone.
 CI_CHECKS ?= lock,design,bench
-CI_STEPS := $(foreach level,$(LEVELS),ci-function-$(level)) synth-all place-vfe_bank eqcheck \
-	$(foreach level,$(LEVELS),early-$(level)) ci-floorplan
+CI_STEPS := model-test $(foreach level,$(LEVELS),ci-function-$(level)) check-reset-x \
+	synth-all place-vfe_bank eqcheck $(foreach level,$(LEVELS),early-$(level)) ci-floorplan
+
+# Reference model against its hand-worked examples
+model-test:
+	python3 -m pytest -q model/test_model.py
 
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci/$* -j $(THREADS)
