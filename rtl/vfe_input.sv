@@ -1,9 +1,10 @@
-// Point input stage. Beats are captured into the stage 0 register with their
-// point index, or accepted and dropped while flushing or after an abort. The
-// only flop on the ungated clock is the wake flop, which tells the control
-// unit that a beat is waiting while the front end clock is still off.
-// s_axis_pts_tready comes from a register that only rises when the pipeline
-// and the insert queue have room for one more point.
+// Point input stage. Every port bit is captured into a flop in every cycle,
+// and the beat is qualified one cycle later with the registered tready, then
+// inserted with its point index or dropped while flushing or after an abort.
+// The valid, tready and wake flops run on the ungated clock, so a beat that
+// waits while the front end clock is off still wakes the control unit.
+// s_axis_pts_tready comes from the ready register ANDed with the stage's own
+// reset, and ready only rises when the pipeline and insert queue have room.
 module vfe_input
   import vfe_pkg::*;
 #(
@@ -46,45 +47,67 @@ module vfe_input
 
   localparam int PENDING_W = $clog2(CAPACITY + 1);
 
-  logic                 ready;
-  logic                 accept;
-  logic                 full_tile;
-  logic                 insert;
-  logic                 closed_next;
-  logic                 too_many_next;
-  logic [PENDING_W-1:0] pending;
-  logic [PENDING_W-1:0] pending_worst;
-  logic                 room_next;
-  logic [PENDING_W-1:0] pending_next;
+  logic                   beat_valid;
+  logic                   beat_offered;
+  logic                   beat_last;
+  logic [55:0]            beat_data;
+
+  logic                   ready;
+  logic                   ready_next;
+  logic                   accept;
+  logic                   full_tile;
+  logic                   insert;
+  logic                   closed_next;
+  logic                   too_many_next;
+  logic [PENDING_W-1:0]   pending;
+  logic [PENDING_W-1:0]   pending_worst;
+  logic                   room_next;
+  logic [PENDING_W-1:0]   pending_next;
 
   assign s_axis_pts_tready = ready & ~rst;
-  assign accept = s_axis_pts_tvalid & s_axis_pts_tready;
 
-  // wake flop on the ungated clock
+  // port capture on the ungated clock
+  always_ff @(posedge core_clk) begin
+    beat_valid <= s_axis_pts_tvalid;
+  end
+
   always_ff @(posedge core_clk) begin
     if (rst) begin
+      beat_offered <= 1'b0;
       wake <= 1'b0;
     end else begin
-      wake <= s_axis_pts_tvalid & ~s_axis_pts_tready;
+      beat_offered <= s_axis_pts_tready;
+      wake <= beat_valid & ~beat_offered;
     end
   end
 
-  // accept or drop
+  // port capture on the front end clock, read only with beat_offered
+  always_ff @(posedge clk) begin
+    beat_last <= s_axis_pts_tlast;
+    beat_data <= s_axis_pts_tdata[55:0];
+  end
+
+  // accept or drop the beat taken at the last edge
+  assign accept = beat_valid & beat_offered;
   assign full_tile = point_count[INDEX_W];
   assign insert = accept & take_points & ~drop_points & ~too_many & ~full_tile;
   assign too_many_next = too_many | (accept & take_points & ~drop_points & full_tile);
-  assign closed_next = closed | (accept & s_axis_pts_tlast);
+  assign closed_next = closed | (accept & beat_last);
 
   // ready for the next cycle, assuming a point is taken whenever ready is high
-  assign pending_worst = pending + PENDING_W'(ready) - PENDING_W'(queue_pop);
-  assign room_next = pending_worst < PENDING_W'(CAPACITY);
   assign pending_next = pending + PENDING_W'(insert) - PENDING_W'(queue_pop);
+  assign pending_worst = pending_next + PENDING_W'(ready);
+  assign room_next = pending_worst < PENDING_W'(CAPACITY);
+  assign ready_next = ~tile_init & ~closed_next & (drop_points | (take_points & (room_next | too_many_next)));
 
+  // A beat with TLAST must close the port at once, because the beat after it
+  // belongs to the next tile. So tlast alone reaches ready through one gate,
+  // and a tlast without tvalid only costs one cycle of tready.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready <= 1'b0;
     end else begin
-      ready <= ~tile_init & ~closed_next & (drop_points | (take_points & (room_next | too_many_next)));
+      ready <= ready_next & ~(s_axis_pts_tlast & s_axis_pts_tready);
     end
   end
 
@@ -107,25 +130,12 @@ module vfe_input
     end
   end
 
-  // stage 0 register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pt_valid <= 1'b0;
-      pt_x <= '0;
-      pt_y <= '0;
-      pt_z <= '0;
-      pt_intensity <= '0;
-      pt_index <= '0;
-    end else begin
-      pt_valid <= insert;
-      if (insert) begin
-        pt_x <= s_axis_pts_tdata[15:0];
-        pt_y <= s_axis_pts_tdata[31:16];
-        pt_z <= s_axis_pts_tdata[47:32];
-        pt_intensity <= s_axis_pts_tdata[55:48];
-        pt_index <= point_count[INDEX_W-1:0];
-      end
-    end
-  end
+  // stage 0 is the capture register itself
+  assign pt_valid = insert;
+  assign pt_x = beat_data[15:0];
+  assign pt_y = beat_data[31:16];
+  assign pt_z = beat_data[47:32];
+  assign pt_intensity = beat_data[55:48];
+  assign pt_index = point_count[INDEX_W-1:0];
 
 endmodule
