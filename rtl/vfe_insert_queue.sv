@@ -70,11 +70,7 @@ module vfe_insert_queue
 
   // storage
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        entries[e] <= '0;
-      end
-    end else if (key_valid) begin
+    if (key_valid) begin
       entries[write_pointer] <= '{index: key_index, intensity: key_intensity, z: key_z,
                                   y: key_y, x: key_x, key: key};
     end
@@ -89,13 +85,16 @@ module vfe_insert_queue
   assign head_home = index_x ^ {index_y[4:0], index_y[7:5]} ^ {index_z[2:0], index_z[7:3]};
 
   // issue decision
+  // A credit or buffer entry returned in this cycle can be used at once. This
+  // pays back the hub register of the crossbar, which makes both loops a cycle
+  // longer, and keeps a bank at one insert every two cycles on four credits.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      has_credit[b] = credits[b] != '0;
+      has_credit[b] = (credits[b] != '0) | credit_return[b];
     end
   end
 
-  assign has_room = outstanding != OUTSTANDING_W'(RESPONSE_DEPTH);
+  assign has_room = (outstanding != OUTSTANDING_W'(RESPONSE_DEPTH)) | response_written;
   assign issue = (count != '0) & ~discard & has_credit[head_bank] & has_room;
   assign pop = (count != '0) & (discard | issue);
 
@@ -145,17 +144,16 @@ module vfe_insert_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       insert_valid <= 1'b0;
-      insert_bank <= '0;
-      insert_data <= '0;
       queue_pop <= 1'b0;
     end else begin
       insert_valid <= issue;
       queue_pop <= pop;
-      if (issue) begin
-        insert_bank <= head_bank;
-        insert_data <= {head.index, head.intensity, head.z, head.y, head.x, head_home, head.key};
-      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    insert_bank <= head_bank;
+    insert_data <= {head.index, head.intensity, head.z, head.y, head.x, head_home, head.key};
   end
 
 endmodule

@@ -73,31 +73,32 @@ module vfe_quantizer
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
-      s1_point <= '0;
-      s1_offset <= '0;
     end else begin
       s1_valid <= pt_valid;
-      s1_point <= '{x: pt_x, y: pt_y, z: pt_z, intensity: pt_intensity, index: pt_index};
-      s1_offset[0] <= {pt_x[15], pt_x} - {origin[0][15], origin[0]};
-      s1_offset[1] <= {pt_y[15], pt_y} - {origin[1][15], origin[1]};
-      s1_offset[2] <= {pt_z[15], pt_z} - {origin[2][15], origin[2]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_point <= '{x: pt_x, y: pt_y, z: pt_z, intensity: pt_intensity, index: pt_index};
+    s1_offset[0] <= {pt_x[15], pt_x} - {origin[0][15], origin[0]};
+    s1_offset[1] <= {pt_y[15], pt_y} - {origin[1][15], origin[1]};
+    s1_offset[2] <= {pt_z[15], pt_z} - {origin[2][15], origin[2]};
   end
 
   // stage 2: partial products by reciprocal byte
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
-      s2_point <= '0;
-      s2_low <= '0;
-      s2_high <= '0;
     end else begin
       s2_valid <= s1_valid;
-      s2_point <= s1_point;
-      for (int a = 0; a < 3; a++) begin
-        s2_low[a] <= $signed({{8{s1_offset[a][16]}}, s1_offset[a]}) * $signed({17'd0, recip[a][7:0]});
-        s2_high[a] <= $signed({{8{s1_offset[a][16]}}, s1_offset[a]}) * $signed({17'd0, recip[a][15:8]});
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_point <= s1_point;
+    for (int a = 0; a < 3; a++) begin
+      s2_low[a] <= $signed({{8{s1_offset[a][16]}}, s1_offset[a]}) * $signed({17'd0, recip[a][7:0]});
+      s2_high[a] <= $signed({{8{s1_offset[a][16]}}, s1_offset[a]}) * $signed({17'd0, recip[a][15:8]});
     end
   end
 
@@ -118,21 +119,18 @@ module vfe_quantizer
   always_ff @(posedge clk) begin
     if (rst) begin
       key_valid <= 1'b0;
-      key <= '0;
-      key_x <= '0;
-      key_y <= '0;
-      key_z <= '0;
-      key_intensity <= '0;
-      key_index <= '0;
     end else begin
       key_valid <= s2_valid;
-      key <= {index[2], index[1], index[0]};
-      key_x <= s2_point.x;
-      key_y <= s2_point.y;
-      key_z <= s2_point.z;
-      key_intensity <= s2_point.intensity;
-      key_index <= s2_point.index;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    key <= {index[2], index[1], index[0]};
+    key_x <= s2_point.x;
+    key_y <= s2_point.y;
+    key_z <= s2_point.z;
+    key_intensity <= s2_point.intensity;
+    key_index <= s2_point.index;
   end
 
 endmodule

@@ -58,15 +58,15 @@ module vfe_response_buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       landed <= '0;
-      landing <= '0;
     end else begin
       landed <= is_insert;
-      for (int b = 0; b < BANKS; b++) begin
-        if (is_insert[b]) begin
-          landing[b] <= '{index: rsp_data[b][66:56], slot: rsp_data[b][74:67], bank: BANK_W'(b),
-                          intensity: rsp_data[b][55:48], z: rsp_data[b][47:32]};
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      landing[b] <= '{index: rsp_data[b][66:56], slot: rsp_data[b][74:67], bank: BANK_W'(b),
+                      intensity: rsp_data[b][55:48], z: rsp_data[b][47:32]};
     end
   end
 
@@ -94,15 +94,9 @@ module vfe_response_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        entries[e] <= '0;
-      end
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (landed[b]) begin
-          entries[write_pointer + POINTER_W'(offset[b])] <= landing[b];
-        end
+    for (int b = 0; b < BANKS; b++) begin
+      if (landed[b]) begin
+        entries[write_pointer + POINTER_W'(offset[b])] <= landing[b];
       end
     end
   end
@@ -127,15 +121,16 @@ module vfe_response_buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
-      write_index <= '0;
-      write_data <= '0;
     end else begin
       write_valid <= pop;
-      if (pop) begin
-        write_index <= entries[read_pointer].index;
-        write_data <= {entries[read_pointer].slot, entries[read_pointer].bank,
-                       entries[read_pointer].intensity, entries[read_pointer].z};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      write_index <= entries[read_pointer].index;
+      write_data <= {entries[read_pointer].slot, entries[read_pointer].bank,
+                     entries[read_pointer].intensity, entries[read_pointer].z};
     end
   end
 
