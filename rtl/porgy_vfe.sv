@@ -47,10 +47,18 @@ module porgy_vfe
   output logic [24:0]  scan_out
 );
 
-  // reset pipeline
+  // reset pipeline and its copies
   logic                          reset_sync_n;
   logic                          reset_stage;
   logic                          core_rst;
+  logic                          control_rst;
+  logic                          input_rst;
+  logic                          front_rst;
+  logic                          store_rst;
+  logic                          xbar_rst;
+  logic [BANKS-1:0]              slice_rst;
+  logic                          drain_rst;
+  logic                          port_rst;
 
   // clocks
   logic                          front_clk;
@@ -219,36 +227,48 @@ module porgy_vfe
     .rst_out_n(reset_sync_n)
   );
 
+  // The last flop of the pipeline is repeated once for each unit, so that no
+  // flop drives the resets of the whole die and every copy can be placed with
+  // its unit. All copies switch at the same edge as core_rst, two edges after
+  // core_rst_n falls, and stay on the ungated clock.
   always_ff @(posedge core_clk) begin
     reset_stage <= ~reset_sync_n;
     core_rst <= reset_stage;
+    control_rst <= reset_stage;
+    input_rst <= reset_stage;
+    front_rst <= reset_stage;
+    store_rst <= reset_stage;
+    xbar_rst <= reset_stage;
+    slice_rst <= {BANKS{reset_stage}};
+    drain_rst <= reset_stage;
+    port_rst <= reset_stage;
   end
 
   // unit clock gates
   vfe_clock_gate u_front_gate (
     .clk      (core_clk),
-    .enable   (front_clk_en | core_rst),
+    .enable   (front_clk_en | front_rst),
     .scan_en  (scan_en),
     .gated_clk(front_clk)
   );
 
   vfe_clock_gate u_store_gate (
     .clk      (core_clk),
-    .enable   (store_clk_en | core_rst),
+    .enable   (store_clk_en | store_rst),
     .scan_en  (scan_en),
     .gated_clk(store_clk)
   );
 
   vfe_clock_gate u_xbar_gate (
     .clk      (core_clk),
-    .enable   (xbar_clk_en | core_rst),
+    .enable   (xbar_clk_en | xbar_rst),
     .scan_en  (scan_en),
     .gated_clk(xbar_clk)
   );
 
   vfe_clock_gate u_drain_gate (
     .clk      (core_clk),
-    .enable   (drain_clk_en | core_rst),
+    .enable   (drain_clk_en | drain_rst),
     .scan_en  (scan_en),
     .gated_clk(drain_clk)
   );
@@ -304,7 +324,7 @@ module porgy_vfe
   // phase controller
   vfe_control u_control (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (control_rst),
     .ctrl_run        (ctrl_run),
     .ctrl_flush      (ctrl_flush),
     .abort_flag      (abort_flag),
@@ -376,7 +396,7 @@ module porgy_vfe
   vfe_input u_input (
     .core_clk         (core_clk),
     .clk              (front_clk),
-    .rst              (core_rst),
+    .rst              (input_rst),
     .s_axis_pts_tvalid(s_axis_pts_tvalid),
     .s_axis_pts_tlast (s_axis_pts_tlast),
     .s_axis_pts_tdata (s_axis_pts_tdata),
@@ -400,7 +420,7 @@ module porgy_vfe
 
   vfe_quantizer u_quantizer (
     .clk          (front_clk),
-    .rst          (core_rst),
+    .rst          (front_rst),
     .cfg_origin_x (cfg_origin_x),
     .cfg_origin_y (cfg_origin_y),
     .cfg_origin_z (cfg_origin_z),
@@ -424,7 +444,7 @@ module porgy_vfe
 
   vfe_insert_queue u_insert_queue (
     .clk             (front_clk),
-    .rst             (core_rst),
+    .rst             (front_rst),
     .tile_init       (tile_init),
     .discard         (discard),
     .queue_pop       (queue_pop),
@@ -445,7 +465,7 @@ module porgy_vfe
 
   vfe_response_buffer u_response_buffer (
     .clk             (front_clk),
-    .rst             (core_rst),
+    .rst             (front_rst),
     .tile_init       (tile_init),
     .overflow        (overflow),
     .response_written(response_written),
@@ -460,7 +480,7 @@ module porgy_vfe
   // point store and pass 2
   vfe_point_store u_point_store (
     .clk            (store_clk),
-    .rst            (core_rst),
+    .rst            (store_rst),
     .write_a_valid  (insert_valid),
     .write_a_index  (insert_data[98:88]),
     .write_a_data   (insert_data[63:32]),
@@ -480,7 +500,7 @@ module porgy_vfe
 
   vfe_pass2_seq u_pass2_seq (
     .clk            (store_clk),
-    .rst            (core_rst),
+    .rst            (store_rst),
     .tile_init      (tile_init),
     .run            (pass2_run),
     .point_count    (point_count),
@@ -506,7 +526,8 @@ module porgy_vfe
   // crossbar
   vfe_xbar u_xbar (
     .clk           (xbar_clk),
-    .rst           (core_rst),
+    .rst           (xbar_rst),
+    .slice_rst     (slice_rst),
     .insert_valid  (insert_valid),
     .insert_bank   (insert_bank),
     .insert_data   (insert_data),
@@ -547,7 +568,8 @@ module porgy_vfe
   // drain
   vfe_drain u_drain (
     .clk              (drain_clk),
-    .rst              (core_rst),
+    .rst              (drain_rst),
+    .port_rst         (port_rst),
     .init             (drain_init),
     .run              (drain_run),
     .done             (drain_done),
@@ -682,6 +704,7 @@ module porgy_vfe
     .mrd_rvalid  (mrd_rvalid[3]),
     .mrd_mean    (mrd_mean[3])
   );
+
   // encoder
   vfe_encoder u_encoder (
     .core_clk      (core_clk),

@@ -3,9 +3,10 @@
 // buffer, and a request is only sent while the reservations and buffered
 // beats leave room for four more, so up to three requests are in flight.
 // A DRAIN_EMPTY from the bank being drained moves on to the next bank.
-// Beats go from the slice registers into the buffer, or straight into the
-// output register when the buffer is empty. Any extra cycle here would hold
-// every reservation a cycle longer and cost the four-cycle voxel rate.
+// Each slice response lands in a register of its own, and landed beats go
+// into the buffer, or straight into the send register when the buffer is
+// empty. The send register feeds the port stage at the east end, which has a
+// skid register so that only the port stage sees m_axis_vox_tready.
 module vfe_drain
   import vfe_pkg::*;
 #(
@@ -13,6 +14,7 @@ module vfe_drain
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          port_rst,
 
   input  logic                          init,
   input  logic                          run,
@@ -49,7 +51,20 @@ module vfe_drain
     logic [BEAT_W-1:0] data;
   } beat_t;
 
-  // beats arriving from the slice response registers
+  typedef struct packed {
+    logic              last;
+    logic [KEY_W-1:0]  key;
+    logic [BEAT_W-1:0] data;
+  } port_beat_t;
+
+  // landing registers, one per slice
+  logic [BANKS-1:0]             landed;
+  logic [BANKS-1:0][1:0]        landed_kind;
+  logic [BANKS-1:0]             landed_last;
+  logic [BANKS-1:0][BEAT_W-1:0] landed_data;
+  logic [BANKS-1:0][KEY_W-1:0]  landed_key;
+
+  // landed beats
   logic [BANKS-1:0]             is_beat;
   logic [BANKS-1:0]             is_empty;
   logic                         arrived;
@@ -61,6 +76,7 @@ module vfe_drain
   logic                         finished;
   logic [BANKS-1:0][CREDIT_W-1:0] credits;
   logic [COMMITTED_W-1:0]       committed;
+  logic [COMMITTED_W-1:0]       committed_left;
   logic [2:0]                   requests;
   logic                         issue;
   logic [2:0]                   empties;
@@ -77,37 +93,64 @@ module vfe_drain
   logic                         first_in;
   logic                         first_out;
 
-  // output register
-  logic                         out_valid;
+  // send register
+  logic                         send_valid;
+  port_beat_t                   send;
+  logic                         send_free;
   logic                         load;
   logic                         bypass;
   logic                         store;
-  logic                         sent;
+  logic                         push;
+
+  // port stage
+  logic                         port_valid;
+  logic                         skid_valid;
+  port_beat_t                   skid;
+  logic                         port_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      landed <= '0;
+    end else begin
+      landed <= response_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landed_kind <= response_kind;
+    landed_last <= response_last;
+    landed_data <= response_data;
+    landed_key <= response_key;
+  end
 
   always_comb begin
     arrival = '0;
     arrival_key = '0;
     for (int b = 0; b < BANKS; b++) begin
-      is_beat[b] = response_valid[b] & (response_kind[b] == RSP_DRAIN_BEAT);
-      is_empty[b] = response_valid[b] & (response_kind[b] == RSP_DRAIN_EMPTY);
+      is_beat[b] = landed[b] & (landed_kind[b] == RSP_DRAIN_BEAT);
+      is_empty[b] = landed[b] & (landed_kind[b] == RSP_DRAIN_EMPTY);
       if (is_beat[b]) begin
-        arrival = arrival | {response_last[b], response_data[b]};
-        arrival_key = arrival_key | response_key[b];
+        arrival = arrival | {landed_last[b], landed_data[b]};
+        arrival_key = arrival_key | landed_key[b];
       end
     end
     arrived = |is_beat;
   end
 
   // requests
-  assign issue = run & ~finished & (credits[bank] != '0) & (committed <= COMMITTED_W'(DEPTH - 4));
-  assign last_arrived = arrived & arrival.last;
-
+  // A request may use the room freed in this cycle. This makes up for the
+  // cycle in the landing registers, which would otherwise hold every
+  // reservation a cycle longer and cost the four-cycle voxel rate.
   always_comb begin
     empties = '0;
     for (int b = 0; b < BANKS; b++) begin
       empties = empties + 3'(is_empty[b]);
     end
   end
+
+  assign committed_left = committed - COMMITTED_W'({empties, 2'b00}) - COMMITTED_W'(load | bypass);
+  assign issue = run & ~finished & (credits[bank] != '0) & (committed_left <= COMMITTED_W'(DEPTH - 4));
+  assign last_arrived = arrived & arrival.last;
 
   always_ff @(posedge clk) begin
     if (rst || init) begin
@@ -127,8 +170,7 @@ module vfe_drain
         end
       end
       requests <= requests + 3'(issue) - empties - 3'(last_arrived);
-      committed <= committed + (issue ? COMMITTED_W'(4) : '0)
-                   - COMMITTED_W'({empties, 2'b00}) - COMMITTED_W'(load | bypass);
+      committed <= committed_left + (issue ? COMMITTED_W'(4) : '0);
       for (int b = 0; b < BANKS; b++) begin
         credits[b] <= credits[b] + CREDIT_W'(credit[b]) - CREDIT_W'(issue && bank == BANK_W'(b));
       end
@@ -146,26 +188,18 @@ module vfe_drain
   end
 
   // beat buffer and voxel keys
-  assign load = (count != '0) & (~out_valid | m_axis_vox_tready);
-  assign bypass = arrived & (count == '0) & (~out_valid | m_axis_vox_tready);
+  assign push = send_valid & ~skid_valid;
+  assign send_free = ~send_valid | ~skid_valid;
+  assign load = (count != '0) & send_free;
+  assign bypass = arrived & (count == '0) & send_free;
   assign store = arrived & ~bypass;
-  assign sent = out_valid & m_axis_vox_tready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        beats[e] <= '0;
-      end
-      for (int k = 0; k < KEYS; k++) begin
-        keys[k] <= '0;
-      end
-    end else begin
-      if (store) begin
-        beats[write_pointer] <= arrival;
-      end
-      if (store && first_in) begin
-        keys[key_write] <= arrival_key;
-      end
+    if (store) begin
+      beats[write_pointer] <= arrival;
+    end
+    if (store && first_in) begin
+      keys[key_write] <= arrival_key;
     end
   end
 
@@ -202,49 +236,80 @@ module vfe_drain
     end
   end
 
-  // output register
+  // send register, moved on to the port stage whenever its skid is empty
   always_ff @(posedge clk) begin
     if (rst || init) begin
-      out_valid <= 1'b0;
+      send_valid <= 1'b0;
     end else if (load || bypass) begin
-      out_valid <= 1'b1;
-    end else if (sent) begin
-      out_valid <= 1'b0;
+      send_valid <= 1'b1;
+    end else if (push) begin
+      send_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      m_axis_vox_tdata <= '0;
-      m_axis_vox_tlast <= 1'b0;
-      m_axis_vox_tuser <= '0;
-    end else if (bypass) begin
-      m_axis_vox_tdata <= arrival.data;
-      m_axis_vox_tlast <= arrival.last;
+    if (bypass) begin
+      send.data <= arrival.data;
+      send.last <= arrival.last;
       if (first_out) begin
-        m_axis_vox_tuser <= arrival_key;
+        send.key <= arrival_key;
       end
     end else if (load) begin
-      m_axis_vox_tdata <= beats[read_pointer].data;
-      m_axis_vox_tlast <= beats[read_pointer].last;
+      send.data <= beats[read_pointer].data;
+      send.last <= beats[read_pointer].last;
       if (first_out) begin
-        m_axis_vox_tuser <= keys[key_read];
+        send.key <= keys[key_read];
       end
     end
   end
 
-  assign m_axis_vox_tvalid = out_valid & ~rst;
+  // port stage at the east edge
+  // m_axis_vox_tready only selects between holding the port register and
+  // loading it, next to the port. Everything behind it works from the skid
+  // valid, which is a register.
+  assign port_take = ~port_valid | m_axis_vox_tready;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (port_take) begin
+        port_valid <= skid_valid | push;
+        skid_valid <= 1'b0;
+      end else if (push) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_take) begin
+      {m_axis_vox_tlast, m_axis_vox_tuser, m_axis_vox_tdata} <= skid_valid ? skid : send;
+    end
+  end
+
+  assign m_axis_vox_tvalid = port_valid & ~port_rst;
 
   // voxels sent and end of the drain
+  // A voxel is counted when its last beat enters the port stage, which is
+  // empty again before done rises.
   always_ff @(posedge clk) begin
     if (rst || init) begin
       voxel_count <= '0;
       done <= 1'b0;
     end else begin
-      if (sent && m_axis_vox_tlast) begin
+      if (push && send.last) begin
         voxel_count <= voxel_count + 1'b1;
       end
-      done <= run & finished & (requests == '0) & ~arrived & (count == '0) & ~out_valid;
+      done <= run & finished & (requests == '0) & ~arrived & (count == '0) & ~send_valid
+              & ~port_valid & ~skid_valid;
     end
   end
 

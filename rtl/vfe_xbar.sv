@@ -1,11 +1,15 @@
-// Crossbar: one slice per bank along the spine. Mean responses of the four
-// slices are ORed straight into the encoder's mean input register, which
-// keeps the mean read round trip at six edges for every bank.
+// Crossbar: a hub register in the middle of the spine and one slice per bank.
+// Inserts from the front end and updates from the encoder are merged and
+// steered in the hub register, so each slice request register is one hop
+// from it. Drain and mean read requests go straight to the slices, and the
+// slices' means are ORed into the encoder's mean input register, which keeps
+// the mean read round trip at six edges for every bank.
 module vfe_xbar
   import vfe_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic [BANKS-1:0]              slice_rst,
 
   // shared request buses
   input  logic                          insert_valid,
@@ -53,21 +57,45 @@ module vfe_xbar
 
   logic [BANKS-1:0]       slice_mean_valid;
   logic [BANKS-1:0][47:0] slice_mean;
+  logic [BANKS-1:0]       hub_valid;
+  logic [1:0]             hub_kind;
+  logic [9:0]             hub_addr;
+  logic [BEAT_W-1:0]      hub_data;
+  logic                   hub_update;
   logic                   update_in_slice;
+
+  // hub register
+  // Inserts and updates never share a phase, so the update valid, which comes
+  // from the encoder pins right above, selects the merged bus.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hub_valid <= '0;
+      hub_update <= 1'b0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        hub_valid[b] <= (insert_valid & (insert_bank == BANK_W'(b)))
+                        | (update_valid & (update_bank == BANK_W'(b)));
+      end
+      hub_update <= update_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hub_kind <= update_valid ? REQ_UPDATE : REQ_INSERT;
+    hub_addr <= update_addr;
+    hub_data <= update_valid ? update_data : {29'd0, insert_data};
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_slice
     vfe_xbar_slice #(
       .BANK(BANK_W'(b))
     ) u_slice (
       .clk           (clk),
-      .rst           (rst),
-      .insert_valid  (insert_valid),
-      .insert_bank   (insert_bank),
-      .insert_data   (insert_data),
-      .update_valid  (update_valid),
-      .update_bank   (update_bank),
-      .update_addr   (update_addr),
-      .update_data   (update_data),
+      .rst           (slice_rst[b]),
+      .hub_valid     (hub_valid[b]),
+      .hub_kind      (hub_kind),
+      .hub_addr      (hub_addr),
+      .hub_data      (hub_data),
       .drain_valid   (drain_valid),
       .drain_bank    (drain_bank),
       .issue_valid   (issue_valid),
@@ -119,7 +147,7 @@ module vfe_xbar
     if (rst) begin
       update_seen <= 1'b0;
     end else begin
-      update_seen <= update_valid | update_in_slice;
+      update_seen <= update_valid | hub_update | update_in_slice;
     end
   end
 

@@ -1,8 +1,9 @@
 // Crossbar slice under one bank's port edge. It registers every signal to
-// and from the bank: one request register fed by the insert, update and drain
-// buses (only one of them is active in a phase), the mean read request, and
-// the bank's response, credit and mean outputs. The mean register holds zero
-// when no mean arrives, so the four slices can be ORed into the encoder.
+// and from the bank: the request from the hub register (insert or update),
+// a drain request, the mean read request, and the bank's response, credit and
+// mean outputs. Response data is taken in every cycle and qualified by its
+// valid. The mean register holds zero when no mean arrives, so the four
+// slices can be ORed into the encoder.
 module vfe_xbar_slice
   import vfe_pkg::*;
 #(
@@ -11,14 +12,13 @@ module vfe_xbar_slice
   input  logic                   clk,
   input  logic                   rst,
 
-  // shared request buses
-  input  logic                   insert_valid,
-  input  logic [BANK_W-1:0]      insert_bank,
-  input  logic [98:0]            insert_data,
-  input  logic                   update_valid,
-  input  logic [BANK_W-1:0]      update_bank,
-  input  logic [9:0]             update_addr,
-  input  logic [BEAT_W-1:0]      update_data,
+  // hub request register
+  input  logic                   hub_valid,
+  input  logic [1:0]             hub_kind,
+  input  logic [9:0]             hub_addr,
+  input  logic [BEAT_W-1:0]      hub_data,
+
+  // drain and mean read requests
   input  logic                   drain_valid,
   input  logic [BANK_W-1:0]      drain_bank,
   input  logic                   issue_valid,
@@ -52,36 +52,31 @@ module vfe_xbar_slice
   output logic [47:0]            mean
 );
 
-  logic insert_hit;
-  logic update_hit;
   logic drain_hit;
 
-  assign insert_hit = insert_valid & (insert_bank == BANK);
-  assign update_hit = update_valid & (update_bank == BANK);
   assign drain_hit = drain_valid & (drain_bank == BANK);
 
   // request register
+  // Inserts and updates never share a phase with drain requests, and the
+  // bank ignores the address and data of a DRAIN_NEXT.
   always_ff @(posedge clk) begin
     if (rst) begin
       req_valid <= 1'b0;
       req_kind <= '0;
-      req_addr <= '0;
-      req_data <= '0;
     end else begin
-      req_valid <= insert_hit | update_hit | drain_hit;
-      if (insert_hit) begin
-        req_kind <= REQ_INSERT;
-        req_addr <= '0;
-        req_data <= {29'd0, insert_data};
-      end else if (update_hit) begin
-        req_kind <= REQ_UPDATE;
-        req_addr <= update_addr;
-        req_data <= update_data;
+      req_valid <= hub_valid | drain_hit;
+      if (hub_valid) begin
+        req_kind <= hub_kind;
       end else if (drain_hit) begin
         req_kind <= REQ_DRAIN_NEXT;
-        req_addr <= '0;
-        req_data <= '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hub_valid) begin
+      req_addr <= hub_addr;
+      req_data <= hub_data;
     end
   end
 
@@ -101,24 +96,21 @@ module vfe_xbar_slice
     if (rst) begin
       credit <= 1'b0;
       response_valid <= 1'b0;
-      response_kind <= '0;
-      response_data <= '0;
-      response_key <= '0;
-      response_last <= 1'b0;
       mean_valid <= 1'b0;
       mean <= '0;
     end else begin
       credit <= req_credit;
       response_valid <= rsp_valid;
-      if (rsp_valid) begin
-        response_kind <= rsp_kind;
-        response_data <= rsp_data;
-        response_key <= rsp_key;
-        response_last <= rsp_last;
-      end
       mean_valid <= mrd_rvalid;
       mean <= mrd_rvalid ? mrd_mean : '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    response_kind <= rsp_kind;
+    response_data <= rsp_data;
+    response_key <= rsp_key;
+    response_last <= rsp_last;
   end
 
 endmodule
