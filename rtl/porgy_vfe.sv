@@ -217,7 +217,8 @@ module porgy_vfe
   logic                          enc_wgt_ack;
   logic [31:0]                   enc_wgt_rdata;
 
-  assign scan_out = '0;
+  // The top's own chains are stitched after placement
+  assign scan_out[24:20] = '0;
 
   // Two plain flops after the synchronizer, so that only a synchronous
   // signal reaches resets, clock gate enables and tready.
@@ -589,7 +590,7 @@ module porgy_vfe
     .m_axis_vox_tready(m_axis_vox_tready)
   );
 
-  // Partition scan outputs stay open until the chains are stitched.
+  // Partition chains run straight from scan_in to scan_out
   /* verilator lint_off PINCONNECTEMPTY */
 
   // voxel banks
@@ -598,7 +599,7 @@ module porgy_vfe
     .core_rst_n  (bank_rst_n[0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[3:0]),
-    .scan_out    (),
+    .scan_out    (scan_out[3:0]),
     .ctl_clk_en  (bank_clk_en[0]),
     .ctl_phase   (bank_phase[0]),
     .ctl_start   (bank_start[0]),
@@ -626,7 +627,7 @@ module porgy_vfe
     .core_rst_n  (bank_rst_n[1]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[7:4]),
-    .scan_out    (),
+    .scan_out    (scan_out[7:4]),
     .ctl_clk_en  (bank_clk_en[1]),
     .ctl_phase   (bank_phase[1]),
     .ctl_start   (bank_start[1]),
@@ -654,7 +655,7 @@ module porgy_vfe
     .core_rst_n  (bank_rst_n[2]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[11:8]),
-    .scan_out    (),
+    .scan_out    (scan_out[11:8]),
     .ctl_clk_en  (bank_clk_en[2]),
     .ctl_phase   (bank_phase[2]),
     .ctl_start   (bank_start[2]),
@@ -682,7 +683,7 @@ module porgy_vfe
     .core_rst_n  (bank_rst_n[3]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[15:12]),
-    .scan_out    (),
+    .scan_out    (scan_out[15:12]),
     .ctl_clk_en  (bank_clk_en[3]),
     .ctl_phase   (bank_phase[3]),
     .ctl_start   (bank_start[3]),
@@ -711,7 +712,7 @@ module porgy_vfe
     .core_rst_n    (enc_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[19:16]),
-    .scan_out      (),
+    .scan_out      (scan_out[19:16]),
     .ctl_clk_en    (enc_clk_en),
     .ctl_phase     (enc_phase),
     .ctl_start     (enc_start),

@@ -291,7 +291,16 @@ module vfe_drain
 
   always_ff @(posedge clk) begin
     if (port_take) begin
-      {m_axis_vox_tlast, m_axis_vox_tuser, m_axis_vox_tdata} <= skid_valid ? skid : send;
+      {m_axis_vox_tuser, m_axis_vox_tdata} <= skid_valid ? {skid.key, skid.data} : {send.key, send.data};
+    end
+  end
+
+  // TLAST is a control output, so it is reset and loaded only with a beat
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      m_axis_vox_tlast <= 1'b0;
+    end else if (port_take) begin
+      m_axis_vox_tlast <= skid_valid ? skid.last : (push & send.last);
     end
   end
 
