@@ -264,8 +264,12 @@ module vfe_encoder
       if (tag_valid[LANE_STAGES]) begin
         upd_bank <= tag_bank[LANE_STAGES];
         upd_addr <= {out_channel[4:3], tag_slot[LANE_STAGES]};
-        for (int l = 0; l < C; l++) begin
-          upd_data[16*(32'(out_position) + l) +: 16] <= lane_result[l];
+        for (int j = 0; j < 8; j++) begin
+          for (int l = 0; l < C; l++) begin
+            if (32'(out_position) + 32'(l) == 32'(j)) begin
+              upd_data[16*j +: 16] <= lane_result[l];
+            end
+          end
         end
       end
     end

@@ -190,8 +190,20 @@ module vfe_encoder_weights
   assign port_row = port_addr[9] ? cap1 : cap0;
 
   always_comb begin
-    write_row = port_row;
-    write_row[32*port_addr[2:0] +: 32] = port_wdata;
+    for (int w = 0; w < 8; w++) begin
+      write_row[32*w +: 32] = (port_addr[2:0] == 3'(w)) ? port_wdata : port_row[32*w +: 32];
+    end
+  end
+
+  logic [31:0] port_word;
+
+  always_comb begin
+    port_word = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (port_addr[2:0] == 3'(w)) begin
+        port_word = port_row[32*w +: 32];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -201,7 +213,7 @@ module vfe_encoder_weights
     end else begin
       port_ack <= port_stage[2];
       if (port_stage[2]) begin
-        port_rdata <= port_row[32*port_addr[2:0] +: 32];
+        port_rdata <= port_word;
       end
     end
   end
@@ -248,7 +260,11 @@ module vfe_encoder_weights
     end else begin
       if (bias_valid_2) begin
         for (int j = 0; j < 16; j++) begin
-          bias[16*bias_half_2 + j] <= cap0[16*j +: 16];
+          if (bias_half_2) begin
+            bias[16 + j] <= cap0[16*j +: 16];
+          end else begin
+            bias[j] <= cap0[16*j +: 16];
+          end
         end
       end
       bias_done <= bias_valid_2 & bias_half_2;
@@ -260,8 +276,25 @@ module vfe_encoder_weights
     logic [4:0] channel;
 
     assign channel = 5'(lane_step * C + l);
-    assign lane_weights[56*l +: 56] = channel[2] ? cap1[56*channel[1:0] +: 56] : cap0[56*channel[1:0] +: 56];
-    assign lane_bias[16*l +: 16] = bias[channel];
+
+    // Selection by compare, to keep variable part-selects out of the logic
+    always_comb begin
+      lane_weights[56*l +: 56] = '0;
+      for (int g = 0; g < 4; g++) begin
+        if (channel[1:0] == 2'(g)) begin
+          lane_weights[56*l +: 56] = channel[2] ? cap1[56*g +: 56] : cap0[56*g +: 56];
+        end
+      end
+    end
+
+    always_comb begin
+      lane_bias[16*l +: 16] = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (channel == 5'(c)) begin
+          lane_bias[16*l +: 16] = bias[c];
+        end
+      end
+    end
   end
 
   assign busy = seq_active | stream_valid_1 | lane_valid | bias_mem_valid | bias_valid_1 | bias_valid_2;
