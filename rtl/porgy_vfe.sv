@@ -293,6 +293,7 @@ module porgy_vfe
     .irq             (irq),
     .core_clk        (core_clk),
     .core_rst        (core_rst),
+    .scan_en         (scan_en),
     .tile_start      (tile_start),
     .cfg_origin_x    (cfg_origin_x),
     .cfg_origin_y    (cfg_origin_y),

@@ -22,6 +22,7 @@ module vfe_host_if
   output logic irq,
   input  logic core_clk,
   input  logic core_rst,
+  input  logic scan_en,
   input  logic tile_start,
   output logic [15:0] cfg_origin_x,
   output logic [15:0] cfg_origin_y,
@@ -114,6 +115,7 @@ module vfe_host_if
   vfe_regs u_regs (
     .core_clk(core_clk),
     .core_rst(core_rst),
+    .scan_en(scan_en),
     .request(request_core),
     .hold_addr(hold_addr),
     .hold_write(hold_write),

@@ -8,6 +8,7 @@ module vfe_regs
 (
   input  logic core_clk,
   input  logic core_rst,
+  input  logic scan_en,
   input  logic request,
   input  logic [13:0] hold_addr,
   input  logic hold_write,
@@ -121,30 +122,43 @@ module vfe_regs
     end
   end
 
-  // Configuration, control and status
+  // Configuration copies, each on a clock of its own
+  // The three copies change only on a host write, a COMMIT or a tile start, so
+  // each gets a clock gate to keep them still while the engine idles.
   config_t staging;
   config_t committed;
   config_t tile;
-  logic [1:0] int_enable;
-  logic status_done;
-  logic status_saturated;
-  logic [31:0] tile_count;
-  logic [10:0] last_voxels_q;
+  logic staging_write;
+  logic staging_clk;
+  logic committed_clk;
+  logic tile_clk;
 
-  always_ff @(posedge core_clk) begin
+  assign staging_write = register_write & (hold_addr >= REG_ORIGIN_X[15:2]) & (hold_addr <= REG_OUT_CFG[15:2]);
+
+  vfe_clock_gate u_staging_gate (
+    .clk(core_clk),
+    .enable(staging_write | core_rst),
+    .scan_en(scan_en),
+    .gated_clk(staging_clk)
+  );
+
+  vfe_clock_gate u_committed_gate (
+    .clk(core_clk),
+    .enable((write_commit & hold_wdata[0]) | core_rst),
+    .scan_en(scan_en),
+    .gated_clk(committed_clk)
+  );
+
+  vfe_clock_gate u_tile_gate (
+    .clk(core_clk),
+    .enable(tile_start | core_rst),
+    .scan_en(scan_en),
+    .gated_clk(tile_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     if (core_rst) begin
       staging <= '0;
-      committed <= '0;
-      tile <= '0;
-      ctrl_run <= 1'b0;
-      ctrl_flush <= 1'b0;
-      int_enable <= '0;
-      abort_flag <= 1'b0;
-      status_done <= 1'b0;
-      status_saturated <= 1'b0;
-      tile_count <= '0;
-      last_voxels_q <= '0;
-      irq_level <= 1'b0;
     end else begin
       if (register_write && hold_addr == REG_ORIGIN_X[15:2]) begin
         staging.origin_x <= hold_wdata[15:0];
@@ -171,13 +185,46 @@ module vfe_regs
         staging.out_shift <= hold_wdata[4:0];
         staging.weight_set <= hold_wdata[10:8];
       end
+    end
+  end
 
-      // A COMMIT in the cycle of a tile start reaches the next tile
-      if (write_commit && hold_wdata[0]) begin
-        committed <= staging;
-      end
+  // A COMMIT in the cycle of a tile start reaches the next tile
+  always_ff @(posedge committed_clk) begin
+    if (core_rst) begin
+      committed <= '0;
+    end else begin
+      committed <= staging;
+    end
+  end
+
+  always_ff @(posedge tile_clk) begin
+    if (core_rst) begin
+      tile <= '0;
+    end else begin
+      tile <= committed;
+    end
+  end
+
+  // Control and status
+  logic [1:0] int_enable;
+  logic status_done;
+  logic status_saturated;
+  logic [31:0] tile_count;
+  logic [10:0] last_voxels_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      ctrl_run <= 1'b0;
+      ctrl_flush <= 1'b0;
+      int_enable <= '0;
+      abort_flag <= 1'b0;
+      status_done <= 1'b0;
+      status_saturated <= 1'b0;
+      tile_count <= '0;
+      last_voxels_q <= '0;
+      irq_level <= 1'b0;
+    end else begin
       if (tile_start) begin
-        tile <= committed;
         tile_count <= tile_count + 1'b1;
       end
 
