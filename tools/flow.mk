@@ -1,7 +1,12 @@
-# Command lines of the team's synthesis, simulation and equivalence tools
+# Command lines of the team's synthesis, layout, simulation and equivalence tools
 
 SYNTH_THREADS ?= $(THREADS)
 SIM_SEED ?= 1
+
+# Layout
+# The stock flow runs on laypnr. openroad can't read laypnr's databases, so it
+# only draws the pictures, from DEF.
+OPENROAD_EXE := /usr/local/bin/laypnr
 
 # Synthesis
 # The top is built with its partitions as black boxes, timed by their views
