@@ -30,8 +30,8 @@ when every unit has retired the one before.
      - Work
      - Ends when
    * - IDLE
-     - Clock gates closed except for the control unit, the input stage's valid
-       flop and the AHB bridge.
+     - Clock gates closed except for the control unit, the input stage's port
+       and wake flops and the host interface.
      - RUN = 1, ABORT = 0, FLUSH = 0 and a point is offered
    * - PASS1
      - Quantize, hash, insert into the banks, accumulate sums and counts,
@@ -44,8 +44,8 @@ when every unit has retired the one before.
      - Read each point, read its voxel mean, encode, send four feature updates.
      - every update has reached its bank and every bank reports idle
    * - DRAIN
-     - Ask each bank in turn for its voxels, two requests in flight, and send
-       four beats per voxel.
+     - Ask each bank in turn for its voxels, up to three requests in flight,
+       and send four beats per voxel.
      - every bank has answered DRAIN_EMPTY and the last beat has left
    * - CLEAR
      - Invalidate every directory entry and the occupancy vectors. Runs only
@@ -54,7 +54,8 @@ when every unit has retired the one before.
 
 When a tile starts, the control unit copies the committed configuration into
 the tile copy, counts the tile in TILE_COUNT and opens the clock gates. The
-input stage raises ``tready`` once its clock has run for two cycles. In a
+input stage raises ``tready`` once its clock has run for two cycles, four
+edges after it first captured ``tvalid``. In a
 normal tile the drain invalidates each directory entry as it sends the voxel,
 so the banks are empty at the end of the drain and no clear is needed between
 tiles.
@@ -65,12 +66,13 @@ and including TLAST. Once every insert in flight has come back, CLEAR runs,
 then ABORT is set and the engine waits with ``tready`` low until firmware
 clears it. No voxel of an aborted tile is sent.
 
-The phase controller never ends pass 2 on an ``sts_busy`` level that is older
-than its last update. An update needs two edges to reach the bank's input
-register, and the bank's ``sts_busy`` needs two more to come back, so the
-controller ignores ``sts_busy`` until the encoder and the update path have been
-quiet for at least four cycles. The message model found the case that this
-rule closes (see Protocol models).
+The phase controller never ends pass 2 on a busy level that is older than its
+last update. It ends pass 2 only after the encoder and the whole update path
+(encoder output, hub register and slice request registers) have been quiet for
+15 cycles. An update needs three edges from the encoder's output register to
+the bank's input register, and its merge is written two edges later, so every
+merge is done long before the first DRAIN_NEXT. The message model found the
+case that this rule closes (see Protocol models).
 
 Units
 -----
@@ -100,12 +102,13 @@ Units
        sends it to the issue register at the hub
    * - Crossbar
      - top, spine
-     - one slice under each bank's port edge, steering inserts, mean reads,
-       updates and drain requests by phase and bank, with credits per bank
+     - hub register that merges inserts and updates and decodes the bank, and
+       one slice under each bank's port edge for requests, mean reads,
+       responses and credits
    * - Drain
      - top, hub and spine
-     - DRAIN_NEXT requests, beat buffer with reserved room, AXI4-Stream master
-       on the east edge
+     - DRAIN_NEXT requests, landing registers, beat buffer with reserved room,
+       port stage with a skid register as AXI4-Stream master on the east edge
    * - Control
      - top, hub
      - phase controller, clock enables, status events
@@ -135,14 +138,14 @@ Units
        the start of pass 2
 
 The unit notes are :doc:`top`, :doc:`bank`, :doc:`encoder` and :doc:`host`.
-C is ``CHANNELS_PER_CYCLE`` in the RTL package (4, and 2 or 8 allowed).
+C is ``CHANNELS_PER_CYCLE`` in the RTL package (8, and 2 or 4 allowed).
 
 Throughput
 ----------
 
 The requirements allow 5 + 32/C cycles per point for a whole tile on the
-sustained workload. The budget below is for a full tile of 2,048 points with
-1,024 voxels, the most the banks can hold.
+sustained workload, 9 at C = 8. The budget below is an estimate for a full
+tile of 2,048 points with 1,024 voxels, the most the banks can hold.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +203,38 @@ sustained workload. The budget below is for a full tile of 2,048 points with
 Every C keeps about 1.45 cycles per point in hand. Pass 1 takes one point per
 cycle when the points spread over the banks, and a bank takes one insert every
 two cycles. A tile whose points all fall into one bank takes 2 cycles per point
-in pass 1, which still fits (12.4 at C = 4). The drain reaches 4 cycles per
-voxel only with two DRAIN_NEXT in flight per bank, because one request takes
-about six cycles to bring back its first beat.
+in pass 1, which still fits (8.4 at C = 8). The drain reaches 4 cycles per
+voxel only with up to three DRAIN_NEXT in flight, because a request's first
+beat reaches the drain's send register nine cycles after the request.
+
+The bench measures the phases at C = 8 from the controller's state changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Phase
+     - ``workload``, per tile (734, 734, 735 voxels)
+     - ``full``, per tile (1,000 voxels)
+   * - Pass 1, tile start included
+     - 2,235 to 2,287
+     - 2,634
+   * - Sweep
+     - 585 to 603
+     - 789
+   * - Pass 2
+     - 8,236
+     - 8,236
+   * - Drain
+     - 2,998 to 3,002
+     - 4,062
+   * - Cycles per point
+     - 6.876 (``cycles_per_point``, all three tiles)
+     - 7.68 (pass 1 start to drain end)
+
+Pass 1 of ``full`` is slower than the budget because its points fill two banks
+to all 256 slots, where inserts walk longer chains. The tile still ends well
+under 9 cycles per point.
 
 Bank protocol
 -------------
@@ -220,8 +252,8 @@ separate mean-read lane so that updates never delay a mean read.
   before it sends a DRAIN_NEXT.
 * A DRAIN_NEXT is answered by four DRAIN_BEATs of the bank's lowest valid slot
   in consecutive cycles, or by one DRAIN_EMPTY.
-* ``ctl_phase`` and the requests reach the bank through the same number of
-  registers, so a request sent after a phase change never arrives before it.
+* ``ctl_phase`` reaches the bank through fewer registers than any request, so
+  a request sent after a phase change never arrives before it.
 
 Inserts pass the directory in order, and a lookup waits behind every directory
 write of the insert before it. The directory serves one insert at a time:
@@ -247,11 +279,12 @@ write of the insert before it. The directory serves one insert at a time:
      -
 
 The accumulator takes an insert at most every other cycle, so a bank never
-serves more than one insert per two cycles. The credit loop (slice register,
-bank input register, queue, ``req_credit`` register, top register) is about six
-cycles, so three credits cover the sustained rate and the fourth absorbs a
-chain step. Longer chains fill the queue and hold ``tready`` low. Nothing is
-lost.
+serves more than one insert per two cycles. The credit loop (insert bus, hub
+and slice registers, bank input register, queue, ``req_credit`` register and
+the slice's credit register) is eight cycles for a new voxel at a free home,
+because the insert queue spends a returned credit in the cycle it arrives. The
+four credits therefore just carry the sustained rate. Chains fill the queue and
+hold ``tready`` low. Nothing is lost.
 
 Memory layouts
 --------------
@@ -398,13 +431,15 @@ The modes are ``func`` and ``shift``. Only the AHB bridge, its half of the
 crossing and ``irq`` run on ``hclk``.
 
 ``core_rst_n`` is asserted asynchronously. It passes a two-flop reset
-synchronizer (the only asynchronous flops of the design) and then two plain
-``core_clk`` flops, whose output ``core_rst`` is the only signal used for
-synchronous resets, clock-gate enables and ``tready`` gating. So no
-asynchronous edge reaches a port or a synchronous flop. Each partition gets
-``core_rst_n`` from a top register fed by ``core_rst`` and registers it once
-more behind its root gate. Every gate enable is ORed with the reset, so gated
-flops see reset edges.
+synchronizer (the only asynchronous flops of the design) and a third plain
+``core_clk`` flop, which feeds ``core_rst`` and one copy for each top unit at
+the fourth. All copies switch at the same edge, and they are the only signals
+used for synchronous resets, clock-gate enables and the gating of ``tready``
+and ``m_axis_vox_tvalid``. So no asynchronous edge reaches a port or a
+synchronous flop, and no single flop drives the resets of the whole die. Each
+partition gets ``core_rst_n`` from a register in the control unit, reset by
+its copy, and registers it once more behind its root gate. Every gate enable is
+ORed with the reset, so gated flops see reset edges.
 
 ``hresetn`` is released synchronously to ``hclk`` by the system, and the bridge
 uses it directly as its synchronous reset. A transfer in the first cycle after
@@ -425,9 +460,11 @@ domain has seen it.
      - ``core_clk`` cycles
    * - reset synchronizer
      - 2
-   * - two plain flops to ``core_rst``
-     - 2
-   * - top partition reset register
+   * - third flop of the pipeline
+     - 1
+   * - ``core_rst`` and the unit copies
+     - 1
+   * - partition reset register in the control unit
      - 1
    * - partition root gate opens (enable through the ICG latch)
      - 1
@@ -441,11 +478,11 @@ domain has seen it.
    * - total
      - 16
 
-The top units behind their own gates are covered by the same count (enable
-register, gate, reset edge after ``core_rst``). We double the 16 cycles to cover
-the phase of ``hclk`` against ``core_clk`` and the synchronizer's uncertain
-cycle on both crossings, so the minimum is 32 ``core_clk`` cycles with both
-clocks running.
+The top units behind their own gates, and the register file's configuration
+copies, are covered by the same count (reset copy, gate, first reset edge). We
+double the 16 cycles to cover the phase of ``hclk`` against ``core_clk`` and the
+synchronizer's uncertain cycle on both crossings, so the minimum is 32
+``core_clk`` cycles with both clocks running.
 
 ``hresetn`` must be low for at least 2 ``hclk`` cycles. The first edge clears
 the bridge's state and its request flop. The second registers ``hreadyout``
@@ -474,11 +511,14 @@ Clock gating and skew
 
 Each partition has one clock gate right at its clock pin and no ungated flop.
 The top has a gate in front of the front end, the point store, the crossbar
-and the drain. The control unit, the input stage's valid flop and the host
-interface run on the ungated clock. The enables are registers in the control
-unit on the ungated clock, ORed with ``core_rst``, and reach a partition's gate
-through ``ctl_clk_en`` with no logic other than that OR. They rise at least two
-cycles before the first request, so the tree is running when work arrives.
+and the drain. The control unit, the input stage's port and wake flops and the
+host interface run on the ungated clock, except the register file's staging,
+committed and tile copies of the configuration, which have gates of their own
+that open only for a host write, a COMMIT, a tile start or the reset. The unit
+enables are registers in the control unit on the ungated clock, ORed with the
+unit's reset copy, and reach a partition's gate through ``ctl_clk_en`` with no
+logic other than that OR. They rise at least two cycles before the first
+request, so the tree is running when work arrives.
 
 The core clock enters at the south edge under the hub and runs north to the
 root at the die centre on the spine, then along the spine to each partition's
@@ -559,8 +599,12 @@ M8 carries power. So every east-west bus runs in the spine and every
 partition's pins face it. The bank copies are mirrored so that every port edge
 lies on the spine and every directory and accumulator sits at the hub end.
 
-The first sizes come from estimated cell areas. They are recomputed from the
-first synthesis:
+The first sizes came from the estimated cell counts (18,000 for a bank,
+23,000 for the encoder and 13,000 for the top). The first synthesis at the slow
+corner gave 13,735 cells for a bank, 18,704 for the encoder at C = 8 (10,608 at
+C = 2 and 13,288 at C = 4) and 23,257 for the top at C = 4, about 1,200 more at
+C = 8. The top's count was taken before the hub, landing and port-stage
+registers were added. The sizes are recomputed from the synthesis:
 
 .. math::
 
@@ -641,9 +685,12 @@ At most 25% of the cells may be SLVT. Synthesis may use all three threshold
 flavours, reports the share of each after every run, and is held to the limit
 there and at sign-off. Idle standard-cell power,
 with clocks running and no tile in flight, must be at most 15% of full load.
-In idle only the control unit, the input stage's valid flop, the host
-interface and the clock tree up to the gates are clocked, which we estimate at
-about 5% of full load. The sustained workload marks a full-load window and an
+In idle only the control unit, the input stage's port and wake flops, the host
+interface and the clock tree up to the gates are clocked. We first estimated
+that at about 5% of full load, but the idle power check measured 16.1% on the
+placed netlists, mostly from about 840 flops clocked in idle, 529 of them in the
+host interface. Its configuration copies now have gates of their own, and the
+figure with them has not been measured yet. The sustained workload marks a full-load window and an
 idle window for the power analysis.
 
 Protocol models
@@ -699,8 +746,8 @@ What the models found:
 * Pass 2 may not end on a stale ``sts_busy``. In the first message model the
   controller sampled the banks idle while the last update was still on its way
   and started the drain, and a voxel left without its last merge. Since then
-  the controller ignores ``sts_busy`` until its last request has reached the
-  bank (the four-cycle rule in the tile flow). Bench run ``small``,
+  the controller waits until its last update has reached the bank (the quiet
+  rule in the tile flow). Bench run ``small``,
   tile ``pass2_last_update``: the last point of a tile is the only point of its
   voxel, in the bank drained first.
 * The accumulator needs its held-row bypass. An insert reads its row two
@@ -714,8 +761,9 @@ What the models found:
   the case of finding DR-4. Bench run ``small``, tile ``chain_back_to_back``: two points of a
   new key back to back behind a home slot taken by another key.
 * The mean read must travel with ``ctl_phase``. The first message model let a
-  mean read overtake the PASS2 phase change. In the design both take the same
-  number of registers, so the model now sends them on one ordered path.
+  mean read overtake the PASS2 phase change. In the design the mean read takes
+  more registers than the phase, so the model now sends them on one ordered
+  path.
 
 The models also showed what is not needed: the registered slot finder's result
 is never stale when the directory uses it in pass 1, and the drain never sees
