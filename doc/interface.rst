@@ -53,12 +53,12 @@ Ports
      - in
      - 25
      -
-     - scan chain inputs
+     - scan chain inputs: [4b+3:4b] bank b, [19:16] encoder, [24:20] top level
    * - ``scan_out``
      - out
      - 25
      -
-     - scan chain outputs (0 before scan stitching)
+     - scan chain outputs, same split (0 before scan stitching)
 
 .. list-table:: Point input, west edge
    :header-rows: 1
@@ -240,10 +240,12 @@ hold:
 * the front end's clock has run for at least two cycles.
 
 In idle, a tile starts when ``CTRL.RUN`` is 1, ``STATUS.ABORT`` is 0,
-``CTRL.FLUSH`` is 0 and a point is offered. ``tready`` rises two or more cycles
-after ``tvalid``, so about three cycles are lost per tile. During a tile,
-``tready`` also falls whenever the bank queues are full, so the source must
-hold its beat.
+``CTRL.FLUSH`` is 0 and a point is offered. ``tready`` rises at the fourth
+edge after the first edge that samples ``tvalid`` high, so the first point is
+taken five cycles later than it could be. During a tile, ``tready`` also falls
+whenever the bank queues are full, so the source must hold its beat. It is
+low from the edge that takes TLAST, and for one cycle after any cycle in which
+``tlast`` is high with ``tready`` but without ``tvalid``.
 
 Voxel stream
 ------------
@@ -253,8 +255,9 @@ consecutive handshakes. Beat m (0 to 3) carries channels 8m to 8m+7, channel
 8m+j in bits [16j+15:16j] of ``m_axis_vox_tdata``. Every channel is an INT16
 value of at least 0. ``m_axis_vox_tuser`` holds the voxel key on every beat,
 {idx_z, idx_y, idx_x} with idx_x in bits [7:0], and ``m_axis_vox_tlast`` is 1
-on beat 3. The consumer may hold ``m_axis_vox_tready`` low at any time. The
-engine keeps a beat and its data stable until it is taken.
+on beat 3. Outside a core reset it is 0 whenever no beat is offered. The
+consumer may hold ``m_axis_vox_tready`` low at any time. The engine keeps a
+beat and its data stable until it is taken.
 
 The voxels of one tile leave in any order, and the testbench compares them by
 key. All voxels of a tile leave before the next tile's first point is taken,
@@ -609,3 +612,6 @@ Resets
 While a reset is asserted, no port accepts a transfer for the logic behind it:
 the stream ports keep ``tready`` and ``tvalid`` low, and the bridge keeps
 ``hreadyout`` high and ignores transfers, as AMBA requires during reset.
+``m_axis_vox_tlast`` is cleared one edge after ``tvalid`` falls and stays 0
+until the next beat. ``m_axis_vox_tdata`` and ``m_axis_vox_tuser`` are not
+reset.
