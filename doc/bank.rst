@@ -123,11 +123,12 @@ response latency included, with a two-cycle request path and a two-cycle credit
 return around the bank.
 
 The queue holds ``BANK_QUEUE_DEPTH`` = 4 requests. A freed entry travels back
-as ``req_credit`` (one register), through the crossbar's response slice and
-credit counter, and returns as a request through the request slice and the
-bank's input register, about six cycles in all. At one insert per two cycles
-three credits cover that loop, and the fourth covers one more register in the
-crossbar or a hit that follows a collision.
+as ``req_credit`` (one register) and through the crossbar slice's credit
+register to the insert queue, which spends it in the same cycle. The next
+request then passes the insert bus, the hub register, the request slice and
+the bank's input register. The whole loop is eight cycles for a new voxel at a
+free home, so the four credits just carry one insert per two cycles, and a
+collision or chain step holds the queue.
 
 Sweep
 -----
@@ -245,6 +246,7 @@ compare, then the link as the next directory address) and the feature merge
 The slot finder, the home-slot occupancy lookup and the A2 adder start from
 registers.
 
-A first synthesis with the ASAP7 RVT libraries at the SS corner gives about
-13,100 cells, 3,100 of them flops, and meets 1.0 ns by the synthesis estimate
-of wires. These figures are estimates until the partition has been placed.
+The first synthesis at the slow corner, with all three threshold flavours,
+gave 13,735 cells, 2,994 of them registers, against the 18,000 cells of the
+requirements' estimate, and met 1.0 ns with 0 ps to spare by its estimate of
+the layout. Scan insertion and placement will add to these figures.
