@@ -5,8 +5,8 @@ The encoder ``vfe_encoder`` turns every pass 2 point into 32 INT16 channel value
 them to the point's voxel as four feature updates. A point and the mean of its voxel arrive
 on separate ports, the point first. The point waits in a delay line until its mean arrives,
 the feature builder forms seven INT8 features from the two, and C lanes (C =
-CHANNELS_PER_CYCLE, 2, 4 or 8) compute C channels a cycle from weights that the weight store
-streams out of its two 64x256 macros. A point therefore occupies the lanes for 32/C cycles,
+CHANNELS_PER_CYCLE, 8 in the package, or 2 or 4) compute C channels a cycle from weights
+that the weight store streams out of its two 64x256 macros. A point therefore occupies the lanes for 32/C cycles,
 which is also the shortest spacing of points that the encoder accepts.
 
 .. list-table:: Modules
@@ -83,17 +83,18 @@ point whose sequence step t runs from 0 to 32/C - 1.
 
 The update of macro m (channels 8m to 8m + 7) is complete after step (m + 1) * 8/C - 1, so
 ``upd_valid`` is high after edge 11 + (m + 1) * 8/C, and the next register takes it one edge
-later. With C = 4 the four updates of a point leave after edges 13, 15, 17 and 19, with C = 8
-after 12 to 15, and with C = 2 after 15, 19, 23 and 27. In general the delay line and the
-start of the sequencer follow MEAN_READ_LATENCY, which must be at least 2, and all figures
-above move with it.
+later. With C = 8 the four updates of a point leave after edges 12 to 15 (as seen in the
+bench's workload run), with C = 4 after 13, 15, 17 and 19, and with C = 2 after 15, 19, 23
+and 27. In general the delay line and the start of the sequencer follow MEAN_READ_LATENCY,
+which must be at least 2, and all figures above move with it.
 
 The stages are cut for 1.0 GHz at the slow corner. The feature register feeds C x 7 signed
-8x8 multipliers, each in one stage, with a 2:1 (C = 4) or 4:1 (C = 2) selection of the weight
-bytes in front of it. The eight terms of a channel (seven products and the bias) are added in
-two stages, four and four, then the two partial sums. The largest magnitude of a sum is
-7 x 2^14 + 2^15, so 19 bits hold it exactly and no overflow is possible. ReLU, the right shift
-by OUT_SHIFT (0 to 31) and the clamp to 32,767 take the last stage.
+8x8 multipliers, each in one stage, with no selection of the weight bytes in front of it at
+C = 8, and a 2:1 (C = 4) or 4:1 (C = 2) selection otherwise. The eight terms of a channel
+(seven products and the bias) are added in two stages, four and four, then the two partial
+sums. The largest magnitude of a sum is 7 x 2^14 + 2^15, so 19 bits hold it exactly and no
+overflow is possible. ReLU, the right shift by OUT_SHIFT (0 to 31) and the clamp to 32,767
+take the last stage.
 
 Feature builder
 ---------------
@@ -137,6 +138,11 @@ read from each macro:
 The macros are single port and their read data is valid only in the cycle after the read, so
 the capture registers load exactly then and nowhere else.
 
+Every selection by a variable index (the word of a row, a lane's weights and bias, and a
+lane's place in the update) is written as a loop of compares against constant slices. A
+variable part-select was read differently by one of the tools, which then wrote and read
+only word 0 of a row, so we avoid them here.
+
 Host word port
 --------------
 
@@ -171,9 +177,8 @@ Status
 Size
 ----
 
-Rough counts from a generic synthesis (Yosys with ABC onto the ASAP7 RVT cells at SS, no
-timing closure, macros and the clock gate as black boxes). They are estimates for floorplan
-sizing only.
+The first synthesis at the slow corner (all three threshold flavours, macros left out,
+before scan and layout) gave these counts:
 
 .. list-table::
    :header-rows: 1
@@ -181,16 +186,16 @@ sizing only.
 
    * - C
      - Cells
-     - Flops
+     - Registers
    * - 2
-     - 15,300
-     - 2,340
+     - 10,608
+     - 2,347
    * - 4
-     - 21,300
-     - 2,700
+     - 13,288
+     - 2,707
    * - 8
-     - 32,900
-     - 3,420
+     - 18,704
+     - 3,433
 
-The multipliers dominate: each lane adds about 2,900 cells. At C = 8 the partition is about
-40% over the 23,000 cells of the requirements' estimate.
+Each lane adds about 1,350 cells. At C = 8 the partition is about 19% under the 23,000 cells
+of the requirements' estimate.
