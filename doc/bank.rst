@@ -36,21 +36,21 @@ port comes straight from a register. The scan ports are placeholders and
 Storage layout
 --------------
 
-================  ==========  ==========================================
-Macro             Bits        Field
-================  ==========  ==========================================
-directory         [33]        entry valid
-directory         [32:9]      key
-directory         [8]         link valid
-directory         [7:0]       link (next slot of the chain)
-accumulator       [31:0]      sum of x (signed)
-accumulator       [63:32]     sum of y
-accumulator       [95:64]     sum of z
-accumulator       [107:96]    point count
-accumulator       [127:108]   zero
-accumulator       [47:0]      after the sweep: {Mz, My, Mx}, rest zero
+================  ============  ==========================================
+Macro             Bits          Field
+================  ============  ==========================================
+directory         [33]          entry valid
+directory         [32:9]        key
+directory         [8]           link valid
+directory         [7:0]         link (next slot of the chain)
+accumulator       [31:0]        sum of x (signed)
+accumulator       [63:32]       sum of y
+accumulator       [95:64]       sum of z
+accumulator       [107:96]      point count
+accumulator       [127:108]     zero
+accumulator       [47:0]        after the sweep: {Mz, My, Mx}, rest zero
 feature m         [16j+15:16j]  channel 8m+j (INT16)
-================  ==========  ==========================================
+================  ============  ==========================================
 
 The 256-bit occupancy vector in flops is the authority on which slots are in
 use. The directory valid bit is written along with it and is checked on every
@@ -202,18 +202,18 @@ captured.
 Status
 ------
 
-===============  ==============================================================
-Port             Meaning
-===============  ==============================================================
-``sts_busy``     any request in the queue or input register, a directory
-                 request, sweep or clear running or waiting, the hand-off
-                 register, the accumulator or sweep pipeline, a drain beat, an
-                 update merge or a mean read in flight
-``sts_done``     one cycle at the end of a sweep or clear started by
-                 ``ctl_start``
-``sts_overflow`` set with the first ``INSERT_DONE`` that carries the overflow
-                 flag, cleared when a CLEAR start is captured
-===============  ==============================================================
+================  ==============================================================
+Port              Meaning
+================  ==============================================================
+``sts_busy``      any request in the queue or input register, a directory
+                  request, sweep or clear running or waiting, the hand-off
+                  register, the accumulator or sweep pipeline, a drain beat, an
+                  update merge or a mean read in flight
+``sts_done``      one cycle at the end of a sweep or clear started by
+                  ``ctl_start``
+``sts_overflow``  set with the first ``INSERT_DONE`` that carries the overflow
+                  flag, cleared when a CLEAR start is captured
+================  ==============================================================
 
 Conflicts
 ---------
