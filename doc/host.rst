@@ -170,6 +170,11 @@ committed set in one cycle, and ``tile_start`` copies the committed set into the
 drives the ``cfg_`` outputs and increments TILE_COUNT. A COMMIT in the cycle of a tile start
 reaches the next tile. Writes to COMMIT with bit 0 clear do nothing, and COMMIT reads 0.
 
+Each of the three copies (396 flops in all) has a clock gate of its own, so that it stays
+still while the engine idles. The staging gate opens for a write to one of the configuration
+registers, the committed gate for COMMIT with bit 0 set, and the tile gate for
+``tile_start``. Each enable is ORed with ``core_rst``, so the copies see the reset.
+
 STATUS bits 1 to 3 are sticky and cleared by writing 1. A set pulse in the cycle of a clear
 wins. A CTRL write in the cycle of ``flush_clear`` wins, so FLUSH keeps the written value.
 ``irq`` follows the status and enable bits one core cycle plus 2 to 3 ``hclk`` cycles later.
