@@ -88,7 +88,7 @@ early-%: $$(if $$(filter vfe_bank,$$*),defs-vfe_bank,$(BUILD)/synth/$$*/synth.v)
 # Checks on every landing
 # Every step runs even after one has failed, and CI fails if any did. CI
 # places only the bank, so the floorplan check covers the bank alone.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := model-test $(foreach level,$(LEVELS),ci-function-$(level)) check-reset-x \
 	synth-all place-vfe_bank eqcheck $(foreach level,$(LEVELS),early-$(level)) ci-floorplan
 
