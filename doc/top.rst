@@ -303,9 +303,9 @@ sent to the banks for SWEEP and CLEAR, and to the encoder for PASS2.
      - BOOT, SWEEP and PASS2, during a weight access, then eight more cycles and while
        the encoder is busy
 
-Each top gate's enable is the controller's register ORed with its unit's reset copy. The encoder's
-gate opens at the start of SWEEP, long before its ``ctl_start`` in PASS2, and the banks'
-gates are open from the start of the tile.
+Each top gate's enable is the controller's register ORed with its unit's reset copy. The
+encoder's gate opens at the start of SWEEP, long before its ``ctl_start`` in PASS2, and the
+banks' gates are open from the start of the tile.
 
 Tile start and tready
 ^^^^^^^^^^^^^^^^^^^^^
