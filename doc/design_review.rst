@@ -134,21 +134,21 @@ the testbench runs are described in :doc:`verification`.
        tell that a whole tile had been lost between them.
      - ABORT is sticky and ``s_axis_pts_tready`` stays low until firmware
        clears it. TILE_COUNT counts every tile that enters pass 1.
-     - ``abort_twice``
+     - ``abort_pair``
    * - R2-2
      - medium
      - A tile could start while firmware was halfway through writing a new
        configuration and run with a mix of old and new values.
      - Configuration registers are staging registers. COMMIT copies all of
        them in one core cycle, and a tile captures only the committed set.
-     - ``config``, ``config_race``
+     - ``config``, ``commit_race``
    * - R2-3
      - high
      - After a core reset in mid-tile, the rest of the interrupted tile was
        taken as a new tile.
      - CTRL.RUN is cleared by the reset and required for a tile to start.
        CTRL.FLUSH drops the input up to the next TLAST.
-     - ``reset_resume``
+     - ``reset_core``
    * - R2-4
      - high
      - The asynchronous assertion of the reset synchronizer reached
