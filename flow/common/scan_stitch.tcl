@@ -123,8 +123,10 @@ set scanned {}
 
 foreach {clock count} $::env(FLOOR_SCAN_CHAINS) {
   set registers {}
+  # Registers are taken from the timer's instances, because findInst misses
+  # names with brackets and dollar signs (g_feature[0].u_feature.merge_data[0]$_SDFFE_PP0P_).
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
     if { [string match SDF* [[$inst getMaster] getName]] && [lsearch -exact $scanned $inst] < 0 } {
       lappend registers $inst
     }
