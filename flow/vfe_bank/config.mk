@@ -13,14 +13,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
 # Outline
-# 2461 sites by 484 rows at 54% from the first synthesis, with one row kept
-# free at the top and bottom edges
-export DIE_AREA  = 0 0 132.894 130.68
-export CORE_AREA = 0 0.27 132.894 130.41
+# 2475 sites by 484 rows at 54% from the synthesis at eight channels a cycle,
+# with one row kept free at the top and bottom edges
+export DIE_AREA  = 0 0 133.65 130.68
+export CORE_AREA = 0 0.27 133.65 130.41
 export FLOOR_MACROS = fakeram_256x128 fakeram7_256x34
 export FLOOR_MACRO_PLAN = $(FLOW_DIR)/vfe_bank/macros.tcl
 export FLOOR_PIN_EDGE = bottom
 export FLOOR_SCAN_CHAINS = core_clk 4
+export FLOOR_ROOT_GATE = 1
 
 # Layers and grid
 export MIN_ROUTING_LAYER = M2
