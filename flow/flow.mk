@@ -1,4 +1,4 @@
-# Floorplan and placement of every level
+# Floorplan, placement, clock tree, routing, ECO and views of every level
 
 FLOW_LEVELS    = vfe_bank vfe_encoder porgy_vfe
 FLOW_PARTITIONS = vfe_bank vfe_encoder
@@ -15,6 +15,7 @@ VIEWER_EXE     ?= $(shell command -v openroad)
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 flow_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/base
+flow_eco_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/eco
 flow_logs    = $(FLOW_WORK)/logs/$(FLOW_PLATFORM)/$(1)/base
 flow_reports = $(FLOW_WORK)/reports/$(FLOW_PLATFORM)/$(1)/base
 
@@ -33,10 +34,12 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(call flow_results,$(1))/1_2_yosys.v \
 	-o $(call flow_results,$(1))/1_2_yosys.sdc
 
-.PHONY: floorplan place pictures abstracts
+.PHONY: floorplan place finish eco pictures abstracts
 floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
 place: $(addprefix place-,$(FLOW_LEVELS))
-pictures: $(addprefix picture-,$(FLOW_LEVELS))
+finish: $(addprefix finish-,$(FLOW_PARTITIONS))
+eco: $(addprefix eco-,$(FLOW_PARTITIONS))
+pictures: $(addprefix picture-,$(FLOW_LEVELS)) $(addprefix picture-routed-,$(FLOW_PARTITIONS))
 abstracts: $(addprefix abstract-,$(FLOW_PARTITIONS))
 
 # Netlist hand-over
@@ -63,6 +66,29 @@ place-%: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
 timing-%:
 	$(call FLOW_TIMING,$*)
 
+# Clock tree, routing and fill, each from the database of the stage before
+.PHONY: cts-% grt-% route-% finish-% eco-%
+cts-%: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
+	$(call FLOW_MAKE,$*) cts
+
+grt-%: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
+	$(call FLOW_MAKE,$*) grt
+
+route-%: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
+	$(call FLOW_MAKE,$*) route
+
+finish-%: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
+	$(call FLOW_MAKE,$*) finish
+
+# Timing ECO on the routed database, written as the fill stage of its own
+# variant, from which the final report and the GDS are made again
+eco-%: finish-%
+	mkdir -p $(call flow_eco_results,$*)
+	FLOW_ECO_RESULTS=$(call flow_eco_results,$*) \
+	$(call FLOW_MAKE,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(call FLOW_MAKE,$*) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(call flow_eco_results,$*)/6_1_fill.sdc $(call flow_eco_results,$*)/6_final.sdc
+
 # DEF copies of the floorplan and the placement, for the pictures and the check
 defs-%:
 	for stage in 2_floorplan 3_place; do \
@@ -76,11 +102,26 @@ picture-%: defs-%
 	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" \
 	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
 
-# Partition views for the top
-abstract-%:
+# The routed picture leaves out the rails and the lowest wires, which would
+# cover the cells.
+picture-routed-%:
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
+	FLOW_DEF=$(call flow_eco_results,$*)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$*_routed.png \
+	FLOW_LEFS="" FLOW_HIDDEN_LAYERS="M1 M2 V1" FLOW_IMAGE_WIDTH=300 \
+	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
+
+# Partition views for the top, from the final database
+# Each corner's timing view is written in a session that has only that
+# corner's libraries, since with both loaded the fast view takes the slow
+# clock-to-output. The LEF comes with the slow one.
+FLOW_VIEW_CORNERS = slow fast
+abstract-%: eco-%
 	mkdir -p $(FLOW_WORK)/abstract
-	FLOW_LEVEL=$* FLOW_ABSTRACT=$(FLOW_WORK)/abstract \
-	$(call FLOW_MAKE,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_9_abstract
+	for corner in $(FLOW_VIEW_CORNERS); do \
+	  FLOW_LEVEL=$* FLOW_ABSTRACT=$(FLOW_WORK)/abstract \
+	  $(call FLOW_MAKE,$*) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=8_abstract_$$corner || exit 1; \
+	done
 
 # Floorplan check
 .PHONY: check-floorplan

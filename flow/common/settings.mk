@@ -9,6 +9,15 @@ export ASAP7_USE_VT ?= LVT RVT SLVT
 export CORNER = WC
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/analysis.tcl
 
+# Repair sees both corners, setup at the slow one and hold at the fast one.
+# The SRAMs have one view, read at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN ?= 10
+export HOLD_SLACK_MARGIN ?= 10
+export SKIP_REPORT_METRICS = 1
+
 # Floorplan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/common/macros.tcl
@@ -26,5 +35,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_LAST_GASP = 1
 
 # Clock tree
+# The port budgets follow the tree, so the constraints are read again once it
+# stands, and timing is repaired in the hook after that.
 export MIN_CLK_ROUTING_LAYER = M4
 export FLOOR_CLOCK_PORT ?= core_clk
+export FLOW_CONSTRAINTS = $(SDC_FILE)
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30
+export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
