@@ -3,8 +3,8 @@ design = "designs/vfe_bank.json"
 
 [files]
 synth = "build/synth/vfe_bank/synth.v"
-def = "build/flow/results/asap7/vfe_bank/base/6_final.def"
-gds = "build/flow/results/asap7/vfe_bank/base/6_final.gds"
+def = "build/flow/results/asap7/vfe_bank/eco/6_final.def"
+gds = "build/flow/results/asap7/vfe_bank/eco/6_final.gds"
 
 # Modes
 [[mode]]

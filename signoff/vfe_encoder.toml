@@ -3,8 +3,8 @@ design = "designs/vfe_encoder.json"
 
 [files]
 synth = "build/synth/vfe_encoder/synth.v"
-def = "build/flow/results/asap7/vfe_encoder/base/6_final.def"
-gds = "build/flow/results/asap7/vfe_encoder/base/6_final.gds"
+def = "build/flow/results/asap7/vfe_encoder/eco/6_final.def"
+gds = "build/flow/results/asap7/vfe_encoder/eco/6_final.gds"
 
 # Modes
 [[mode]]

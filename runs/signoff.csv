@@ -1,0 +1,37 @@
+name,figure,value
+vfe_bank,bench_channels_per_cycle,8
+vfe_bank,bench_cycles_per_point,6.876
+vfe_bank,bench_idle_end_ns,51225.1
+vfe_bank,bench_idle_start_ns,47225.1
+vfe_bank,bench_load_end_ns,46926.9
+vfe_bank,bench_load_start_ns,4681.9
+vfe_bank,cell_area_um2,2433.1
+vfe_bank,core_area_um2,17393.2
+vfe_bank,die_area_um2,17465.4
+vfe_bank,excepted_endpoints,0
+vfe_bank,exceptions,2
+vfe_bank,hold_slack_ns,0.009461
+vfe_bank,period_ns,1
+vfe_bank,power_mw,35.4899
+vfe_bank,setup_slack_ns,0.042677
+vfe_bank,synth_cells,13894
+vfe_bank,timed_endpoints,14288
+vfe_bank,wire_length_um,176835
+vfe_encoder,bench_channels_per_cycle,8
+vfe_encoder,bench_cycles_per_point,6.876
+vfe_encoder,bench_idle_end_ns,51225.1
+vfe_encoder,bench_idle_start_ns,47225.1
+vfe_encoder,bench_load_end_ns,46926.9
+vfe_encoder,bench_load_start_ns,4681.9
+vfe_encoder,cell_area_um2,3180.82
+vfe_encoder,core_area_um2,10541.3
+vfe_encoder,die_area_um2,10585.1
+vfe_encoder,excepted_endpoints,0
+vfe_encoder,exceptions,2
+vfe_encoder,hold_slack_ns,0.008842
+vfe_encoder,period_ns,1
+vfe_encoder,power_mw,15.6666
+vfe_encoder,setup_slack_ns,0.033088
+vfe_encoder,synth_cells,18311
+vfe_encoder,timed_endpoints,15152
+vfe_encoder,wire_length_um,179899
