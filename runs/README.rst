@@ -1,11 +1,15 @@
 Runs
 ====
 
-Placement runs of every level, from the first synthesized netlists. Timing is
-at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation and the
-locked uncertainty, with ideal clocks and placement wire estimates. Overflow
-is the global router's count of overflowing edges after placement. No run
-has been routed yet, so no DRC count exists.
+Runs of every level, from their synthesized netlists. Placement rows give
+timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation and
+the locked uncertainty, with ideal clocks and placement wire estimates, and
+overflow as the global router's count of overflowing edges after placement.
+Routed rows give sign-off's setup slack at SS and hold slack at FF, with
+extracted parasitics and the built tree, where the run was signed off, and
+otherwise the flow's own after extraction. Their overflow is counted at the
+end of global routing against the full capacity of each edge, and DRC is the
+router's count of markers after detailed routing.
 
 ==========  ===========  ================  =========  ============  =========  ========  ====  ==============
 Run         Level        Stage reached     WNS, ps    TNS, ps       Hold, ps   Overflow  DRC   Area, um2
@@ -16,8 +20,17 @@ encoder-2   vfe_encoder  detailed place    +41.1      0             +14.7      6
 top-1       porgy_vfe    detailed place    -977.3     -1,921,053    +19.0      n/a       n/a   n/a
 top-2       porgy_vfe    detailed place    -1,615.6   -1,516,551    +24.2      220,649   n/a   90,643
 top-3       porgy_vfe    detailed place    -408.9     -73,110       +37.5      6,365     n/a   90,580
+bank-2      vfe_bank     GDS, sign-off     +36.3      0             +9.5       0         0     9,908
+bank-3      vfe_bank     GDS, sign-off     +42.7      0             +9.5       0         0     9,908
+encoder-3   vfe_encoder  detailed route    n/a        n/a           n/a        0         3     6,361
+encoder-4   vfe_encoder  GDS               +17.3      0             +10.4      0         0     6,333
+encoder-5   vfe_encoder  GDS, sign-off     +33.1      0             +8.8       0         0     6,332
 ==========  ===========  ================  =========  ============  =========  ========  ====  ==============
 
-Area is cells, taps and macros (blocks included at the top). The top runs
-rest on abstracts of the placed partitions, so their figures are estimates.
-Records: ``encoder-2.rst``, ``top-2.rst`` and ``top-3.rst``.
+Area is cells, taps and macros (blocks included at the top), after detailed
+placement or detailed routing. The top runs rest on abstracts of the placed
+partitions, so their figures are estimates, and so are all figures that rest
+on the SRAMs' single Liberty view. Records: ``encoder-2.rst``, ``top-2.rst``,
+``top-3.rst``, ``bank-2.rst`` (the bank's clock tree), ``encoder-3.rst``
+(the weight macros' seam), and ``bank-3.rst`` and ``encoder-5.rst`` (the
+signed-off partitions).
