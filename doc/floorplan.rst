@@ -14,30 +14,34 @@ them per level (``floorplan-vfe_bank`` and so on).
 Sizes
 -----
 
-Each partition is sized from its first synthesized netlist, at the starting
+Each partition is sized from its synthesized netlist, at the starting
 utilization of the requirements (Targets), counting cells and macros over the
 core. ``flow/scripts/size_floorplan.py`` does the sum from the LEF sizes of the
 netlist's cells, so the figures below can be repeated after every new
 synthesis. The synthesis report's own area is not used, because it counts the
-macros by their Liberty area.
+macros by their Liberty area. The figures are those of the netlists at eight
+channels a cycle.
 
 =============  =======  ==========  ===========  =========  ============  =================
 Level          Cells    Cells, um2  Macros, um2  Target     Core, um2     Die, um
 =============  =======  ==========  ===========  =========  ============  =================
-vfe_bank       13,729   1,939.0     7,397.5      54%        17,295        132.894 x 130.68
-vfe_encoder    13,286   1,902.7     3,112.2      55%        9,122         70.092 x 130.68
+vfe_bank       13,894   1,991.3     7,397.5      54%        17,393        133.65 x 130.68
+vfe_encoder    18,311   2,684.7     3,112.2      55%        10,541        81.0 x 130.68
 =============  =======  ==========  ===========  =========  ============  =================
 
 Both partitions are 484 rows tall. The top and bottom rows are left empty, so
 that the rails stay inside the outline, and the core is 482 rows (130.14 um).
 The encoder is as tall as a bank, so the hub above the spine is exactly the
-encoder's width.
+encoder's width. At four channels a cycle the encoder had 13,286 cells and
+was 70.092 um wide. The eight-channel encoder is 81.0 um wide, still under the
+86 um of the plan.
 
 The die follows from the blocks. Its width is the front end (71 um), two bank
 columns, the hub and four channels. Its height is two bank rows and the spine.
-With the spine at 40 um (see below) the die is 453.222 x 302.13 um, which is
-1.500 to 1, and the channels come out at 11.6 um, under the 12 um limit of the
-requirements.
+With the spine at 40 um (see below) the die was 453.222 x 302.13 um, which is
+1.500 to 1, with channels of 11.6 um around the first partitions. The same
+die around the present ones leaves channels of 8.5 um, under the 12 um limit
+of the requirements.
 
 Partitions
 ----------
@@ -66,9 +70,11 @@ the edge. The macros are found by master name, and the accumulator by its
 instance name (``*acc*``).
 
 The encoder's two 64x256 weight macros are stacked in the north-east corner in
-R0, with their pins facing the lanes to the west. A hub of 70 um has no room
-for them side by side with a channel. The encoder's 389 pins share its south
-edge at three tracks apart.
+R0, with their pins facing the lanes to the west. A hub of 81 um has no room
+for them side by side with a channel. The two stand 2 um apart, because with
+the macros abutting the router left a short in the seam, between a wire to
+the lower macro's top pin and the upper macro (``runs/encoder-3.rst``). The
+encoder's 389 pins share its south edge at three tracks apart.
 
 Top
 ---
@@ -143,8 +149,50 @@ porgy_vfe      4 on core_clk,     ``scan_in[24:20]`` and
                1 on hclk          ``scan_out[4:0]``
 =============  =================  ===================================
 
+Clock tree
+----------
+
+Each partition clocks every register and SRAM from one clock gate, which the
+clock tree step places on the first row right above the clock pin. The tree
+starts at the gate's output, and the tree builder takes the SRAM clock pins
+as sinks of the same tree, each on a leaf buffer of its own, so that they are
+clocked with the registers (``runs/bank-2.rst``). The tree is built with a
+skew limit of 30 ps, which leaves 10 ps of the 40 ps inside a partition for
+routing and extraction.
+
+=============  ===========  ==========  ==========  ==========================
+Level          Latency, SS  Spread, SS  Spread, FF  SRAM pins from mean, SS
+=============  ===========  ==========  ==========  ==========================
+vfe_bank       246 ps       13.0 ps     11.9 ps     -5.1 to -1.9 ps
+vfe_encoder    244 ps       8.4 ps      7.0 ps      -1.4 to +3.7 ps
+=============  ===========  ==========  ==========  ==========================
+
+The spread counts the registers and the SRAM clock pins together, each
+midway between its early and late arrival, on the extracted final layout.
+Sign-off's own skew, which counts the registers alone, is 12.3 ps in the bank
+and 8.5 ps in the encoder.
+
+Routed partitions
+-----------------
+
+.. image:: images/vfe_bank_routed.png
+
+.. image:: images/vfe_encoder_routed.png
+
+The bank (first picture) and the encoder, routed on M2 to M6, with the rails
+and M1 hidden.
+
 Checks
 ------
+
+The flow itself stops where a macro is illegal or a supply is not connected,
+so that CI fails through the bank's global placement. After the macro
+placement every macro must lie inside the core, on the manufacturing grid,
+fixed, clear of the others and, for an SRAM, upright. After the power grid
+and again after global placement every supply pin must be on a net of its
+kind, and each supply net must pass the grid check. A tap taken off VDD and an
+SRAM moved onto its neighbour were both seen to stop the flow (``FLW-0931``,
+``FLW-0945``).
 
 ``make check-floorplan`` runs ``flow/scripts/check_floorplan.py`` on the
 placed levels. It holds the starting utilization to its target within one
@@ -154,6 +202,9 @@ middle of the spine edge, the top's bank orientations, channels and aspect
 ratio, the scan chains to their count with every scan flop stitched, and the
 routing layers to M6 in the partitions and M7 at the top.
 
-The top is placed against abstracts of the placed partitions (LEF and a slow
-timing view written from ``3_place.odb``), so its timing and congestion are
-estimates until the partitions are routed.
+The top is placed against views of the routed partitions, which
+``make abstracts`` writes to ``build/flow/abstract`` from each partition's final
+database: a LEF, and a slow and a fast Liberty view, each from a session with
+only that corner's libraries and an SDC without the ports' driving cells. The
+SRAMs inside have only one Liberty view, so figures that rest on them are
+estimates.
