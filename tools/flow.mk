@@ -35,7 +35,7 @@ $(BUILD)/sim/%.log: $(call design_files,porgy_vfe) $(bench_files) $(wildcard rtl
 # Equivalence of the bank's last netlist with its RTL
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the build folder's real place with its inputs one folder below.
-EQ_DIR = $(realpath $(BUILD))/eqcheck/vfe_bank
+EQ_DIR = $(realpath $(BUILD))/equivalence/vfe_bank
 EQ_NETLIST = $(if $(wildcard $(call flow_results,vfe_bank)/3_place.odb),$(call flow_results,vfe_bank)/3_place.v,$(BUILD)/synth/vfe_bank/synth.v)
 EQ_LIBS = $(SLOW_LIBS) $(call macro_libs,vfe_bank)
 comma := ,
@@ -47,7 +47,7 @@ $(call flow_results,vfe_bank)/3_place.v: $(call flow_results,vfe_bank)/3_place.o
 		RUN_LOG_NAME_STEM=3_9_netlist ODB_FILE=$< NETLIST_FILE=$@
 	test -s $@
 
-$(BUILD)/eqcheck/vfe_bank/pass: $(BUILD)/synth/vfe_bank/synth.v $$(EQ_NETLIST) $(ROOT)/tools/eqcheck/vfe_bank.yaml
+$(BUILD)/equivalence/vfe_bank/pass: $(BUILD)/synth/vfe_bank/synth.v $$(EQ_NETLIST) $(ROOT)/tools/eqcheck/vfe_bank.yaml
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp -r $(BUILD)/synth/vfe_bank/stages $(EQ_DIR)/in/stages
