@@ -64,7 +64,7 @@ include tools/sim.mk
 # Protocol models, outside CI
 -include model/murphi/model.mk
 
-.PHONY: sim bench synth synth-all eqcheck early model model-test ci ci-floorplan signoff clean
+.PHONY: sim bench synth synth-all equivalence early model model-test ci ci-floorplan signoff clean
 
 sim: $(BUILD)/sim/$(CASE).log
 
@@ -74,7 +74,7 @@ synth: $(BUILD)/synth/$(LEVEL)/synth.v
 
 synth-all: $(foreach level,$(LEVELS),$(BUILD)/synth/$(level)/synth.v)
 
-eqcheck: $(BUILD)/eqcheck/vfe_bank/pass
+equivalence: $(BUILD)/equivalence/vfe_bank/pass
 
 # Constraints and taps before routing
 # The bank is judged on its placed layout, the other levels on their netlists.
@@ -90,7 +90,7 @@ early-%: $$(if $$(filter vfe_bank,$$*),defs-vfe_bank,$(BUILD)/synth/$$*/synth.v)
 # places only the bank, so the floorplan check covers the bank alone.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := model-test $(foreach level,$(LEVELS),ci-function-$(level)) check-reset-x \
-	synth-all place-vfe_bank eqcheck $(foreach level,$(LEVELS),early-$(level)) ci-floorplan
+	synth-all place-vfe_bank equivalence $(foreach level,$(LEVELS),early-$(level)) ci-floorplan
 
 # Reference model against its hand-worked examples
 model-test:
@@ -112,7 +112,7 @@ ci:
 
 # Sign-off of every level from a clean build, partitions first
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/eqcheck $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/signoff
 	$(MAKE) $(foreach level,$(PARTITIONS),$(BUILD)/synth/$(level)/synth.v)
 	$(foreach level,$(PARTITIONS),$(call FLOW_MAKE,$(level)) finish || exit 1;)
 	$(MAKE) abstracts
@@ -121,4 +121,4 @@ signoff:
 	status=0; for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || status=1; done; exit $$status
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/signoff $(BUILD)/lib
+	rm -rf $(BUILD)/sim $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/lib
