@@ -23,15 +23,22 @@ export FLOOR_MACROS = fakeram7_2048x39
 export FLOOR_BLOCKS = vfe_bank vfe_encoder
 export FLOOR_MACRO_PLAN = $(FLOW_DIR)/porgy_vfe/macros.tcl
 export FLOOR_FRONT_END = 71.0
-export FLOOR_STORE_CHANNEL = 10.0
 export FLOOR_SPINE = 40.0
 export FLOOR_SCAN_CHAINS = core_clk 4 hclk 1
+# The input stage's flops stand in a strip at the west edge, in front of the
+# point pins and of point-store macro A. The pins take the middle of it.
+export FLOOR_INPUT_DEPTH = 10.0
+export FLOOR_INPUT_SPAN = 40.0
 
 # Placement
 # The unit regions leave the placer's lower bound of density meaningless, so
 # the top takes a fixed target.
 export PLACE_DENSITY_LB_ADDON =
 export PLACE_DENSITY = 0.50
+# The placer stops by default with a tenth of the cell area still overlapping,
+# much of it over the partitions, and the legalizer then drops those cells in
+# the nearest channel, up to 140 um from their nets.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.03
 
 # The core clock enters under the hub, everything else by interface.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/porgy_vfe/pins.tcl
@@ -44,3 +51,23 @@ export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_DIR)/common/pdn_top.tcl
 
 include $(FLOW_DIR)/common/settings.mk
+
+# Placement hooks
+# Before each global placement the partitions' port registers are held at
+# their pins and the scan enable is taken off its flops; both are released
+# after it.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/porgy_vfe/hold_for_placement.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/porgy_vfe/after_skip_io_placement.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/porgy_vfe/hold_for_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/porgy_vfe/after_global_placement.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/porgy_vfe/after_detail_placement.tcl
+
+# Corners
+# Both lists take the point-store macro's one view and each partition's view
+# of that corner. Until the partitions have written their fast views, the fast
+# list reads the slow ones.
+partition_view = $(firstword $(wildcard $(FLOW_WORK)/abstract/$(1)_$(2).lib) $(FLOW_WORK)/abstract/$(1)_slow.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                        $(call partition_view,vfe_bank,slow) $(call partition_view,vfe_encoder,slow)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                        $(call partition_view,vfe_bank,fast) $(call partition_view,vfe_encoder,fast)

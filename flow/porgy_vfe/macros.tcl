@@ -1,21 +1,25 @@
 # Point store in the front end, banks around the spine, encoder in the hub
 
 set front_end $::env(FLOOR_FRONT_END)
-set store_channel $::env(FLOOR_STORE_CHANNEL)
 set spine $::env(FLOOR_SPINE)
 set middle [expr { ($core_bottom + $core_top) / 2.0 }]
 set spine_bottom [expr { $middle - $spine / 2.0 }]
 set spine_top [expr { $middle + $spine / 2.0 }]
 
-# Both point-store macros face west (R0), each with its own channel in front of
-# its pins, and the strip west of them holds the input stage.
+# Point store: macro A faces west (R0) over the input strip, and macro B
+# stands back to back with it, facing east (MY) toward the rest of the front
+# end and the spine. Each macro's pin registers and hold buffers then sit in
+# the logic that feeds it, and the front end has one wide strip beside the
+# spine instead of two narrow channels between tall macros.
 set stores [macros_of fakeram7_2048x39]
-set x [expr { $core_left + $front_end }]
-foreach store [lreverse $stores] {
-  set x [expr { $x - [macro_width $store] }]
-  put_macro $store [on_sites $x] [expr { $middle - [macro_height $store] / 2.0 }] R0
-  set x [expr { $x - $store_channel }]
-}
+lassign $stores store_a store_b
+set store_bottom [expr { $middle - [macro_height $store_a] / 2.0 }]
+set store_top [expr { $store_bottom + [macro_height $store_a] }]
+set store_a_x [on_sites [expr { $core_left + $::env(FLOOR_INPUT_DEPTH) }]]
+set store_b_x [expr { $store_a_x + [macro_width $store_a] }]
+set store_east [expr { $store_b_x + [macro_width $store_b] }]
+put_macro $store_a $store_a_x $store_bottom R0
+put_macro $store_b $store_b_x $store_bottom MY
 
 # Banks in name order: north-west R0, south-west MX, north-east MY, south-east
 # R180. Every port edge then faces the spine, and every directory the hub.
@@ -40,12 +44,10 @@ put_macro $south_east $east [expr { $spine_bottom - $bank_height }] R180
 put_macro $encoder $hub $spine_top R0
 
 # Unit regions
-# Each crossbar slice is held in the half of the spine under its bank. Without
-# that the placer pulls the slices toward the front end, which feeds all four,
-# and the bank requests cross the die twice. Flat synthesis keeps hierarchical
-# names on registers only, so the regions hold the registers and the logic
-# follows them.
-proc unit_region { name pattern x0 y0 x1 y1 } {
+# Flat synthesis keeps hierarchical names on registers only, so each region
+# holds the registers of one unit and the logic follows them. A unit's own copy
+# of the last reset flop goes with it.
+proc unit_region { name patterns x0 y0 x1 y1 } {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
@@ -54,22 +56,50 @@ proc unit_region { name pattern x0 y0 x1 y1 } {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if { [string match $pattern [string map {\\ {}} [$inst getName]]] } {
-      $group addInst $inst
-      incr members
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if { [regexp $pattern $inst_name] } {
+        $group addInst $inst
+        incr members
+        break
+      }
     }
   }
-  utl::info FLW 904 "Region $name: $members registers."
+  if { $members == 0 } {
+    utl::error FLW 905 "Region $name holds no register."
+  }
+  utl::info FLW 904 "Region $name: $members registers in [format %.0f [expr { ($x1 - $x0) * ($y1 - $y0) }]] um2."
 }
 
-set spine_middle $middle
+# Each crossbar slice under its bank, or the placer pulls the slices toward
+# the front end, which feeds all four.
 set slice_spans [list \
-  [list $west $spine_middle [expr { $west + $bank_width }] $spine_top] \
-  [list $west $spine_bottom [expr { $west + $bank_width }] $spine_middle] \
-  [list $east $spine_middle [expr { $east + $bank_width }] $spine_top] \
-  [list $east $spine_bottom [expr { $east + $bank_width }] $spine_middle]]
+  [list $west $middle [expr { $west + $bank_width }] $spine_top] \
+  [list $west $spine_bottom [expr { $west + $bank_width }] $middle] \
+  [list $east $middle [expr { $east + $bank_width }] $spine_top] \
+  [list $east $spine_bottom [expr { $east + $bank_width }] $middle]]
 foreach bank $banks span $slice_spans {
   regexp {(\d+)$} [$bank getName] -> index
-  unit_region slice$index "u_xbar.g_slice\\\[$index\\\].*" {*}$span
+  unit_region slice$index [list "^u_xbar\\.g_slice\\\[$index\\\]\\." "^slice_rst\\\[$index\\\]"] {*}$span
 }
+
+# The input stage and the pin registers of point-store macro A in the strip
+# west of it, in front of the point pins, and the rest of the front end in
+# the strip east of macro B beside the spine. The front end would otherwise
+# gather at the hub with everything else, and its pipeline would cross the
+# die twice. Regions must not overlap: where the front end's region held the
+# input stage's in a notch, the placer left a third of the die over capacity.
+set west_strip [expr { $core_left + $::env(FLOOR_INPUT_DEPTH) }]
+unit_region west {{^u_input\.} {^input_rst\$} {^u_point_store\.a_}} \
+  $core_left $store_bottom $west_strip $store_top
+unit_region front {{^u_quantizer\.} {^u_insert_queue\.} {^u_point_store\.(?!a_)} {^u_pass2_seq\.(?!issue_)} {^front_rst\$} {^store_rst\$}} \
+  $store_east $core_bottom $west $core_top
+
+# Hub registers and the issue register under the encoder's pins, and the
+# drain's port stage behind the feature pins at the east end of the spine
+unit_region hub {{^u_xbar\.hub_} {^u_xbar\.update_seen} {^xbar_rst\$} {^u_pass2_seq\.issue_}} \
+  $hub $middle [expr { $hub + $hub_width }] $spine_top
+
+unit_region port {{^u_drain\.port_valid} {^u_drain\.skid} {^u_drain\.m_axis_vox_} {^port_rst\$}} \
+  [expr { $east + $bank_width }] $spine_bottom $core_right $spine_top
 

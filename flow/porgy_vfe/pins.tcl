@@ -17,13 +17,23 @@ proc port_names { pattern } {
   return $names
 }
 
-set_io_pin_constraint -pin_names [port_names s_axis_pts_*] -region left:*
-set_io_pin_constraint -pin_names [port_names m_axis_vox_*] -region right:*
+# Points enter in front of the input stage at mid height, and features leave
+# from the east end of the spine.
+set core [$block getCoreArea]
+set middle [expr { ([$core yMin] + [$core yMax]) / 2000.0 }]
+set input_span $::env(FLOOR_INPUT_SPAN)
+set spine $::env(FLOOR_SPINE)
+set_io_pin_constraint -pin_names [port_names s_axis_pts_*] \
+  -region left:[expr { $middle - $input_span / 2.0 }]-[expr { $middle + $input_span / 2.0 }]
+set_io_pin_constraint -pin_names [port_names m_axis_vox_*] \
+  -region right:[expr { $middle - $spine / 2.0 + 1.0 }]-[expr { $middle + $spine / 2.0 - 1.0 }]
 
-# The core clock enters under the hub, and the fabric clock beside it.
+# The core clock enters under the hub, and so does the scan enable, whose
+# tree reaches every flop of the die.
 set_io_pin_constraint -pin_names core_clk -region bottom:[expr { $hub - 1.0 }]-[expr { $hub + 1.0 }]
+set_io_pin_constraint -pin_names scan_en -region bottom:[expr { $hub + 2.0 }]-[expr { $hub + 4.0 }]
 set south {}
-foreach pattern {ahb_* irq hclk hresetn core_rst_n scan_*} {
+foreach pattern {ahb_* irq hclk hresetn core_rst_n scan_in* scan_out*} {
   lappend south {*}[port_names $pattern]
 }
 set_io_pin_constraint -pin_names $south -region bottom:*
