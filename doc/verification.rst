@@ -300,7 +300,9 @@ Results
 -------
 
 All twelve runs pass on the RTL at 0654fc0, in the simulator and in the four-state
-simulator. The times are the simulator's CPU seconds for each run.
+simulator. The times are the simulator's CPU seconds for each run. They pass
+again on the frozen RTL of 92241fb, where the sign-off command's bench check
+(16 of 16 items) reads ``cycles_per_point`` 6.876 from the workload run.
 
 .. list-table::
    :header-rows: 1
