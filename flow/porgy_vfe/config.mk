@@ -29,6 +29,8 @@ export FLOOR_SCAN_CHAINS = core_clk 4 hclk 1
 # point pins and of point-store macro A. The pins take the middle of it.
 export FLOOR_INPUT_DEPTH = 10.0
 export FLOOR_INPUT_SPAN = 40.0
+export FLOOR_HUB_BAND = 6.0
+export FLOOR_FEATURE_SPAN = 80.0
 
 # Placement
 # The unit regions leave the placer's lower bound of density meaningless, so

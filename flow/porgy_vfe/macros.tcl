@@ -71,35 +71,29 @@ proc unit_region { name patterns x0 y0 x1 y1 } {
   utl::info FLW 904 "Region $name: $members registers in [format %.0f [expr { ($x1 - $x0) * ($y1 - $y0) }]] um2."
 }
 
-# Each crossbar slice under its bank, or the placer pulls the slices toward
-# the front end, which feeds all four.
-set slice_spans [list \
-  [list $west $middle [expr { $west + $bank_width }] $spine_top] \
-  [list $west $spine_bottom [expr { $west + $bank_width }] $middle] \
-  [list $east $middle [expr { $east + $bank_width }] $spine_top] \
-  [list $east $spine_bottom [expr { $east + $bank_width }] $middle]]
-foreach bank $banks span $slice_spans {
-  regexp {(\d+)$} [$bank getName] -> index
-  unit_region slice$index [list "^u_xbar\\.g_slice\\\[$index\\\]\\." "^slice_rst\\\[$index\\\]"] {*}$span
-}
+# The crossbar slices need no region: every one of their registers is a port
+# register of a bank and is held at its pin for global placement. A region
+# keeps the placer's other cells out, so the spine is left free for the logic
+# between the slices and the hub.
 
-# The input stage and the pin registers of point-store macro A in the strip
-# west of it, in front of the point pins, and the rest of the front end in
+# The input stage in front of the point pins, and the rest of the front end in
 # the strip east of macro B beside the spine. The front end would otherwise
 # gather at the hub with everything else, and its pipeline would cross the
-# die twice. Regions must not overlap: where the front end's region held the
-# input stage's in a notch, the placer left a third of the die over capacity.
-set west_strip [expr { $core_left + $::env(FLOOR_INPUT_DEPTH) }]
-unit_region west {{^u_input\.} {^input_rst\$} {^u_point_store\.a_}} \
-  $core_left $store_bottom $west_strip $store_top
-unit_region front {{^u_quantizer\.} {^u_insert_queue\.} {^u_point_store\.(?!a_)} {^u_pass2_seq\.(?!issue_)} {^front_rst\$} {^store_rst\$}} \
+# die twice. The point store's pin registers are held at its pins instead.
+set input_east [expr { $core_left + $::env(FLOOR_INPUT_DEPTH) }]
+set input_bottom [expr { $middle - $::env(FLOOR_INPUT_SPAN) / 2.0 }]
+set input_top [expr { $middle + $::env(FLOOR_INPUT_SPAN) / 2.0 }]
+unit_region input {{^u_input\.} {^input_rst\$}} \
+  $core_left $input_bottom $input_east $input_top
+unit_region front {{^u_quantizer\.} {^u_insert_queue\.} {^u_pass2_seq\.(?!issue_)} {^front_rst\$}} \
   $store_east $core_bottom $west $core_top
 
-# Hub registers and the issue register under the encoder's pins, and the
-# drain's port stage behind the feature pins at the east end of the spine
+# Hub registers in a band at mid-spine under the encoder, and the drain's port
+# stage behind the feature pins at the east end of the spine. The hub's
+# registers that take the encoder's updates are held at its pins too.
+set band $::env(FLOOR_HUB_BAND)
 unit_region hub {{^u_xbar\.hub_} {^u_xbar\.update_seen} {^xbar_rst\$} {^u_pass2_seq\.issue_}} \
-  $hub $middle [expr { $hub + $hub_width }] $spine_top
+  $hub [expr { $middle - $band / 2.0 }] [expr { $hub + $hub_width }] [expr { $middle + $band / 2.0 }]
 
 unit_region port {{^u_drain\.port_valid} {^u_drain\.skid} {^u_drain\.m_axis_vox_} {^port_rst\$}} \
   [expr { $east + $bank_width }] $spine_bottom $core_right $spine_top
-

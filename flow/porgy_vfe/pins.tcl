@@ -18,15 +18,17 @@ proc port_names { pattern } {
 }
 
 # Points enter in front of the input stage at mid height, and features leave
-# from the east end of the spine.
+# beside the east end of the spine. The 155 feature pins take twice the
+# spine's height, so that their port buffers stand in two columns instead of
+# one that overflows the spine.
 set core [$block getCoreArea]
 set middle [expr { ([$core yMin] + [$core yMax]) / 2000.0 }]
 set input_span $::env(FLOOR_INPUT_SPAN)
-set spine $::env(FLOOR_SPINE)
+set feature_span $::env(FLOOR_FEATURE_SPAN)
 set_io_pin_constraint -pin_names [port_names s_axis_pts_*] \
   -region left:[expr { $middle - $input_span / 2.0 }]-[expr { $middle + $input_span / 2.0 }]
 set_io_pin_constraint -pin_names [port_names m_axis_vox_*] \
-  -region right:[expr { $middle - $spine / 2.0 + 1.0 }]-[expr { $middle + $spine / 2.0 - 1.0 }]
+  -region right:[expr { $middle - $feature_span / 2.0 }]-[expr { $middle + $feature_span / 2.0 }]
 
 # The core clock enters under the hub, and so does the scan enable, whose
 # tree reaches every flop of the die.

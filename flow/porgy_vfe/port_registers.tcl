@@ -1,10 +1,11 @@
-# Port registers of the partitions under their pins
+# Port registers of the partitions and SRAMs beside their pins
 
-# Every top register that takes a partition output straight into its D, or
-# drives a partition input from its output, through at most one gate, is held beside that pin for global placement. The crossbar slices
-# and the controller's partition registers then spread along each bank's edge,
-# and the bank traffic crosses the spine instead of running along it to the
-# hub end. The registers stand in rows next to the edge, in pin order, and are
+# Every top register that takes a partition or SRAM output straight into its
+# D, or drives such an input from its output, through at most one gate, is
+# held beside that pin for global placement. The crossbar slices and the
+# controller's partition registers then spread along each bank's edge, the
+# bank traffic crosses the spine instead of running along it to the hub end,
+# and the point store's pin registers stand at its pins. The registers are
 # released once the placer has placed the logic around them.
 set block [ord::get_db_block]
 set row_height [[lindex [$block getRows] 0] getSite]
@@ -75,13 +76,13 @@ proc registers_at { iterm } {
 }
 
 set ::held_port_registers {}
-foreach partition [$block getInsts] {
-  if { ![[$partition getMaster] isBlock] || [string match fakeram* [[$partition getMaster] getName]] } {
+foreach macro [$block getInsts] {
+  if { ![[$macro getMaster] isBlock] } {
     continue
   }
-  set outline [$partition getBBox]
+  set outline [$macro getBBox]
   set pins {}
-  foreach iterm [$partition getITerms] {
+  foreach iterm [$macro getITerms] {
     set box [$iterm getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
@@ -96,20 +97,30 @@ foreach partition [$block getInsts] {
     continue
   }
 
-  # The pin edge is the one nearest the pins: bottom or top at the spine.
-  set pin_y [lindex [lindex $pins 0] 1]
-  set below [expr { abs($pin_y - [$outline yMin]) < abs($pin_y - [$outline yMax]) }]
+  # The pin edge is the one nearest the first pin. Partitions have theirs at
+  # the spine, the point-store macros on a long side.
+  lassign [lindex $pins 0] pin_x pin_y
+  set edges [list [list [expr { abs($pin_y - [$outline yMin]) }] bottom] \
+                  [list [expr { abs($pin_y - [$outline yMax]) }] top] \
+                  [list [expr { abs($pin_x - [$outline xMin]) }] left] \
+                  [list [expr { abs($pin_x - [$outline xMax]) }] right]]
+  set edge [lindex [lsort -integer -index 0 $edges] 0 1]
+  set along [expr { $edge in {bottom top} ? 0 : 1 }]
+
+  # Registers stand in rows (or columns) beside the edge, each as close to its
+  # pin as the ones before it leave room for.
   set free {}
   for { set row 0 } { $row < $rows } { incr row } {
     lappend free -1000000000
   }
-  foreach pin [lsort -integer -index 0 $pins] {
-    lassign $pin x y register
-    set width [[$register getMaster] getWidth]
-    set left [expr { $x - $width / 2 }]
+  foreach pin [lsort -integer -index $along $pins] {
+    set register [lindex $pin 2]
+    set master [$register getMaster]
+    set size [expr { $along ? $row_height : [$master getWidth] }]
+    set start [expr { [lindex $pin $along] - $size / 2 }]
     set choice -1
     for { set row 0 } { $row < $rows } { incr row } {
-      if { [lindex $free $row] <= $left } {
+      if { [lindex $free $row] <= $start } {
         set choice $row
         break
       }
@@ -121,16 +132,16 @@ foreach partition [$block getInsts] {
           set choice $row
         }
       }
-      set left [lindex $free $choice]
+      set start [lindex $free $choice]
     }
-    lset free $choice [expr { $left + $width }]
-    if { $below } {
-      set place_y [expr { [$outline yMin] - $keep_out - ($choice + 1) * $row_height }]
-    } else {
-      set place_y [expr { [$outline yMax] + $keep_out + $choice * $row_height }]
+    lset free $choice [expr { $start + $size }]
+    switch $edge {
+      bottom { $register setLocation $start [expr { [$outline yMin] - $keep_out - ($choice + 1) * $row_height }] }
+      top { $register setLocation $start [expr { [$outline yMax] + $keep_out + $choice * $row_height }] }
+      left { $register setLocation [expr { [$outline xMin] - $keep_out - ($choice + 1) * [$master getWidth] }] $start }
+      right { $register setLocation [expr { [$outline xMax] + $keep_out + $choice * [$master getWidth] }] $start }
     }
-    $register setLocation $left $place_y
     $register setPlacementStatus FIRM
   }
-  utl::info FLW 975 "[llength $pins] port registers held at the pins of [$partition getName]."
+  utl::info FLW 975 "[llength $pins] port registers held at the $edge pins of [$macro getName]."
 }
