@@ -52,6 +52,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_DIR)/common/pdn_top.tcl
 
+# Final views
+# The partitions' own layouts, from their last step, go into the top's GDS.
+export ADDITIONAL_GDS = $(FLOW_WORK)/results/$(PLATFORM)/vfe_bank/eco/6_final.gds \
+                        $(FLOW_WORK)/results/$(PLATFORM)/vfe_encoder/eco/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/porgy_vfe/final_layers.tcl
+
 include $(FLOW_DIR)/common/settings.mk
 
 # Placement hooks

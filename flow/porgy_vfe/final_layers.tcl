@@ -1,0 +1,6 @@
+# Resistance of the power mesh layers for the final report
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of
+# a grid with straps on them. The values are the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
