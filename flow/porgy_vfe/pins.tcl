@@ -1,9 +1,20 @@
 # Top pins by interface: points west, features east, the rest south
 
 set block [ord::get_db_block]
+set hub_west 0.0
+set hub_east 0.0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "vfe_encoder" } {
-    set hub [expr { ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2000.0 }]
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if { $master eq "vfe_encoder" } {
+    set hub [expr { ([$box xMin] + [$box xMax]) / 2000.0 }]
+  }
+  if { $master eq "vfe_bank" && [$box yMin] < [[$block getDieArea] yMax] / 2 } {
+    if { [$box xMin] < [[$block getDieArea] xMax] / 2 } {
+      set hub_west [expr { [$box xMax] / 1000.0 }]
+    } else {
+      set hub_east [expr { [$box xMin] / 1000.0 }]
+    }
   }
 }
 
@@ -34,8 +45,11 @@ set_io_pin_constraint -pin_names [port_names m_axis_vox_*] \
 # tree reaches every flop of the die.
 set_io_pin_constraint -pin_names core_clk -region bottom:[expr { $hub - 1.0 }]-[expr { $hub + 1.0 }]
 set_io_pin_constraint -pin_names scan_en -region bottom:[expr { $hub + 2.0 }]-[expr { $hub + 4.0 }]
+# The rest of the south pins stand under the hub too, between the southern
+# banks. Under a bank a pin's wire has no way north but a detour round it, and
+# a scan input there broke its slew limit.
 set south {}
 foreach pattern {ahb_* irq hclk hresetn core_rst_n scan_in* scan_out*} {
   lappend south {*}[port_names $pattern]
 }
-set_io_pin_constraint -pin_names $south -region bottom:*
+set_io_pin_constraint -pin_names $south -region bottom:[expr { $hub_west + 1.0 }]-[expr { $hub_east - 1.0 }]
