@@ -79,26 +79,70 @@ encoder's 389 pins share its south edge at three tracks apart.
 Top
 ---
 
-================  ==========================  ===========================================
-Region            Place                       Contents
-================  ==========================  ===========================================
-Front end         x 0 to 71 um, full height   input stage, quantizer, hash, pass 2 sequencer, point store
-Spine             40 um at mid height         crossbar slices, issue register, clock root
-Banks             west and east columns       ``u_bank0`` R0 and ``u_bank2`` MY above, ``u_bank1`` MX and ``u_bank3`` R180 below
-Hub, north        between the bank columns    ``u_encoder`` R0
-Hub, south        between the bank columns    drain, control, AHB bridge
-================  ==========================  ===========================================
+===========  =====================================  ==================================================================================
+Region       Place                                  Contents
+===========  =====================================  ==================================================================================
+Input strip  x 0 to 10 um, beside the point store   input stage, pin registers of point-store macro A
+Point store  x 10 to 51 um, 166.6 um at mid height  macro A in R0 (pins west), macro B in MY (pins east)
+Front end    x 51 to 79 um, full height             quantizer, insert queue, pass 2 sequencer, pin registers of macro B
+Spine        40 um at mid height                    crossbar slices, hub and issue registers, controller, host interface, drain
+Banks        west and east columns                  ``u_bank0`` R0 and ``u_bank2`` MY above, ``u_bank1`` MX and ``u_bank3`` R180 below
+Hub, north   between the bank columns               ``u_encoder`` R0
+Hub, south   between the bank columns               response buffer, and logic between the spine's units
+===========  =====================================  ==================================================================================
 
-The two point-store macros face west (R0) east of a strip of front-end logic,
-each with a 10 um channel in front of its pins. The orientations of the banks
-put every port edge on the spine and every directory and accumulator at the
-hub end. Each crossbar slice is held in the half of the spine under its bank
-by a placement region on its registers. Without it the placer pulled the
-slices into the front end, which feeds all four (see ``runs/top-2.rst``).
+The two point-store macros stand back to back. Macro A faces west over the
+input strip, where its pin registers sit with the input stage, and macro B
+faces east over a 28 um strip of front-end logic that reaches the spine. The
+orientations of the banks put every port edge on the spine and every
+directory and accumulator at the hub end. The placer keeps the drain, the
+host interface and the controller in the spine with the slices they talk to,
+and the drain's port stage at its east end.
 
-The top's pins are placed by interface: ``s_axis_pts_*`` on the west edge,
-``m_axis_vox_*`` on the east edge, and the AHB, interrupt, clock, reset and
-test pins on the south edge, with ``core_clk`` under the centre of the hub.
+Most top registers are placed by the pins they serve. Every register that
+takes a partition or SRAM output straight into D, or drives such an input
+through at most one gate, is held in rows just outside the keep-out of its pin
+during global placement and released for legalization. That covers the
+crossbar slices, the controller's partition registers, the issue register, the
+hub registers that take the encoder's updates, and the point store's pin
+registers.
+
+================  =========  ============
+Block             Registers  Pin edge
+================  =========  ============
+each bank         365        spine
+``u_encoder``     327        spine
+macro A           84         west
+macro B           86         east
+================  =========  ============
+
+The other units are held by placement regions on their registers. A region
+keeps every other cell out of its box, in global placement and in
+legalization, so the regions are small and none overlaps another:
+
+======  ======================================  ===============================================
+Region  Box                                     Registers
+======  ======================================  ===============================================
+input   x 0 to 10 um, 40 um at mid height       ``u_input``, its reset copy
+front   the strip east of macro B, full height  quantizer, insert queue, pass 2 sequencer
+hub     encoder width, 6 um band at mid-spine   ``u_xbar`` hub registers, issue register
+port    the spine east of the eastern banks     ``u_drain`` port stage and skid, its reset copy
+======  ======================================  ===============================================
+
+The regions are dropped after global placement. Cells that are still over a
+block at that point (about 160) are moved to the mean place of their nets,
+since the legalizer would drop them in the nearest channel. ``scan_en`` is
+taken off its flops for both global placements, because a net that spans the
+die pulls all its outermost cells toward the middle. A setup repair runs on
+the legal placement, before the clock tree. The run that chose these steps is
+``runs/top-4.rst``.
+
+The top's pins are placed by interface. ``s_axis_pts_*`` take the middle
+40 um of the west edge, in front of the input stage, and ``m_axis_vox_*``
+the middle 80 um of the east edge, so that their port buffers stand in two
+columns. The AHB, interrupt, clock, reset and test pins stand on the south edge
+under the hub, between the southern banks, with ``core_clk`` under the centre
+of the encoder and ``scan_en`` beside it.
 
 Spine height
 ~~~~~~~~~~~~

@@ -20,6 +20,7 @@ encoder-2   vfe_encoder  detailed place    +41.1      0             +14.7      6
 top-1       porgy_vfe    detailed place    -977.3     -1,921,053    +19.0      n/a       n/a   n/a
 top-2       porgy_vfe    detailed place    -1,615.6   -1,516,551    +24.2      220,649   n/a   90,643
 top-3       porgy_vfe    detailed place    -408.9     -73,110       +37.5      6,365     n/a   90,580
+top-4       porgy_vfe    GDS               +54.1      0             +3.8       0         0     93,623
 bank-2      vfe_bank     GDS, sign-off     +36.3      0             +9.5       0         0     9,908
 bank-3      vfe_bank     GDS, sign-off     +42.7      0             +9.5       0         0     9,908
 encoder-3   vfe_encoder  detailed route    n/a        n/a           n/a        0         3     6,361
@@ -28,9 +29,11 @@ encoder-5   vfe_encoder  GDS, sign-off     +33.1      0             +8.8       0
 ==========  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
-placement or detailed routing. The top runs rest on abstracts of the placed
-partitions, so their figures are estimates, and so are all figures that rest
-on the SRAMs' single Liberty view. Records: ``encoder-2.rst``, ``top-2.rst``,
-``top-3.rst``, ``bank-2.rst`` (the bank's clock tree), ``encoder-3.rst``
-(the weight macros' seam), and ``bank-3.rst`` and ``encoder-5.rst`` (the
-signed-off partitions).
+placement or detailed routing. The top runs up to top-3 rest on abstracts of
+the placed partitions and top-4 on their routed views, so the top's figures
+are estimates, and so are all figures that rest on the SRAMs' single Liberty
+view. top-4 was judged by sign-off for slack and electrical rules only.
+Records: ``encoder-2.rst``, ``top-2.rst``, ``top-3.rst``, ``bank-2.rst``
+(the bank's clock tree), ``encoder-3.rst`` (the weight macros' seam),
+``bank-3.rst`` and ``encoder-5.rst`` (the signed-off partitions), and
+``top-4.rst`` (the top to GDS).
