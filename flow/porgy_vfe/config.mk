@@ -70,6 +70,14 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/porgy_vfe/hold_for_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/porgy_vfe/after_global_placement.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/porgy_vfe/after_detail_placement.tcl
 
+# Clock tree
+# The top's share of the core clock skew is 40 ps, measured flat against each
+# partition's mean insertion delay.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 10
+
+# Routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/porgy_vfe/after_detail_route.tcl
+
 # Corners
 # Both lists take the point-store macro's one view and each partition's view
 # of that corner. Until the partitions have written their fast views, the fast
