@@ -154,6 +154,31 @@ edges and 19% of the die over capacity, and at 40 um 6,365 and 0.6%
 (``runs/top-3.rst``). The extra height costs 20 um of die height and brings
 the channels from 4.1 to 11.6 um at the same aspect ratio.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's tree starts at ``core_clk`` under the encoder. It reaches the
+registers of the controller, the host interface and the reset pipeline
+directly, and every other top register behind the clock gate of its unit
+(front end, point store and pass 2, crossbar, drain). The SRAM clock pins are
+sinks of the point store's gated branch, and each partition's clock pin is a
+sink whose insertion delay the tree builder takes from the partition's timing
+view (about 240 ps at SS), so the top's registers are balanced against the
+partitions' own. The tree is built with a skew limit of 10 ps and evened out
+again once routed, with extraction, because routing added up to 35 ps to the
+balance that the builder had estimated.
+
+=========  ================  ==========  ============  ================
+Corner     Arrival           Spread      Top's share   Partitions
+=========  ================  ==========  ============  ================
+SS         451 to 479 ps     28.5 ps     26.6 ps       13.0 and 8.4 ps
+FF         239 to 270 ps     31.0 ps     31.0 ps       11.9 and 6.9 ps
+=========  ================  ==========  ============  ================
+
+The figures are flat, over every register and SRAM clock pin of all levels on
+the extracted layouts. The top's share counts its own sinks and each
+partition's mean arrival.
+
 Power grid
 ----------
 

@@ -20,7 +20,7 @@ encoder-2   vfe_encoder  detailed place    +41.1      0             +14.7      6
 top-1       porgy_vfe    detailed place    -977.3     -1,921,053    +19.0      n/a       n/a   n/a
 top-2       porgy_vfe    detailed place    -1,615.6   -1,516,551    +24.2      220,649   n/a   90,643
 top-3       porgy_vfe    detailed place    -408.9     -73,110       +37.5      6,365     n/a   90,580
-top-4       porgy_vfe    GDS               +54.1      0             +3.8       0         0     93,623
+top-4       porgy_vfe    GDS, ECO          +45.3      0             +7.5       0         0     93,864
 bank-2      vfe_bank     GDS, sign-off     +36.3      0             +9.5       0         0     9,908
 bank-3      vfe_bank     GDS, sign-off     +42.7      0             +9.5       0         0     9,908
 encoder-3   vfe_encoder  detailed route    n/a        n/a           n/a        0         3     6,361

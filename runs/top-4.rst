@@ -56,37 +56,55 @@ The fixes, all in ``flow/porgy_vfe/``:
   the wire of ``scan_in[2]`` had to go round it, and its buffer saw 415 ps of
   slew against the limit of 320 ps.
 
+Two steps were added once the layout was routed. The project's flat skew
+check put the top's share of the core clock skew at 49.3 ps at SS, against
+40 ps: the free branch of the controller and the host interface arrived up to
+50 ps after the front end's gated branch, although the tree builder had
+balanced them to 20.6 ps before routing. A tighter limit on the builder
+(10 ps) changed nothing (50.8 ps), so the routed tree is now evened out again
+with extraction, which brought the share to 26.6 ps. That left seven scan
+inputs 6.6 ps short of hold at FF, and the timing ECO of the flow repaired
+them with hold buffers on 801 nets and routed them again, with no DRC marker.
+
 ================  ==========  ==========  ===========  ===========  =========
-Figure            top-3       first run   placed       routed       sign-off
+Figure            top-3       first run   placed       routed, ECO  sign-off
 ================  ==========  ==========  ===========  ===========  =========
-Setup WNS, ps     -408.9      -929.4      +63.8        see below    +54.1
-Setup TNS, ps     -73,110     -34,608     0            see below    0
-Hold, ps          +37.5       ideal       ideal        see below    +3.8
+Setup WNS, ps     -408.9      -929.4      +63.8        +5.0         +45.3
+Setup TNS, ps     -73,110     -34,608     0            0            0
+Hold, ps          +37.5       ideal       ideal        +10.7        +7.5
 Overflow          6,365       7,141       126          0 (140)      n/a
 Router DRC        n/a         n/a         n/a          0            not run
-Wire, mm          716         690         629          634          n/a
+Wire, mm          716         690         622          635          n/a
 ================  ==========  ==========  ===========  ===========  =========
 
-Placed and global-route figures are at the slow corner with placement wire
-estimates. The global route's 140 is the number of gcell edges over the
-capacity that the router reserves a quarter of (0.25 adjustment); none is over
-the real capacity, and the detailed router finished with no violation.
+Placed figures are at the slow corner with placement wire estimates, routed
+ones the flow's after extraction at both corners, where the worst setup end is
+the ``scan_en`` path described below. The global route's 140 is the number of
+gcell edges over the capacity that the router reserves a quarter of (0.25
+adjustment); none is over the real capacity.
 
-``signoff run --only slack,electrical`` on the routed top, with the routed
-partition views, passed both checks (42 and 13 items):
+``signoff run --only slack,electrical`` on the routed top after the ECO, with
+the routed partition views, passed both checks (42 and 13 items):
 
 ==========  ============  ============
 Corner      Setup, ps     Hold, ps
 ==========  ============  ============
-SS          +54.1         +14.0
-TT          +212.8        +10.9
-FF          +278.5        +3.8
+SS          +45.3         +32.8
+TT          +186.8        +21.5
+FF          +261.6        +7.5
 ==========  ============  ============
 
-The worst setup path is the insert bus from ``u_insert_queue.insert_data`` to
-``u_xbar.hub_data`` (+54.1 ps at SS), about 190 um from the front end to the
-hub. The worst hold path is the tile copy of the configuration in the register
-file (``committed`` to ``tile``, +3.8 ps at FF).
+The worst setup path runs from ``m_axis_vox_tready`` (500 ps of input delay)
+through the port stage's load enable to ``u_drain.m_axis_vox_tdata`` (+45.3 ps
+at SS), three hold buffers on the input included. The worst hold path is a
+scan shift between two mean registers of slice 1 (+7.5 ps at FF). Before the
+ECO the insert bus from ``u_insert_queue.insert_data`` to ``u_xbar.hub_data``,
+about 190 um, was the worst at +54.1 ps.
+
+The project's own flat checks on the routed levels: the core clock skew is
+28.5 ps at SS and 31.0 ps at FF (top 26.6 and 31.0 ps, partitions up to 13.0
+and 11.9 ps) and passes, and the mean-read round trip is six cycles from every
+bank, with 313.6 ps of slack on the tightest hop, and passes.
 
 In the flow's own constraints ``scan_en`` is free and timed as a core input at
 1 ns. Its path into the AHB bridge's flops counts as a clock crossing, whose
@@ -95,7 +113,7 @@ misses by 54.5 ps after the tree. Sign-off holds ``scan_en`` constant in both
 modes, so no such path exists there.
 
 Not checked: the whole sign-off (power, drop, DRC, LVS, clocks and the rest),
-flat timing across the levels, and hold inside the partitions. The sign-off
+and flat setup and hold across the levels. The sign-off
 run used a copy of the configuration that names the partitions' LEF, GDS and
 views, with the slow view standing in for the typical corner, which the
 partitions do not write. The flow's own drop analysis, fed from bumps of 16 um
