@@ -171,8 +171,8 @@ balance that the builder had estimated.
 =========  ================  ==========  ============  ================
 Corner     Arrival           Spread      Top's share   Partitions
 =========  ================  ==========  ============  ================
-SS         451 to 479 ps     28.5 ps     26.6 ps       13.0 and 8.4 ps
-FF         239 to 270 ps     31.0 ps     31.0 ps       11.9 and 6.9 ps
+SS         451 to 480 ps     28.8 ps     26.8 ps       13.0 and 8.4 ps
+FF         239 to 270 ps     31.1 ps     31.1 ps       11.9 and 6.9 ps
 =========  ================  ==========  ============  ================
 
 The figures are flat, over every register and SRAM clock pin of all levels on

@@ -102,9 +102,11 @@ ECO the insert bus from ``u_insert_queue.insert_data`` to ``u_xbar.hub_data``,
 about 190 um, was the worst at +54.1 ps.
 
 The project's own flat checks on the routed levels: the core clock skew is
-28.5 ps at SS and 31.0 ps at FF (top 26.6 and 31.0 ps, partitions up to 13.0
+28.8 ps at SS and 31.1 ps at FF (top 26.8 and 31.1 ps, partitions up to 13.0
 and 11.9 ps) and passes, and the mean-read round trip is six cycles from every
-bank, with 313.6 ps of slack on the tightest hop, and passes.
+bank, with 313.6 ps of slack on the tightest hop, and passes. Flat timing
+across all levels passes with setup +26.4 ps at SS and hold +9.1 ps at FF in
+the functional mode, and +155.6 and +15.1 ps in the shift mode.
 
 In the flow's own constraints ``scan_en`` is free and timed as a core input at
 1 ns. Its path into the AHB bridge's flops counts as a clock crossing, whose
@@ -112,8 +114,7 @@ In the flow's own constraints ``scan_en`` is free and timed as a core input at
 misses by 54.5 ps after the tree. Sign-off holds ``scan_en`` constant in both
 modes, so no such path exists there.
 
-Not checked: the whole sign-off (power, drop, DRC, LVS, clocks and the rest),
-and flat setup and hold across the levels. The sign-off
+Not checked: the whole sign-off (power, drop, DRC, LVS, clocks and the rest). The sign-off
 run used a copy of the configuration that names the partitions' LEF, GDS and
 views, with the slow view standing in for the typical corner, which the
 partitions do not write. The flow's own drop analysis, fed from bumps of 16 um
