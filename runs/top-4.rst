@@ -110,12 +110,14 @@ the functional mode, and +155.6 and +15.1 ps in the shift mode.
 
 In the flow's own constraints ``scan_en`` is free and timed as a core input at
 1 ns. Its path into the AHB bridge's flops counts as a clock crossing, whose
-1 ns bound starts after the input delay and the core clock's mean arrival, and
-misses by 54.5 ps after the tree. Sign-off holds ``scan_en`` constant in both
-modes, so no such path exists there.
+1 ns bound starts after the input delay and the core clock's mean arrival. It
+missed by 77 ps after the tree, and the repairs of the later steps closed it.
+Sign-off holds ``scan_en`` constant in both modes, so no such path exists
+there.
 
-Not checked: the whole sign-off (power, drop, DRC, LVS, clocks and the rest). The sign-off
-run used a copy of the configuration that names the partitions' LEF, GDS and
-views, with the slow view standing in for the typical corner, which the
-partitions do not write. The flow's own drop analysis, fed from bumps of 16 um
-every 50 um on M9, gave 2.5% on VDD, against the top's share of 2%.
+Not checked: the whole sign-off (power, drop, DRC, LVS, clocks and the rest).
+The sign-off run used a copy of the configuration that names the partitions'
+LEF, GDS and views, with the slow view standing in for the typical corner,
+which the partitions do not write. The flow's own drop analysis, fed from
+bumps of 16 um every 50 um on M9, gave 2.5% on VDD, against the top's share of
+2%.
