@@ -61,9 +61,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/porgy_vfe/final_layers.tcl
 include $(FLOW_DIR)/common/settings.mk
 
 # Placement hooks
-# Before each global placement the partitions' port registers are held at
-# their pins and the scan enable is taken off its flops; both are released
-# after it.
+# Before each global placement the port registers of the partitions and SRAMs
+# are held at their pins and the scan enable is taken off its flops; both are
+# released after it.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/porgy_vfe/hold_for_placement.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/porgy_vfe/after_skip_io_placement.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/porgy_vfe/hold_for_placement.tcl
