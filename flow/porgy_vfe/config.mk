@@ -76,7 +76,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/porgy_vfe/after_detail_placement.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 10
 
 # Routing
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/porgy_vfe/after_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/hooks/top_after_detail_route.tcl
 
 # Corners
 # Both lists take the point-store macro's one view and each partition's view
