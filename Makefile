@@ -111,14 +111,20 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off of every level from a clean build, partitions first
+# Each level goes through its ECO step; the partitions' views come from
+# their final databases before the top is synthesized against them. The
+# project's own checks follow the sign-off runs, whose reports some of them read.
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/signoff
 	$(MAKE) $(foreach level,$(PARTITIONS),$(BUILD)/synth/$(level)/synth.v)
-	$(foreach level,$(PARTITIONS),$(call FLOW_MAKE,$(level)) finish || exit 1;)
 	$(MAKE) abstracts
 	$(MAKE) $(BUILD)/synth/porgy_vfe/synth.v
-	$(call FLOW_MAKE,porgy_vfe) finish
-	status=0; for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || status=1; done; exit $$status
+	$(MAKE) eco-porgy_vfe
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || status=1; done; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) checks-sim || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/lib

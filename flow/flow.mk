@@ -114,8 +114,12 @@ picture-routed-%:
 # Each corner's timing view is written in a session that has only that
 # corner's libraries, since with both loaded the fast view takes the slow
 # clock-to-output. The LEF comes with the slow one.
-FLOW_VIEW_CORNERS = slow fast
+FLOW_VIEW_CORNERS = slow typical fast
 abstract-%: eco-%
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) views-$*
+
+.PHONY: views-%
+views-%:
 	mkdir -p $(FLOW_WORK)/abstract
 	for corner in $(FLOW_VIEW_CORNERS); do \
 	  FLOW_LEVEL=$* FLOW_ABSTRACT=$(FLOW_WORK)/abstract \

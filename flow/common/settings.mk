@@ -14,6 +14,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/analysis.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner serves only the partitions' timing views.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN ?= 10
 export HOLD_SLACK_MARGIN ?= 10
 export SKIP_REPORT_METRICS = 1
