@@ -20,6 +20,10 @@ class CannotRun(Exception):
 
 
 def level_file(level, name):
+    """A file of the level's final layout: the ECO step's where it wrote one."""
+    eco = os.path.join(RESULTS, level, "eco", name)
+    if os.path.exists(eco):
+        return eco
     return os.path.join(RESULTS, level, "base", name)
 
 

@@ -32,8 +32,12 @@ def level_paths(work, level):
 
 
 def latest_layout(results):
-    """The latest stage's netlist or DEF, and the stages that have neither."""
+    """The latest stage's netlist or DEF, and the stages that have neither.
+    The ECO step's final layout, where it wrote one, comes before the rest."""
     skipped = []
+    eco = results.parent / "eco" / "6_final.v"
+    if eco.exists():
+        return "6_final", eco, skipped
     for stage in STAGES:
         for suffix in (".v", ".def"):
             path = results / f"{stage}{suffix}"
