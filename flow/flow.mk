@@ -116,7 +116,7 @@ picture-routed-%:
 # clock-to-output. The LEF comes with the slow one.
 FLOW_VIEW_CORNERS = slow typical fast
 abstract-%: eco-%
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) views-$*
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) views-$*
 
 .PHONY: views-%
 views-%:
