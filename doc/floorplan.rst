@@ -186,14 +186,53 @@ The partitions have rails on M1 and M2, straps on M5 (0.12 um every 5.4 um)
 and on M6 (0.288 um every 5.4 um), and their supply pins are the M6 straps.
 The macros' M4 supply bars meet the M5 straps above them.
 
-The top repeats that pattern outside the blocks and adds:
+The top repeats that pattern outside the blocks and adds three layers of
+straps. ``flow/common/pdn_top.tcl`` builds them.
 
-- M7 straps of 0.544 um, one pair every 27 um, over the whole die. Over a
-  partition they are the only way down, and each crosses every M6 pin strap of
-  the partition below. They take about a tenth of the M7 tracks.
-- M8 and M9 straps of 1.6 um every 25 um, the mesh that the bumps feed.
-- V6 and V8 cut arrays at pitches of 0.078 and 0.114 um, because the default
-  arrays break the via spacing rules of the kit's deck.
+=====  =======  ====================================================  ==================================
+Layer  Width,   Pattern                                               Role
+       um
+=====  =======  ====================================================  ==================================
+M7     0.544    a pair every 27 um outside the blocks, and over each   the only way down to the
+                block a pair every 26.3 um from 0.4 um inside its      partitions' M6 pins
+                west edge (six over a bank, four over the encoder)
+M8     1.8      a pair every 6 um                                      spreads the current between the
+                                                                       M9 bands and the M7 straps
+M9     1.8      six straps of one rail every 50 um, in bands under     carries the bump current
+                that rail's bump columns
+=====  =======  ====================================================  ==================================
+
+Sign-off reads M8 and M9 at 0.4 ohm a square, as thin as M7, so the mesh is
+dense. The top routes no signal above M7, so M8 and M9 cost no tracks. The M7
+straps take about a tenth of the M7 tracks. Each M7 strap over a block crosses
+every M6 pin of the block, and the outer pairs stand at the block's edges.
+This matters because the drop analysis draws a partition's current from nodes
+along its pins, the pin ends among them. With the die's 27 um pattern over the
+blocks, the west ends of the eastern banks' pins were 19 um of M6 from the
+nearest strap, and that was the worst point of the top (``runs/top-5.rst``).
+The V6 and V8 cut arrays are spread to pitches of 0.078 and 0.114 um, because
+the default arrays break the via spacing rules of the kit's deck.
+
+The package is modelled as bumps on a 50 um grid for each rail, each a 16 um
+pad on the M9 straps, with VSS 25 um from VDD in x and in y. The grid of both
+rails is centred on the die, so the VDD columns stand at x = 14.111 + 50 n um
+and the VDD rows at y = 13.565 + 50 n um, 54 bumps a rail. Under each column
+four straps of the rail lie wholly under the pads (2 and 6 um either side of
+the centre), and one more on either side (10 um) lies beside them. No strap of
+the other rail passes under a pad. The sources of the sign-off's drop
+analysis are the points where each pad covers its rail's straps, written by
+``flow/scripts/bumps.py`` from the top's DEF.
+
+The static drop may reach 3% per rail, 2% of it in the top and 1% in each
+partition. At the workload's 175 mW, with the partitions' figures from their
+own sign-off runs:
+
+=====  ==============  ==============  ============
+Rail   Top             Bank            Encoder
+=====  ==============  ==============  ============
+VDD    0.57%           0.50%           0.18%
+VSS    0.47%           0.51%           0.17%
+=====  ==============  ==============  ============
 
 Taps come from the platform's tap script at 25 um. Channel rows between the
 macros (about 9.5 um) get their taps as end caps.
