@@ -104,6 +104,14 @@ picture-%: defs-%
 
 # The routed picture leaves out the rails and the lowest wires, which would
 # cover the cells.
+# The top's picture draws the partitions from their LEF and leaves out the
+# power mesh above M7, which would hide the signal routing.
+picture-routed-porgy_vfe:
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
+	FLOW_DEF=$(call flow_eco_results,porgy_vfe)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/porgy_vfe_routed.png \
+	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" FLOW_HIDDEN_LAYERS="M1 M2 V1 M8 V8 M9" FLOW_IMAGE_WIDTH=480 \
+	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
+
 picture-routed-%:
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
 	FLOW_DEF=$(call flow_eco_results,$*)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$*_routed.png \
