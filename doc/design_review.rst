@@ -157,6 +157,34 @@ the testbench runs are described in :doc:`verification`.
      - Two more plain flops follow the synchronizer, and only their output
        drives resets, gate enables and tready.
      - ``reset_edge``, ``reset_core``
+   * - L-1
+     - medium
+     - Found by the four-state reset check: ``m_axis_vox_tlast`` shared the
+       port's data register, which has no reset, and was unknown 300 cycles
+       after reset.
+     - TLAST has a flop of its own with reset, loaded only with a beat.
+     - own check ``check-reset-x``
+   * - L-2
+     - medium
+     - Found by the scan shift check: the partitions' ``scan_out`` were left
+       open at the top, so none of their 20 chains reached a top port.
+     - The partitions' chains drive ``scan_out[19:0]``, and the top's own
+       chains take ``scan_out[24:20]``.
+     - own check ``check-scan``
+   * - L-3
+     - medium
+     - Found by the idle-power check: idle read 16.1% of full load (at four
+       channels a cycle), mostly from 840 flops clocked in idle, 396 of them
+       the three configuration copies.
+     - Each configuration copy has a clock gate opened only by its write, a
+       COMMIT, a tile start or the core reset.
+     - own check ``check-idle-power``
+   * - L-4
+     - low
+     - The point-store macros were placed back to back, so the eastern one
+       faces the west banks across 28.84 um instead of a 10 um channel.
+     - None yet. The plan's arrangement (both facing west) is to be restored.
+     - own check ``check-channels`` (open)
 
 The budget recomputation of the review found the mean-read round trip, the
 SRAM read with merge, the port budgets, the partition areas and the idle power
