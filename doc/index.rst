@@ -18,3 +18,5 @@ at 1.0 GHz.
    verification
    verification_data
    design_review
+   checks
+   checks_sim
