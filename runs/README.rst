@@ -27,6 +27,7 @@ bank-3      vfe_bank     GDS, sign-off     +42.7      0             +9.5       0
 encoder-3   vfe_encoder  detailed route    n/a        n/a           n/a        0         3     6,361
 encoder-4   vfe_encoder  GDS               +17.3      0             +10.4      0         0     6,333
 encoder-5   vfe_encoder  GDS, sign-off     +33.1      0             +8.8       0         0     6,332
+clean-1     all levels   make signoff      +22.9      0             +8.5       0         0     93,702
 ==========  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -38,5 +39,6 @@ top-5, with the new power grid, by the whole sign-off.
 Records: ``encoder-2.rst``, ``top-2.rst``, ``top-3.rst``, ``bank-2.rst``
 (the bank's clock tree), ``encoder-3.rst`` (the weight macros' seam),
 ``bank-3.rst`` and ``encoder-5.rst`` (the signed-off partitions),
-``top-4.rst`` (the top to GDS) and ``top-5.rst`` (the top's power grid and
-its sign-off).
+``top-4.rst`` (the top to GDS), ``top-5.rst`` (the top's power grid and
+its sign-off) and ``clean-1.rst`` (every level from a clean checkout, with
+the own checks). The clean-1 row gives the top's figures.
