@@ -545,8 +545,8 @@ sign-off run checks its own share.
 Floorplan
 ---------
 
-The die is about 430 um by 290 um (1.5:1). A horizontal spine of top logic,
-about 20 um tall, runs across the die at mid height and carries the crossbar.
+The die is 453 um by 302 um (1.5:1). A horizontal spine of top logic, 40 um
+tall, runs across the die at mid height and carries the crossbar.
 The four banks stand above and below it, two on each side of the hub, with
 their port edges on the spine, so every bank is the same distance from the
 crossbar's centre. Points enter at the west end of the spine and features leave
@@ -618,8 +618,11 @@ bank and 0.55 for the encoder, and :math:`H_p` the height set by the macro row
 and the logic band (136 um). The die height is then
 :math:`H = 2 H_{bank} + H_{spine}`, here 2 x 136 + 20 = 292 um, and the
 width :math:`W = 1.5 H`, about 435 um. The front end and the hub take the width
-that the banks and channels leave. The flow settings hold the outline in use
-(444.5 x 297.0 um, 1.497:1).
+that the banks and channels leave. The layout in use has banks of 133.65 x 130.68 um, an encoder of
+81.0 x 130.68 um and a 40 um spine, which gives a die of 453.222 x 302.13 um
+(1.5001:1). The spine was widened from the first 20 um because the crossbar's
+buses overflowed it at placement; ``doc/floorplan.rst`` gives the derivation
+and the runs that decided it.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
