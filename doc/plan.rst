@@ -621,7 +621,7 @@ width :math:`W = 1.5 H`, about 435 um. The front end and the hub take the width
 that the banks and channels leave. The layout in use has banks of 133.65 x 130.68 um, an encoder of
 81.0 x 130.68 um and a 40 um spine, which gives a die of 453.222 x 302.13 um
 (1.5001:1). The spine was widened from the first 20 um because the crossbar's
-buses overflowed it at placement; ``doc/floorplan.rst`` gives the derivation
+buses overflowed it at placement. The floorplan notes give the derivation
 and the runs that decided it.
 
 Partition port budgets
