@@ -23,7 +23,10 @@ its own registers 33.2 ps, drop 0.57%, workload power 175.1 mW, utilization
 68.6%, 99,714 cells over all levels, aspect ratio 1.5001, and a tile margin of
 2.124 cycles per point. The drc check sampled 286 of the die's 1,426 windows.
 
-The own checks on the same layouts (``make checks``, ``make checks-sim``)::
+The own checks (``make checks``, ``make checks-sim``) ran in the development
+build on layouts byte for byte equal to these. In the clean checkout itself the
+round-trip and skew checks printed the same lines, and the rest were cut off
+when that checkout was removed before they ended::
 
     CHECK roundtrip PASS u_bank0 6, u_bank1 6, u_bank2 6, u_bank3 6 cycles, worst hop slack 320.1 ps
     CHECK skew PASS 36.2 ps slow (top 36.2, partitions up to 13.0); 25.9 ps fast (top 25.9, partitions up to 11.9); 42.1 ps across corners
