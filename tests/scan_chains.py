@@ -21,6 +21,7 @@ STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+LOCKUP = re.compile(r"^DLLx\d")
 FLOW_CHAIN = re.compile(r"Scan chain (\d+): (\S+), (\d+) registers, (\S+) to (\S+)\.")
 PATTERN_BITS = 96
 
@@ -97,31 +98,37 @@ class Tracer:
                     self.outputs[self.nets.find(bit)] = bit
 
     def next_links(self, net):
-        """Scan inputs, ports and block pins that a net reaches, with the inversions on the way."""
+        """Scan inputs, ports and block pins that a net reaches, with the inversions and the
+        lockup latches on the way. A lockup latch passes its bit in the same shift cycle."""
         found = []
-        frontier = [(net, 0)]
+        frontier = [(net, 0, 0)]
         seen = set()
         while frontier:
-            net, inversions = frontier.pop()
+            net, inversions, lockups = frontier.pop()
             if net in seen:
                 continue
             seen.add(net)
             if net in self.outputs:
-                found.append(("port", self.outputs[net], inversions))
+                found.append(("port", self.outputs[net], inversions, lockups))
             for instance, pin in self.nets.loads.get(net, []):
                 if SCAN_FLOP.match(instance.cell) and pin == "SI":
-                    found.append(("flop", instance, inversions))
+                    found.append(("flop", instance, inversions, lockups))
                 elif instance.cell in self.blocks and pin.startswith("scan_in"):
-                    found.append(("block", (instance, pin), inversions))
+                    found.append(("block", (instance, pin), inversions, lockups))
                 elif pin == "A" and (BUFFER.match(instance.cell) or INVERTER.match(instance.cell)):
                     output = self.nets.pin_net(instance, "Y")
                     if output is not None:
-                        frontier.append((output, inversions + bool(INVERTER.match(instance.cell))))
+                        frontier.append((output, inversions + bool(INVERTER.match(instance.cell)), lockups))
+                elif pin == "D" and LOCKUP.match(instance.cell):
+                    output = self.nets.pin_net(instance, "Q")
+                    if output is not None:
+                        frontier.append((output, inversions, lockups + 1))
         return found
 
     def trace(self, port_in):
         """The chain from one scan input: its registers, inversions and end."""
-        chain = {"in": port_in, "flops": [], "length": 0, "inversions": 0, "through": [], "out": None, "fault": None}
+        chain = {"in": port_in, "flops": [], "length": 0, "inversions": 0, "lockups": 0, "through": [], "out": None,
+                 "fault": None}
         net = self.nets.find(port_in)
         while True:
             links = self.next_links(net)
@@ -131,8 +138,9 @@ class Tracer:
             if len(links) > 1:
                 chain["fault"] = f"forks after {chain['length']} registers"
                 return chain
-            kind, target, inversions = links[0]
+            kind, target, inversions, lockups = links[0]
             chain["inversions"] += inversions
+            chain["lockups"] += lockups
             if kind == "port":
                 chain["out"] = target
                 return chain
@@ -156,6 +164,7 @@ class Tracer:
             chain["through"].append(f"{instance.name}.{pin}")
             chain["length"] += inner["length"]
             chain["inversions"] += inner["inversions"]
+            chain["lockups"] += inner["lockups"]
             net = self.nets.pin_net(instance, inner["out"])
             if net is None or not self.next_links(net):
                 chain["fault"] = (f"runs through {instance.name} ({inner['length']} registers) and ends open "
@@ -331,7 +340,8 @@ def main():
             faults.append(f"{level}: the shift simulation did not finish (exit {code}), see {level_work}/sim.log")
         simulated += len(results_seen)
         lengths = "/".join(str(chain["length"]) for chain in expected)
-        summary.append(f"{level} {stage} {lengths}")
+        lockups = sum(chain.get("lockups", 0) for chain in expected)
+        summary.append(f"{level} {stage} {lengths}, {lockups} lockup latches")
 
     for fault in faults:
         print(f"fault: {fault}")

@@ -82,6 +82,88 @@ proc order_chains { insts count } {
   return $chains
 }
 
+# Clock branches: a register's branch is the clock gate that drives its clock
+# pin, through buffers and inverters, or the clock net itself where no gate
+# does.
+proc clock_branch { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return [$driver getName]
+    }
+    if { ![regexp {^(BUF|HB\d|INV|CKINV)} $master] } {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Where a clock has several branches, each branch's registers follow one
+# another, in the up-and-down bands of order_chains, and the branches go from
+# west to east by their mean place. The chains are then cut from that one
+# order, so that each changes branch only where two branches meet.
+proc order_branch_chains { insts count } {
+  set branches [dict create]
+  foreach inst $insts {
+    dict lappend branches [clock_branch $inst] $inst
+  }
+  set placed {}
+  dict for {branch members} $branches {
+    set sum 0.0
+    foreach inst $members {
+      set sum [expr { $sum + [lindex [inst_location $inst] 0] }]
+    }
+    lappend placed [list $branch [expr { $sum / [llength $members] }]]
+  }
+  set order {}
+  foreach item [lsort -real -index 1 $placed] {
+    lappend order {*}[lindex [order_chains [dict get $branches [lindex $item 0]] 1] 0]
+  }
+  set size [expr { int(ceil([llength $order] / double($count))) }]
+  set chains {}
+  for { set i 0 } { $i < $count } { incr i } {
+    lappend chains [lrange $order [expr { $i * $size }] [expr { ($i + 1) * $size - 1 }]]
+  }
+  return $chains
+}
+
+# A lockup latch where a chain passes from one clock branch to the next: a
+# latch open while the launching branch's clock is low holds the shifted bit
+# for half a cycle, so that skew between the branches cannot cost shift hold.
+proc lockup_latch { block from to net index } {
+  set master [[ord::get_db] findMaster $::scan_lockup_master]
+  if { $master eq "NULL" } {
+    utl::error FLW 922 "No lockup latch cell $::scan_lockup_master."
+  }
+  set latch [odb::dbInst_create $block $master "scan_lockup_$index"]
+  lassign [inst_location $from] x0 y0
+  lassign [inst_location $to] x1 y1
+  $latch setLocation [ord::microns_to_dbu [expr { ($x0 + $x1) / 2.0 }]] [ord::microns_to_dbu [expr { ($y0 + $y1) / 2.0 }]]
+  $latch setPlacementStatus PLACED
+  foreach supply {VDD VSS} {
+    set supply_net [$block findNet $supply]
+    if { $supply_net eq "NULL" } {
+      utl::error FLW 923 "No $supply net for the lockup latches."
+    }
+    [$latch findITerm $supply] connect $supply_net
+  }
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [[$from findITerm CLK] getNet]
+  set output [odb::dbNet_create $block "scan_lockup_${index}_q"]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+set ::scan_lockup_master DLLx1_ASAP7_75t_R
+set lockups 0
+
 # The first stage of a synchronizer may not end a chain, because its shift
 # path would then leave the chain through a crossing.
 proc synchronizer_first_stage { inst } {
@@ -133,7 +215,14 @@ foreach {clock count} $::env(FLOOR_SCAN_CHAINS) {
   }
   lappend scanned {*}$registers
 
-  foreach chain [order_chains $registers $count] {
+  set branch_count [llength [lsort -unique [lmap inst $registers { clock_branch $inst }]]]
+  if { $branch_count > 1 } {
+    set chains [order_branch_chains $registers $count]
+  } else {
+    set chains [order_chains $registers $count]
+  }
+  utl::info FLW 924 "Clock $clock: [llength $registers] registers on $branch_count branches."
+  foreach chain $chains {
     if { [synchronizer_first_stage [lindex $chain end]] } {
       set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
     }
@@ -148,9 +237,17 @@ foreach {clock count} $::env(FLOOR_SCAN_CHAINS) {
       set net [odb::dbNet_create $block [$scan_in getName]]
       $scan_in connect $net
     }
+    set previous ""
+    set chain_lockups 0
     foreach inst $chain {
+      if { $previous ne "" && [clock_branch $previous] ne [clock_branch $inst] } {
+        set net [lockup_latch $block $previous $inst $net $lockups]
+        incr lockups
+        incr chain_lockups
+      }
       [$inst findITerm SI] connect $net
       set net [output_net $block $inst]
+      set previous $inst
     }
     set tied [$scan_out getNet]
     $scan_out disconnect
@@ -160,6 +257,7 @@ foreach {clock count} $::env(FLOOR_SCAN_CHAINS) {
     $scan_out connect $net
 
     utl::info FLW 921 "Scan chain $chain_index: $clock, [llength $chain] registers, [$scan_in getName] to [$scan_out getName]."
+    utl::info FLW 925 "Scan chain $chain_index: $chain_lockups lockup latches."
     incr chain_index
   }
 }
