@@ -182,9 +182,13 @@ the testbench runs are described in :doc:`verification`.
    * - L-4
      - low
      - The point-store macros were placed back to back, so the eastern one
-       faces the west banks across 28.84 um instead of a 10 um channel.
-     - None yet. The plan's arrangement (both facing west) is to be restored.
-     - own check ``check-channels`` (open)
+       faced the west banks across 28.84 um instead of a 10 um channel.
+     - Both macros face west as the plan has them, the eastern one's back at
+       the front end's east edge (8.51 um from the west banks) and a 10 um
+       pin channel between them; the front end's logic is kept west of that
+       edge.
+     - own check ``check-channels``, the floorplan script (macro
+       orientation), top placement and routing with no overflow
 
 The budget recomputation of the review found the mean-read round trip, the
 SRAM read with merge, the port budgets, the partition areas and the idle power

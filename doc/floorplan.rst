@@ -79,21 +79,27 @@ encoder's 389 pins share its south edge at three tracks apart.
 Top
 ---
 
-===========  =====================================  ==================================================================================
-Region       Place                                  Contents
-===========  =====================================  ==================================================================================
-Input strip  x 0 to 10 um, beside the point store   input stage, pin registers of point-store macro A
-Point store  x 10 to 51 um, 166.6 um at mid height  macro A in R0 (pins west), macro B in MY (pins east)
-Front end    x 51 to 79 um, full height             quantizer, insert queue, pass 2 sequencer, pin registers of macro B
-Spine        40 um at mid height                    crossbar slices, hub and issue registers, controller, host interface, drain
-Banks        west and east columns                  ``u_bank0`` R0 and ``u_bank2`` MY above, ``u_bank1`` MX and ``u_bank3`` R180 below
-Hub, north   between the bank columns               ``u_encoder`` R0
-Hub, south   between the bank columns               response buffer, and logic between the spine's units
-===========  =====================================  ==================================================================================
+===========  ========================================  ==================================================================================
+Region       Place                                     Contents
+===========  ========================================  ==================================================================================
+Input stage  x 0 to 20 um, 40 um at mid height         input stage, pin registers of point-store macro A
+Front end    x 0 to 20 um beside the point store, and  quantizer, insert queue, pass 2 sequencer
+             x 0 to 71 um north and south of it
+Point store  x 20 to 71 um, 166.6 um at mid height     macros A and B both in R0 (pins west); the 10 um pin channel between them
+                                                       holds the pin registers of macro B
+Spine        40 um at mid height                       crossbar slices, hub and issue registers, controller, host interface, drain
+Banks        west and east columns                     ``u_bank0`` R0 and ``u_bank2`` MY above, ``u_bank1`` MX and ``u_bank3`` R180 below
+Hub, north   between the bank columns                  ``u_encoder`` R0
+Hub, south   between the bank columns                  response buffer, and logic between the spine's units
+===========  ========================================  ==================================================================================
 
-The two point-store macros stand back to back. Macro A faces west over the
-input strip, where its pin registers sit with the input stage, and macro B
-faces east over a 28 um strip of front-end logic that reaches the spine. The
+Both point-store macros face west, as the plan's front end has them. Macro B
+ends at the front end's east edge, 8.48 um from the west banks, and macro A
+stands a 10 um pin channel west of it; the router reaches B's pins over A on
+M5 to M7. A's pin registers sit with the input stage in the strip at the west
+edge. The rest of the front end is kept west of x 71 um: a first placement
+that let it into the plain channel east of macro B packed it there, at the
+spine's mouth, and global routing overflowed there (run top-6). The
 orientations of the banks put every port edge on the spine and every
 directory and accumulator at the hub end. The placer keeps the drain, the
 host interface and the controller in the spine with the slices they talk to,
@@ -113,7 +119,7 @@ Block             Registers  Pin edge
 each bank         365        spine
 ``u_encoder``     327        spine
 macro A           84         west
-macro B           86         east
+macro B           86         west
 ================  =========  ============
 
 The other units are held by placement regions on their registers. A region
@@ -247,6 +253,16 @@ After the first global placement the scan flops of each clock are cut into
 chains by x and stitched in bands of 10 um, from the free ``scan_in`` ports to
 the tied-off ``scan_out`` ports in index order. A chain never ends on the
 first stage of a synchronizer. ``scan_en`` is buffered by the placement repair.
+
+Where a clock has more than one branch (the top's ``core_clk`` reaches its
+registers through seven clock gates and straight from the root), each branch's
+registers are stitched one after another in the same bands, the branches from
+west to east by their mean place, and the chains are cut from that one order.
+A chain then changes branch only where two branches meet, and a lockup latch
+(``DLLx1``, open while its clock is low, on the launching register's clock)
+stands at each change, so that skew between the branches cannot cost shift
+hold. Each partition clocks every register from its one root gate and needs
+none.
 
 =============  =================  ===================================
 Level          Chains             Ports

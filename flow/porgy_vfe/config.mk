@@ -25,9 +25,10 @@ export FLOOR_MACRO_PLAN = $(FLOW_DIR)/porgy_vfe/macros.tcl
 export FLOOR_FRONT_END = 71.0
 export FLOOR_SPINE = 40.0
 export FLOOR_SCAN_CHAINS = core_clk 4 hclk 1
-# The input stage's flops stand in a strip at the west edge, in front of the
-# point pins and of point-store macro A. The pins take the middle of it.
-export FLOOR_INPUT_DEPTH = 10.0
+# The front end's logic stands in a strip at the west edge, with the input
+# stage in front of the point pins at mid height. Both point-store macros face
+# west, macro B at the front end's east edge, with a pin channel between them.
+export FLOOR_STORE_CHANNEL = 10.0
 export FLOOR_INPUT_SPAN = 40.0
 export FLOOR_HUB_BAND = 6.0
 export FLOOR_FEATURE_SPAN = 80.0

@@ -202,9 +202,16 @@ def check_level(level, work, flow_dir, sizes):
                 check.expect(facing, f"{name} port edge faces the spine")
         # Plain channels: front end to the west banks, and between the blocks
         # above the spine. The hub below the spine holds top logic.
+        # Both point-store macros face west, and the eastern one's back is the
+        # front end's edge toward the banks.
         front_end = float(settings["FLOOR_FRONT_END"])
+        stores = sorted((box for box in macros.values() if box[4].startswith("fakeram")), key=lambda box: box[0])
+        check.expect(len(stores) == 2, f"{len(stores)} point-store macros, wanted 2")
+        for box in stores:
+            check.expect(box[5] == "N", f"point-store macro at x {box[0]:.2f} um faces west ({box[5]}, wanted N)")
+        front_edge = max([front_end] + [box[2] for box in stores])
         for name in ("u_bank0", "u_bank1"):
-            gap = macros[name][0] - front_end
+            gap = macros[name][0] - front_edge
             check.expect(gap <= MAX_CHANNEL_UM, f"channel of {gap:.2f} um between the front end and {name}")
         north = sorted((box for name, box in macros.items() if box[4].startswith("vfe_") and box[1] >= middle),
                        key=lambda box: box[0])
