@@ -20,11 +20,12 @@ reset_x     ``check-reset-x``    Four-state run of the RTL from an all-X   Other
                                  300 more, no control port of the top or   unknown while their valid is low.
                                  of a partition may be X or Z.
 scan_shift  ``check-scan``       Each level's chains are traced in the     Capture cycles, and the hold timing of the
-                                 latest layout's netlist and held against  shift paths (there is no delay in the run).
-                                 the chains that the stitching reported.   Until a level is routed, its placed netlist
-                                 Every chain is then shifted at 10 ns      is checked.
-                                 with ``scan_en`` high, from X, in the
-                                 kit's cell models. The first known bit
+                                 latest layout's netlist, through buffers, shift paths (there is no delay in the run).
+                                 inverters and lockup latches, and held    Until a level is routed, its placed netlist
+                                 against the chains that the stitching     is checked. Whether a lockup latch is
+                                 reported. Every chain is then shifted at  clocked by the launching register's
+                                 10 ns with ``scan_en`` high, from X, in   branch is not checked.
+                                 the kit's cell models. The first known bit
                                  at ``scan_out`` gives the length, and a
                                  pattern of 96 bits must follow it.
 idle_power  ``check-idle-power`` The bench's workload run is dumped, and   Glitches, and the activity of nets that
