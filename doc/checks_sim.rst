@@ -25,9 +25,9 @@ scan_shift  ``check-scan``       Each level's chains are traced in the     Captu
                                  against the chains that the stitching     is checked. Whether a lockup latch is
                                  reported. Every chain is then shifted at  clocked by the launching register's
                                  10 ns with ``scan_en`` high, from X, in   branch is not checked.
-                                 the kit's cell models. The first known bit
-                                 at ``scan_out`` gives the length, and a
-                                 pattern of 96 bits must follow it.
+                                 the kit's cell models. The first known
+                                 bit at ``scan_out`` gives the length, and
+                                 a pattern of 96 bits must follow it.
 idle_power  ``check-idle-power`` The bench's workload run is dumped, and   Glitches, and the activity of nets that
                                  the windows between its FIGURE lines      the RTL does not name (they are
                                  ``load_start_ns``, ``load_end_ns``,       propagated from the annotated pins).
