@@ -30,7 +30,9 @@ check-ir:
 check-slvt:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_slvt.py
 
-check-utilization:
+# The placed DEFs are written from the flow's databases first, since a clean
+# build has only the databases.
+check-utilization: $(addprefix defs-,$(PARTITIONS))
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_utilization.py --stage $(CHECK_UTILIZATION_STAGE)
 
 check-channels:
