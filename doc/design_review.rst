@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work from the requirements and the
 plan alone. Each finding below was shown with a concrete failing case, and the
-design was changed before the RTL was written. Findings R2-1 to R2-4 came from
+design was changed before the RTL was written. Findings R2-1 to R2-5 came from
 the same kind of review of the later changes to the tile flow and the reset
 scheme. The last column names the testbench run or flow run that shows the fix;
 the testbench runs are described in :doc:`verification`.
@@ -157,6 +157,18 @@ the testbench runs are described in :doc:`verification`.
      - Two more plain flops follow the synchronizer, and only their output
        drives resets, gate enables and tready.
      - ``reset_edge``, ``reset_core``
+   * - R2-5
+     - medium
+     - The plan did not say what ``m_axis_vox_tlast`` marks. An NPU that
+       frames a tile by TLAST would take the first voxel's four beats as the
+       whole tile, and one that frames a voxel by it would merge voxels if
+       TLAST came only on the tile's last beat.
+     - TLAST is 1 on beat 3 of every voxel and 0 on beats 0 to 2, and 0
+       whenever no beat is offered outside a core reset (the specification,
+       Voxel stream). A tile's end is read from STATUS.DONE and LAST_VOXELS.
+     - every bench run that drains: each beat's TLAST is checked against its
+       beat number, and the held beat, TLAST included, against the beat
+       offered until it is taken
    * - L-1
      - medium
      - Found by the four-state reset check: ``m_axis_vox_tlast`` shared the

@@ -278,6 +278,13 @@ ignored, an INCR burst is served beat by beat, and SEQ is treated as NONSEQ.
 of the AMBA specification (``hreadyout`` low with ``hresp`` high, then both
 high).
 
+Outside a data phase, ``hreadyout`` is high and ``hresp`` is low. An IDLE or
+BUSY transfer, a cycle with ``hsel`` low and an access to an unmapped address
+get a zero-wait OKAY response. ``ahb_hrdata`` is zero in every cycle except
+the last cycle of the data phase of a register or weight-memory access, where
+a read returns its data (after a write its value has no meaning). It is zero
+too throughout an ERROR response and for an unmapped address.
+
 All registers and the weight memory sit in the core domain. An access to them
 crosses the clock domains by a request and acknowledge handshake with two-flop
 synchronizers each way, so it takes several ``hclk`` wait states (about four
