@@ -286,6 +286,14 @@ def case_small(rng):
     last = random_key(rng, bank=0)
     add(keys + keys + [last])
 
+    # Ten points of one bank 0 voxel at the end of the tile: its merges are still in
+    # flight when pass 2 ends, and the drain asks bank 0 first. The tile has a random
+    # generator of its own, so that the weights and the tiles above keep their values.
+    extra = random.Random(1021)
+    keys = [key for bank in range(1, BANKS) for key in distinct_keys(extra, 2, bank=bank)]
+    last = random_key(extra, bank=0)
+    tiles.append((config, points_for_keys(extra, config, keys + [last] * 10)))
+
     return random_weight_words(rng), tiles
 
 

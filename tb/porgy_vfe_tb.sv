@@ -39,6 +39,7 @@ module porgy_vfe_tb;
 
   // AHB encodings
   localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY_TRANS = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [1:0] SEQ = 2'b11;
   localparam logic [2:0] WORD = 3'd2;
@@ -136,9 +137,11 @@ module porgy_vfe_tb;
     .hresetn   (hresetn),
     .hsel      (ahb_hsel),
     .htrans    (ahb_htrans),
+    .haddr     (ahb_haddr),
     .hready    (ahb_hready),
     .hreadyout (ahb_hreadyout),
     .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata),
     .irq       (irq),
     .enable    (checks_on),
     .errors    (ahb_check_errors)
@@ -162,6 +165,7 @@ module porgy_vfe_tb;
   int channels_option = 0;
   int timeout_us = 0;
   int unsigned random_state = 32'h1234_5678;
+  int unsigned bus_random_state = 32'h2545_F491;
 
   // Case data
   logic [67:0] point_memory [0:MAX_BEATS-1];
@@ -212,6 +216,13 @@ module porgy_vfe_tb;
   logic sampled_valid = 1'b0;
   int voxel_valid_cycles = 0;
 
+  // Point port closed by a TLAST or a core reset. closed_seq is the tile whose
+  // drain (or ABORT) must end first, -1 for none.
+  bit port_closed = 1'b1;
+  int closed_seq = -1;
+  int offered_edges = 0;
+  bit reset_acted = 1'b0;
+
   // Firmware state
   logic [31:0] staging [8];
   logic [31:0] committed [8];
@@ -230,6 +241,7 @@ module porgy_vfe_tb;
   logic [31:0] transfer_rdata [MAX_TRANSFERS];
   bit transfer_error [MAX_TRANSFERS];
   bit transfer_done [MAX_TRANSFERS];
+  int transfer_gap [MAX_TRANSFERS];
   real transfer_start_time [MAX_TRANSFERS];
   real transfer_end_time [MAX_TRANSFERS];
   bit ahb_busy = 1'b0;
@@ -274,6 +286,14 @@ module porgy_vfe_tb;
 
   function automatic bit random_percent(int percent);
     return random_range(0, 99) < percent;
+  endfunction
+
+  // The bus has its own sequence, so that bus noise leaves the stream timing alone
+  function automatic int unsigned bus_random();
+    bus_random_state = bus_random_state ^ (bus_random_state << 13);
+    bus_random_state = bus_random_state ^ (bus_random_state >> 17);
+    bus_random_state = bus_random_state ^ (bus_random_state << 5);
+    return bus_random_state;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -483,6 +503,11 @@ module porgy_vfe_tb;
       fail("point accepted while the core is in reset");
     seq_accepted[s]++;
 
+    // Open until TLAST; after it, closed until the tile has drained or its ABORT is cleared
+    port_closed = s_axis_pts_tlast;
+    closed_seq = seq_cut[s] ? -1 : s;
+    offered_edges = 0;
+
     // Cut by a core reset: the design drops the rest of the tile under FLUSH
     if (seq_cut[s]) begin
       if (s_axis_pts_tlast)
@@ -530,6 +555,18 @@ module porgy_vfe_tb;
     end
     voxel_beat = 0;
     tiles_started = 0;
+    port_closed = 1'b1;
+    closed_seq = -1;
+    offered_edges = 0;
+  endfunction
+
+  // The tile that closed the port no longer holds it: drained, abandoned or ABORT cleared
+  function automatic bit closing_tile_gone();
+    if (closed_seq < 0)
+      return 1'b1;
+    if (tile_aborted[order[closed_seq]])
+      return seq_abort_cleared[closed_seq] || seq_abandoned[closed_seq];
+    return seq_abandoned[closed_seq] || seq_received[closed_seq] >= tile_voxels[order[closed_seq]];
   endfunction
 
   task automatic stream_engine();
@@ -537,6 +574,14 @@ module porgy_vfe_tb;
     forever begin
       @(posedge core_clk);
       core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+      if (core_reset_edges >= 2)
+        reset_acted = 1'b1;
+
+      // Edges since the first one that sampled a point offered to a closed port
+      if (core_rst_n !== 1'b1 || core_reset_edges != 0)
+        offered_edges = 0;
+      else if (port_closed && (offered_edges > 0 || (s_axis_pts_tvalid && closing_tile_gone())))
+        offered_edges++;
       #(core_period * 0.1);
 
       // Next point, with optional gaps between beats
@@ -588,12 +633,31 @@ module porgy_vfe_tb;
         if (seq_abort_seen[p] && !seq_abort_cleared[p] && s_axis_pts_tready === 1'b1)
           fail($sformatf("s_axis_pts_tready high while STATUS.ABORT of tile %0d is set", p));
 
-      // Voxel stream: beat held stable until taken
-      if (m_axis_vox_tvalid === 1'b1 && m_axis_vox_tready === 1'b1)
+      // After TLAST or a reset, tready waits for the drain and then rises at the earliest
+      // at the fourth edge after the first edge that samples tvalid high
+      if (reset_acted && core_rst_n === 1'b1 && core_reset_edges == 0 && port_closed
+          && s_axis_pts_tready === 1'b1 && offered_edges < 5) begin
+        if (closed_seq >= 0 && !closing_tile_gone())
+          fail($sformatf("s_axis_pts_tready high after the TLAST of tile %0d, before its drain ended", closed_seq));
+        else if (offered_edges == 0)
+          fail("s_axis_pts_tready high in idle with no point offered");
+        else
+          fail($sformatf("s_axis_pts_tready high %0d edges after a point was first offered to the idle engine",
+                         offered_edges - 1));
+      end
+
+      // No beat offered: TLAST low
+      if (reset_acted && core_rst_n === 1'b1 && core_reset_edges == 0 && m_axis_vox_tvalid === 1'b0
+          && m_axis_vox_tlast !== 1'b0)
+        fail($sformatf("m_axis_vox_tlast is %b with no beat offered", m_axis_vox_tlast));
+
+      // Voxel stream: beat held stable until taken. Before the first reset has reached the
+      // ports their values are those of a random start and are not judged.
+      if (reset_acted && m_axis_vox_tvalid === 1'b1 && m_axis_vox_tready === 1'b1)
         take_beat();
 
       // Point stream
-      if (s_axis_pts_tvalid && s_axis_pts_tready === 1'b1)
+      if (reset_acted && s_axis_pts_tvalid && s_axis_pts_tready === 1'b1)
         take_point();
     end
   endtask
@@ -625,6 +689,20 @@ module porgy_vfe_tb;
     transfer_done[i] = 1'b0;
     transfer_error[i] = 1'b0;
     transfer_rdata[i] = 'x;
+    transfer_gap[i] = 0;
+  endfunction
+
+  // Bus noise while no transfer is addressed: anything AMBA allows with htrans IDLE or hsel low
+  function automatic void drive_idle();
+    logic [31:0] noise;
+    noise = bus_random();
+    ahb_hsel = noise[0];
+    ahb_htrans = noise[0] ? IDLE : noise[2:1];
+    ahb_hwrite = noise[3];
+    ahb_hsize = 3'(noise[5:4] % 3);
+    ahb_hburst = noise[8:6];
+    ahb_hprot = noise[12:9];
+    ahb_haddr = noise[31:16];
   endfunction
 
   // Tests post a transfer list and wait; one server process keeps the simulator's code small
@@ -641,9 +719,16 @@ module porgy_vfe_tb;
 
   task automatic ahb_server();
     forever begin
-      wait (ahb_request);
-      ahb_execute(ahb_request_count, ahb_request_immediate);
-      ahb_request = 1'b0;
+      if (ahb_request) begin
+        ahb_execute(ahb_request_count, ahb_request_immediate);
+        ahb_request = 1'b0;
+      end else begin
+        drive_idle();
+        ahb_hwdata = bus_random();
+        @(posedge hclk or posedge ahb_request);
+        if (!ahb_request)
+          #(HCLK_DRIVE);
+      end
     end
   endtask
 
@@ -651,6 +736,7 @@ module porgy_vfe_tb;
     int address_index;
     int data_index;
     int wait_cycles;
+    int gap_left;
     bit ready;
     if (ahb_busy)
       fail("two AHB sequences at once");
@@ -661,21 +747,33 @@ module porgy_vfe_tb;
     address_index = 0;
     data_index = -1;
     wait_cycles = 0;
+    gap_left = immediate ? 0 : transfer_gap[0];
     forever begin
-      if (address_index < count) begin
+      // Address phase: BUSY ahead of a SEQ beat, IDLE noise ahead of any other transfer
+      if (address_index < count && gap_left > 0 && transfer_trans[address_index] == SEQ) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = BUSY_TRANS;
+        ahb_haddr = transfer_addr[address_index];
+        ahb_hwrite = transfer_write[address_index];
+        ahb_hsize = transfer_size[address_index];
+        ahb_hburst = 3'b001;
+      end else if (address_index < count && gap_left == 0) begin
         ahb_hsel = 1'b1;
         ahb_htrans = transfer_trans[address_index];
         ahb_haddr = transfer_addr[address_index];
         ahb_hwrite = transfer_write[address_index];
         ahb_hsize = transfer_size[address_index];
         ahb_hburst = (count > 1 && transfer_trans[count - 1] == SEQ) ? 3'b001 : 3'b000;
+        ahb_hprot = 4'(bus_random());
       end else begin
-        ahb_hsel = 1'b0;
-        ahb_htrans = IDLE;
-        ahb_hwrite = 1'b0;
+        drive_idle();
       end
+
+      // Write data only where a write's data phase needs it
       if (data_index >= 0 && transfer_write[data_index])
         ahb_hwdata = transfer_wdata[data_index];
+      else
+        ahb_hwdata = bus_random();
 
       #(HCLK_SAMPLE - HCLK_DRIVE);
       if (!hresetn) begin
@@ -694,10 +792,14 @@ module porgy_vfe_tb;
           if (!transfer_write[data_index] && !transfer_error[data_index] && $isunknown(ahb_hrdata))
             fail($sformatf("read of %04h returned unknown data", transfer_addr[data_index]));
         end
-        if (address_index < count) begin
+        if (address_index < count && gap_left > 0) begin
+          gap_left--;
+          data_index = -1;
+        end else if (address_index < count) begin
           transfer_start_time[address_index] = hclk_edge_time + HCLK_PERIOD;
           data_index = address_index;
           address_index++;
+          gap_left = address_index < count ? transfer_gap[address_index] : 0;
         end else begin
           data_index = -1;
         end
@@ -712,9 +814,7 @@ module porgy_vfe_tb;
         finish_run();
       end
     end
-    ahb_hsel = 1'b0;
-    ahb_htrans = IDLE;
-    ahb_hwrite = 1'b0;
+    drive_idle();
     ahb_busy = 1'b0;
   endtask
 
@@ -864,10 +964,13 @@ module porgy_vfe_tb;
       end
   endtask
 
+  // tready may rise once the write of RUN has started, and must be low once a clear of RUN has ended
   task automatic set_run(logic [31:0] value);
     if (value[0])
       run_allowed = 1'b1;
     reg_write(CTRL, value);
+    if (!value[0])
+      run_allowed = 1'b0;
   endtask
 
   // After a core reset every core register is back at its reset value
@@ -1183,7 +1286,29 @@ module porgy_vfe_tb;
         void'(add_seq(t));
     power_up(40, 4, 32'h3);
     run_sequence(0, order.size() - 1, serial);
+    if (!serial)
+      run_paused_tile(longest_tile(1'b0));
     reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(order.size()));
+  endtask
+
+  // CTRL.RUN cleared in pass 1 while the source keeps offering: nothing taken until RUN is
+  // set again, then the tile goes on, and every point taken before RUN fell is kept.
+  task automatic run_paused_tile(int t);
+    int s;
+    int taken;
+    s = add_seq(t);
+    release_seq(s);
+    for (int i = 0; i < 100000 && seq_accepted[s] < tile_beats[t] / 3; i++)
+      core_cycles(1);
+    set_run(32'h0);
+    taken = seq_accepted[s];
+    reg_expect(STATUS, PHASE, 32'(PHASE_PASS1) << 4);
+    core_cycles(150);
+    if (seq_accepted[s] != taken || seq_ended[s])
+      fail($sformatf("tile %0d: %0d points taken while CTRL.RUN was 0", s, seq_accepted[s] - taken));
+    reg_expect(STATUS, PHASE, 32'(PHASE_PASS1) << 4);
+    set_run(RUN);
+    finish_tile(s);
   endtask
 
   task automatic test_workload();
@@ -1347,6 +1472,41 @@ module porgy_vfe_tb;
         fail($sformatf("burst read %0d: %08h error %b", i, transfer_rdata[i], transfer_error[i]));
     end
 
+    // INCR bursts with BUSY beats, then single transfers with IDLE noise between them
+    for (int i = 0; i < 4; i++) begin
+      transfer_set(i, 1'b1, ORIGIN_X + 16'(4 * i), 32'h0000_6100 + 32'(i));
+      transfer_trans[i] = i == 0 ? NONSEQ : SEQ;
+      transfer_gap[i] = i == 0 ? 0 : random_range(1, 3);
+    end
+    ahb_run(4, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      transfer_set(i, 1'b0, ORIGIN_X + 16'(4 * i), '0);
+      transfer_trans[i] = i == 0 ? NONSEQ : SEQ;
+      transfer_gap[i] = i == 2 ? 0 : random_range(1, 2);
+    end
+    ahb_run(4, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      staging[i] = 32'h0000_6100 + 32'(i);
+      if (transfer_error[i] || transfer_rdata[i] !== staging[i])
+        fail($sformatf("burst with BUSY, read %0d: %08h error %b", i, transfer_rdata[i], transfer_error[i]));
+    end
+    transfer_set(0, 1'b0, ID, '0);
+    transfer_set(1, 1'b0, 16'h0018, '0);
+    transfer_set(2, 1'b1, 16'h001C, 32'hFFFF_FFFF);
+    transfer_set(3, 1'b0, ORIGIN_Z, '0);
+    transfer_set(4, 1'b0, 16'h9004, '0);
+    transfer_set(5, 1'b0, RECIP_X, '0);
+    for (int i = 1; i < 6; i++)
+      transfer_gap[i] = random_range(0, 2);
+    ahb_run(6, 1'b0);
+    if (transfer_rdata[0] !== ID_VALUE || transfer_rdata[1] !== 32'h0 || transfer_rdata[3] !== staging[2]
+        || transfer_rdata[4] !== 32'h0 || transfer_rdata[5] !== staging[3])
+      fail($sformatf("pipelined reads with IDLE between them: %08h %08h %08h %08h %08h", transfer_rdata[0],
+                     transfer_rdata[1], transfer_rdata[3], transfer_rdata[4], transfer_rdata[5]));
+    for (int i = 0; i < 6; i++)
+      if (transfer_error[i])
+        fail($sformatf("pipelined transfer %0d to %04h: ERROR", i, transfer_addr[i]));
+
     // Every weight word written and read back
     for (int w = 0; w < 1024; w++)
       reg_write(weight_address(w), weight_memory[w]);
@@ -1357,6 +1517,7 @@ module porgy_vfe_tb;
         break;
       end
     end
+    weight_back_to_back();
 
     // Tile 0, with tile 1's set staged and committed in its pass 2
     program_config(order[0]);
@@ -1397,6 +1558,61 @@ module porgy_vfe_tb;
       finish_tile(s);
     end
     reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(order.size()));
+  endtask
+
+  // Weight accesses back to back in a weight set that no tile of the case uses: writes then
+  // reads, read after write of one word, two words of one row, and alternating rows and macros
+  task automatic weight_back_to_back();
+    logic [31:0] expected [1024];
+    int words [4];
+    int set;
+    int word;
+    bit used [8];
+    for (int i = 0; i < 8; i++)
+      used[i] = 1'b0;
+    for (int t = 0; t < tile_total; t++)
+      used[tile_weight_set(t)] = 1'b1;
+    set = -1;
+    for (int i = 0; i < 8 && set < 0; i++)
+      if (!used[i])
+        set = i;
+    if (set < 0) begin
+      fail("every weight set is used by a tile");
+      return;
+    end
+    for (int w = 0; w < 1024; w++)
+      expected[w] = weight_memory[w];
+    words = '{64 * set + 2, 64 * set + 5, 512 + 64 * set + 8, 64 * set + 31};
+
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        // Pattern of the round: W W R R W R R W, then alternating words with IDLE between
+        case (round % 2)
+          0: word = words[(i == 1 || i == 3 || i == 6 || i == 7) ? 1 : 0];
+          default: word = words[i % 4];
+        endcase
+        if ((round % 2 == 0 && (i == 0 || i == 1 || i == 4 || i == 7)) || (round % 2 == 1 && (i % 3) != 2)) begin
+          transfer_set(i, 1'b1, weight_address(word), bus_random());
+          expected[word] = transfer_wdata[i];
+        end else begin
+          transfer_set(i, 1'b0, weight_address(word), expected[word]);
+        end
+        transfer_gap[i] = round < 2 ? 0 : random_range(0, 2);
+      end
+      ahb_run(8, 1'b0);
+      for (int i = 0; i < 8; i++)
+        if (transfer_error[i] || (!transfer_write[i] && transfer_rdata[i] !== transfer_wdata[i]))
+          fail($sformatf("weight round %0d transfer %0d (%s %04h): %08h error %b, expected %08h", round, i,
+                         transfer_write[i] ? "write" : "read", transfer_addr[i], transfer_rdata[i],
+                         transfer_error[i], transfer_wdata[i]));
+    end
+
+    // The other words of the rows are kept; then the case's values go back
+    for (int i = 0; i < 4; i++)
+      for (int w = (words[i] / 8) * 8; w < (words[i] / 8) * 8 + 8; w++)
+        reg_expect(weight_address(w), 32'hFFFF_FFFF, expected[w]);
+    for (int i = 0; i < 4; i++)
+      reg_write(weight_address(words[i]), weight_memory[words[i]]);
   endtask
 
   // A tile must start on one whole committed set, never on staging

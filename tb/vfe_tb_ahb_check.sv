@@ -6,9 +6,11 @@ module vfe_tb_ahb_check (
   input  logic        hresetn,
   input  logic        hsel,
   input  logic [1:0]  htrans,
+  input  logic [15:0] haddr,
   input  logic        hready,
   input  logic        hreadyout,
   input  logic        hresp,
+  input  logic [31:0] hrdata,
   input  logic        irq,
   input  logic        enable,
   output int          errors
@@ -20,6 +22,7 @@ module vfe_tb_ahb_check (
   logic previous_hresp = 1'b0;
   logic data_phase = 1'b0;
   logic address_phase = 1'b0;
+  logic data_mapped = 1'b0;
   bit   seen_reset = 1'b0;
   bit   in_reset = 1'b0;
 
@@ -30,6 +33,12 @@ module vfe_tb_ahb_check (
     $display("BENCH FAIL %0.3f ns: AHB %s", $realtime, message);
   endfunction
 
+  // Registers and the weight window; everything else is answered at once
+  function automatic bit mapped(logic [15:0] address);
+    return (address >= 16'h0000 && address < 16'h0018) || (address >= 16'h0020 && address < 16'h0044)
+           || (address >= 16'h8000 && address < 16'h9000);
+  endfunction
+
   always @(posedge hclk) begin
     #(SAMPLE_DELAY);
     if (enable) begin
@@ -37,9 +46,12 @@ module vfe_tb_ahb_check (
         // hresetn is synchronous, so the slave answers it from the first edge that samples it
         if (in_reset && hreadyout !== 1'b1)
           complain("HREADYOUT is not high during hresetn");
+        if (in_reset && hrdata !== 32'h0)
+          complain($sformatf("HRDATA %08h during hresetn", hrdata));
         seen_reset = 1'b1;
         in_reset = 1'b1;
         data_phase = 1'b0;
+        data_mapped = 1'b0;
         previous_hreadyout = 1'b1;
         previous_hresp = 1'b0;
       end else if (seen_reset) begin
@@ -55,6 +67,14 @@ module vfe_tb_ahb_check (
         if (hresp && !data_phase)
           complain("HRESP high outside a data phase");
 
+        // Read data only in the last cycle of a register or weight access
+        if (hrdata !== 32'h0 && !(data_phase && data_mapped && hreadyout === 1'b1))
+          complain($sformatf("HRDATA %08h outside the last cycle of a register access", hrdata));
+
+        // Unmapped addresses: one cycle, OKAY
+        if (data_phase && !data_mapped && (hreadyout !== 1'b1 || hresp !== 1'b0))
+          complain("unmapped address not answered with a zero-wait OKAY");
+
         // Two-cycle ERROR response
         if (hresp && !hreadyout && previous_hresp && !previous_hreadyout)
           complain("ERROR first cycle lasts more than one cycle");
@@ -65,8 +85,10 @@ module vfe_tb_ahb_check (
 
         // Data phase bookkeeping for the next cycle
         address_phase = hsel && htrans[1] && hready;
-        if (hready)
+        if (hready) begin
           data_phase = address_phase;
+          data_mapped = address_phase && mapped(haddr);
+        end
         previous_hreadyout = hreadyout;
         previous_hresp = hresp;
       end
