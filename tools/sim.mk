@@ -9,7 +9,7 @@ CHECK_SIM_RTL = poppy sim --seed $(CHECK_SIM_SEED) -timescale 1ns/1ps --top {top
 CHECK_SIM_GATES = poppy sim --seed $(CHECK_SIM_SEED) -timescale 1ns/1ps -nospecify --top {top} -f {files} {args}
 CHECK_SIM_DUMP = $(CHECK_SIM_RTL) -vcd {vcd} +vcd_arrays
 
-.PHONY: check-reset-x check-scan check-idle-power checks-sim
+.PHONY: check-reset-x check-scan check-idle-power check-probes checks-sim
 
 # Four-state run of the RTL from an unknown start
 check-reset-x:
@@ -26,7 +26,12 @@ check-idle-power:
 
 checks-sim:
 	status=0; \
-	for target in check-reset-x check-scan check-idle-power; do \
+	for target in check-reset-x check-scan check-idle-power check-probes; do \
 	  $(MAKE) --no-print-directory -f $(CHECK_SIM_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
+
+# Every bench run of the RTL with probes bound inside: mean-read round trip
+# per bank and the end of pass 2 after the last update
+check-probes:
+	python3 tests/probe_check.py --simulator '$(CHECK_SIM_RTL)'
