@@ -201,6 +201,17 @@ the testbench runs are described in :doc:`verification`.
        edge.
      - own check ``check-channels``, the floorplan script (macro
        orientation), top placement and routing with no overflow
+   * - L-5
+     - high
+     - Found by the bench after the RTL freeze: with the source offering
+       points, clearing CTRL.RUN in pass 1 lost the one or two points that
+       were taken while tready was still high, because the input stage
+       judged them by the take signal of a later cycle. Two voxels of the
+       tile came out wrong.
+     - The input stage keeps the take signal that set tready and carries it
+       with the captured beat.
+     - ``full`` (RUN cleared for 150 cycles a third into a tile, source
+       offering throughout)
 
 The budget recomputation of the review found the mean-read round trip, the
 SRAM read with merge, the port budgets, the partition areas and the idle power

@@ -413,8 +413,8 @@ writes, with OKAY. Every register is reset by the core reset, not by
      - RW, self-clearing
      - 1 makes the engine, once idle with RUN = 1, take and drop points up to
        and including the next TLAST, then the bit clears itself. No tile
-       starts while it is 1. Writing 0 cancels a flush that has not seen its
-       TLAST.
+       starts while it is 1. Writing 0 cancels a flush that is still waiting
+       for RUN. Once the engine drops points, the flush runs to its TLAST.
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -517,9 +517,10 @@ memory or port, and says where the order is free.
      - The bus serves one access at a time and each ends only when the core
        has done it, so a COMMIT always copies every earlier staging write.
    * - CTRL.RUN cleared during a tile
-     - The tile goes on. In pass 1, ``s_axis_pts_tready`` stays low until RUN
-       is set again, and then the tile continues where it stopped. Other
-       phases do not look at RUN.
+     - The tile goes on. In pass 1, ``s_axis_pts_tready`` falls within a few
+       cycles and stays low until RUN is set again, and then the tile
+       continues where it stopped. A point taken while ``tready`` was still
+       high belongs to the tile. Other phases do not look at RUN.
    * - CTRL.FLUSH set during a tile
      - Nothing happens until the tile has ended. The engine then drops points
        up to and including the next TLAST, which is the whole next tile if

@@ -69,10 +69,15 @@ clears it. No voxel of an aborted tile is sent.
 The phase controller never ends pass 2 on a busy level that is older than its
 last update. It ends pass 2 only after the encoder and the whole update path
 (encoder output, hub register and slice request registers) have been quiet for
-15 cycles. An update needs three edges from the encoder's output register to
-the bank's input register, and its merge is written two edges later, so every
-merge is done long before the first DRAIN_NEXT. The message model found the
-case that this rule closes (see Protocol models).
+15 cycles. With the quiet count, the change of phase and the drain's own
+request register, the first DRAIN_NEXT of a tile is held in a slice request
+register no sooner than 22 cycles after the last cycle in which one held an
+UPDATE, whichever bank either goes to. The bank relies on this ordering: an update
+goes from its input register straight to its feature macro and its merge is
+written two edges later, while a DRAIN_NEXT passes the bank's queue and slot
+finder before it reads a feature macro, so every merge is done long before
+the first drain read. The message model found the case that this rule
+closes (see Protocol models).
 
 Units
 -----

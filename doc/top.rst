@@ -317,6 +317,11 @@ it through one gate, so it is cleared at the edge that takes TLAST and a beat of
 tile is never taken by mistake. TLAST high with tready but without tvalid costs one cycle
 of tready.
 
+The controller's take signal follows RUN a cycle late, and tready a cycle after that, so a
+beat can still be taken after RUN has fallen. The input stage therefore keeps the take
+signal that set tready beside it and passes it down with the captured beat, and a beat
+that was offered for taking is inserted even if RUN has fallen since.
+
 In IDLE the front end clock is off. The wake flop, on the ungated clock, is set from the
 captured tvalid and tready when a beat waits with tready low. The timeline of a tile start,
 counted in edges from the first one that captures tvalid, is:

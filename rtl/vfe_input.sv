@@ -49,6 +49,8 @@ module vfe_input
 
   logic                   beat_valid;
   logic                   beat_offered;
+  logic                   ready_take;
+  logic                   beat_take;
   logic                   beat_last;
   logic [55:0]            beat_data;
 
@@ -74,9 +76,11 @@ module vfe_input
   always_ff @(posedge core_clk) begin
     if (rst) begin
       beat_offered <= 1'b0;
+      beat_take <= 1'b0;
       wake <= 1'b0;
     end else begin
       beat_offered <= s_axis_pts_tready;
+      beat_take <= ready_take;
       wake <= beat_valid & ~beat_offered;
     end
   end
@@ -90,8 +94,10 @@ module vfe_input
   // accept or drop the beat taken at the last edge
   assign accept = beat_valid & beat_offered;
   assign full_tile = point_count[INDEX_W];
-  assign insert = accept & take_points & ~drop_points & ~too_many & ~full_tile;
-  assign too_many_next = too_many | (accept & take_points & ~drop_points & full_tile);
+  // A beat is inserted if tready was offered for taking points, because
+  // take_points falls with CTRL.RUN while tready is still high.
+  assign insert = accept & beat_take & ~drop_points & ~too_many & ~full_tile;
+  assign too_many_next = too_many | (accept & beat_take & ~drop_points & full_tile);
   assign closed_next = closed | (accept & beat_last);
 
   // ready for the next cycle, assuming a point is taken whenever ready is high
@@ -106,8 +112,10 @@ module vfe_input
   always_ff @(posedge clk) begin
     if (rst) begin
       ready <= 1'b0;
+      ready_take <= 1'b0;
     end else begin
       ready <= ready_next & ~(s_axis_pts_tlast & s_axis_pts_tready);
+      ready_take <= take_points;
     end
   end
 
