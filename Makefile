@@ -59,6 +59,7 @@ include tools/flow.mk
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
+include flow/handoff.mk
 include tools/sim.mk
 
 # Protocol models, outside CI
@@ -113,9 +114,11 @@ ci:
 # Sign-off of every level from a clean build, partitions first
 # Each level goes through its ECO step; the partitions' views come from
 # their final databases before the top is synthesized against them. The
-# project's own checks follow the sign-off runs, whose reports some of them read.
+# project's own checks follow the sign-off runs, whose reports some of them read,
+# and the hand-off views come last, from the final layouts and sign-off's
+# extraction.
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_work
 	$(MAKE) $(foreach level,$(PARTITIONS),$(BUILD)/synth/$(level)/synth.v)
 	$(MAKE) abstracts
 	$(MAKE) $(BUILD)/synth/porgy_vfe/synth.v
@@ -124,6 +127,8 @@ signoff:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || status=1; done; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-sim || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) check-handoff || status=1; \
 	exit $$status
 
 clean:

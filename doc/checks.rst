@@ -114,3 +114,56 @@ On the synthesized netlists this finds six stages for every bank (issue
 register, crossbar slice, bank input, accumulator macro, bank output, crossbar
 slice, encoder input) and fails, because the netlists have no clock tree and
 no parasitics. The session logs are kept in ``build/checks/``.
+
+Hand-off
+--------
+
+Chip integration receives Porgy-VFE as a hardened block. ``make handoff`` writes
+its views after ``make signoff`` (which calls it last), one folder a level
+under ``build/handoff``, from the final (ECO) layouts and the sign-off runs. It
+rebuilds no layout and stops if a database or a sign-off report is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Final layout. The top's contains the partitions' own GDS, which is
+       checked cell by cell against the partitions' files.
+   * - ``LEVEL.lef``
+     - Abstract of the level.
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views at SS, TT and FF, each written in a session with only that
+       corner's libraries. The top's view is timed with the partitions' views
+       of the same corner.
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - Timing netlist, and the power-aware netlist for LVS. Fill, decap and tap
+       cells are left out of both.
+   * - ``LEVEL.spef``
+     - Sign-off's extraction. ASAP7 has one set of RC rules, so the same file
+       serves the slow and the fast corner.
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - Standalone constraints of the func and shift modes at each corner.
+
+``MANIFEST`` lists every file with its size and SHA-256, under the commit it
+was built from and whether the tree was clean.
+
+The committed constraints set the port delays from the mean clock arrival of
+the routed tree, through the sign-off command's helper. The hand-off SDC is
+written after that helper has run, so it holds plain ``set_input_delay`` and
+``set_output_delay`` values with a ``-reference_pin`` and no ``source``.
+The register nearest the mean differs between corners, so each corner has its
+own file.
+
+``make check-handoff`` reads each level into plain OpenSTA with nothing but
+the kit's cell Liberty of the corner, the SRAM Liberty (and at the top the
+partitions' hand-off views), the hand-off netlist, SPEF and SDC. As in
+sign-off, the top is timed with its own SPEF alone, and the clock gate's
+``when`` condition is taken out of the sequential libraries, since OpenSTA
+otherwise passes no clock through a gate whose enable is held. The worst setup
+slack at SS and hold slack at FF of both modes must equal the sign-off figures
+within 1 ps. The table of slacks goes to ``build/handoff_work/check/slacks.txt``.
+With the bank's func SDC at SS changed by hand (an input delay of 520 ps
+instead of 500 ps) the check failed, 14.5 ps off sign-off.
