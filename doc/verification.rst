@@ -85,11 +85,15 @@ Checks
        ABORT.
    * - voxel beats
      - A stalled beat keeps ``tvalid`` and its data, key and TLAST until it is taken,
-       except across a core reset.
+       except across a core reset. Outside a core reset TLAST is 0 in every cycle
+       with no beat offered.
    * - ``tready``
      - Never high while ``CTRL.RUN`` is 0 (from a core reset until firmware writes RUN),
        while firmware has seen STATUS.ABORT and not yet cleared it, or from the second
-       ``core_clk`` edge after ``core_rst_n`` falls until the reset ends.
+       ``core_clk`` edge after ``core_rst_n`` falls until the reset ends. Low from the
+       edge that takes TLAST until that tile has drained or its ABORT is cleared, and
+       then in idle until the fourth edge after the first edge that samples ``tvalid``
+       high, so never high in idle with no point offered.
    * - ``m_axis_vox_tvalid``
      - Low from the second ``core_clk`` edge after ``core_rst_n`` falls. A voxel cut by
        the reset is dropped by the bench, as the specification allows.
@@ -119,7 +123,9 @@ Checks
      - ``hreadyout`` high during ``hresetn`` (from the first edge that samples it, since
        the reset is synchronous), no wait state or ERROR outside a data phase, ERROR
        exactly as the two-cycle response, no unknown ``hreadyout``, ``hresp``, ``irq``
-       or read data. Every transfer completes within 4,000 cycles.
+       or read data. ``hrdata`` zero in every ``hclk`` cycle but the last one of a
+       register or weight access, and during ``hresetn``. An unmapped address gets a
+       zero-wait OKAY. Every transfer completes within 4,000 cycles.
 
 Runs
 ----
@@ -142,14 +148,19 @@ after the table.
      - DR-5
    * - small
      - ``+test=small +case=small +gaps=30 +stall=30 +seed=1``
-     - The ten short tiles (one point, collisions, chains, one voxel back to back,
-       negative coordinates, clamping), each from idle, with random gaps and stalls and
-       both interrupts enabled.
+     - The short tiles (one point, collisions, chains, one voxel back to back,
+       negative coordinates, clamping, and a tile that ends with ten points of one
+       bank 0 voxel, so that its merges are still in flight when pass 2 ends and the
+       drain asks bank 0 first), each from idle, with random gaps and stalls and both
+       interrupts enabled.
      - DR-3, DR-4
    * - full
      - ``+test=full +case=full``
      - The 1,000-voxel tile twice, streamed. The second copy only comes out right if the
-       drain left every directory entry invalid.
+       drain left every directory entry invalid. Then the tile once more with CTRL.RUN
+       cleared for 150 cycles a third of the way into pass 1, while the source keeps
+       offering: no point is taken and PHASE stays PASS1 while RUN is 0, and the tile
+       then completes with every point taken before RUN fell.
      - DR-4, DR-5
    * - overflow
      - ``+test=overflow +case=overflow``
@@ -163,8 +174,11 @@ after the table.
      - DR-9
    * - config
      - ``+test=config +case=config``
-     - Register map corners and the weight memory in IDLE, then three tiles with their own
-       configuration and weight set. Staging writes and COMMIT in pass 2 only reach the
+     - Register map corners and the weight memory in IDLE, INCR bursts with BUSY beats,
+       pipelined single transfers with IDLE cycles and unmapped addresses between them,
+       and four rounds of eight back-to-back weight accesses (writes then reads,
+       read after write of one word, two words of one row, alternating rows and
+       macros), then three tiles with their own configuration and weight set. Staging writes and COMMIT in pass 2 only reach the
        next tile. Weight accesses in pass 2 get ERROR and change nothing.
      - DR-11
    * - commit_race
@@ -395,11 +409,31 @@ Not covered
 * ``scan_en`` stays 0, and scan shift is covered by the project's own scan check.
 * The AHB bus has one slave, so ``ahb_hready`` is never low without this slave's own
   wait state, and ``hsel`` never moves to another slave during a data phase.
-* BUSY htrans, ``hprot`` values and WRAP bursts are not driven.
+* WRAP bursts are not driven. Outside its transfer lists the bench drives random
+  ``hsel``, address, control, ``hprot`` and ``hwdata`` with ``htrans`` IDLE, or random
+  ``htrans`` with ``hsel`` low.
 * ``irq`` is checked at DONE, ABORT and their W1C only, and not against every STATUS
   change. The interrupt's latency limit of three ``hclk`` cycles is checked loosely
   (8 cycles).
-* CTRL.RUN cleared during a tile, FLUSH written during a tile or with RUN = 0, a W1C in
-  the same cycle as the set, COMMIT in the same cycle as a tile start, and weight
+* FLUSH written during a tile or with RUN = 0, FLUSH cleared while points are dropped,
+  a W1C in the same cycle as the set, COMMIT in the same cycle as a tile start, and weight
   accesses racing a tile start are in the specification but have no directed test.
 * TILE_COUNT wrapping at 2^32 is not reached.
+* The bench may not look inside the design, so the mean-read round trip and the gap
+  between the last update and the first drain request are measured by the probe
+  check below and not by the bench.
+
+Probe check
+-----------
+
+``make check-probes`` runs all twelve runs of the bench in the four-state simulator
+with a probe module bound into ``porgy_vfe``. It checks that every mean read is
+registered in the encoder's mean input register exactly 6 ``core_clk`` periods after
+the issue register, measured in time on the encoder's own clock edge, with mean reads
+for every bank in every run that completes a tile. It also checks that in every
+drained tile the first DRAIN_NEXT is held in a slice request register at least 22
+cycles after the last cycle in which one held an UPDATE, the rule of the
+specification (Tile flow). On the RTL every mean read took 6 cycles and every tile's
+gap was 22 cycles. With the crossbar's update-in-slice term compared with INSERT the
+check failed (gap 21 cycles in every tile), and with the encoder's root clock gate on
+the inverted core clock it failed too (mean registered after 5.5 cycles).
