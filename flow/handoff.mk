@@ -4,8 +4,9 @@ HANDOFF      ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
 HANDOFF_NLDM := $(PLATFORM_DIR)/lib/NLDM
-# The constraints are written in OpenROAD from the final DEF, as sign-off reads them.
-HANDOFF_OPENROAD ?= openroad
+# The constraints are written by the layout tool from the final DEF, as
+# sign-off reads them.
+HANDOFF_OPENROAD ?= $(OPENROAD_EXE)
 
 # Sign-off corners and the flow's names of the same views
 HANDOFF_CORNERS := SS TT FF
