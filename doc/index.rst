@@ -20,3 +20,5 @@ at 1.0 GHz.
    design_review
    checks
    checks_sim
+   integration
+   results

@@ -37,3 +37,8 @@ check-utilization: $(addprefix defs-,$(PARTITIONS))
 
 check-channels:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_channels.py
+
+# Drop map of the top from the sign-off command's IR data, for the results
+.PHONY: ir-picture
+ir-picture:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_picture.py --level porgy_vfe --out doc/images/porgy_vfe_ir.png

@@ -1,0 +1,165 @@
+Results
+=======
+
+Porgy-VFE is built as the top ``porgy_vfe`` with four instances of the bank
+partition ``vfe_bank`` (``u_bank0`` to ``u_bank3``) and one encoder partition
+``vfe_encoder``, in ASAP7 at 1.0 GHz on ``core_clk`` and 400 MHz on ``hclk``.
+It holds 28 SRAMs, which are the kit's abstract macros with a typical-only
+Liberty view, so every figure that rests on them is an estimate. The figures
+below are those that chip integration needs beyond the sign-off verdicts of
+each level. Every one of them comes from run ``dev-4``, the development build
+of the final ECO layouts of all three levels, and each table names the check
+or report that gave it.
+
+Timing across the levels
+------------------------
+
+``check-flat-timing`` links the routed netlists of the top, one bank and the
+encoder flat, reads each level's extracted parasitics at every instance, and
+times the top's constraints of each mode with propagated clocks. SS is the
+slow corner's Liberty and FF the fast one's.
+
+=====  ======  ==============  ==========  =============  ==========
+Mode   Corner  Setup WNS       Setup TNS   Hold WNS       Hold TNS
+=====  ======  ==============  ==========  =============  ==========
+func   SS      +26.4 ps        0           +25.8 ps       0
+func   FF      +276.8 ps       0           +6.8 ps        0
+shift  SS      +170.9 ps       0           +34.6 ps       0
+shift  FF      +603.6 ps       0           +10.5 ps       0
+=====  ======  ==============  ==========  =============  ==========
+
+No endpoint fails in any of the four sessions (``CHECK flat-timing PASS``,
+run ``dev-4``). The worst setup slack is at SS in the func mode and the worst
+hold slack at FF in the func mode. The shift mode runs ``core_clk`` at 10 ns.
+
+Static IR drop
+--------------
+
+The drop of each rail comes from the sign-off command's static IR run of each
+level, at the power of that level's own workload run. The specification shares
+3% per rail as 2% for the top and 1% inside each partition. ``check-ir`` adds
+the top's drop to the worse partition's, which is an upper bound, since the
+top's worst point need not be the one that feeds the partition's worst cell.
+
+==============================  ===================  ===================  =========
+Level, run dev-4                VDD                  VSS                  Limit
+==============================  ===================  ===================  =========
+``porgy_vfe`` (top)             0.57% (4.00 mV)      0.47% (3.32 mV)      2%
+``vfe_bank``                    0.50% (3.52 mV)      0.51% (3.60 mV)      1%
+``vfe_encoder``                 0.18% (1.27 mV)      0.17% (1.22 mV)      1%
+Top and worse partition         1.07% (bank)         0.99% (bank)         3%
+==============================  ===================  ===================  =========
+
+The drops are of the 0.7 V supply. The top's worst node is the bank
+``u_bank2`` on VDD and ``u_bank3`` on VSS, so the top's worst drop lies at the
+banks' own supply pins.
+
+.. figure:: images/porgy_vfe_ir.png
+   :width: 100%
+
+   Static drop of the top on VDD (below 0.7 V) and VSS (above ground), run
+   ``dev-4``. Each 1 um bin shows its worst node, and the cross marks the
+   worst node of the rail. Blank bins have no node, such as the SRAMs and the
+   gaps between rails. The top's analysis sees each partition as one node, so
+   each shows as a single point in its outline, and the drop inside a partition
+   is in that partition's own row above.
+
+The picture is drawn by ``scripts/ir_picture.py`` (``make ir-picture``) from
+the voltage of every supply node that the sign-off command's IR run writes
+(``build/signoff/porgy_vfe/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``), with
+the outlines of the partitions and SRAMs from the top's final DEF.
+
+Mean-read round trip
+--------------------
+
+``check-roundtrip`` follows each bank's mean read through the register stages
+of the routed netlists, from the issue register at the hub through the bank's
+accumulator macro to the first encoder register, and times every hop at SS in
+the func mode. The specification allows at most 8 cycles, the same for every
+bank.
+
+=========  =====================  ======  =======================
+Bank       Stages                 Cycles  Worst hop slack, SS
+=========  =====================  ======  =======================
+u_bank0    6                      6       +294.2 ps
+u_bank1    6                      6       +340.1 ps
+u_bank2    6                      6       +299.8 ps
+u_bank3    6                      6       +324.4 ps
+=========  =====================  ======  =======================
+
+For every bank the six hops run from the issue register through the crossbar
+slice, the bank's input register, the accumulator macro, the bank's output
+register and the crossbar slice again to the encoder's input register
+(``CHECK roundtrip PASS``, run ``dev-4``). The worst hop of each bank is the
+last one, from the crossbar slice to the encoder's mean registers.
+
+Standard-cell power
+-------------------
+
+``check-idle-power`` runs the bench's sustained workload on the RTL and
+carries its activity onto the final netlists of all levels, read flat with
+their extracted parasitics. OpenSTA then reports the power of the full-load
+and idle windows that the bench marks, with the typical corner's Liberty (TT,
+0.7 V, 25 C), which is the sign-off command's power corner. The
+specification's limit is idle standard-cell power at most 15% of full load.
+
+The split follows the clock nets in the netlist, from each clock port through
+buffers, inverters and clock gates to the register and SRAM clock pins:
+
+* The clock tree ahead of the gates holds every buffer and inverter that a
+  clock reaches without passing a clock gate. It feeds the 12 clock gates and
+  the 459 registers that have none: the control unit, the host interface on
+  both clocks, three flops of the input stage, the reset flops and one lockup
+  latch.
+* The gated branches hold the clock gates and every buffer and inverter after
+  them, up to the clock pins.
+* Registers are the flops and lockup latches, including the internal power of
+  their clock pins.
+* Other logic is every other standard cell.
+
+The first four rows are internal and switching power. Leakage of all standard
+cells is its own row.
+
+=================================  ===========  =======  ===========  =======
+Standard cells, run dev-4          Full load    Share    Idle         Share
+=================================  ===========  =======  ===========  =======
+Clock tree ahead of the gates      0.622 mW     1.4%     0.622 mW     45.8%
+Gated clock branches               11.174 mW    24.3%    0.005 mW     0.3%
+Registers                          23.935 mW    52.0%    0.511 mW     37.6%
+Other logic                        10.184 mW    22.1%    0.044 mW     3.3%
+Leakage                            0.154 mW     0.3%     0.175 mW     12.9%
+Total                              46.069 mW             1.357 mW
+=================================  ===========  =======  ===========  =======
+
+Idle is 2.9% of full load (``CHECK idle_power PASS 2.9%``), against the
+specification's limit of 15%. The full-load window runs from 4,682 to
+46,927 ns of the workload run and the idle window from 47,225 to 51,225 ns.
+No register toggles in the idle window. The bench keeps the register bus
+inputs moving there without a transfer, and the logic behind them draws the
+0.044 mW of other logic.
+
+In idle the clock tree ahead of the gates still runs at the full rate, so it
+and the clock pins of the ungated registers make up most of the idle figure.
+The same script checks that this part of every tree toggles at two
+transitions per clock period in the idle window, both in the activity that is
+annotated and in the activity that the power is computed with
+(``CHECK idle_clock_tree``). It fails if any pin of the ungated tree is slower
+or has no activity. Note that OpenSTA gives a clock net its clock's activity
+whatever is annotated, so a low annotation there would not lower the figure,
+but the check still catches it.
+
+The figure is an estimate, and it leaves out the following:
+
+* SRAM power, which is reported but not counted (full load 75.856 mW,
+  idle 3.609 mW, all of it leakage in idle). The SRAM views are
+  typical only, so their figures are rougher than the cells'.
+* A run of the routed netlist. The activity comes from the RTL, and every
+  netlist register and clock pin took it from its RTL counterpart by name (all
+  of them found one in this run).
+* Glitches. Activity is carried from the RTL registers, clock gates and
+  inputs, and OpenSTA propagates it through the logic by probability, which
+  knows no delays and takes the inputs of a gate as independent.
+* Other corners. Leakage is much higher at SS and 100 C, and the ratio will
+  move with it.
+* The scan shift mode, and any workload other than the bench's one run.
+* The loss in the supply grid and the power of the package.
