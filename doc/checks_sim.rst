@@ -38,7 +38,14 @@ idle_power  ``check-idle-power`` The bench's workload run is dumped, and   Glitc
                                  their toggle rate and duty from the RTL
                                  registers of the same names, and OpenSTA
                                  reports the power of each window with the
-                                 TT Liberty.
+                                 TT Liberty and the levels' SPEF. The
+                                 cells are split into the clock network
+                                 ahead of the gates, the gated branches,
+                                 registers, other logic and leakage, by
+                                 tracing each clock from its port. A
+                                 second line, ``idle_clock_tree``, checks
+                                 that every ungated clock pin toggles
+                                 twice a period in the idle window.
 =========== ==================== ========================================= ===========================================
 
 The reset check watches these ports:
@@ -85,4 +92,6 @@ reset_x      Reset of ``out_valid`` in the drain removed        ``m_axis_vox_tva
 scan_shift   ``SI`` of one register of bank chain 1 tied to     Chain 1 never known at ``scan_out[1]``, 449 registers
              its own ``D`` net                                  on no chain
 idle_power   Bench that did not compile, so no FIGURE lines     Fails as unable to run, naming ``load_start_ns``
+idle_power   Root clock buffer annotated at 0.1 toggles a       ``idle_clock_tree`` fails, 1 of 607 ungated clock
+             cycle in the idle window                           pins not at 2
 ============ ================================================= =====================================================

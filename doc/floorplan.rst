@@ -270,7 +270,7 @@ Level          Chains             Ports
 vfe_bank       4 on core_clk      ``scan_in[3:0]``, ``scan_out[3:0]``
 vfe_encoder    4 on core_clk      ``scan_in[3:0]``, ``scan_out[3:0]``
 porgy_vfe      4 on core_clk,     ``scan_in[24:20]`` and
-               1 on hclk          ``scan_out[4:0]``
+               1 on hclk          ``scan_out[24:20]``
 =============  =================  ===================================
 
 Clock tree
