@@ -177,13 +177,13 @@ balance that the builder had estimated.
 =========  ================  ==========  ============  ================
 Corner     Arrival           Spread      Top's share   Partitions
 =========  ================  ==========  ============  ================
-SS         451 to 480 ps     28.8 ps     26.8 ps       13.0 and 8.4 ps
-FF         239 to 270 ps     31.1 ps     31.1 ps       11.9 and 6.9 ps
+SS         450 to 474 ps     24.1 ps     17.2 ps       13.0 and 8.4 ps
+FF         240 to 264 ps     24.0 ps     21.1 ps       11.9 and 6.9 ps
 =========  ================  ==========  ============  ================
 
 The figures are flat, over every register and SRAM clock pin of all levels on
-the extracted layouts. The top's share counts its own sinks and each
-partition's mean arrival.
+the extracted layouts of run ``top-8``. The top's share counts its own sinks
+and each partition's mean arrival.
 
 Power grid
 ----------

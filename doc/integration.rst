@@ -8,7 +8,7 @@ resets and scan use the south edge, and the north edge has no pins. The block
 takes its supply from bumps straight above it, on its own M9 straps. This page
 is what a chip team needs to place the block, feed it and hook it up.
 
-Every figure here comes from run ``dev-4``, the current build of all three
+Every figure here comes from run ``top-8``, the current build of all three
 levels, and the text names the report it was read from. The pin and budget
 tables at the end are generated from the same run by ``make pins`` and
 ``make budgets`` (``scripts/docs.mk``).
@@ -17,12 +17,12 @@ Outline
 -------
 
 The block is a plain rectangle of 453.222 x 302.13 um (136,932 um2), with its
-origin at the lower left corner (top DEF, run ``dev-4``). Its rows run from
+origin at the lower left corner (top DEF, run ``top-8``). Its rows run from
 y = 0.27 to 301.86 um. The row along the north edge and the row along the
 south edge are left empty, so that the rails stay inside the outline.
 
 Nothing of the block lies outside the outline (sign-off routing check, run
-``dev-4``). Over the whole outline, M1 to M7 carry the block's signals and M7
+``top-8``). Over the whole outline, M1 to M7 carry the block's signals and M7
 to M9 its supply mesh (see `Routing layers`_), so the chip must treat the
 block as a blockage on M1 to M9. No halo around the outline was set or
 checked in the block's own flow, so the chip's rules for a hard macro apply.
@@ -32,13 +32,13 @@ Pins
 
 Each interface has an edge of its own, and the pins of an interface are
 placed within one stretch of it. Offsets are from the lower left corner of the
-block (top DEF, run ``dev-4``).
+block (top DEF, run ``top-8``).
 
 =====  =======================================================  ====  =====  ========================
 Edge   Interface                                                Pins  Layer  Stretch, um
 =====  =======================================================  ====  =====  ========================
 West   points (``s_axis_pts_*``)                                67    M4     y = 131.100 to 171.036
-East   features (``m_axis_vox_*``)                              155   M4     y = 129.180 to 172.380
+East   features (``m_axis_vox_*``)                              155   M4     y = 129.180 to 172.188
 South  register bus, ``irq``, clocks, resets and scan            153   M5     x = 214.236 to 310.044
 North  none                                                     0
 =====  =======================================================  ====  =====  ========================
@@ -46,7 +46,7 @@ North  none                                                     0
 Every pin is a 0.024 x 0.084 um shape on the die edge, and pins stand at
 least 0.192 um apart. ``core_clk`` is at x = 261.276 um under the centre of
 the encoder, with ``scan_en`` beside it at x = 264.156 um, and ``hclk`` is at
-x = 231.516 um. The west and east stretches face the block's input stage and
+x = 232.476 um. The west and east stretches face the block's input stage and
 its output port stage, which stand at mid height. The order of every pin is
 in `Pin tables`_.
 
@@ -56,7 +56,7 @@ Supply
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V as the drop analysis
 takes it. The package is modelled as bumps straight above the block, and the
 block's mesh carries their current down to the cells. M7 to M9 are read from
-the top DEF of run ``dev-4``, and M1 to M6 repeat the partitions' grid around
+the top DEF of run ``top-8``, and M1 to M6 repeat the partitions' grid around
 the blocks (Floorplan, Power grid):
 
 =====  ==========  ========  ===============================================  ===============
@@ -98,7 +98,7 @@ top, each partition is one load of its own sign-off total (35.5 mW a bank and
 15.7 mW the encoder), and each SRAM draws what its typical view gives (about
 5.4 mW for a 256x128 or a 2048x39).
 The block draws 175.2 mW on the workload (top sign-off power, run
-``dev-4``).
+``top-8``).
 
 =====  =============  =============  =============  =============
 Rail   Top (2%)       Bank (1%)      Encoder (1%)   Summed (3%)
@@ -108,7 +108,7 @@ VSS    0.47%          0.51%          0.17%          0.99%
 =====  =============  =============  =============  =============
 
 The figures are the worst static drop of each level's sign-off (run
-``dev-4``), against the limits of the specification in the heading. The
+``top-8``), against the limits of the specification in the heading. The
 top's worst points lie at the eastern banks (``u_bank2`` for ``VDD``,
 ``u_bank3`` for ``VSS``). The sum adds the top's worst drop to the worse
 partition's, here the bank's, and is a bound on the drop at any cell
@@ -127,26 +127,26 @@ two clocks freely against each other.
 
 The insertion delay below runs from the ``core_clk`` pin of the block to every
 register and SRAM clock pin of all levels, each taken midway between its early
-and late arrival on the extracted layouts (``make check-skew``, run ``dev-4``):
+and late arrival on the extracted layouts (``make check-skew``, run ``top-8``):
 
 ======  ==================  ==========  ==========  ==========  ============
 Corner  Insertion delay,    Skew, all   Top share   Each bank   Encoder
         ps                  (100 ps)    (40 ps)     (40 ps)     (40 ps)
 ======  ==================  ==========  ==========  ==========  ============
-SS      446.3 to 473.2      26.9 ps     23.6 ps     13.0 ps     8.4 ps
-FF      242.1 to 265.2      23.2 ps     20.5 ps     11.9 ps     6.9 ps
+SS      449.6 to 473.8      24.1 ps     17.2 ps     13.0 ps     8.4 ps
+FF      239.9 to 264.0      24.0 ps     21.1 ps     11.9 ps     6.9 ps
 ======  ==================  ==========  ==========  ==========  ============
 
 The limits in the headings are the specification's. The top's share counts
 its own sinks and the mean arrival of each partition. Measured from each
 corner's own mean, the arrivals of both corners together spread over
-27.3 ps. Seen from inside, a partition's registers sit 246.1 ps (bank) and
+25.5 ps. Seen from inside, a partition's registers sit 246.1 ps (bank) and
 243.7 ps (encoder) after its clock pin at SS, and 132.4 and 132.8 ps at FF
-(partition sign-off, run ``dev-4``).
+(partition sign-off, run ``top-8``).
 
 The block's port budgets count from the mean clock arrival at its registers,
-which is 460.9 ps after the ``core_clk`` pin at SS and 255.1 ps at FF,
-and 175.5 ps and 95.5 ps for ``hclk`` (top sign-off, run ``dev-4``).
+which is 467.9 ps after the ``core_clk`` pin at SS and 255.2 ps at FF,
+and 176.9 ps and 96.7 ps for ``hclk`` (top sign-off, run ``top-8``).
 A chip register that talks to the block must be clocked against that arrival,
 not against the pin. For example, a chip flop that drives
 ``s_axis_pts_tdata`` and is clocked at the block's mean arrival has 450 ps of
@@ -209,14 +209,14 @@ Scan
 Scan shifts with ``scan_en`` high and both clocks at 100 MHz. ``scan_en``
 must be low in functional mode. There are 25 chains, one per
 ``scan_in``/``scan_out`` pair, split as on the Interface page (Ports),
-and with the lengths that the scan stitching step of run ``dev-4`` reported:
+and with the lengths that the scan stitching step of run ``top-8`` reported:
 
 =============  ============  ========================  =============================
 Ports          Clock         Level                     Flops per chain
 =============  ============  ========================  =============================
 ``[4b+3:4b]``  ``core_clk``  bank b (b = 0 to 3)       777 each
 ``[19:16]``    ``core_clk``  ``vfe_encoder``           859, 859, 859, 856
-``[23:20]``    ``core_clk``  ``porgy_vfe``             1,947, 1,947, 1,947, 1,944
+``[23:20]``    ``core_clk``  ``porgy_vfe``             1,947, 1,947, 1,947, 1,946
 ``[24]``       ``hclk``      ``porgy_vfe``             92
 =============  ============  ========================  =============================
 
@@ -237,8 +237,8 @@ Level            Signals     Supply                            Over it
 ===============  ==========  ================================  ==================================
 
 The signal layers are those on which the sign-off routing check of run
-``dev-4`` found wire, with no net above M6 in a partition or above M7 at the
-top. The top's 575 mm of signal wire lie mostly on M2 to M6, with 37.4 mm on
+``top-8`` found wire, with no net above M6 in a partition or above M7 at the
+top. The top's 600 mm of signal wire lie mostly on M2 to M6, with 39.8 mm on
 M7 and none on M1, M8 or M9.
 
 SRAM views

@@ -7,9 +7,9 @@ partition ``vfe_bank`` (``u_bank0`` to ``u_bank3``) and one encoder partition
 It holds 28 SRAMs, which are the kit's abstract macros with a typical-only
 Liberty view, so every figure that rests on them is an estimate. The figures
 below are those that chip integration needs beyond the sign-off verdicts of
-each level. Every one of them comes from run ``dev-4``, the development build
-of the final ECO layouts of all three levels, and each table names the check
-or report that gave it.
+each level. Every one of them comes from run ``top-8``, the final ECO layouts
+of all three levels with the top built again after the input stage's fix, and
+each table names the check or report that gave it.
 
 Timing across the levels
 ------------------------
@@ -22,14 +22,14 @@ slow corner's Liberty and FF the fast one's.
 =====  ======  ==============  ==========  =============  ==========
 Mode   Corner  Setup WNS       Setup TNS   Hold WNS       Hold TNS
 =====  ======  ==============  ==========  =============  ==========
-func   SS      +26.4 ps        0           +25.8 ps       0
-func   FF      +276.8 ps       0           +6.8 ps        0
-shift  SS      +170.9 ps       0           +34.6 ps       0
-shift  FF      +603.6 ps       0           +10.5 ps       0
+func   SS      +26.4 ps        0           +29.2 ps       0
+func   FF      +228.7 ps       0           +9.1 ps        0
+shift  SS      +172.7 ps       0           +40.8 ps       0
+shift  FF      +591.9 ps       0           +14.6 ps       0
 =====  ======  ==============  ==========  =============  ==========
 
 No endpoint fails in any of the four sessions (``CHECK flat-timing PASS``,
-run ``dev-4``). The worst setup slack is at SS in the func mode and the worst
+run ``top-8``). The worst setup slack is at SS in the func mode and the worst
 hold slack at FF in the func mode. The shift mode runs ``core_clk`` at 10 ns.
 
 Static IR drop
@@ -42,7 +42,7 @@ the top's drop to the worse partition's, which is an upper bound, since the
 top's worst point need not be the one that feeds the partition's worst cell.
 
 ==============================  ===================  ===================  =========
-Level, run dev-4                VDD                  VSS                  Limit
+Level, run top-8                VDD                  VSS                  Limit
 ==============================  ===================  ===================  =========
 ``porgy_vfe`` (top)             0.57% (4.00 mV)      0.47% (3.32 mV)      2%
 ``vfe_bank``                    0.50% (3.52 mV)      0.51% (3.60 mV)      1%
@@ -58,7 +58,7 @@ banks' own supply pins.
    :width: 100%
 
    Static drop of the top on VDD (below 0.7 V) and VSS (above ground), run
-   ``dev-4``. Each 1 um bin shows its worst node, and the cross marks the
+   ``top-8``. Each 1 um bin shows its worst node, and the cross marks the
    worst node of the rail. Blank bins have no node, such as the SRAMs and the
    gaps between rails. The top's analysis sees each partition as one node, so
    each shows as a single point in its outline, and the drop inside a partition
@@ -81,16 +81,16 @@ bank.
 =========  =====================  ======  =======================
 Bank       Stages                 Cycles  Worst hop slack, SS
 =========  =====================  ======  =======================
-u_bank0    6                      6       +294.2 ps
-u_bank1    6                      6       +340.1 ps
-u_bank2    6                      6       +299.8 ps
-u_bank3    6                      6       +324.4 ps
+u_bank0    6                      6       +332.9 ps
+u_bank1    6                      6       +327.6 ps
+u_bank2    6                      6       +303.9 ps
+u_bank3    6                      6       +300.9 ps
 =========  =====================  ======  =======================
 
 For every bank the six hops run from the issue register through the crossbar
 slice, the bank's input register, the accumulator macro, the bank's output
 register and the crossbar slice again to the encoder's input register
-(``CHECK roundtrip PASS``, run ``dev-4``). The worst hop of each bank is the
+(``CHECK roundtrip PASS``, run ``top-8``). The worst hop of each bank is the
 last one, from the crossbar slice to the encoder's mean registers.
 
 Standard-cell power
@@ -108,8 +108,8 @@ buffers, inverters and clock gates to the register and SRAM clock pins:
 
 * The clock tree ahead of the gates holds every buffer and inverter that a
   clock reaches without passing a clock gate. It feeds the 12 clock gates and
-  the 459 registers that have none: the control unit, the host interface on
-  both clocks, three flops of the input stage, the reset flops and one lockup
+  the 460 registers that have none: the control unit, the host interface on
+  both clocks, four flops of the input stage, the reset flops and one lockup
   latch.
 * The gated branches hold the clock gates and every buffer and inverter after
   them, up to the clock pins.
@@ -121,22 +121,22 @@ The first four rows are internal and switching power. Leakage of all standard
 cells is its own row.
 
 =================================  ===========  =======  ===========  =======
-Standard cells, run dev-4          Full load    Share    Idle         Share
+Standard cells, run top-8          Full load    Share    Idle         Share
 =================================  ===========  =======  ===========  =======
-Clock tree ahead of the gates      0.622 mW     1.4%     0.622 mW     45.8%
-Gated clock branches               11.174 mW    24.3%    0.005 mW     0.3%
-Registers                          23.935 mW    52.0%    0.511 mW     37.6%
-Other logic                        10.184 mW    22.1%    0.044 mW     3.3%
-Leakage                            0.154 mW     0.3%     0.175 mW     12.9%
-Total                              46.069 mW             1.357 mW
+Clock tree ahead of the gates      0.636 mW     1.4%     0.636 mW     46.2%
+Gated clock branches               11.131 mW    24.2%    0.005 mW     0.3%
+Registers                          23.938 mW    52.0%    0.511 mW     37.2%
+Other logic                        10.169 mW    22.1%    0.045 mW     3.3%
+Leakage                            0.159 mW     0.3%     0.179 mW     13.0%
+Total                              46.033 mW             1.375 mW
 =================================  ===========  =======  ===========  =======
 
-Idle is 2.9% of full load (``CHECK idle_power PASS 2.9%``), against the
+Idle is 3.0% of full load (``CHECK idle_power PASS 3.0%``), against the
 specification's limit of 15%. The full-load window runs from 4,682 to
 46,927 ns of the workload run and the idle window from 47,225 to 51,225 ns.
 No register toggles in the idle window. The bench keeps the register bus
 inputs moving there without a transfer, and the logic behind them draws the
-0.044 mW of other logic.
+0.045 mW of other logic.
 
 In idle the clock tree ahead of the gates still runs at the full rate, so it
 and the clock pins of the ungated registers make up most of the idle figure.

@@ -38,7 +38,7 @@ The figures were recorded again (sign-off's size, placement, slack and
 routing checks with ``--record``). The partitions gave SIGNOFF PASS, and the
 own checks passed: round trip 6 cycles for every bank (worst hop +300.9 ps),
 skew 24.1 ps SS, 24.0 ps FF and 25.5 ps across corners, IR 1.07% and 0.99%
-summed, idle power 2.8% of full load, the probe check (every mean read 6
+summed, idle power 2.8% of full load (3.0% with the power split and parasitics of the later idle power script), the probe check (every mean read 6
 cycles, every tile 22 cycles from the last update to the first drain request),
 the scan shift through 33 chains and the four-state reset check. Global
 routing ended with an overflow of 21 in its final congestion report and

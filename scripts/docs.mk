@@ -2,7 +2,7 @@
 
 DOCS_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 DOCS_PYTHON ?= python3
-DOCS_RUN ?= dev-4
+DOCS_RUN ?= top-8
 
 .PHONY: pins budgets
 
