@@ -75,7 +75,7 @@ handoff: $(addprefix handoff-,$(LEVELS))
 	  echo "# commit $$(git -C $(ROOT) rev-parse HEAD)"; \
 	  echo "# tree $$(if [ -z "$$(git -C $(ROOT) status --porcelain)" ]; then echo clean; else echo modified; fi)"; \
 	  echo "# path bytes sha256"; \
-	  find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | while read -r file; do \
+	  find . -type f ! -name MANIFEST ! -name MANIFEST.part | sed 's|^\./||' | sort | while read -r file; do \
 	    echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; \
 	  done; \
 	} > MANIFEST.part && mv MANIFEST.part MANIFEST
