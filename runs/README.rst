@@ -32,6 +32,7 @@ top-6       porgy_vfe    global place      +70.9      0             -2.1       1
 top-7       porgy_vfe    GDS, sign-off     +59.5      0             +6.9       8         0     93,668
 clean-2     all levels   make signoff      +59.5      0             +6.9       8         0     93,668
 top-8       porgy_vfe    GDS, sign-off     +25.3      0             +12.1      21        0     93,246
+clean-3     all levels   make signoff      +25.3      0             +12.1      21        0     93,246
 ==========  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -48,6 +49,7 @@ its sign-off) and ``clean-1.rst`` (every level from a clean checkout, with
 the own checks). The clean-1 row gives the top's figures before the point store was turned
 (``top-6.rst`` records top-6 and top-7, ``clean-2.rst`` the clean
 checkout's run of them, and ``top-8.rst`` the input stage's fix after the
-RTL freeze). top-7's overflow of 8 is the total of
+RTL freeze, and ``clean-3.rst`` the release run of every level with the
+hand-off and the release bars). top-7's overflow of 8 is the total of
 the global router's final congestion report, which counts against the
 capacity left after the layer adjustments; the same report read 75 for top-5.
