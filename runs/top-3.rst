@@ -9,16 +9,16 @@ the spine to 40 um. To keep 1.5 to 1 the die grew from 423.252 x 282.15 um to
 453.222 x 302.13 um, which widens the channels from 4.1 to 11.6 um, still
 within the limit of 12 um.
 
-=================  =========  ==========
-Figure             top-2      top-3
-=================  =========  ==========
-Spine, um          20         40
-Die, um            423 x 282  453 x 302
-WNS, ps            -1,615.6   -408.9
-TNS, ps            -1,516,551 -73,110
-Overflow           220,649    6,365
-Die above 100%     19%        0.6%
-=================  =========  ==========
+=================  ==========  ==========
+Figure             top-2       top-3
+=================  ==========  ==========
+Spine, um          20          40
+Die, um            423 x 282   453 x 302
+WNS, ps            -1,615.6    -408.9
+TNS, ps            -1,516,551  -73,110
+Overflow           220,649     6,365
+Die above 100%     19%         0.6%
+=================  ==========  ==========
 
 The remaining failures, by start and end, worst first (ends counted once, under their worst start). None of them can be
 closed by placement, and they go back to the RTL and constraints:
