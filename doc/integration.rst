@@ -8,8 +8,8 @@ resets and scan use the south edge, and the north edge has no pins. The block
 takes its supply from bumps straight above it, on its own M9 straps. This page
 is what a chip team needs to place the block, feed it and hook it up.
 
-Every figure here comes from run ``top-8``, the current build of all three
-levels, and the text names the report it was read from. The pin and budget
+Every figure here comes from run ``top-8``, the final build of all three
+levels, which the release run ``clean-3`` (release 1.0) rebuilt unchanged, and the text names the report it was read from. The pin and budget
 tables at the end are generated from the same run by ``make pins`` and
 ``make budgets`` (``scripts/docs.mk``).
 

@@ -9,7 +9,9 @@ Liberty view, so every figure that rests on them is an estimate. The figures
 below are those that chip integration needs beyond the sign-off verdicts of
 each level. Every one of them comes from run ``top-8``, the final ECO layouts
 of all three levels with the top built again after the input stage's fix, and
-each table names the check or report that gave it.
+each table names the check or report that gave it. The release run
+``clean-3`` (release 1.0) rebuilt the same layouts, and its checks printed the
+same figures (``runs/clean-3.rst``).
 
 Timing across the levels
 ------------------------
