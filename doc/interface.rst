@@ -259,14 +259,128 @@ on beat 3. Outside a core reset it is 0 whenever no beat is offered. The
 consumer may hold ``m_axis_vox_tready`` low at any time. The engine keeps a
 beat and its data stable until it is taken.
 
-The voxels of one tile leave in any order, and the testbench compares them by
-key. All voxels of a tile leave before the next tile's first point is taken,
-and ``STATUS.DONE`` is set after the last beat of the tile has been taken.
+The voxels of one tile leave bank by bank, bank 0 first, in an order within a
+bank that depends on the directory, and the testbench compares them by key.
+All voxels of a tile leave before the next tile's first point is taken, and
+``STATUS.DONE`` is set after the last beat of the tile has been taken.
 An aborted tile sends no voxel.
 
 The arithmetic from point to channel value is that of the reference model
 (:doc:`verification_data`): quantizer, hash, voxel means, seven features,
 linear layer, ReLU with shift and saturation, and scatter-max.
+
+Drain timing
+~~~~~~~~~~~~
+
+For most tiles the cycle of the first voxel beat depends on how the keys
+fall into the banks' directories, and it is left free. For the tiles below
+the ports fix it, and the timing is exact.
+
+A voxel's bank is (idx_x xor idx_y xor idx_z) mod 4, and its home slot is
+idx_x xor rotl8(idx_y, 3) xor rotl8(idx_z, 5), where rotl8 rotates an 8-bit
+index left. A *timed tile* has N points (1 to 1,024) that meet all of these:
+
+* every point lies in a voxel of its own, and no two voxels of one bank share
+  a home slot, so that every insert finds its home slot free,
+* the points' banks repeat one order of all four banks (0, 1, 2, 3, 0, 1, ...
+  or any other order of the four), or alternate between banks 0 and 1
+  starting with either,
+* no core reset, abort or flush happens during the tile, CTRL.RUN stays 1,
+  and ``m_axis_vox_tready`` is high from TLAST to the last beat.
+
+The source may leave gaps between the points. Edges are rising edges of
+``core_clk``, counted from edge 0, the edge that takes the tile's TLAST. With
+m the largest number of voxels in one bank (ceil(N/4) for an order of all
+four banks, ceil(N/2) when banks 0 and 1 alternate), the first voxel beat is
+taken at edge
+
+   E = 4N + 3m + 99
+
+so ``m_axis_vox_tvalid`` rises just after edge E - 1. For example a timed tile
+of 64 points in the order 0, 1, 2, 3 sends its first beat at edge 403. The
+stages add up as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Edge
+     - Step
+     - Work
+   * - 0 to 20
+     - 20
+     - The last point passes the quantizer (edge 3), the insert queue, hub and
+       slice registers (edge 7) and the directory. Its INSERT_DONE is at the
+       slice at edge 15 and in the point store at edge 18, and the controller
+       enters SWEEP at edge 20.
+   * - 20 to S = 41 + 3m
+     - 21 + 3m
+     - A bank sweeps its n voxels in 3n + 18 cycles, one divider lane a cycle,
+       and pulses ``sts_done``. The controller registers the last bank's pulse
+       and enters PASS2 three edges later.
+   * - S to S + 13 + 4(N - 1)
+     - 13 + 4(N - 1)
+     - The encoder loads its biases and reports done (S + 6), the sequencer
+       starts at S + 8, and point k reaches the issue register at
+       S + 13 + 4k, one point every 32/C cycles.
+   * - + 17
+     - 17
+     - The last point's mean read (round trip 6) and encoding, then its four
+       UPDATEs in the slice request registers at 14 to 17 edges after its
+       issue.
+   * - + 18, edge D = S + 4N + 44
+     - 18
+     - The update path falls quiet, the quiet count reaches 15, and the
+       controller enters DRAIN.
+   * - D to E = D + 14
+     - 14
+     - The drain starts two edges after DRAIN, its first DRAIN_NEXT is in the
+       slice request register at D + 4 (22 edges after the last UPDATE, Tile
+       flow in :doc:`plan`), the beat lands at D + 11, passes the send
+       register and is in the port register at D + 13, and is taken at D + 14.
+
+The banks drain in the order 0, 1, 2, 3, and the bank of each beat can be
+read from its key on ``m_axis_vox_tuser``. While ``tready`` stays high, the
+beats of one bank are taken at consecutive edges, four for each of its
+voxels. Where every bank that holds voxels holds two or more, the first beat
+of the next bank is taken 14 edges after the last beat of the bank before,
+so 13 edges pass without a beat. With the order 0, 1, 2, 3 and N of 8 or
+more, beat j of the tile (0 to 4N - 1) is therefore taken at edge
+E + j + 13b, where b is the bank of beat j.
+
+The gaps follow from the drain's request room. The next bank's first
+DRAIN_NEXT waits until the DRAIN_EMPTY answers to the requests sent beyond a
+bank's last voxel have freed their reservations, and how soon those come
+depends on how far apart the requests left. A bank with one voxel can
+therefore shorten the gap after it. For timed tiles in the order 0, 1, 2, 3
+the gaps are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - N
+     - Voxels in banks 0 to 3
+     - Gaps between banks, in edges
+   * - 1
+     - 1, 0, 0, 0
+     - none
+   * - 2, 3, 4
+     - 1, 1, then 1 or 0
+     - 11, then 14
+   * - 5
+     - 2, 1, 1, 1
+     - 14, 11, 14
+   * - 6
+     - 2, 2, 1, 1
+     - 14, 14, 11
+   * - 7 or more
+     - 2 or more, but 1 in bank 3 at N = 7
+     - 14 each
+
+For other timed tiles with a bank of one voxel, only the first beat is
+fixed. Outside timed tiles, or with ``tready`` low at times, only the order
+of the beats within a voxel and their handshake are fixed.
 
 Register bus
 ------------
@@ -286,10 +400,44 @@ a read returns its data (after a write its value has no meaning). It is zero
 too throughout an ERROR response and for an unmapped address.
 
 All registers and the weight memory sit in the core domain. An access to them
-crosses the clock domains by a request and acknowledge handshake with two-flop
-synchronizers each way, so it takes several ``hclk`` wait states (about four
-in the normal case). Unmapped addresses are answered in the ``hclk`` domain
-without wait states.
+crosses the clock domains by a four-phase request and acknowledge handshake
+with two-flop synchronizers each way, so it takes several ``hclk`` wait
+states: four or five for a register and eight or nine for a weight word
+with a 2.5 ns ``hclk`` and a 1.0 ns ``core_clk``, as the phase of the two
+clocks falls.
+Unmapped addresses are answered in the ``hclk`` domain without wait states.
+
+The handshake's timing is fixed in edges of the two clocks. The rules below
+hold where no edge of one clock falls within the setup or hold window of a
+change launched by the other. In silicon a change that lands in such a
+window may be taken one edge later, so an access can take one more ``hclk``
+cycle. Take H as the ``hclk`` edge that ends the first cycle of the data
+phase of an access that ends with OKAY.
+
+1. The bridge raises its request at H if it sees the previous access's
+   acknowledge low at that edge, and otherwise at the first later ``hclk``
+   edge at which it sees it low.
+2. With C the first ``core_clk`` edge after the request rises, the core sees
+   the request at edge C + 2. A register access is acknowledged at that
+   edge, and a weight word at edge C + 12. The weight access passes the
+   register file (C + 2), two cycles of delay that let the encoder's clock
+   gate open (C + 4), the weight store's port and row access, which answers
+   at C + 10, and one register each in the controller and the register file.
+3. With K the first ``hclk`` edge after the acknowledge rises, the bridge
+   sees it at edge K + 2. There it raises ``hreadyout``, drives the read data
+   and lowers its request, and the access completes at edge K + 3.
+4. With C' the first ``core_clk`` edge after the request falls, the core
+   lowers the acknowledge at edge C' + 2. With K' the first ``hclk`` edge
+   after that, the bridge sees the acknowledge low at edge K' + 2 and later.
+
+For example, with those clocks, an access whose H comes 0.27 ns before a
+``core_clk`` edge has four wait states for a register and eight for a weight
+word, and one whose H comes 0.77 ns before one has five and nine.
+
+Weight accesses end with ERROR outside IDLE (Weight memory), so the weight
+store's port never waits for the encoder's own reads. An access that ends
+with ERROR, and any access that meets a reset of either domain, has no fixed
+length.
 
 ``irq`` is the level (``STATUS.ABORT`` and ``INT_ENABLE[0]``) or
 (``STATUS.DONE`` and ``INT_ENABLE[1]``), synchronized into ``hclk``. It follows
