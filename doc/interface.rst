@@ -283,12 +283,15 @@ index left. A *timed tile* has N points (1 to 1,024) that meet all of these:
 * every point lies in a voxel of its own, and no two voxels of one bank share
   a home slot, so that every insert finds its home slot free,
 * the points' banks repeat one order of all four banks (0, 1, 2, 3, 0, 1, ...
-  or any other order of the four), or alternate between banks 0 and 1
-  starting with either,
+  or any other order of the four), and the source may leave gaps between
+  the points, or the banks alternate between 0 and 1, starting with either,
+  and the points come without gaps,
 * no core reset, abort or flush happens during the tile, CTRL.RUN stays 1,
   and ``m_axis_vox_tready`` is high from TLAST to the last beat.
 
-The source may leave gaps between the points. Edges are rising edges of
+Either way a bank never sees two inserts one or three cycles apart. That
+would make the later insert wait behind the earlier one's directory write
+and end pass 1 a cycle later. Edges are rising edges of
 ``core_clk``, counted from edge 0, the edge that takes the tile's TLAST. With
 m the largest number of voxels in one bank (ceil(N/4) for an order of all
 four banks, ceil(N/2) when banks 0 and 1 alternate), the first voxel beat is
@@ -340,11 +343,11 @@ stages add up as follows:
        register and is in the port register at D + 13, and is taken at D + 14.
 
 The banks drain in the order 0, 1, 2, 3, and the bank of each beat can be
-read from its key on ``m_axis_vox_tuser``. While ``tready`` stays high, the
-beats of one bank are taken at consecutive edges, four for each of its
-voxels. Where every bank that holds voxels holds two or more, the first beat
-of the next bank is taken 14 edges after the last beat of the bank before,
-so 13 edges pass without a beat. With the order 0, 1, 2, 3 and N of 8 or
+read from its key on ``m_axis_vox_tuser``. Where every bank that holds
+voxels holds two or more, the beats of one bank are taken at consecutive
+edges, four for each of its voxels, and the first beat of the next bank is
+taken 14 edges after the last beat of the bank before, so 13 edges pass
+without a beat. With the order 0, 1, 2, 3 and N of 8 or
 more, beat j of the tile (0 to 4N - 1) is therefore taken at edge
 E + j + 13b, where b is the bank of beat j.
 
@@ -378,6 +381,7 @@ the gaps are:
      - 2 or more, but 1 in bank 3 at N = 7
      - 14 each
 
+In these tiles too the beats of one bank are taken at consecutive edges.
 For other timed tiles with a bank of one voxel, only the first beat is
 fixed. Outside timed tiles, or with ``tready`` low at times, only the order
 of the beats within a voxel and their handshake are fixed.
