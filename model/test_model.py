@@ -9,9 +9,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
 from vfe_model import (CHANNELS, MAX_POINTS, Point, TileConfig, WeightMemory,  # noqa: E402
-                       bank_of, channel_output, home_slot, linear_layer, make_key,
-                       point_features, quantize, run_tile, split_stream, truncating_mean,
-                       voxel_key)
+                       bank_of, channel_output, drain_beat_edges, home_slot, linear_layer,
+                       make_key, point_features, quantize, run_tile, split_stream, timed_order,
+                       truncating_mean, voxel_key)
 
 
 # Weight memory built straight from the layout in the specification
@@ -186,6 +186,96 @@ def test_beat_and_register_packing():
                         feat_shift=(1, 2, 3, 4, 5, 6, 15), out_shift=31, weight_set=7)
     assert config.registers() == [0xFFFF, 2, 0x8000, 0xFFFF, 1, 0, 0xF654321, 0x71F]
     assert TileConfig.from_registers(config.registers()) == config
+
+
+# Drain timing
+
+def timed_key(bank, home):
+    """The key with idx_y = 0 and the given bank and home slot."""
+    for iz in range(256):
+        ix = home ^ ((iz << 5 | iz >> 3) & 0xFF)
+        if (ix ^ iz) & 3 == bank:
+            key = make_key(ix, 0, iz)
+            assert (bank_of(key), home_slot(key)) == (bank, home)
+            return key
+    raise AssertionError
+
+
+def timed_tile(order, count):
+    return [timed_key(order[i % len(order)], i // len(order)) for i in range(count)]
+
+
+def test_first_beat_of_the_example_tile():
+    edges = drain_beat_edges(timed_tile((0, 1, 2, 3), 64))
+    assert edges[0] == (0, 403)
+    assert len(edges) == 256
+
+
+def test_beats_of_long_tiles_in_order_0123():
+    for count in (8, 13, 64, 257):
+        edges = drain_beat_edges(timed_tile((0, 1, 2, 3), count))
+        first = 4 * count + 3 * -(-count // 4) + 99
+        banks = [bank for bank in range(4) for _ in range(4 * len(range(bank, count, 4)))]
+        assert edges == [(bank, first + j + 13 * bank) for j, bank in enumerate(banks)]
+
+
+def test_short_tiles_in_order_0123_follow_the_gap_table():
+    table = {1: [], 2: [11], 3: [11, 14], 4: [11, 14, 14], 5: [14, 11, 14], 6: [14, 14, 11],
+             7: [14, 14, 14]}
+    for count, gaps in table.items():
+        edges = drain_beat_edges(timed_tile((0, 1, 2, 3), count))
+        assert edges[0][1] == 4 * count + 3 * -(-count // 4) + 99
+        steps = [b[1] - a[1] for a, b in zip(edges, edges[1:])]
+        assert [step for step in steps if step != 1] == gaps
+        assert len(edges) == 4 * count
+    edges = drain_beat_edges(timed_tile((0, 1, 2, 3), 5))
+    assert edges[7:9] == [(0, 4 * 5 + 6 + 99 + 7), (1, 4 * 5 + 6 + 99 + 7 + 14)]
+
+
+def test_other_orders():
+    # Every bank with two voxels or more: the banks leave 0 first, 14 edges apart
+    edges = drain_beat_edges(timed_tile((2, 0, 3, 1), 8))
+    assert edges == [(bank, 32 + 6 + 99 + j + 13 * bank)
+                     for j, bank in enumerate([0] * 8 + [1] * 8 + [2] * 8 + [3] * 8)]
+    edges = drain_beat_edges(timed_tile((1, 0), 9))
+    assert edges == [(bank, 36 + 15 + 99 + j + 13 * bank) for j, bank in enumerate([0] * 16 + [1] * 20)]
+
+    # A bank of one voxel outside the table: the first beat alone
+    assert drain_beat_edges(timed_tile((2, 0, 3, 1), 7)) == [(0, 28 + 6 + 99)]
+    assert drain_beat_edges(timed_tile((0, 1), 3)) == [(0, 12 + 6 + 99)]
+    assert drain_beat_edges(timed_tile((1, 0), 2)) == [(0, 8 + 3 + 99)]
+
+
+def test_tiles_that_are_not_timed():
+    keys = timed_tile((0, 1, 2, 3), 12)
+    assert timed_order(keys) == (0, 1, 2, 3)
+    assert drain_beat_edges(keys + keys[:1]) is None
+    assert drain_beat_edges(keys[:4] + [timed_key(0, 0)]) is None
+    assert drain_beat_edges(keys[:5] + [timed_key(1, 0)] + keys[6:]) is None
+    assert drain_beat_edges([timed_key(0, 1), timed_key(1, 1), timed_key(0, 2), timed_key(2, 2)]) is None
+    assert drain_beat_edges(keys[:3] + keys[2:3]) is None
+    assert drain_beat_edges([timed_key(2, 1), timed_key(3, 1), timed_key(2, 2)]) is None
+    assert timed_order(timed_tile((0, 1), 9)) == (0, 1)
+
+
+def test_committed_timing_matches_model():
+    folder = gen_cases.CASES_DIR / "timing"
+    registers = read_hex(folder / "cfg.hex")
+    beats = [(value >> 64, value & (2 ** 64 - 1)) for value in read_hex(folder / "pts.hex")]
+    summaries = read_hex(folder / "timing.hex")
+    edges = read_hex(folder / "edges.hex")
+    tiles = split_stream(beats)
+    assert len(summaries) == len(tiles)
+    next_edge = 0
+    for index, (points, summary) in enumerate(zip(tiles, summaries)):
+        config = TileConfig.from_registers(registers[8 * index:8 * index + 8])
+        expected = drain_beat_edges([voxel_key(point, config) for point in points])
+        assert expected is not None
+        assert summary & 0xFFFF == len(expected)
+        lines = edges[next_edge:next_edge + len(expected)]
+        assert [(line >> 24, line & 0xFFFFFF) for line in lines] == expected
+        next_edge += len(expected)
+    assert next_edge == len(edges)
 
 
 # Committed cases

@@ -282,3 +282,59 @@ def run_tile(config, memory, points):
 
     result.voxels = {key: tuple(row) for key, row in voxels.items()}
     return result
+
+
+# Drain timing of timed tiles
+
+DRAIN_BASE_EDGES = 99
+BANK_GAP_EDGES = 14
+
+# Gaps between banks for the order 0, 1, 2, 3 below eight points, where a bank
+# with one voxel shortens the gap after it
+SHORT_TILE_GAPS = {1: (), 2: (11,), 3: (11, 14), 4: (11, 14, 14),
+                   5: (14, 11, 14), 6: (14, 14, 11), 7: (14, 14, 14)}
+
+
+def timed_order(keys):
+    """The bank order that a timed tile repeats, or None if the keys do not make one."""
+    if not 1 <= len(keys) <= 1024 or len(set(keys)) != len(keys):
+        return None
+    homes = [(bank_of(key), home_slot(key)) for key in keys]
+    if len(set(homes)) != len(homes):
+        return None
+    banks = [bank_of(key) for key in keys]
+    if set(banks) <= {0, 1} and all(a != b for a, b in zip(banks, banks[1:])):
+        return tuple(banks[:2])
+    if len(set(banks[:4])) == len(banks[:4]) and all(b == banks[i % 4] for i, b in enumerate(banks)):
+        return tuple(banks[:4])
+    return None
+
+
+def drain_beat_edges(keys):
+    """(bank, edge) of every beat whose edge is fixed, counted from the edge that takes
+    TLAST, in the order the beats leave. None for a tile that is not timed."""
+    order = timed_order(keys)
+    if order is None:
+        return None
+    points = len(keys)
+    voxels = [0] * BANKS
+    for key in keys:
+        voxels[bank_of(key)] += 1
+    first = 4 * points + 3 * max(voxels) + DRAIN_BASE_EDGES
+    banks = [bank for bank in range(BANKS) if voxels[bank]]
+    if all(voxels[bank] >= 2 for bank in banks):
+        gaps = [BANK_GAP_EDGES] * (len(banks) - 1)
+    elif points in SHORT_TILE_GAPS and all(bank_of(key) == i % 4 for i, key in enumerate(keys)):
+        gaps = list(SHORT_TILE_GAPS[points])
+    else:
+        return [(banks[0], first)]
+
+    edges = []
+    edge = first
+    for index, bank in enumerate(banks):
+        if index:
+            edge += gaps[index - 1] - 1
+        for _ in range(4 * voxels[bank]):
+            edges.append((bank, edge))
+            edge += 1
+    return edges
