@@ -56,9 +56,23 @@ module porgy_vfe_tb;
   localparam int MAX_TILES = 256;
   localparam int MAX_SEQ = 128;
   localparam int MAX_TRANSFERS = 8;
+  localparam int MAX_EDGES = 16384;
+  localparam int EDGE_HISTORY = 8192;
+
+  // Timed tiles and the bus handshake
+  localparam int TIMED_GAP_PERCENT = 30;
+  localparam int TIMED_REPORTS = 4;
+  localparam real BUS_MARGIN = 40.0;
+  localparam real CROSSING_GUARD = 0.05;
 
   real core_period = 1.0;
   real hclk_edge_time = 0.0;
+
+  // Times of the latest clock edges; edge n of a clock is entry n mod EDGE_HISTORY
+  real core_edge_times [EDGE_HISTORY];
+  real hclk_edge_times [EDGE_HISTORY];
+  int core_edge_count = 0;
+  int hclk_edge_count = 0;
 
   // Ports
   logic core_clk = 1'b0;
@@ -180,6 +194,17 @@ module porgy_vfe_tb;
   bit tile_saturated [MAX_TILES];
   int tile_point_base [MAX_TILES];
   int tile_voxel_base [MAX_TILES];
+  int point_total = 0;
+  int voxel_total = 0;
+
+  // Timed tiles: fixed beats per tile, the source's gaps, and {bank, edge} of each beat
+  logic [31:0] timing_memory [0:MAX_TILES-1];
+  logic [31:0] edge_memory [0:MAX_EDGES-1];
+  int tile_timed_beats [MAX_TILES];
+  bit tile_timed_gaps [MAX_TILES];
+  int tile_edge_base [MAX_TILES];
+  int edge_total = 0;
+  string timed_case = "";
 
   // Run list: sequence number s plays case tile order[s]
   int order [$];
@@ -216,6 +241,17 @@ module porgy_vfe_tb;
   logic sampled_valid = 1'b0;
   int voxel_valid_cycles = 0;
 
+  // Drain of the timed tile in flight, in edges from the one that took its TLAST
+  int timed_seq = -1;
+  int timed_edge = 0;
+  int timed_next = 0;
+  int timed_misses = 0;
+  int timed_first_edge = -1;
+  int timed_tiles_checked = 0;
+  int timed_seed = -1;
+  int timed_case_first = 0;
+  int timed_point_edges [8];
+
   // Point port closed by a TLAST or a core reset. closed_seq is the tile whose
   // drain (or ABORT) must end first, -1 for none.
   bit port_closed = 1'b1;
@@ -244,6 +280,8 @@ module porgy_vfe_tb;
   int transfer_gap [MAX_TRANSFERS];
   real transfer_start_time [MAX_TRANSFERS];
   real transfer_end_time [MAX_TRANSFERS];
+  int transfer_start_edge [MAX_TRANSFERS];
+  int transfer_end_edge [MAX_TRANSFERS];
   bit ahb_busy = 1'b0;
   bit ahb_cut = 1'b0;
 
@@ -261,6 +299,7 @@ module porgy_vfe_tb;
 
   task automatic finish_run();
     int total;
+    bus_summary();
     total = errors + ahb_check_errors + edge_check_errors;
     if (total == 0) begin
       $display("BENCH PASS");
@@ -299,46 +338,75 @@ module porgy_vfe_tb;
   // ---------------------------------------------------------------------------
   // Case data
 
-  task automatic load_case();
-    string folder;
-    int point_base;
-    int voxel_base;
-    folder = {"tests/cases/", case_name, "/"};
-    for (int t = 0; t < MAX_TILES; t++)
-      tile_memory[t] = 32'hFFFF_FFFF;
-    $readmemh({folder, "tiles.hex"}, tile_memory);
-    $readmemh({folder, "cfg.hex"}, config_memory);
-    $readmemh({folder, "wgt.hex"}, weight_memory);
-    $readmemh({folder, "pts.hex"}, point_memory);
-    $readmemh({folder, "exp.hex"}, voxel_memory);
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
 
-    point_base = 0;
-    voxel_base = 0;
-    tile_total = 0;
+  // Loads a case behind the tiles already loaded; its weights replace the ones in weight_memory
+  task automatic load_case(string name);
+    string folder;
+    int first;
+    bit timed;
+    folder = {"tests/cases/", name, "/"};
+    first = tile_total;
+    if (!file_exists({folder, "tiles.hex"})) begin
+      fail({"no case in ", folder});
+      finish_run();
+    end
+    for (int t = first; t < MAX_TILES; t++) begin
+      tile_memory[t] = 32'hFFFF_FFFF;
+      timing_memory[t] = 32'h0;
+    end
+    $readmemh({folder, "tiles.hex"}, tile_memory, first);
+    $readmemh({folder, "cfg.hex"}, config_memory, 8 * first);
+    $readmemh({folder, "wgt.hex"}, weight_memory);
+    $readmemh({folder, "pts.hex"}, point_memory, point_total);
+    $readmemh({folder, "exp.hex"}, voxel_memory, voxel_total);
+    timed = file_exists({folder, "timing.hex"});
+    if (timed) begin
+      $readmemh({folder, "timing.hex"}, timing_memory, first);
+      $readmemh({folder, "edges.hex"}, edge_memory, edge_total);
+    end
+
     while (tile_total < MAX_TILES && tile_memory[tile_total] !== 32'hFFFF_FFFF && !$isunknown(tile_memory[tile_total])) begin
       tile_beats[tile_total] = int'(tile_memory[tile_total][11:0]);
       tile_voxels[tile_total] = int'(tile_memory[tile_total][23:12]);
       tile_aborted[tile_total] = tile_memory[tile_total][24];
       tile_saturated[tile_total] = tile_memory[tile_total][25];
-      tile_point_base[tile_total] = point_base;
-      tile_voxel_base[tile_total] = voxel_base;
-      point_base += tile_beats[tile_total];
-      voxel_base += tile_voxels[tile_total];
+      tile_timed_beats[tile_total] = int'(timing_memory[tile_total][15:0]);
+      tile_timed_gaps[tile_total] = timing_memory[tile_total][16];
+      tile_point_base[tile_total] = point_total;
+      tile_voxel_base[tile_total] = voxel_total;
+      tile_edge_base[tile_total] = edge_total;
+      point_total += tile_beats[tile_total];
+      voxel_total += tile_voxels[tile_total];
+      edge_total += tile_timed_beats[tile_total];
       tile_total++;
     end
-    if (tile_total == 0) begin
+    if (tile_total == first) begin
       fail({"no tiles in ", folder, "tiles.hex"});
+      finish_run();
+    end
+    if (timed && edge_total > 0 && $isunknown(edge_memory[edge_total - 1])) begin
+      fail({"edges.hex of ", folder, " is shorter than timing.hex says"});
       finish_run();
     end
 
     // Stimulus sanity: TLAST exactly on each tile's last beat
-    for (int t = 0; t < tile_total; t++)
+    for (int t = first; t < tile_total; t++)
       for (int b = 0; b < tile_beats[t]; b++)
         if (point_memory[tile_point_base[t] + b][64] !== (b == tile_beats[t] - 1)) begin
-          fail($sformatf("case %s tile %0d beat %0d: TLAST does not match tiles.hex", case_name, t, b));
+          fail($sformatf("case %s tile %0d beat %0d: TLAST does not match tiles.hex", name, t - first, b));
           finish_run();
         end
-    note($sformatf("case %s: %0d tiles, %0d points, %0d voxels", case_name, tile_total, point_base, voxel_base));
+    note($sformatf("case %s: %0d tiles from %0d, %0d points, %0d voxels, %0d timed beats", name, tile_total - first,
+                   first, point_total - tile_point_base[first], voxel_total - tile_voxel_base[first],
+                   edge_total - tile_edge_base[first]));
   endtask
 
   function automatic logic [31:0] tile_config(int t, int i);
@@ -375,6 +443,8 @@ module porgy_vfe_tb;
   task automatic start_clocks();
     fork
       forever begin
+        core_edge_times[core_edge_count % EDGE_HISTORY] = $realtime;
+        core_edge_count++;
         core_clk = 1'b1;
         #(core_period / 2.0);
         core_clk = 1'b0;
@@ -384,6 +454,8 @@ module porgy_vfe_tb;
         #(HCLK_START);
         forever begin
           hclk_edge_time = $realtime;
+          hclk_edge_times[hclk_edge_count % EDGE_HISTORY] = $realtime;
+          hclk_edge_count++;
           hclk = 1'b1;
           #(HCLK_PERIOD / 2.0);
           hclk = 1'b0;
@@ -438,6 +510,94 @@ module porgy_vfe_tb;
     end
   endfunction
 
+  // Timed tiles: every fixed beat at its edge, with m_axis_vox_tready held high from the
+  // tile's release to its last beat
+  function automatic bit timed_tile(int s);
+    return s >= 0 && s < order.size() && tile_timed_beats[order[s]] > 0;
+  endfunction
+
+  function automatic bit timed_ready();
+    return timed_seq >= 0 || (drive_seq < released && timed_tile(drive_seq));
+  endfunction
+
+  function automatic int source_gap_percent();
+    if (!timed_tile(drive_seq))
+      return gap_percent;
+    return tile_timed_gaps[order[drive_seq]] ? TIMED_GAP_PERCENT : 0;
+  endfunction
+
+  function automatic void timed_miss(string message);
+    timed_misses++;
+    if (timed_misses <= TIMED_REPORTS)
+      fail($sformatf("timed tile %0d (timing tile %0d, %0d points): %s", timed_seq, order[timed_seq] - timed_case_first,
+                     tile_beats[order[timed_seq]], message));
+  endfunction
+
+  function automatic int key_bank(logic [23:0] key);
+    return int'(2'(key[1:0] ^ key[9:8] ^ key[17:16]));
+  endfunction
+
+  // Called once per edge, sampled just before it
+  function automatic void check_timed_edge();
+    int t;
+    logic [31:0] line;
+    int expected;
+    int bank;
+    t = order[timed_seq];
+    if (timed_next >= tile_timed_beats[t])
+      return;
+    line = edge_memory[tile_edge_base[t] + timed_next];
+    expected = int'(line[23:0]);
+    bank = int'(line[25:24]);
+    if (m_axis_vox_tvalid === 1'b1) begin
+      if (m_axis_vox_tready !== 1'b1)
+        timed_miss("m_axis_vox_tready low during the drain");
+      else if (timed_edge < expected)
+        timed_miss($sformatf("beat %0d offered at edge %0d, %0d edges before its edge %0d", timed_next, timed_edge,
+                             expected - timed_edge, expected));
+      else if (timed_edge > expected)
+        timed_miss($sformatf("beat %0d taken at edge %0d, %0d edges after its edge %0d", timed_next, timed_edge,
+                             timed_edge - expected, expected));
+      if (key_bank(m_axis_vox_tuser) != bank)
+        timed_miss($sformatf("beat %0d at edge %0d is of bank %0d, expected bank %0d", timed_next, timed_edge,
+                             key_bank(m_axis_vox_tuser), bank));
+      if (timed_next == 0)
+        timed_first_edge = timed_edge;
+      timed_next++;
+    end else if (timed_edge == expected) begin
+      timed_miss($sformatf("no beat at edge %0d, where beat %0d is due", expected, timed_next));
+    end
+  endfunction
+
+  // Edges of the last points relative to the one that took TLAST
+  function automatic string last_point_edges(int points);
+    string text;
+    int last;
+    text = "";
+    last = timed_point_edges[(points - 1) % 8];
+    for (int p = (points > 8 ? points - 8 : 0); p < points; p++)
+      text = {text, $sformatf(" %0d", timed_point_edges[p % 8] - last)};
+    return text;
+  endfunction
+
+  function automatic void finish_timed();
+    int t;
+    t = order[timed_seq];
+    if (timed_next != tile_timed_beats[t])
+      timed_miss($sformatf("%0d of %0d fixed beats seen", timed_next, tile_timed_beats[t]));
+    if (timed_misses > 0) begin
+      fail($sformatf("timed tile %0d (timing tile %0d, %0d points): %0d beats off their edges, first beat at edge %0d, expected %0d",
+                     timed_seq, t - timed_case_first, tile_beats[t], timed_misses, timed_first_edge,
+                     int'(edge_memory[tile_edge_base[t]][23:0])));
+      note($sformatf("  its last %0d points were taken at edges %s", tile_beats[t] < 8 ? tile_beats[t] : 8,
+                     last_point_edges(tile_beats[t])));
+    end else
+      note($sformatf("timed tile %0d (timing tile %0d, %0d points): %0d fixed beats at their edges, first at edge %0d",
+                     timed_seq, t - timed_case_first, tile_beats[t], tile_timed_beats[t], timed_first_edge));
+    timed_tiles_checked++;
+    timed_seq = -1;
+  endfunction
+
   function automatic void take_voxel();
     int s;
     int t;
@@ -472,6 +632,8 @@ module porgy_vfe_tb;
     end
     seq_received[s]++;
     seq_last_out_time[s] = $realtime;
+    if (s == timed_seq && seq_received[s] == tile_voxels[t])
+      finish_timed();
   endfunction
 
   function automatic void take_beat();
@@ -502,6 +664,8 @@ module porgy_vfe_tb;
     if (core_reset_edges >= 2)
       fail("point accepted while the core is in reset");
     seq_accepted[s]++;
+    if (timed_tile(s))
+      timed_point_edges[(seq_accepted[s] - 1) % 8] = core_edge_count;
 
     // Open until TLAST; after it, closed until the tile has drained or its ABORT is cleared
     port_closed = s_axis_pts_tlast;
@@ -535,6 +699,13 @@ module porgy_vfe_tb;
       seq_tlast_time[s] = $realtime;
       drain_seq = s;
       load_expected(s);
+      if (timed_tile(s)) begin
+        timed_seq = s;
+        timed_edge = 0;
+        timed_next = 0;
+        timed_misses = 0;
+        timed_first_edge = -1;
+      end
     end
   endfunction
 
@@ -548,6 +719,10 @@ module porgy_vfe_tb;
     if (drain_seq >= 0 && tile_aborted[order[drain_seq]] && !seq_abort_cleared[drain_seq])
       seq_abandoned[drain_seq] = 1'b1;
     drain_seq = -1;
+    if (timed_seq >= 0) begin
+      fail($sformatf("timed tile %0d hit by a core reset in its drain", timed_seq));
+      timed_seq = -1;
+    end
     if (drive_seq < order.size() && drive_beat > 0 && !seq_ended[drive_seq]) begin
       note($sformatf("tile %0d cut by core reset after %0d points", drive_seq, drive_beat));
       seq_cut[drive_seq] = 1'b1;
@@ -592,7 +767,7 @@ module porgy_vfe_tb;
             drive_seq++;
             drive_beat = 0;
           end
-          if (gap_percent > 0 && random_percent(gap_percent))
+          if (source_gap_percent() > 0 && random_percent(source_gap_percent()))
             gap_left = random_range(1, 4);
         end
         if (gap_left > 0) begin
@@ -608,7 +783,7 @@ module porgy_vfe_tb;
         end
       end
 
-      m_axis_vox_tready = !hold_output && !(stall_percent > 0 && random_percent(stall_percent));
+      m_axis_vox_tready = timed_ready() || (!hold_output && !(stall_percent > 0 && random_percent(stall_percent)));
 
       // Sample just before the next edge
       #(core_period * 0.8);
@@ -650,6 +825,11 @@ module porgy_vfe_tb;
       if (reset_acted && core_rst_n === 1'b1 && core_reset_edges == 0 && m_axis_vox_tvalid === 1'b0
           && m_axis_vox_tlast !== 1'b0)
         fail($sformatf("m_axis_vox_tlast is %b with no beat offered", m_axis_vox_tlast));
+
+      if (timed_seq >= 0) begin
+        timed_edge++;
+        check_timed_edge();
+      end
 
       // Voxel stream: beat held stable until taken. Before the first reset has reached the
       // ports their values are those of a random start and are not judged.
@@ -703,6 +883,152 @@ module porgy_vfe_tb;
     ahb_hburst = noise[8:6];
     ahb_hprot = noise[12:9];
     ahb_haddr = noise[31:16];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Bus handshake timing: the hclk edge at which each register or weight access completes,
+  // predicted from the recorded edges of both clocks
+
+  // Previous register or weight access: 0 none, 1 OKAY away from resets, 2 anything else
+  int bus_previous_kind = 0;
+  int bus_previous_end_edge = 0;
+  real bus_previous_end_time = -1.0e9;
+  real core_reset_change = 0.0;
+  real hresetn_change = 0.0;
+  int bus_checked_registers = 0;
+  int bus_checked_weights = 0;
+  int bus_delayed = 0;
+  int bus_left_error = 0;
+  int bus_left_reset = 0;
+  int bus_left_previous = 0;
+  int bus_left_window = 0;
+
+  always @(core_rst_n)
+    core_reset_change = $realtime;
+
+  always @(hresetn)
+    hresetn_change = $realtime;
+
+  function automatic bit bus_mapped(logic [15:0] addr);
+    return addr < 16'h0018 || (addr >= ORIGIN_X && addr < 16'h0044) || (addr >= WEIGHT_BASE && addr < 16'h9000);
+  endfunction
+
+  // Time of edge n of hclk or core_clk; edges still to come are extrapolated
+  function automatic real edge_time(bit bus_clock, int n);
+    int count;
+    real period;
+    count = bus_clock ? hclk_edge_count : core_edge_count;
+    period = bus_clock ? HCLK_PERIOD : core_period;
+    if (n >= count)
+      return (bus_clock ? hclk_edge_times[(count - 1) % EDGE_HISTORY] : core_edge_times[(count - 1) % EDGE_HISTORY])
+             + real'(n - count + 1) * period;
+    return bus_clock ? hclk_edge_times[n % EDGE_HISTORY] : core_edge_times[n % EDGE_HISTORY];
+  endfunction
+
+  // First edge after time t. An edge within the guard on either side of t is too close
+  // for the rules to hold.
+  function automatic int edge_after(bit bus_clock, real t, inout bit near);
+    int n;
+    int oldest;
+    n = (bus_clock ? hclk_edge_count : core_edge_count) - 1;
+    oldest = n - EDGE_HISTORY + 2;
+    while (n > oldest && n > 0 && edge_time(bus_clock, n - 1) > t)
+      n--;
+    while (edge_time(bus_clock, n) <= t)
+      n++;
+    if (edge_time(bus_clock, n) - t < CROSSING_GUARD || (n > 0 && t - edge_time(bus_clock, n - 1) < CROSSING_GUARD))
+      near = 1'b1;
+    return n;
+  endfunction
+
+  function automatic void bus_forget(real end_time);
+    bus_previous_kind = 2;
+    bus_previous_end_time = end_time;
+  endfunction
+
+  function automatic void judge_bus_access(int i);
+    bit weight;
+    bit near;
+    bit delayed;
+    real start;
+    int request;
+    int capture;
+    int previous_low;
+    int predicted;
+    int previous_kind;
+    real previous_end_time;
+    string kind;
+    if (!bus_mapped(transfer_addr[i]))
+      return;
+    weight = transfer_addr[i] >= WEIGHT_BASE;
+    start = edge_time(1'b1, transfer_start_edge[i]);
+    previous_kind = bus_previous_kind;
+    previous_end_time = bus_previous_end_time;
+    if (transfer_error[i]) begin
+      bus_left_error++;
+      bus_forget(transfer_end_time[i]);
+      return;
+    end
+    if (core_rst_n !== 1'b1 || hresetn !== 1'b1 || core_reset_change >= start - BUS_MARGIN
+        || hresetn_change >= start - BUS_MARGIN) begin
+      bus_left_reset++;
+      bus_forget(transfer_end_time[i]);
+      return;
+    end
+
+    // Rules 1 and 4: the request waits until the bridge sees the previous acknowledge low
+    near = 1'b0;
+    delayed = 1'b0;
+    request = transfer_start_edge[i] + 1;
+    if (previous_kind == 1) begin
+      capture = edge_after(1'b0, edge_time(1'b1, bus_previous_end_edge - 1), near);
+      previous_low = edge_after(1'b1, edge_time(1'b0, capture + 2), near) + 2;
+      if (previous_low > request) begin
+        request = previous_low;
+        delayed = 1'b1;
+      end
+    end
+
+    // Rules 2 and 3: the core acknowledges two or twelve core edges after it sees the
+    // request, and the access completes three hclk edges after the acknowledge rises
+    capture = edge_after(1'b0, edge_time(1'b1, request), near);
+    predicted = edge_after(1'b1, edge_time(1'b0, capture + (weight ? 12 : 2)), near) + 3;
+
+    bus_previous_kind = 1;
+    bus_previous_end_edge = transfer_end_edge[i];
+    bus_previous_end_time = transfer_end_time[i];
+    if (previous_kind == 2 && previous_end_time >= start - BUS_MARGIN) begin
+      bus_left_previous++;
+      return;
+    end
+    if (near) begin
+      bus_left_window++;
+      return;
+    end
+    if (weight)
+      bus_checked_weights++;
+    else
+      bus_checked_registers++;
+    if (delayed)
+      bus_delayed++;
+    if (transfer_end_edge[i] != predicted) begin
+      kind = weight ? "weight" : "register";
+      if (transfer_write[i])
+        kind = {kind, " write"};
+      else
+        kind = {kind, " read"};
+      fail($sformatf("%s of %04h completed at hclk edge %0d, expected %0d: %0d wait states, expected %0d%s", kind,
+                     transfer_addr[i], transfer_end_edge[i], predicted, transfer_end_edge[i] - transfer_start_edge[i] - 1,
+                     predicted - transfer_start_edge[i] - 1, delayed ? ", request held for the previous acknowledge" : ""));
+    end
+  endfunction
+
+  function automatic void bus_summary();
+    note($sformatf("bus handshake: %0d register and %0d weight accesses checked (%0d held for the previous acknowledge), left out %0d ERROR, %0d near a reset, %0d after an ERROR or cut access, %0d with edges too close",
+                   bus_checked_registers, bus_checked_weights, bus_delayed, bus_left_error, bus_left_reset,
+                   bus_left_previous, bus_left_window));
+    if (bus_checked_registers == 0)
+      fail("bus handshake: no register access could be checked");
   endfunction
 
   // Tests post a transfer list and wait; one server process keeps the simulator's code small
@@ -777,6 +1103,8 @@ module porgy_vfe_tb;
 
       #(HCLK_SAMPLE - HCLK_DRIVE);
       if (!hresetn) begin
+        if (data_index >= 0 && bus_mapped(transfer_addr[data_index]))
+          bus_forget($realtime);
         ahb_cut = 1'b1;
         @(posedge hclk);
         #(HCLK_DRIVE);
@@ -789,14 +1117,17 @@ module porgy_vfe_tb;
           transfer_error[data_index] = ahb_hresp === 1'b1;
           transfer_done[data_index] = 1'b1;
           transfer_end_time[data_index] = hclk_edge_time + HCLK_PERIOD;
+          transfer_end_edge[data_index] = hclk_edge_count;
           if (!transfer_write[data_index] && !transfer_error[data_index] && $isunknown(ahb_hrdata))
             fail($sformatf("read of %04h returned unknown data", transfer_addr[data_index]));
+          judge_bus_access(data_index);
         end
         if (address_index < count && gap_left > 0) begin
           gap_left--;
           data_index = -1;
         end else if (address_index < count) begin
           transfer_start_time[address_index] = hclk_edge_time + HCLK_PERIOD;
+          transfer_start_edge[address_index] = hclk_edge_count;
           data_index = address_index;
           address_index++;
           gap_left = address_index < count ? transfer_gap[address_index] : 0;
@@ -953,11 +1284,11 @@ module porgy_vfe_tb;
     return WEIGHT_BASE + 16'(4 * word);
   endfunction
 
-  task automatic do_load_weights_for_run();
+  task automatic do_load_weights_for_run(int first = 0);
     bit loaded [8];
     for (int i = 0; i < 8; i++)
       loaded[i] = 1'b0;
-    for (int t = 0; t < tile_total; t++)
+    for (int t = first; t < tile_total; t++)
       if (!loaded[tile_weight_set(t)]) begin
         loaded[tile_weight_set(t)] = 1'b1;
         load_weight_set(tile_weight_set(t));
@@ -1228,7 +1559,7 @@ module porgy_vfe_tb;
         FIRMWARE_WAIT_PHASE: do_wait_phase(firmware_argument[0], firmware_result);
         FIRMWARE_WAIT_IDLE: do_wait_idle();
         FIRMWARE_CHECK_RESET: do_check_reset_values();
-        FIRMWARE_LOAD_WEIGHTS: do_load_weights_for_run();
+        FIRMWARE_LOAD_WEIGHTS: do_load_weights_for_run(firmware_argument[0]);
         default: fail("unknown firmware command");
       endcase
       firmware_request = 1'b0;
@@ -1273,8 +1604,8 @@ module porgy_vfe_tb;
     firmware(FIRMWARE_CHECK_RESET);
   endtask
 
-  task automatic load_weights_for_run();
-    firmware(FIRMWARE_LOAD_WEIGHTS);
+  task automatic load_weights_for_run(int first = 0);
+    firmware(FIRMWARE_LOAD_WEIGHTS, first);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1995,6 +2326,36 @@ module porgy_vfe_tb;
     end
   endtask
 
+  // Timed tiles one by one from idle, either as the run's own case or loaded behind the
+  // case of another test once that test is done
+  task automatic test_timed(bit behind);
+    int first;
+    int s;
+    first = 0;
+    if (behind) begin
+      first = tile_total;
+      timed_case_first = first;
+      load_case(timed_case);
+      load_weights_for_run(first);
+    end else begin
+      power_up(40, 4, 32'h3);
+    end
+    for (int t = first; t < tile_total; t++) begin
+      if (tile_timed_beats[t] == 0)
+        fail($sformatf("case tile %0d has no fixed beats", t));
+
+      // The source's gaps in a timed tile depend on the seed and the tile alone, so that a
+      // tile plays the same way behind any test
+      random_state = 32'h9E37_79B9 ^ (32'(timed_seed) * 32'h0001_0DCD) ^ (32'(t - first + 1) * 32'h2C1B_3C6D);
+      if (random_state == 0)
+        random_state = 1;
+      s = add_seq(t);
+      run_sequence(s, s, 1'b1);
+    end
+    if (timed_tiles_checked != tile_total - first)
+      fail($sformatf("%0d of %0d timed tiles checked", timed_tiles_checked, tile_total - first));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -2026,6 +2387,9 @@ module porgy_vfe_tb;
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("channels=%d", channels_option));
     void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("timed=%s", timed_case));
+    if (!$value$plusargs("timed_seed=%d", timed_seed))
+      timed_seed = seed;
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
     if (random_state == 0)
       random_state = 1;
@@ -2035,7 +2399,7 @@ module porgy_vfe_tb;
       timeout_us = 600;
     note($sformatf("test %s, case %s, seed %0d, core period %0.3f ns", test_name, case_name, seed, core_period));
 
-    load_case();
+    load_case(case_name);
     start_clocks();
     fork
       stream_engine();
@@ -2063,8 +2427,11 @@ module porgy_vfe_tb;
       "reset_ahb": test_reset_ahb();
       "reset_both": test_reset_both();
       "reset_edge": test_reset_edge();
+      "timing": test_timed(1'b0);
       default: fail({"unknown test ", test_name});
     endcase
+    if (timed_case != "")
+      test_timed(1'b1);
 
     core_cycles(20);
     finish_run();
