@@ -458,12 +458,13 @@ def case_timing(rng):
     add((0, 1, 2, 3), 64)
     add((0, 1, 2, 3), 257, source_gaps=True)
 
-    # Another order of the four banks, and banks 0 and 1 alternating from either
+    # Another order of the four banks, and banks 0 and 1 alternating from either, which
+    # are timed only without gaps
     add((2, 0, 3, 1), 8)
     add((2, 0, 3, 1), 30, source_gaps=True)
     add((0, 1), 4)
-    add((1, 0), 9, source_gaps=True)
-    add((0, 1), 40, source_gaps=True)
+    add((1, 0), 9)
+    add((0, 1), 40)
     add((1, 0), 40)
     return words, tiles, gaps
 
@@ -483,7 +484,7 @@ def write_timing(folder, tiles, gaps):
     summary = []
     beats = []
     for (config, points), source_gaps in zip(tiles, gaps):
-        edges = drain_beat_edges([voxel_key(point, config) for point in points])
+        edges = drain_beat_edges([voxel_key(point, config) for point in points], source_gaps)
         assert edges is not None
         summary.append("%08x" % (len(edges) | int(source_gaps) << 16))
         beats += ["%08x" % (bank << 24 | edge) for bank, edge in edges]

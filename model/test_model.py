@@ -257,6 +257,10 @@ def test_tiles_that_are_not_timed():
     assert drain_beat_edges([timed_key(2, 1), timed_key(3, 1), timed_key(2, 2)]) is None
     assert timed_order(timed_tile((0, 1), 9)) == (0, 1)
 
+    # Banks 0 and 1 alternating are timed only without gaps between the points
+    assert drain_beat_edges(timed_tile((1, 0), 9), source_gaps=True) is None
+    assert drain_beat_edges(timed_tile((0, 1, 2, 3), 9), source_gaps=True) == drain_beat_edges(timed_tile((0, 1, 2, 3), 9))
+
 
 def test_committed_timing_matches_model():
     folder = gen_cases.CASES_DIR / "timing"
@@ -269,7 +273,7 @@ def test_committed_timing_matches_model():
     next_edge = 0
     for index, (points, summary) in enumerate(zip(tiles, summaries)):
         config = TileConfig.from_registers(registers[8 * index:8 * index + 8])
-        expected = drain_beat_edges([voxel_key(point, config) for point in points])
+        expected = drain_beat_edges([voxel_key(point, config) for point in points], bool(summary >> 16 & 1))
         assert expected is not None
         assert summary & 0xFFFF == len(expected)
         lines = edges[next_edge:next_edge + len(expected)]

@@ -310,11 +310,11 @@ def timed_order(keys):
     return None
 
 
-def drain_beat_edges(keys):
+def drain_beat_edges(keys, source_gaps=False):
     """(bank, edge) of every beat whose edge is fixed, counted from the edge that takes
     TLAST, in the order the beats leave. None for a tile that is not timed."""
     order = timed_order(keys)
-    if order is None:
+    if order is None or (len(order) == 2 and source_gaps):
         return None
     points = len(keys)
     voxels = [0] * BANKS
