@@ -73,7 +73,7 @@
     ],
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=small +case=small +gaps=30 +stall=30 +seed=1 +timed=timing +timed_seed=6",
+      "+test=small +case=small +gaps=30 +stall=30 +seed=1 +timed=timing",
       "+test=full +case=full",
       "+test=overflow +case=overflow",
       "+test=overflow +case=overflow_late",
