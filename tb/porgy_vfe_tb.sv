@@ -980,7 +980,9 @@ module porgy_vfe_tb;
     near = 1'b0;
     delayed = 1'b0;
     request = transfer_start_edge[i] + 1;
-    if (previous_kind == 1) begin
+    // An acknowledge from more than 1,000 hclk edges back has long fallen, and its edges
+    // may have left the records
+    if (previous_kind == 1 && transfer_start_edge[i] - bus_previous_end_edge < 1000) begin
       capture = edge_after(1'b0, edge_time(1'b1, bus_previous_end_edge - 1), near);
       previous_low = edge_after(1'b1, edge_time(1'b0, capture + 2), near) + 2;
       if (previous_low > request) begin
