@@ -54,11 +54,20 @@ The bench is built from these parts:
    * - ``vfe_tb_edge_check``
      - ``s_axis_pts_tready`` and ``m_axis_vox_tvalid`` change only at ``core_clk``
        edges.
+   * - edge records
+     - The time of every ``core_clk`` and ``hclk`` rising edge, as the clock processes
+       make them, kept for the last 8,192 edges of each clock.
 
 The two server processes are there for the simulator's sake. Every task call is expanded
 in place, and with all firmware written out in each test the main process grew to a
 quarter of a million lines of C++ that took over 20 minutes to compile. Through the
 servers the bench builds in about 15 seconds.
+
+A run can play the timed tiles of a second case once its own test is done
+(``+timed=NAME``). They go one by one from idle, with the weight sets they use written
+first. ``+test=timing`` plays a timing case on its own after power-up. The source's gaps
+in a timed tile are drawn from a generator seeded by ``+timed_seed`` (the run's seed by
+default) and the tile, so a tile plays the same way behind any test.
 
 A run plays a list of tiles. Entry *s* of the list plays case tile ``order[s]``, so a
 run can send a case tile more than once. The firmware writes the tile's configuration
@@ -94,6 +103,22 @@ Checks
        edge that takes TLAST until that tile has drained or its ABORT is cleared, and
        then in idle until the fourth edge after the first edge that samples ``tvalid``
        high, so never high in idle with no point offered.
+   * - drain timing
+     - For every timed tile, the bench counts ``core_clk`` edges from the one that takes
+       TLAST and holds ``m_axis_vox_tready`` high from the tile's release to its last beat.
+       Every beat with a fixed edge in ``edges.hex`` must be taken at exactly that edge
+       and be of the bank given there (from its key). A beat offered before its edge, a
+       beat taken later, and an edge with no beat where one is due all fail. The first
+       four misses of a tile are printed, then their count, and with them the edges at
+       which the tile's last eight points were taken.
+   * - bus handshake
+     - For every register or weight access that ends with OKAY, the hclk edge at which it
+       completes is predicted from the recorded edges by rules 1 to 4 of the register bus
+       (Interface, Register bus) and must match exactly. The rules are applied in this
+       order: the request rises at H, or later where the previous access's acknowledge
+       is still seen high; the core acknowledges at C + 2 (register) or C + 12 (weight
+       word); the access completes at K + 3. Each run prints how many accesses were
+       checked and left out, and fails if no register access was checked.
    * - ``m_axis_vox_tvalid``
      - Low from the second ``core_clk`` edge after ``core_rst_n`` falls. A voxel cut by
        the reset is dropped by the bench, as the specification allows.
@@ -147,12 +172,14 @@ after the table.
        cycles with the clocks running. Prints the figures below.
      - DR-5
    * - small
-     - ``+test=small +case=small +gaps=30 +stall=30 +seed=1``
+     - ``+test=small +case=small +gaps=30 +stall=30 +seed=1 +timed=timing``
      - The short tiles (one point, collisions, chains, one voxel back to back,
        negative coordinates, clamping, and a tile that ends with ten points of one
        bank 0 voxel, so that its merges are still in flight when pass 2 ends and the
        drain asks bank 0 first), each from idle, with random gaps and stalls and both
-       interrupts enabled.
+       interrupts enabled. Then the 17 timed tiles of ``timing``, with their drain
+       checked edge for edge. They ride on this run because the sign-off command takes
+       at most twelve runs.
      - DR-3, DR-4
    * - full
      - ``+test=full +case=full``
@@ -286,6 +313,27 @@ flight may end with ERROR, or with OKAY and the value from before the reset. One
 ended before the reset must be OKAY. After the reset every staging register must read 0,
 so a write from before the reset that lands late fails the run.
 
+Accesses left out of the bus check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules hold only for accesses that end with OKAY and meet no reset, and the
+previous access's acknowledge must be known. The bench therefore leaves out exactly
+these, and counts each kind in the run's log:
+
+* every access that ends with ERROR,
+* every access during which ``core_rst_n`` or ``hresetn`` is low, or whose address
+  phase ends less than 40 ns (16 ``hclk`` cycles) after either changed,
+* every access whose address phase ends less than 40 ns after a register or weight
+  access that ended with ERROR or was cut by ``hresetn``, because that access's
+  acknowledge has no fixed timing,
+* every access in which a crossing edge lies within 50 ps of the edge that launched
+  the change, where a setup or hold window could move it.
+
+Unmapped addresses do not cross the clocks and are left to ``vfe_tb_ahb_check``. With
+the bench's clocks (1.0 ns and 2.5 ns from 0.731 ns) the closest edges of the two clocks
+are 0.231 ns apart, so the last kind never arises at the sign-off period. A previous
+access more than 1,000 ``hclk`` edges back is taken to have no effect.
+
 Figures
 -------
 
@@ -313,10 +361,12 @@ The workload run prints these lines for the sign-off command and the idle power 
 Results
 -------
 
-All twelve runs pass on the RTL at 0654fc0, in the simulator and in the four-state
-simulator. The times are the simulator's CPU seconds for each run. They pass
-again on the frozen RTL of 92241fb, where the sign-off command's bench check
-(16 of 16 items) reads ``cycles_per_point`` 6.876 from the workload run.
+All twelve runs pass at commit 0aa8e23 in the sign-off command's bench check (16 of 16
+items, 17 s with the build), and the small run with the timed tiles passes in the
+four-state simulator too. The times below are the simulator's wall-clock seconds of each
+run in that check. Every run checks the bus handshake, and the small run plays all 17
+timed tiles with every fixed beat at its edge. Earlier, on the RTL at 0654fc0 and the
+frozen RTL of 92241fb, the runs without these two checks passed as well.
 
 .. list-table::
    :header-rows: 1
@@ -324,59 +374,74 @@ again on the frozen RTL of 92241fb, where the sign-off command's bench check
 
    * - Run
      - Result
-     - CPU (s)
-     - Notes
+     - Time (s)
+     - Accesses checked (register, weight)
    * - workload
      - pass
-     - 0.51
-     - ``cycles_per_point`` 6.868, ``channels_per_cycle`` 8 (estimate 7.40), limit 9
+     - 0.54
+     - 55, 128. ``cycles_per_point`` 6.876, ``channels_per_cycle`` 8
    * - small
      - pass
-     - 0.05
-     -
+     - 0.20
+     - 166, 256
    * - full
      - pass
-     - 0.37
-     -
+     - 0.59
+     - 56, 128
    * - overflow
      - pass
-     - 0.17
-     -
+     - 0.20
+     - 71, 128
    * - overflow_late
      - pass
-     - 0.70
-     -
+     - 0.76
+     - 183, 128
    * - config
      - pass
-     - 0.46
-     -
+     - 0.54
+     - 200, 2,502, with 30 requests held for the previous acknowledge
    * - commit_race
      - pass
-     - 0.16
-     -
+     - 0.20
+     - 269, 384
    * - abort_pair
      - pass
-     - 0.15
-     -
+     - 0.25
+     - 86, 128
    * - reset_core
      - pass
-     - 0.30
-     -
+     - 0.26
+     - 287, 386
    * - reset_ahb
      - pass
-     - 0.20
-     - a register write takes 7 ``hclk`` cycles from address phase to response
+     - 0.24
+     - 181, 128, with 20 requests held for the previous acknowledge
    * - reset_both
      - pass
-     - 0.24
-     -
+     - 0.28
+     - 1,125, 159. 49 ERROR and 38 near a reset or after an ERROR left out
    * - reset_edge
      - pass
-     - 0.12
-     -
+     - 0.16
+     - 428, 136
 
-The twelve runs take 3.4 CPU seconds together. To see that the checks bite, the bench
-was also run on copies of the RTL with one fault each. Every one failed in the runs
+Both new checks were seen to fail on a wrong expectation, with inputs that were not
+committed. With a copy of the timing case whose 64-point tile expects its beats one edge
+later, the drain check failed with ``beat 0 offered at edge 403, 1 edges before its edge
+404`` and 256 beats off their edges. With the predicted completion edge moved one edge
+later in a copy of the bench, the config run failed 2,703 accesses, the first as
+``register read of 0008 completed at hclk edge 38, expected 39: 4 wait states,
+expected 5``.
+
+The drain check also found the case that the interface has since left out of the timed
+tiles. With random gaps between the points, banks 0 and 1 alternating came one edge late
+(first beat at edge 151 instead of 150 for 9 points from bank 1, and at 320 instead of
+319 for 40 points from bank 0) at some seeds, in both simulators, while every tile
+without gaps and every order-of-four tile with gaps was on time. The alternating tiles
+now come without gaps.
+
+To see that the older checks bite, the bench was run on copies of the RTL at 0654fc0 with
+one fault each. Every one failed in the runs
 listed:
 
 .. list-table::
@@ -400,8 +465,11 @@ Not covered
 
 * The bench compares only what the ports show. Slot allocation, chain order and the
   drain order are free in the specification and are not checked.
-* Throughput is measured on ``workload`` alone. Other runs check no cycle counts
-  beyond their time-outs.
+* Throughput is measured on ``workload`` alone. Cycle counts are otherwise checked only
+  for the drain of timed tiles and for the bus handshake.
+* Timed tiles run only at C = 8 and at the sign-off period, and only serially from idle.
+  For a timed tile with a bank of one voxel outside the short-tile table, only the first
+  beat is checked.
 * ``tready`` is not checked against the queue-full condition, which is internal. A
   wrongly low ``tready`` only shows as lost throughput.
 * Only C = 8 has been run, because C is set in the package, which the bench neither
