@@ -362,8 +362,8 @@ Results
 -------
 
 All twelve runs pass at commit 0aa8e23 in the sign-off command's bench check (16 of 16
-items, 17 s with the build), and the small run with the timed tiles passes in the
-four-state simulator too. The times below are the simulator's wall-clock seconds of each
+items, 17 s with the build). In the four-state simulator the small run with the timed
+tiles passed at 07593b1, one commit before, and the other runs were not repeated there. The times below are the simulator's wall-clock seconds of each
 run in that check. Every run checks the bus handshake, and the small run plays all 17
 timed tiles with every fixed beat at its edge. Earlier, on the RTL at 0654fc0 and the
 frozen RTL of 92241fb, the runs without these two checks passed as well.
