@@ -362,9 +362,9 @@ Results
 -------
 
 All twelve runs pass at commit 0aa8e23 in the sign-off command's bench check (16 of 16
-items, 17 s with the build). In the four-state simulator the small run with the timed
-tiles passed at 07593b1, one commit before, and the other runs were not repeated there. The times below are the simulator's wall-clock seconds of each
-run in that check. Every run checks the bus handshake, and the small run plays all 17
+items, 17 s with the build), and all twelve pass in the four-state simulator at
+fa5db18 (``make bench``). The times below are the simulator's wall-clock seconds of
+each run in the sign-off check. Every run checks the bus handshake, and the small run plays all 17
 timed tiles with every fixed beat at its edge. Earlier, on the RTL at 0654fc0 and the
 frozen RTL of 92241fb, the runs without these two checks passed as well.
 
@@ -439,6 +439,26 @@ tiles. With random gaps between the points, banks 0 and 1 alternating came one e
 319 for 40 points from bank 0) at some seeds, in both simulators, while every tile
 without gaps and every order-of-four tile with gaps was on time. The alternating tiles
 now come without gaps.
+
+The sign-off command's mutant check at fa5db18 caught 27 of the 30 mutants drawn over all
+modules (bar 26) and 17 of the 20 in control logic (bar 14). Two of the three that had
+survived before fail now at the ports. The crossbar's update-in-slice term compared with
+INSERT ends pass 2 a cycle early, and a timed tile of three points offers its first beat
+at edge 113 instead of 114. The encoder's root clock gate on the inverted core clock
+answers every weight access one core edge sooner, so a weight write completes with eight
+wait states instead of nine, which is also what moved the workload's first point 320 ns
+earlier (128 weight writes, one ``hclk`` cycle each), and its timed tiles drain two edges
+early. The three survivors over all modules are masked by the logic beside them. The
+response buffer's write-data hold value never reaches a port, because the point store
+takes the write data only in the cycle after a pop, when it holds the fresh value. The
+control unit's weight-write capture moved to the cycles without a request gives the
+encoder the same value, because the host interface changes the write flag only together
+with the request. The input stage's wake term without ``~beat_offered`` differs only when
+``tready`` was high two cycles earlier, and ``tready`` is low then in every cycle where the
+controller reads wake in idle. The control survivors (the drain gate's enable with its
+reset term stuck at 1, the encoder's busy flag with its reset value inverted, and the
+encoder clock enable stuck at 1) change clock enables and a flag that no port shows while
+the engine is idle. They were not analysed further, since the bar is met.
 
 To see that the older checks bite, the bench was run on copies of the RTL at 0654fc0 with
 one fault each. Every one failed in the runs
