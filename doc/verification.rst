@@ -455,10 +455,9 @@ control unit's weight-write capture moved to the cycles without a request gives 
 encoder the same value, because the host interface changes the write flag only together
 with the request. The input stage's wake term without ``~beat_offered`` differs only when
 ``tready`` was high two cycles earlier, and ``tready`` is low then in every cycle where the
-controller reads wake in idle. The control survivors (the drain gate's enable with its
+controller reads wake in idle. The control survivors are the drain gate's enable with its
 reset term stuck at 1, the encoder's busy flag with its reset value inverted, and the
-encoder clock enable stuck at 1) change clock enables and a flag that no port shows while
-the engine is idle. They were not analysed further, since the bar is met.
+encoder's clock enable stuck at 1. They were not analysed, since the bar is met.
 
 To see that the older checks bite, the bench was run on copies of the RTL at 0654fc0 with
 one fault each. Every one failed in the runs
