@@ -67,7 +67,7 @@ timing-%:
 	$(call FLOW_TIMING,$*)
 
 # Clock tree, routing and fill, each from the database of the stage before
-.PHONY: cts-% grt-% route-% finish-% eco-%
+.PHONY: cts-% grt-% route-% finish-% eco-% eco-final-%
 cts-%: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
 	$(call FLOW_MAKE,$*) cts
 
@@ -86,6 +86,10 @@ eco-%: finish-%
 	mkdir -p $(call flow_eco_results,$*)
 	FLOW_ECO_RESULTS=$(call flow_eco_results,$*) \
 	$(call FLOW_MAKE,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-final-$*
+
+# Final report, DEF and GDS of the ECO variant alone, from its saved fill database
+eco-final-%:
 	$(call FLOW_MAKE,$*) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(call flow_eco_results,$*)/6_1_fill.sdc $(call flow_eco_results,$*)/6_final.sdc
 

@@ -55,9 +55,11 @@ export PDN_TCL = $(FLOW_DIR)/common/pdn_top.tcl
 
 # Final views
 # The partitions' own layouts, from their last step, go into the top's GDS.
+# The M9 straps become supply pins before the final DEF, GDS and views are
+# written, so that the abstract shows where the bumps land.
 export ADDITIONAL_GDS = $(FLOW_WORK)/results/$(PLATFORM)/vfe_bank/eco/6_final.gds \
                         $(FLOW_WORK)/results/$(PLATFORM)/vfe_encoder/eco/6_final.gds
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/porgy_vfe/final_layers.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/porgy_vfe/before_final_report.tcl
 
 include $(FLOW_DIR)/common/settings.mk
 
