@@ -133,7 +133,8 @@ rebuilds no layout and stops if a database or a sign-off report is missing.
      - Final layout. The top's contains the partitions' own GDS, which is
        checked cell by cell against the partitions' files.
    * - ``LEVEL.lef``
-     - Abstract of the level.
+     - Abstract of the level. The top's supply pins are its M9 straps and the
+       strap ends at the west and east edges.
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing views at SS, TT and FF, each written in a session with only that
        corner's libraries. The top's view is timed with the partitions' views
@@ -167,3 +168,14 @@ slack at SS and hold slack at FF of both modes must equal the sign-off figures
 within 1 ps. The table of slacks goes to ``build/handoff_work/check/slacks.txt``.
 With the bank's func SDC at SS changed by hand (an input delay of 520 ps
 instead of 500 ps) the check failed, 14.5 ps off sign-off.
+
+The same target checks the top's supply pins. Every ``VDD`` and ``VSS`` shape
+in the top's LEF must lie inside a special wire of its own net on the same
+layer in the top's final DEF, and every strap on the net's highest layer (M9,
+where the bumps land) must be a pin shape. The abstract written before the M9
+pins were added failed it, with all 54 M9 straps of each rail missing, and so
+did a copy of the new LEF with one ``VDD`` shape moved 2 um east, off its
+strap, and a copy with one ``VDD`` M9 shape given to ``VSS``. It can be run on
+its own::
+
+    python3 scripts/check_handoff.py supply --lef build/handoff/porgy_vfe/porgy_vfe.lef

@@ -128,6 +128,11 @@ handoff-%: $(HANDOFF_SEQ_LIBS)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  grep -q '^create_clock' $(HANDOFF)/$*/$*_$(mode)_$(corner).sdc &&)) true
 
-# Timing of the hand-off in plain OpenSTA against sign-off's figures
+# Supply pins of the top's LEF against its straps, and timing of the hand-off
+# in plain OpenSTA against sign-off's figures
 check-handoff:
-	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_handoff.py timing --handoff $(HANDOFF)
+	status=0; \
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_handoff.py supply \
+	  --lef $(HANDOFF)/porgy_vfe/porgy_vfe.lef --def $(call handoff_final,porgy_vfe,def) || status=1; \
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_handoff.py timing --handoff $(HANDOFF) || status=1; \
+	exit $$status

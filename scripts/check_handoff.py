@@ -1,4 +1,4 @@
-"""Hand-off checks: the top's GDS against its partitions', and the hand-off timed alone against sign-off."""
+"""Hand-off checks: the top's GDS against its partitions', its supply pins against its straps, and the hand-off timed alone against sign-off."""
 
 import argparse
 import concurrent.futures
@@ -10,7 +10,7 @@ import sys
 import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from checklib import BUILD, LEVELS, PARTITIONS, PLATFORM, ROOT, TOP, CannotRun, finish, need, run  # noqa: E402
+from checklib import BUILD, LEVELS, PARTITIONS, PLATFORM, ROOT, TOP, CannotRun, finish, level_file, need, run  # noqa: E402
 
 FLAVOURS = ("RVT", "LVT", "SLVT")
 VIEWS = {"SS": "slow", "TT": "typical", "FF": "fast"}
@@ -45,6 +45,152 @@ def check_gds(top_path, partition_paths):
             return False, f"{own.name} in {os.path.basename(top_path)} differs from its own GDS"
         found.append(f"{own.name} x{placed}")
     return True, f"{os.path.basename(top_path)} holds {', '.join(found)} as in their own GDS"
+
+
+# Supply pins
+
+def lef_supply_shapes(path, macro):
+    """{pin: [(layer, x0, y0, x1, y1)]} of the macro's power and ground pins, in nm."""
+    need(path)
+    shapes, found = {}, False
+    current, pin, use, layer, rects = None, None, None, None, []
+    with open(path) as text:
+        for line in text:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                current = words[1]
+                found = found or current == macro
+            elif current != macro:
+                continue
+            elif words[0] == "PIN":
+                pin, use, layer, rects = words[1], None, None, []
+            elif pin is None:
+                continue
+            elif words[0] == "USE":
+                use = words[1]
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                rects.append((layer, *(round(float(value) * 1000) for value in words[-4:])))
+            elif words[0] == "POLYGON":
+                raise CannotRun(f"{os.path.basename(path)}: pin {pin} has a polygon, which this check cannot read")
+            elif words[0] == "END" and words[1:] == [pin]:
+                if use in ("POWER", "GROUND"):
+                    shapes[pin] = rects
+                pin = None
+    if not found:
+        raise CannotRun(f"{os.path.basename(path)} has no macro {macro}")
+    return shapes
+
+
+def def_supply_wires(path):
+    """Pin-to-net map of the supply pins, and {net: {layer: [(x0, y0, x1, y1)]}} of the special wires, in nm."""
+    need(path)
+    pins, wires = {}, {}
+    section, net = None, None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"] and words[3] != "1000":
+                raise CannotRun(f"{os.path.basename(path)} has {words[3]} units a micron, not 1000")
+            if words[0] in ("PINS", "SPECIALNETS"):
+                section = words[0]
+                continue
+            if words[0] == "END" and words[1:2] == [section]:
+                section = None
+                continue
+            if section == "PINS":
+                named = re.match(r"\s*- (\S+) \+ NET (\S+) .*\+ USE (POWER|GROUND)", line)
+                if named:
+                    pins[named.group(1)] = named.group(2)
+            elif section == "SPECIALNETS":
+                named = re.match(r"\s*- (\S+)", line)
+                if named:
+                    net = named.group(1)
+                    wires.setdefault(net, {})
+                words = line.replace(";", " ").split()
+                if "RECT" in words:
+                    at = words.index("RECT")
+                    x0, y0, x1, y1 = (int(words[at + index]) for index in (3, 4, 7, 8))
+                    wires[net].setdefault(words[at + 1], []).append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+                    continue
+                if "POLYGON" in words:
+                    raise CannotRun(f"{os.path.basename(path)}: a polygon of {net}, which this check cannot read")
+                starts = [index for index, word in enumerate(words) if word in ("ROUTED", "NEW", "FIXED", "COVER")]
+                if not starts or int(words[starts[0] + 2]) == 0:
+                    continue
+                layer, half = words[starts[0] + 1], int(words[starts[0] + 2]) // 2
+                points, x, y = [], None, None
+                for point in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", line):
+                    x = int(point[0]) if point[0] != "*" else x
+                    y = int(point[1]) if point[1] != "*" else y
+                    points.append((x, y))
+                # Special wires end flush with their points.
+                for (xa, ya), (xb, yb) in zip(points, points[1:]):
+                    if xa == xb:
+                        box = (xa - half, min(ya, yb), xa + half, max(ya, yb))
+                    elif ya == yb:
+                        box = (min(xa, xb), ya - half, max(xa, xb), ya + half)
+                    else:
+                        raise CannotRun(f"{os.path.basename(path)}: a diagonal wire of {net}")
+                    wires[net].setdefault(layer, []).append(box)
+    if not pins:
+        raise CannotRun(f"{os.path.basename(path)} has no supply pin")
+    return pins, wires
+
+
+def grid_cells(box, size=20000):
+    x0, y0, x1, y1 = box
+    return [(x, y) for x in range(x0 // size, x1 // size + 1) for y in range(y0 // size, y1 // size + 1)]
+
+
+def layer_index(layer):
+    digits = re.search(r"\d+", layer)
+    return int(digits.group()) if digits else -1
+
+
+def check_supply(lef_path, def_path):
+    lef_shapes = lef_supply_shapes(lef_path, TOP)
+    pins, wires = def_supply_wires(def_path)
+    if sorted(lef_shapes) != sorted(pins):
+        raise CannotRun(f"the LEF has supply pins {', '.join(sorted(lef_shapes)) or 'none'}, the DEF {', '.join(sorted(pins))}")
+    bad, counts, bump_layers = [], {}, {}
+    for pin, shapes in sorted(lef_shapes.items()):
+        net = pins[pin]
+        own = wires.get(net)
+        if not own:
+            raise CannotRun(f"{os.path.basename(def_path)} has no special wire of {net}")
+        if not shapes:
+            bad.append(f"{pin} has no shape")
+        grid = {}
+        for layer, boxes in own.items():
+            for box in boxes:
+                for cell in grid_cells(box):
+                    grid.setdefault((layer, cell), []).append(box)
+        for layer, x0, y0, x1, y1 in shapes:
+            under = grid.get((layer, grid_cells((x0, y0, x0, y0))[0]), [])
+            if not any(a <= x0 and b <= y0 and x1 <= c and y1 <= d for a, b, c, d in under):
+                bad.append(f"{pin} {layer} ({x0 / 1000:g} {y0 / 1000:g}) ({x1 / 1000:g} {y1 / 1000:g})")
+        counts[pin] = len(shapes)
+
+        # The straps on the net's highest layer, where the bumps land, must
+        # all be pins of the abstract.
+        top_layer = max(own, key=layer_index)
+        pinned = {shape[1:] for shape in shapes if shape[0] == top_layer}
+        straps = own[top_layer]
+        bare = [box for box in straps if box not in pinned]
+        if bare:
+            bad.append(f"{pin}: {len(bare)} of its {len(straps)} {top_layer} straps are not pins")
+        bump_layers[pin] = f"{len(straps)} {top_layer}"
+    if bad:
+        shown = "; ".join(bad[:3]) + (f" and {len(bad) - 3} more" if len(bad) > 3 else "")
+        return False, f"{len(bad)} supply pin faults in {os.path.basename(lef_path)}: {shown}"
+    summary = ", ".join(f"{pin} {counts[pin]} shapes ({bump_layers[pin]} straps as pins)" for pin in sorted(counts))
+    return True, f"every supply pin shape of {os.path.basename(lef_path)} lies on its own net's strap in {os.path.basename(def_path)}: {summary}"
 
 
 # Timing
@@ -155,6 +301,9 @@ def main():
     gds = commands.add_parser("gds", help="the top's GDS holds each partition's GDS")
     gds.add_argument("top")
     gds.add_argument("partitions", nargs="+")
+    supply = commands.add_parser("supply", help="every supply pin shape of the top's LEF lies on a strap of its own net in the final DEF")
+    supply.add_argument("--lef", default=os.path.join(BUILD, "handoff", TOP, f"{TOP}.lef"))
+    supply.add_argument("--def", dest="def_file", default=level_file(TOP, "6_final.def"))
     timing = commands.add_parser("timing", help="setup at SS and hold at FF of every level and mode against sign-off")
     timing.add_argument("--handoff", default=os.path.join(BUILD, "handoff"))
     timing.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
@@ -162,6 +311,8 @@ def main():
     options = parser.parse_args()
     if options.command == "gds":
         run("handoff-gds", lambda: check_gds(os.path.abspath(options.top), [os.path.abspath(path) for path in options.partitions]))
+    elif options.command == "supply":
+        run("handoff-supply", lambda: check_supply(os.path.abspath(options.lef), os.path.abspath(options.def_file)))
     else:
         run("handoff", lambda: check_timing(options))
 
