@@ -11,7 +11,9 @@ is what a chip team needs to place the block, feed it and hook it up.
 Every figure here comes from run ``top-8``, the final build of all three
 levels, which the release run ``clean-3`` (release 1.0) rebuilt unchanged, and the text names the report it was read from. The pin and budget
 tables at the end are generated from the same run by ``make pins`` and
-``make budgets`` (``scripts/docs.mk``).
+``make budgets`` (``scripts/docs.mk``), but for the top's pin table, which
+comes from run ``top-9``, the top's final stage rebuilt with the M9 supply
+pins.
 
 Outline
 -------
@@ -80,10 +82,11 @@ y = 13.565 + 50j um (i = 0 to 8, j = 0 to 5) and ``VSS`` 25 um further in x
 and in y, 54 bumps a rail. A bump is a 16 um pad, and four straps of its rail
 lie wholly under it. No strap of the other rail passes under a pad.
 
-The supply pins in the DEF are only the ends of the straps at the west and
-east edges (M1, M2, M6 and M8, see the supply rows of the pin tables). There
-is no pin shape on M9, where the bumps land. The block must be fed through its
-bumps, as the drop analysis feeds it.
+Every M9 strap is a pin shape of its rail in the top DEF and the top's LEF,
+54 for ``VDD`` and 54 for ``VSS``, each the whole strap of 1.8 x 295.8 um.
+The bumps land on these pins, and the block must be fed through them. The
+ends of the straps at the west and east edges on M1, M2, M6 and M8 are pins
+too, as before (see the supply rows of the pin tables, run ``top-9``).
 
 Drop analysis
 ~~~~~~~~~~~~~
@@ -113,6 +116,13 @@ top's worst points lie at the eastern banks (``u_bank2`` for ``VDD``,
 ``u_bank3`` for ``VSS``). The sum adds the top's worst drop to the worse
 partition's, here the bank's, and is a bound on the drop at any cell
 (``make check-ir``).
+
+The drop figures assume this bump feed, also now that M9 carries pins. The
+sign-off command's IR check feeds a net "over its block pins on their highest
+layer (with pads, only those on a pad), or at its sources" (sign-off help,
+layout, section ir), and with sources listed it takes the sources. In run
+``top-9`` it fed both rails at the 1,944 points of their sources, and every
+node's voltage came out the same with the M9 pins as without them.
 
 Clocks
 ------

@@ -33,6 +33,7 @@ top-7       porgy_vfe    GDS, sign-off     +59.5      0             +6.9       8
 clean-2     all levels   make signoff      +59.5      0             +6.9       8         0     93,668
 top-8       porgy_vfe    GDS, sign-off     +25.3      0             +12.1      21        0     93,246
 clean-3     all levels   make signoff      +25.3      0             +12.1      21        0     93,246
+top-9       porgy_vfe    final stage       n/a        n/a           n/a        n/a       n/a   n/a
 ==========  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -40,7 +41,9 @@ placement or detailed routing. The top runs up to top-3 rest on abstracts of
 the placed partitions and top-4 on their routed views, so the top's figures
 are estimates, and so are all figures that rest on the SRAMs' single Liberty
 view. top-4 was judged by sign-off for slack and electrical rules only, and
-top-5, with the new power grid, by the whole sign-off.
+top-5, with the new power grid, by the whole sign-off. top-9 ran the top's
+final stage alone, with its netlist and parasitics unchanged, and was judged
+by sign-off's IR and layout-versus-netlist checks only.
 Records: ``encoder-2.rst``, ``top-2.rst``, ``top-3.rst``, ``bank-2.rst``
 (the bank's clock tree), ``encoder-3.rst`` (the weight macros' seam),
 ``bank-3.rst`` and ``encoder-5.rst`` (the signed-off partitions),
@@ -50,6 +53,7 @@ the own checks). The clean-1 row gives the top's figures before the point store 
 (``top-6.rst`` records top-6 and top-7, ``clean-2.rst`` the clean
 checkout's run of them, and ``top-8.rst`` the input stage's fix after the
 RTL freeze, and ``clean-3.rst`` the release run of every level with the
-hand-off and the release bars). top-7's overflow of 8 is the total of
+hand-off and the release bars, and ``top-9.rst`` the top's M9 straps made
+supply pins). top-7's overflow of 8 is the total of
 the global router's final congestion report, which counts against the
 capacity left after the layer adjustments; the same report read 75 for top-5.
