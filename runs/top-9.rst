@@ -61,9 +61,13 @@ that shape moved into ``VSS``'s M9 port::
 
     CHECK handoff-supply FAIL 2 supply pin faults in moved.lef: VDD M9 (425.211 4.37) (427.011 300.17); VDD: 1 of its 54 M9 straps are not pins
 
-Unchecked: no whole sign-off run, no DRC, and no ``make signoff`` from a clean
-checkout. There, the base variant's final stage also adds the pins before the
-ECO, and the ECO variant's stage takes them off and adds them again. That
-path was only tried on a saved database, twice over in one session. ``make
-handoff`` and the timing half of ``make check-handoff`` were not run, because
-the build had no sign-off reports.
+From a clean checkout, the base variant's final stage also adds the pins,
+so the ECO runs on a database that has them, and the ECO variant's stage
+takes them off and adds them again. That path was run in a scratch folder
+from the saved base fill database: base final stage, the ECO (1219 nets
+changed by the repair, as before), then the ECO variant's final stage. Its
+final DEF, netlist and SPEF equal those above byte for byte.
+
+Unchecked: no whole sign-off run, no DRC, and no ``make signoff`` from a
+clean checkout. ``make handoff`` and the timing half of ``make
+check-handoff`` were not run, because the build had no sign-off reports.
