@@ -34,6 +34,7 @@ clean-2     all levels   make signoff      +59.5      0             +6.9       8
 top-8       porgy_vfe    GDS, sign-off     +25.3      0             +12.1      21        0     93,246
 clean-3     all levels   make signoff      +25.3      0             +12.1      21        0     93,246
 top-9       porgy_vfe    final stage       n/a        n/a           n/a        n/a       n/a   n/a
+clean-4     all levels   make signoff      +25.3      0             +12.1      21        0     93,246
 ==========  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -53,7 +54,8 @@ the own checks). The clean-1 row gives the top's figures before the point store 
 (``top-6.rst`` records top-6 and top-7, ``clean-2.rst`` the clean
 checkout's run of them, and ``top-8.rst`` the input stage's fix after the
 RTL freeze, and ``clean-3.rst`` the release run of every level with the
-hand-off and the release bars, and ``top-9.rst`` the top's M9 straps made
-supply pins). top-7's overflow of 8 is the total of
+hand-off and the release bars, ``top-9.rst`` the top's M9 straps made
+supply pins, and ``clean-4.rst`` the release run of 1.1, signed off at every
+level). top-7's overflow of 8 is the total of
 the global router's final congestion report, which counts against the
 capacity left after the layer adjustments; the same report read 75 for top-5.
