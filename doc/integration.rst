@@ -9,7 +9,9 @@ takes its supply from bumps straight above it, on its own M9 straps. This page
 is what a chip team needs to place the block, feed it and hook it up.
 
 Every figure here comes from run ``top-8``, the final build of all three
-levels, which the release run ``clean-3`` (release 1.0) rebuilt unchanged, and the text names the report it was read from. The pin and budget
+levels, which the release runs ``clean-3`` (release 1.0) and ``clean-4``
+(release 1.1, with the M9 supply pins of run ``top-9``) rebuilt unchanged,
+and the text names the report it was read from. The pin and budget
 tables at the end are generated from the same run by ``make pins`` and
 ``make budgets`` (``scripts/docs.mk``), but for the top's pin table, which
 comes from run ``top-9``, the top's final stage rebuilt with the M9 supply

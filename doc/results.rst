@@ -9,9 +9,10 @@ Liberty view, so every figure that rests on them is an estimate. The figures
 below are those that chip integration needs beyond the sign-off verdicts of
 each level. Every one of them comes from run ``top-8``, the final ECO layouts
 of all three levels with the top built again after the input stage's fix, and
-each table names the check or report that gave it. The release run
-``clean-3`` (release 1.0) rebuilt the same layouts, and its checks printed the
-same figures (``runs/clean-3.rst``).
+each table names the check or report that gave it. The release runs
+``clean-3`` (release 1.0) and ``clean-4`` (release 1.1, which adds only the
+top's M9 supply pins) rebuilt the same layouts, and their checks printed the
+same figures (``runs/clean-3.rst``, ``runs/clean-4.rst``).
 
 Timing across the levels
 ------------------------
