@@ -496,6 +496,11 @@ writes, with OKAY. Every register is reset by the core reset, not by
      - RO
      - 0
      - voxels of the last completed tile
+   * - 0x018
+     - CLAMPED_POINTS
+     - RO
+     - 0
+     - clamped points of the last completed tile
    * - 0x020
      - ORIGIN_X
      - RW, staging
@@ -618,6 +623,28 @@ writes, with OKAY. Every register is reset by the core reset, not by
 TILE_COUNT [31:0] counts every entry into pass 1, aborted tiles included, and
 wraps at 2^32. LAST_VOXELS [10:0] is the number of voxels sent by the last
 completed tile (at most 1,024).
+
+CLAMPED_POINTS [11:0] is the number of points of the last completed tile
+whose voxel index was clamped on at least one axis, 0 to 2,048. The quantizer
+clamps an index below 0 to 0 and one above 255 to 255, so these points were
+merged into an edge voxel. A value other than 0 tells firmware that the
+tile's origin or voxel size left part of the sweep outside the grid. The
+clamping itself is unchanged by the count.
+
+CLAMPED_POINTS is loaded in the same core cycle as LAST_VOXELS, when the
+tile's last beat has been taken and STATUS.DONE is set. It changes at no
+other time:
+
+* An aborted tile loads neither register, so both keep the values of the
+  last completed tile.
+* Points dropped for FLUSH, or after an abort up to TLAST, are not counted,
+  and a flush leaves the register unchanged.
+* A core reset clears it to 0. A reset of ``hresetn`` alone leaves it
+  unchanged.
+* A read acknowledged by the core (Register bus, rule 2) at the edge that
+  loads the register returns the value from before the load, and a read
+  acknowledged at a later edge returns the new value. LAST_VOXELS behaves in
+  the same way.
 
 Staging and commit
 ~~~~~~~~~~~~~~~~~~
