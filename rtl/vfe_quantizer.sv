@@ -1,12 +1,14 @@
 // Quantizer: per axis, subtract the tile origin, multiply by the reciprocal
 // voxel size, shift by 16 and clamp to 0..255. The 17x16 multiply is split
 // into two 17x8 products in stage 2, which stage 3 adds and clamps, so no
-// stage carries more than one adder.
+// stage carries more than one adder. Stage 3 also counts the points of the
+// tile that were clamped on any axis, for CLAMPED_POINTS.
 module vfe_quantizer
   import vfe_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   tile_init,
 
   // tile configuration
   input  logic [COORD_W-1:0]     cfg_origin_x,
@@ -31,7 +33,8 @@ module vfe_quantizer
   output logic [COORD_W-1:0]     key_y,
   output logic [COORD_W-1:0]     key_z,
   output logic [INTENSITY_W-1:0] key_intensity,
-  output logic [INDEX_W-1:0]     key_index
+  output logic [INDEX_W-1:0]     key_index,
+  output logic [INDEX_W:0]       clamped_count
 );
 
   // point fields carried alongside
@@ -57,6 +60,7 @@ module vfe_quantizer
 
   logic [2:0][24:0]        sum;
   logic [2:0][7:0]         index;
+  logic [2:0]              clamped;
 
   // local copy of the configuration, stable for the whole tile
   always_ff @(posedge clk) begin
@@ -106,6 +110,7 @@ module vfe_quantizer
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       sum[a] = s2_high[a] + {{8{s2_low[a][24]}}, s2_low[a][24:8]};
+      clamped[a] = sum[a][24] | (|sum[a][23:16]);
       if (sum[a][24]) begin
         index[a] = 8'd0;
       end else if (|sum[a][23:16]) begin
@@ -131,6 +136,15 @@ module vfe_quantizer
     key_z <= s2_point.z;
     key_intensity <= s2_point.intensity;
     key_index <= s2_point.index;
+  end
+
+  // clamped points of the tile
+  always_ff @(posedge clk) begin
+    if (rst || tile_init) begin
+      clamped_count <= '0;
+    end else if (s2_valid && (|clamped)) begin
+      clamped_count <= clamped_count + 1'b1;
+    end
   end
 
 endmodule
