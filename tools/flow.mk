@@ -10,16 +10,25 @@ OPENROAD_EXE := /usr/local/bin/laypnr
 
 # Synthesis
 # The top is built with its partitions as black boxes, timed by their views
-# once the layout has written them.
+# once the layout has written them. The arguments are the level, the output
+# folder, the folder that the sources are named from and the sources.
+define synthesize
+	rm -rf $(2)
+	mkdir -p $(2)
+	cd $(3) && SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(ROOT)/constraints/$(1).sdc \
+	SYNTH_FILES="$(4)" SYNTH_BLACKBOXES="$(call blackboxes,$(1))" \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(call macro_libs,$(1))" \
+	SYNTH_LEFS="$(CELL_LEFS) $(call macro_lefs,$(1))" SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn --run-record $(2)/run.json $(ROOT)/tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	grep -h "FLOW-04[012]" $(2)/synth.log | tail -3
+endef
+
 $(BUILD)/synth/%/synth.v: $$(call design_files,$$*) $(ROOT)/constraints/%.sdc $(ROOT)/tools/synth.tcl $(SLOW_LIBS) $$(call macro_libs,$$*)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_SDC=constraints/$*.sdc \
-	SYNTH_FILES="$(call design_files,$*)" SYNTH_BLACKBOXES="$(call blackboxes,$*)" \
-	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(call macro_libs,$*)" \
-	SYNTH_LEFS="$(CELL_LEFS) $(call macro_lefs,$*)" SYNTH_THREADS=$(SYNTH_THREADS) \
-	gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -h "FLOW-04[012]" $(@D)/synth.log | tail -3
+	$(call synthesize,$*,$(@D),$(ROOT),$(call design_files,$*))
+
+# The released top, from the sources of the release, named as in the release
+$(ECO_BASE_DIR)/synth/porgy_vfe/synth.v: $(ECO_BASE_DIR)/source $(ROOT)/constraints/porgy_vfe.sdc $(ROOT)/tools/synth.tcl $(SLOW_LIBS) $$(call macro_libs,porgy_vfe)
+	$(call synthesize,porgy_vfe,$(@D),$(ECO_BASE_DIR),$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BASE_DIR)/design.json"))["files"]))'))
 
 # Simulation
 # Each run of the bench in four states, which also shows any control output
@@ -59,4 +68,29 @@ $(BUILD)/equivalence/vfe_bank/pass: $(BUILD)/synth/vfe_bank/synth.v $$(EQ_NETLIS
 	sed -e 's|@LIBS@|$(EQ_LIB_LIST)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/vfe_bank.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
 	tail -3 $(EQ_DIR)/eqcheck.log
+	touch $@
+
+# Equivalence of the patched top with the new RTL
+# The top has two clocks, so the control rule is off, and its partitions and
+# SRAMs are compared at their pins.
+EQ_TOP_DIR = $(realpath $(BUILD))/equivalence/porgy_vfe
+EQ_TOP_NETLIST = $(call flow_patch_results,porgy_vfe)/6_final.v
+EQ_TOP_LIBS = $(SLOW_LIBS) $(call macro_libs,porgy_vfe)
+EQ_TOP_LIB_LIST = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_TOP_LIBS),in/$(notdir $(lib)))))]
+
+.PHONY: equivalence-porgy_vfe
+equivalence-porgy_vfe: $(BUILD)/equivalence/porgy_vfe/pass
+
+$(BUILD)/equivalence/porgy_vfe/pass: $(BUILD)/synth/porgy_vfe/synth.v $(EQ_TOP_NETLIST) $(ROOT)/tools/eqcheck/porgy_vfe.yaml
+	rm -rf $(EQ_TOP_DIR)
+	mkdir -p $(EQ_TOP_DIR)/in
+	cp -r $(BUILD)/synth/porgy_vfe/stages $(EQ_TOP_DIR)/in/stages
+	cp $(EQ_TOP_LIBS) $(EQ_TOP_DIR)/in/
+	python3 tools/eqcheck/without_ports.py scan_out < $(EQ_TOP_NETLIST) > $(EQ_TOP_DIR)/in/netlist.v
+	gatesyn ref --top porgy_vfe $(addprefix --lib ,$(EQ_TOP_LIBS)) --remove-port scan_out \
+		--findings $(EQ_TOP_DIR)/in/findings.txt -o $(EQ_TOP_DIR)/in/ref.v $(call design_files,porgy_vfe) \
+		> $(EQ_TOP_DIR)/ref.log 2>&1 || (tail -20 $(EQ_TOP_DIR)/ref.log; exit 1)
+	sed -e 's|@LIBS@|$(EQ_TOP_LIB_LIST)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/porgy_vfe.yaml > $(EQ_TOP_DIR)/job.yaml
+	cd $(EQ_TOP_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
+	tail -3 $(EQ_TOP_DIR)/eqcheck.log
 	touch $@
