@@ -10,6 +10,10 @@ ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
+# Release whose routed top the functional ECO patches
+ECO_BASE ?= v1.1
+ECO_BASE_DIR := $(BUILD)/base
+
 .DEFAULT_GOAL := ci
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -50,6 +54,16 @@ macro_libs = $(foreach macro,$(call design_macros,$(1)),\
 macro_lefs = $(foreach macro,$(call design_macros,$(1)),\
 	$(if $(filter $(macro),$(PARTITIONS)),$(wildcard $(BUILD)/flow/abstract/$(macro).lef),$(PLATFORM_DIR)/lef/$(macro).lef))
 blackboxes = $(filter $(PARTITIONS),$(call design_macros,$(1)))
+
+# Sources of the release, taken from git whenever ECO_BASE names another commit
+.PHONY: FORCE
+$(ECO_BASE_DIR)/source: FORCE
+	mkdir -p $(@D)
+	commit=$$(git rev-parse --verify --quiet '$(ECO_BASE)^{commit}') || { echo "ECO_BASE $(ECO_BASE) names no commit"; exit 1; }; \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$commit" ]; then \
+	  rm -rf $(@D)/rtl $(@D)/design.json; \
+	  git archive $$commit rtl design.json | tar -x -C $(@D) && echo $$commit > $@; \
+	fi
 
 # Floorplan, placement and views
 include flow/flow.mk
@@ -114,16 +128,18 @@ ci:
 
 # Sign-off of every level from a clean build, partitions first
 # Each level goes through its ECO step; the partitions' views come from
-# their final databases before the top is synthesized against them. The
+# their final databases before the top is synthesized against them. The top
+# is laid out from the release's RTL and then patched to the current RTL. The
 # project's own checks follow the sign-off runs, whose reports some of them read,
 # and the hand-off views come last, from the final layouts and sign-off's
 # extraction.
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_work
+	rm -rf $(BUILD)/synth $(BUILD)/base $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_work
 	$(MAKE) $(foreach level,$(PARTITIONS),$(BUILD)/synth/$(level)/synth.v)
 	$(MAKE) abstracts
 	$(MAKE) $(BUILD)/synth/porgy_vfe/synth.v
 	$(MAKE) eco-porgy_vfe
+	$(MAKE) patch-porgy_vfe
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || status=1; done; \
 	$(MAKE) checks || status=1; \

@@ -8,12 +8,16 @@ FLOW_THREADS   ?= 8
 FLOW_PLATFORM  ?= asap7
 FLOW_NETLISTS  ?= $(FLOW_ROOT)/build/synth
 FLOW_SDCS      ?= $(FLOW_ROOT)/constraints
+# The top is laid out from the release's netlist and patched afterwards.
+FLOW_BASE_LEVELS   ?= porgy_vfe
+FLOW_BASE_NETLISTS ?= $(FLOW_ROOT)/build/base/synth
 OPENROAD_EXE   ?= $(shell command -v openroad)
 VIEWER_EXE     ?= $(shell command -v openroad)
 
 # The platform sets its own list, so this one must come from the command line.
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+flow_netlist = $(if $(filter $(FLOW_BASE_LEVELS),$(1)),$(FLOW_BASE_NETLISTS),$(FLOW_NETLISTS))/$(1)/synth.v
 flow_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/base
 flow_eco_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/eco
 flow_logs    = $(FLOW_WORK)/logs/$(FLOW_PLATFORM)/$(1)/base
@@ -24,7 +28,7 @@ flow_reports = $(FLOW_WORK)/reports/$(FLOW_PLATFORM)/$(1)/base
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
 	FLOW_DIR=$(FLOW_ROOT)/flow \
-	FLOW_NETLIST=$(FLOW_NETLISTS)/$(1)/synth.v \
+	FLOW_NETLIST=$(call flow_netlist,$(1)) \
 	FLOW_SDC=$(FLOW_SDCS)/$(1).sdc \
 	FLOW_WORK=$(FLOW_WORK) \
 	WORK_HOME=$(FLOW_WORK) \
@@ -44,7 +48,7 @@ abstracts: $(addprefix abstract-,$(FLOW_PARTITIONS))
 
 # Netlist hand-over
 .PRECIOUS: $(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v
-$(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v: $(FLOW_NETLISTS)/%/synth.v $(FLOW_SDCS)/%.sdc
+$(FLOW_WORK)/results/$(FLOW_PLATFORM)/%/base/1_2_yosys.v: $$(call flow_netlist,$$*) $(FLOW_SDCS)/%.sdc
 	mkdir -p $(dir $@)
 	cp $< $@
 	cp $(FLOW_SDCS)/$*.sdc $(dir $@)1_2_yosys.sdc
@@ -89,6 +93,28 @@ eco-%: finish-%
 	$(call FLOW_MAKE,$*) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(call flow_eco_results,$*)/6_1_fill.sdc $(call flow_eco_results,$*)/6_final.sdc
 
+# Functional ECO on the final database of the ECO stage, written as the fill
+# stage of its own variant. The registers named here are those whose logic the
+# RTL change reaches; registers new to the RTL are found on their own.
+PATCH_REGISTERS_porgy_vfe = u_host.u_bridge.* u_host.u_regs.hold_rdata* u_host.u_regs.hold_error*
+flow_patch_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/patch
+flow_patch_objects = $(FLOW_WORK)/objects/$(FLOW_PLATFORM)/$(1)/patch
+FLOW_PATCH_LEFS = $(wildcard $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/fakeram*.lef $(FLOW_WORK)/abstract/*.lef)
+
+.PHONY: patch-%
+patch-%: $(FLOW_NETLISTS)/%/synth.v
+	test -s $(call flow_eco_results,$*)/6_final.odb
+	mkdir -p $(call flow_patch_results,$*) $(call flow_patch_objects,$*)
+	python3 $(FLOW_ROOT)/flow/scripts/eco_patch.py --new $< --base $(call flow_eco_results,$*)/6_final.v \
+	  --registers $(PATCH_REGISTERS_$*) --lef $(FLOW_PATCH_LEFS) --lib $(SLOW_LIBS) \
+	  --tcl $(call flow_patch_objects,$*)/edits.tcl --summary $(call flow_patch_objects,$*)/edits.json
+	FLOW_PATCH_EDITS=$(call flow_patch_objects,$*)/edits.tcl FLOW_PATCH_RESULTS=$(call flow_patch_results,$*) \
+	$(call FLOW_MAKE,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/patch.tcl RUN_LOG_NAME_STEM=7_patch
+	$(call FLOW_MAKE,$*) FLOW_VARIANT=patch do-6_report do-gds
+	cp $(call flow_patch_results,$*)/6_1_fill.sdc $(call flow_patch_results,$*)/6_final.sdc
+	$(MAKE) --no-print-directory -C $(FLOW_ROOT) equivalence-$*
+
 # DEF copies of the floorplan and the placement, for the pictures and the check
 defs-%:
 	for stage in 2_floorplan 3_place; do \
@@ -110,6 +136,14 @@ picture-routed-porgy_vfe:
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
 	FLOW_DEF=$(call flow_eco_results,porgy_vfe)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/porgy_vfe_routed.png \
 	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" FLOW_HIDDEN_LAYERS="M1 M2 V1 M8 V8 M9" FLOW_IMAGE_WIDTH=480 \
+	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
+
+# The patched region of the top, cropped to the ECO's cells
+picture-patch-porgy_vfe:
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
+	FLOW_DEF=$(call flow_patch_results,porgy_vfe)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/porgy_vfe_patch.png \
+	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" FLOW_HIDDEN_LAYERS="M1 M2 V1 M8 V8 M9" FLOW_IMAGE_WIDTH=640 \
+	FLOW_IMAGE_FOCUS="eco_*" \
 	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
 
 picture-routed-%:
