@@ -291,8 +291,9 @@ if { $setup < 0 || $hold < 0 } {
   utl::info FLW 979 "Repaired patch: setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]]."
 }
 set resized 0
+set added {}
 foreach inst [$block getInsts] {
-  if { [lsearch -exact $added [$inst getName]] < 0 && ![dict exists $released [$inst getName]] } {
+  if { ![dict exists $released [$inst getName]] } {
     lappend added [$inst getName]
   }
 }
@@ -331,6 +332,10 @@ utl::info FLW 977 "After the patch: setup [format %.1f [sta::worst_slack -max]],
 
 set channel [open $::env(FLOW_PATCH_RESULTS)/patch.json w]
 puts $channel "{\"cells_added\": [llength $added], \"registers_added\": [llength $registers], \"cells_removed\": [llength $removed], \"pins_rewired\": [llength $rewired], \"cells_resized\": $resized, \"cells_moved\": $moved, \"nets_rerouted\": $rerouted}"
+close $channel
+
+set channel [open $::env(FLOW_PATCH_RESULTS)/removed.txt w]
+puts $channel [join [lsort $removed] \n]
 close $channel
 
 orfs_write_db $::env(FLOW_PATCH_RESULTS)/6_1_fill.odb

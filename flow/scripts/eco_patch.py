@@ -72,7 +72,7 @@ def read_lefs(paths):
     return outputs, blocks
 
 
-WIDTH = 2048
+WIDTH = 65536
 MASK = (1 << WIDTH) - 1
 
 
