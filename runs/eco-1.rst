@@ -73,3 +73,22 @@ SS, and the repair, which may touch only the new cells, took the placed miss
 from -477.9 ps to -94.5 ps. The path delay group's -1.2 ps is a released path
 (``u_host.u_bridge.hold_wdata[25]/SE``), which read -0.2 ps after the
 release's own ECO stage.
+
+Sign-off checks of the patched top, each run alone with ``--only`` (4 jobs):
+
+==========  ======  ============================================================
+Check       Result  Line
+==========  ======  ============================================================
+frozen      PASS    7 of 7 items, placement and clock tree within their except
+structure   PASS    7 of 7 items
+equiv       PASS    6 of 6 items, compared with scan_en = 0
+rtl         PASS    7 of 7 items, 108 of 24,873 points on random cycles
+placement   PASS    4 of 4 items
+electrical  PASS    13 of 13 items
+routing     PASS    6 of 6 items
+slack       FAIL    setup/func/SS -0.068 ns, clamped_count[9], 10 ends, -0.241 ns
+==========  ======  ============================================================
+
+Sign-off's hold slack is +12.1 ps. The setup miss on the counter is open, and
+drc, antenna and the rest of sign-off were not run on the patched top. The
+team equivalence job of the patch stage had not ended when this was written.
