@@ -631,9 +631,11 @@ merged into an edge voxel. A value other than 0 tells firmware that the
 tile's origin or voxel size left part of the sweep outside the grid. The
 clamping itself is unchanged by the count.
 
-CLAMPED_POINTS is loaded in the same core cycle as LAST_VOXELS, when the
-tile's last beat has been taken and STATUS.DONE is set. It changes at no
-other time:
+CLAMPED_POINTS is loaded at the same core edge as LAST_VOXELS and
+STATUS.DONE, after the tile's last beat has been taken. In a timed tile of
+all four banks with N of 8 or more (Voxel stream, Drain timing) that is the
+11th edge after the edge that takes the last beat. The register changes at
+no other time:
 
 * An aborted tile loads neither register, so both keep the values of the
   last completed tile.
