@@ -1696,6 +1696,7 @@ module porgy_vfe_tb;
     int s;
     int started;
     logic [31:0] control;
+    logic [31:0] clamped;
     s = add_seq(t);
     seq_cut[s] = 1'b1;
     started = tiles_started;
@@ -1718,8 +1719,12 @@ module porgy_vfe_tb;
     reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(started));
     reg_expect(STATUS, BUSY | DONE | PHASE, 32'h0);
     reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
-    reg_expect(CLAMPED_POINTS, 32'hFFF, 32'(last_completed_clamped));
-    note($sformatf("tile %0d (case tile %0d) flushed, CLAMPED_POINTS kept at %0d", s, t, last_completed_clamped));
+    reg_read(CLAMPED_POINTS, clamped);
+    if (clamped[11:0] !== 12'(last_completed_clamped))
+      fail($sformatf("tile %0d (case tile %0d) flushed: CLAMPED_POINTS %0d, expected %0d from the last completed tile",
+                     s, t, clamped[11:0], last_completed_clamped));
+    else
+      note($sformatf("tile %0d (case tile %0d) flushed, CLAMPED_POINTS kept at %0d", s, t, clamped[11:0]));
   endtask
 
   // CTRL.RUN cleared in pass 1 while the source keeps offering: nothing taken until RUN is
@@ -2313,6 +2318,7 @@ module porgy_vfe_tb;
     int s;
     int kind;
     int length;
+    logic [31:0] clamped;
     for (int t = 0; t < tile_total; t++)
       void'(add_seq(t));
     power_up(32, 2, 32'h3);
@@ -2324,8 +2330,11 @@ module porgy_vfe_tb;
     hsync();
     ahb_reset(2);
     reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
-    reg_expect(CLAMPED_POINTS, 32'hFFF, 32'(last_completed_clamped));
-    note($sformatf("CLAMPED_POINTS %0d kept through hresetn", last_completed_clamped));
+    reg_read(CLAMPED_POINTS, clamped);
+    if (clamped[11:0] !== 12'(last_completed_clamped))
+      fail($sformatf("CLAMPED_POINTS %0d after hresetn alone, expected %0d", clamped[11:0], last_completed_clamped));
+    else
+      note($sformatf("CLAMPED_POINTS %0d kept through hresetn", clamped[11:0]));
     core_reset(32, 0.5);
     recover_core(1'b0);
 
@@ -2565,9 +2574,12 @@ module porgy_vfe_tb;
       fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS not acknowledged at core edge %0d (address phase to hclk edge %0d, expected %0d, acknowledge %0d%s%s)",
                      s, load_edge + offset, transfer_start_edge[0], request - 1, bus_last_acknowledge,
                      transfer_error[0] ? ", ERROR" : "", bus_last_delayed ? ", held for the previous acknowledge" : ""));
+    else if (data[11:0] !== 12'(expected) && offset == 0)
+      fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS acknowledged at the loading edge %0d returned %0d, expected %0d from before the load",
+                     s, load_edge, data[11:0], expected));
     else if (data[11:0] !== 12'(expected))
-      fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS acknowledged %0d edges after the loading edge %0d returned %0d, expected %0d (%s)",
-                     s, offset, load_edge, data[11:0], expected, offset == 0 ? "the value before the load" : "the new value"));
+      fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS acknowledged %0d edges after the loading edge %0d returned %0d, expected the new value %0d",
+                     s, offset, load_edge, data[11:0], expected));
     else
       note($sformatf("aimed tile %0d: read acknowledged %0d edges after the loading edge %0d (last beat at %0d) returned %0d",
                      s, offset, load_edge, seq_tlast_edge[s] + last_beat, data[11:0]));
