@@ -5,8 +5,9 @@ The plan was reviewed before any design work from the requirements and the
 plan alone. Each finding below was shown with a concrete failing case, and the
 design was changed before the RTL was written. Findings R2-1 to R2-5 came from
 the same kind of review of the later changes to the tile flow and the reset
-scheme. The last column names the testbench run or flow run that shows the fix;
-the testbench runs are described in :doc:`verification`.
+scheme. Row C-1 is the register added later for clamped points, with the bench
+cases that check it. The last column names the testbench run or flow run that
+shows the fix; the testbench runs are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +213,20 @@ the testbench runs are described in :doc:`verification`.
        with the captured beat.
      - ``full`` (RUN cleared for 150 cycles a third into a tile, source
        offering throughout)
+   * - C-1
+     - low
+     - A tile whose origin or voxel size leaves part of the sweep outside
+       the grid has those points merged into edge voxels, and firmware
+       cannot tell.
+     - CLAMPED_POINTS (0x018) counts the points of the last completed tile
+       clamped on any axis. It loads with LAST_VOXELS and STATUS.DONE, is
+       kept by an abort, a flush and ``hresetn``, and is cleared by the core
+       reset.
+     - every completed tile of every bench run; ``small`` (a tile per axis
+       and end, the grid's corners, a flush from idle), ``overflow`` (2,048
+       clamped points, then an overflow), ``reset_both`` (``hresetn``, then
+       the core reset), and the reads aimed at the loading edge behind
+       ``small``
 
 The budget recomputation of the review found the mean-read round trip, the
 SRAM read with merge, the port budgets, the partition areas and the idle power

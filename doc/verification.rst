@@ -118,7 +118,8 @@ Checks
        order: the request rises at H, or later where the previous access's acknowledge
        is still seen high; the core acknowledges at C + 2 (register) or C + 12 (weight
        word); the access completes at K + 3. Each run prints how many accesses were
-       checked and left out, and fails if no register access was checked.
+       checked and left out, and fails if no register access was checked. Reads of
+       CLAMPED_POINTS (0x018) are core accesses and are checked like every register.
    * - ``m_axis_vox_tvalid``
      - Low from the second ``core_clk`` edge after ``core_rst_n`` falls. A voxel cut by
        the reset is dropped by the bench, as the specification allows.
@@ -133,14 +134,22 @@ Checks
      - TILE_COUNT equals the tiles taken since the last core reset, aborted tiles
        included. LAST_VOXELS is the voxel count of the last completed tile and is kept
        through an abort.
+   * - CLAMPED_POINTS
+     - Read with LAST_VOXELS after every completed tile of every run and equal to the
+       tile's count in ``clamped.hex``. After an aborted tile, after a flush and after
+       ``hresetn`` alone it holds the count of the last completed tile, and after every
+       core reset it reads 0. A read acknowledged at the loading edge returns the count
+       from before the load, and one acknowledged an edge later the new count (see
+       below).
    * - ``irq``
      - Rises while DONE or ABORT is set and enabled, and falls within 8 ``hclk`` cycles
        of the W1C that clears the bit.
    * - registers
      - Reset values, read-back of every staging register, COMMIT reading 0, reserved bits
-       reading 0 on every read, writes to read-only registers ignored with OKAY, unmapped
-       addresses reading 0 with OKAY, byte and halfword sizes acting on the whole word,
-       INCR bursts with SEQ beats.
+       reading 0 on every read (bits 31 to 12 of CLAMPED_POINTS among them), writes to
+       read-only registers ignored with OKAY, unmapped addresses reading 0 with OKAY
+       (0x01C next to CLAMPED_POINTS among them), byte and halfword sizes acting on the
+       whole word, INCR bursts with SEQ beats.
    * - weights
      - All 1,024 words written and read back in IDLE. During a tile, reads and writes end
        with ERROR and change nothing. The memory keeps its contents through every reset.
@@ -176,10 +185,12 @@ after the table.
      - The short tiles (one point, collisions, chains, one voxel back to back,
        negative coordinates, clamping, and a tile that ends with ten points of one
        bank 0 voxel, so that its merges are still in flight when pass 2 ends and the
-       drain asks bank 0 first), each from idle, with random gaps and stalls and both
-       interrupts enabled. Then the 17 timed tiles of ``timing``, with their drain
-       checked edge for edge. They ride on this run because the sign-off command takes
-       at most twelve runs.
+       drain asks bank 0 first), and the seven clamping tiles (one axis and one end
+       each, and the grid's corners), each from idle, with random gaps and stalls and
+       both interrupts enabled. Then the case's most clamped tile is flushed from idle
+       and played again. Then the 19 timed tiles of ``timing``, with their drain
+       checked edge for edge, and the two reads aimed at the loading edge. They ride on
+       this run because the sign-off command takes at most twelve runs.
      - DR-3, DR-4
    * - full
      - ``+test=full +case=full``
@@ -192,7 +203,9 @@ after the table.
    * - overflow
      - ``+test=overflow +case=overflow``
      - Overflow in mid-tile, the 2,049th point, and two aborts in a row, each followed by a
-       normal tile offered during the clear. ABORT interrupt enabled.
+       normal tile offered during the clear. Then 2,048 clamped points, an overflow right
+       behind them that must leave CLAMPED_POINTS at 2,048, and a tile with seven
+       clamped points. ABORT interrupt enabled.
      - DR-3, DR-9
    * - overflow_late
      - ``+test=overflow +case=overflow_late``
@@ -232,8 +245,10 @@ after the table.
    * - reset_both
      - ``+test=reset_both +case=small +seed=3``
      - Minimum lengths only (32 ``core_clk`` and 2 ``hclk`` cycles), from power-up on.
-       Six resets (core, bus, both) at random points of random tiles, then a core reset
-       and both resets in each cycle of a register read and write. Three tiles to end.
+       After the case's tiles, ``hresetn`` alone with CLAMPED_POINTS at 6, which it must
+       keep, and a core reset alone, which must clear it. Six resets (core, bus, both)
+       at random points of random tiles, then a core reset and both resets in each
+       cycle of a register read and write. Three tiles to end.
      - DR-1, DR-2, DR-8
    * - reset_edge
      - ``+test=reset_edge +case=small +seed=4``
@@ -266,6 +281,56 @@ Review cases
 4. *No asynchronous change at reset.* ``vfe_tb_edge_check`` watches both handshake
    outputs in every run. ``reset_edge`` places the falling edge of ``core_rst_n`` at
    random fractions of the cycle while a point is being taken or a beat is waiting.
+
+Flush and resets with a count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flushes and resets otherwise happen where CLAMPED_POINTS is still 0, so the small and
+reset_both runs add cases where it is not. In the small run, firmware clears RUN, lets
+the source offer the case's most clamped tile (9 clamped points, after a last tile
+with 6), and writes RUN and FLUSH together. Once FLUSH has cleared itself, every point
+of the tile must have been taken, TILE_COUNT, LAST_VOXELS and CLAMPED_POINTS must be
+unchanged and STATUS idle without DONE. The same tile then runs normally and must load
+9. In reset_both, ``hresetn`` is pulsed after the case's tiles, with CLAMPED_POINTS at 6,
+and then the core alone is reset, after which the register must read 0.
+
+Reads aimed at the loading edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CLAMPED_POINTS loads at the 11th edge after the edge that takes the last beat of a
+timed tile of all four banks with 8 points or more. The bench aims one read so that
+the core acknowledges it exactly at that edge and one so that it is acknowledged an
+edge later. The two tiles for it are the last two of ``timing``, with 5 of 12 and 9 of
+16 points clamped into edge voxels of their own, so that both are timed. After all
+tiles of the case have been played once, the first is played again with a read at its
+loading edge, which must return 9 from the tile before, and the second with a read one
+edge later, which must return its own 9 rather than the 5 from before.
+
+A read's acknowledge can only fall at core edge C + 2, where C is the first core edge
+after an ``hclk`` edge. With the bench's clocks, five core edges take exactly two
+``hclk`` cycles, so only two core edges in five can be reached. The loading edge is
+moved onto one of them by choosing the edge at which the tile is offered:
+
+1. The first play of the tile gives the number of edges from the edge that samples its
+   first point to the edge that takes its TLAST (the offer and TLAST edges are recorded
+   by the stream engine).
+2. The loading edge of the aimed play is predicted as the offer edge plus that number,
+   plus the last beat's edge from ``edges.hex``, plus 11. The offer edge is the first of
+   the next five core edges for which the predicted target (the loading edge, or one
+   edge later) is reachable. The tile is released 0.05 periods after the edge before
+   it, so the stream engine offers it at that edge.
+3. Once TLAST is taken, the loading edge is computed again from the real TLAST edge.
+   The request edge H is the first ``hclk`` edge after core edge target − 3, and must
+   be followed by core edge target − 2 with no edge within 50 ps. The read's address
+   phase is then driven in the ``hclk`` cycle that ends at H − 1.
+4. The read goes through the normal handshake check. It passes only if its address
+   phase ended at H − 1, the check predicts the acknowledge at the target edge, the
+   request was not held by the previous access, the access ends with OKAY and the
+   value is as expected.
+
+If the delay from offer to TLAST differs from the first play, or no ``hclk`` edge fits,
+the run fails and says so. In the runs below the two reads were acknowledged at core
+edges 26,676 and 27,101 of the small run, 11 and 12 edges after their tiles' last beats.
 
 Design review rows
 ~~~~~~~~~~~~~~~~~~
@@ -303,6 +368,11 @@ Design review rows
      - ``overflow_late``, and ``abort_pair`` with its overflow on the TLAST point.
    * - DR-11
      - ``config`` and ``commit_race``.
+   * - C-1
+     - Every completed tile of every run. The clamping tiles and the flush of
+       ``small``, 2,048 clamped points and the overflow after them in ``overflow``,
+       ``hresetn`` and the core reset of ``reset_both``, and the two aimed reads behind
+       ``small``.
    * - DR-6, DR-7, DR-10, DR-12
      - Physical design. These are not for the bench.
 
@@ -361,12 +431,15 @@ The workload run prints these lines for the sign-off command and the idle power 
 Results
 -------
 
-All twelve runs pass at commit 0aa8e23 in the sign-off command's bench check (16 of 16
-items, 17 s with the build). In the four-state simulator the small run with the timed
-tiles passed at 07593b1, one commit before, and the other runs were not repeated there. The times below are the simulator's wall-clock seconds of each
-run in that check. Every run checks the bus handshake, and the small run plays all 17
-timed tiles with every fixed beat at its edge. Earlier, on the RTL at 0654fc0 and the
-frozen RTL of 92241fb, the runs without these two checks passed as well.
+All twelve runs pass with the bench and cases of commit 7a7f323, on the RTL of
+commit 78e0b05, in the sign-off command's bench check (16 of 16 items, 21 s with the
+build, 5.9 s for the twelve runs) and in the four-state simulator (``make bench``, all
+twelve in 9.6 s on four threads). Before the change the same check failed the config
+run alone, because the RTL now answers 0x018 with wait states where the bench expected
+an unmapped address. The times below are the simulator's wall-clock seconds of each run
+in the sign-off check, which ran beside other work on the machine. Every run checks the
+bus handshake and CLAMPED_POINTS after every tile, and the small run plays all 19 timed
+tiles with every fixed beat at its edge.
 
 .. list-table::
    :header-rows: 1
@@ -378,55 +451,76 @@ frozen RTL of 92241fb, the runs without these two checks passed as well.
      - Accesses checked (register, weight)
    * - workload
      - pass
-     - 0.54
-     - 55, 128. ``cycles_per_point`` 6.876, ``channels_per_cycle`` 8
+     - 0.61
+     - 59, 128. ``cycles_per_point`` 6.876, ``channels_per_cycle`` 8
    * - small
      - pass
-     - 0.20
-     - 166, 256
+     - 0.31
+     - 267, 256
    * - full
      - pass
-     - 0.59
-     - 56, 128
+     - 1.01
+     - 60, 128
    * - overflow
      - pass
-     - 0.20
-     - 71, 128
+     - 0.40
+     - 96, 128
    * - overflow_late
      - pass
-     - 0.76
-     - 183, 128
+     - 0.79
+     - 216, 128
    * - config
      - pass
-     - 0.54
-     - 200, 2,502, with 30 requests held for the previous acknowledge
+     - 0.91
+     - 207, 2,502, with 31 requests held for the previous acknowledge
    * - commit_race
      - pass
-     - 0.20
-     - 269, 384
+     - 0.34
+     - 272, 384
    * - abort_pair
      - pass
      - 0.25
-     - 86, 128
+     - 93, 128
    * - reset_core
      - pass
-     - 0.26
-     - 287, 386
+     - 0.43
+     - 296, 386
    * - reset_ahb
      - pass
-     - 0.24
-     - 181, 128, with 20 requests held for the previous acknowledge
+     - 0.23
+     - 183, 128, with 20 requests held for the previous acknowledge
    * - reset_both
      - pass
-     - 0.28
-     - 1,125, 159. 49 ERROR and 38 near a reset or after an ERROR left out
+     - 0.44
+     - 1,258, 160. 50 ERROR, 6 near a reset and 33 after an ERROR left out
    * - reset_edge
      - pass
-     - 0.16
-     - 428, 136
+     - 0.18
+     - 497, 136
 
-Both new checks were seen to fail on a wrong expectation, with inputs that were not
-committed. With a copy of the timing case whose 64-point tile expects its beats one edge
+The CLAMPED_POINTS checks were seen to fail three ways, none of them committed. With
+a copy of the cases in which the x-high tile of ``small`` expects 3 clamped points
+instead of 2, the small, reset_both and reset_edge runs failed with ``CLAMPED_POINTS 2,
+expected 3`` and nothing else. With the count of the last timing tile raised from 9 to
+10, the small run failed the normal check of that tile twice and both aimed reads (the
+read at the loading edge returned 9 where the copy wanted 10 from before the load). A
+copy of the bench with the two aimed expectations swapped failed both reads, since
+the read at the loading edge returned the 9 of the tile before and the one an edge
+later the 9 of its own tile, where the copy wanted 5 in both. The aim is therefore right
+to the edge. A load one edge early or late would fail one of the two.
+
+On a copy of the RTL at 78e0b05 whose quantizer clears the count only at reset and not
+at a tile start, six runs failed. The small run failed 36 checks, among them both aimed
+reads (53 and 67 read, 9 expected), reset_both 14 and reset_edge 11, all with the sum of
+the earlier tiles' counts (``tile 9 (case tile 9): CLAMPED_POINTS 9, expected 0``). The
+overflow run failed only on its last tile (2,091 read, 7 expected), and config and
+commit_race failed on their third tile (47 read, 46 expected). workload, full,
+overflow_late, abort_pair and reset_ahb passed, because they complete no tile with a
+clamped point, and so did reset_core, where every tile with clamped points follows a
+core reset.
+
+The drain and handshake checks were seen to fail on a wrong expectation when they were
+added at 0aa8e23, with inputs that were not committed. With a copy of the timing case whose 64-point tile expects its beats one edge
 later, the drain check failed with ``beat 0 offered at edge 403, 1 edges before its edge
 404`` and 256 beats off their edges. With the predicted completion edge moved one edge
 later in a copy of the bench, the config run failed 2,703 accesses, the first as
@@ -463,6 +557,13 @@ listed:
 Not covered
 -----------
 
+* Only CLAMPED_POINTS is read at its loading edge. LAST_VOXELS, which the
+  specification loads at the same edge, is read only after DONE, and STATUS.DONE only
+  by polling.
+* The aimed reads cover the timed tiles of all four banks only, where the loading edge
+  is fixed, and both tiles are in the order 0, 1, 2, 3.
+* A flush meets a CLAMPED_POINTS other than 0 once, in the small run, from idle with
+  the count at 6.
 * The bench compares only what the ports show. Slot allocation, chain order and the
   drain order are free in the specification and are not checked.
 * Throughput is measured on ``workload`` alone. Cycle counts are otherwise checked only
