@@ -138,13 +138,33 @@ module vfe_quantizer
     key_index <= s2_point.index;
   end
 
-  // clamped points of the tile
+  // Clamped points of the tile
+  // The count runs a stage behind the key, and its upper half takes the
+  // lower half's carry a cycle late, so that neither the index adders nor a
+  // twelve-bit carry chain sit in front of it. The count is read only at the
+  // end of the tile, long after the last carry has settled.
+  localparam int LOW_W = (INDEX_W + 1) / 2;
+  localparam int HIGH_W = INDEX_W + 1 - LOW_W;
+
+  logic              clamped_point;
+  logic              clamped_carry;
+  logic [LOW_W-1:0]  clamped_low;
+  logic [HIGH_W-1:0] clamped_high;
+
   always_ff @(posedge clk) begin
     if (rst || tile_init) begin
-      clamped_count <= '0;
-    end else if (s2_valid && (|clamped)) begin
-      clamped_count <= clamped_count + 1'b1;
+      clamped_point <= 1'b0;
+      clamped_carry <= 1'b0;
+      clamped_low <= '0;
+      clamped_high <= '0;
+    end else begin
+      clamped_point <= s2_valid & (|clamped);
+      clamped_carry <= clamped_point & (&clamped_low);
+      clamped_low <= clamped_low + LOW_W'(clamped_point);
+      clamped_high <= clamped_high + HIGH_W'(clamped_carry);
     end
   end
+
+  assign clamped_count = {clamped_high, clamped_low};
 
 endmodule
