@@ -98,6 +98,10 @@ eco-%: finish-%
 # RTL change reaches; registers new to the RTL are found on their own.
 PATCH_REGISTERS_porgy_vfe = u_host.u_bridge.* u_host.u_regs.hold_rdata* u_host.u_regs.hold_error*
 flow_patch_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/patch
+# Levels whose final layout is the patch's rather than the ECO stage's
+FLOW_PATCH_LEVELS ?= porgy_vfe
+flow_final_variant = $(if $(filter $(1),$(FLOW_PATCH_LEVELS)),patch,eco)
+flow_final_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/$(call flow_final_variant,$(1))
 flow_patch_objects = $(FLOW_WORK)/objects/$(FLOW_PLATFORM)/$(1)/patch
 FLOW_PATCH_LEFS = $(wildcard $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/fakeram*.lef $(FLOW_WORK)/abstract/*.lef)
@@ -134,7 +138,7 @@ picture-%: defs-%
 # power mesh above M7, which would hide the signal routing.
 picture-routed-porgy_vfe:
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
-	FLOW_DEF=$(call flow_eco_results,porgy_vfe)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/porgy_vfe_routed.png \
+	FLOW_DEF=$(call flow_final_results,porgy_vfe)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/porgy_vfe_routed.png \
 	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" FLOW_HIDDEN_LAYERS="M1 M2 V1 M8 V8 M9" FLOW_IMAGE_WIDTH=480 \
 	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
 

@@ -12,7 +12,7 @@ HANDOFF_OPENROAD ?= $(OPENROAD_EXE)
 HANDOFF_CORNERS := SS TT FF
 handoff_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
-handoff_final = $(call flow_eco_results,$(1))/6_final.$(2)
+handoff_final = $(call flow_final_results,$(1))/6_final.$(2)
 handoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 HANDOFF_SRAMS = $(filter-out $(PARTITIONS),$(sort $(foreach level,$(LEVELS),$(call design_macros,$(level)))))
 
@@ -42,7 +42,7 @@ $(HANDOFF_WORK)/lib/asap7sc7p5t_SEQ_%.lib: $(HANDOFF_NLDM)/asap7sc7p5t_SEQ_%.lib
 	test $$(wc -l < $<) -gt $$(wc -l < $@) || { echo "handoff: no clock gate condition found in $<"; exit 1; }
 
 # Layout tool sessions on a level's final database, logged outside the flow's folders
-HANDOFF_SESSION = $(call FLOW_MAKE,$(1)) FLOW_VARIANT=eco \
+HANDOFF_SESSION = $(call FLOW_MAKE,$(1)) FLOW_VARIANT=$(call flow_final_variant,$(1)) \
 	LOG_DIR=$(HANDOFF_WORK)/$(1)/logs OBJECTS_DIR=$(HANDOFF_WORK)/$(1)/objects REPORTS_DIR=$(HANDOFF_WORK)/$(1)/reports
 
 # The top's views are timed with the partitions' hand-off views of the same corner.

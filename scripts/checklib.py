@@ -20,10 +20,11 @@ class CannotRun(Exception):
 
 
 def level_file(level, name):
-    """A file of the level's final layout: the ECO step's where it wrote one."""
-    eco = os.path.join(RESULTS, level, "eco", name)
-    if os.path.exists(eco):
-        return eco
+    """A file of the level's final layout: the functional patch's or the ECO step's where one was written."""
+    for variant in ("patch", "eco"):
+        path = os.path.join(RESULTS, level, variant, name)
+        if os.path.exists(path):
+            return path
     return os.path.join(RESULTS, level, "base", name)
 
 

@@ -36,9 +36,10 @@ def latest_layout(results):
     """The latest stage's netlist or DEF, and the stages that have neither.
     The ECO step's final layout, where it wrote one, comes before the rest."""
     skipped = []
-    eco = results.parent / "eco" / "6_final.v"
-    if eco.exists():
-        return "6_final", eco, skipped
+    for variant in ("patch", "eco"):
+        final = results.parent / variant / "6_final.v"
+        if final.exists():
+            return "6_final", final, skipped
     for stage in STAGES:
         for suffix in (".v", ".def"):
             path = results / f"{stage}{suffix}"
