@@ -147,13 +147,9 @@ picture-routed-porgy_vfe:
 	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" FLOW_HIDDEN_LAYERS="M1 M2 V1 M8 V8 M9" FLOW_IMAGE_WIDTH=480 \
 	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
 
-# The patched region of the top, cropped to the ECO's cells
+# The patched region of the top: its new cells and the released cells it removed
 picture-patch-porgy_vfe:
-	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
-	FLOW_DEF=$(call flow_patch_results,porgy_vfe)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/porgy_vfe_patch.png \
-	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" FLOW_HIDDEN_LAYERS="M1 M2 V1 M8 V8 M9" FLOW_IMAGE_WIDTH=640 \
-	FLOW_IMAGE_FOCUS="eco_*" \
-	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/eco_picture.py --out $(FLOW_ROOT)/doc/images/porgy_vfe_patch.png
 
 picture-routed-%:
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \

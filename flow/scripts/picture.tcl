@@ -22,28 +22,5 @@ foreach layer $hidden {
 }
 lappend options {Misc/Instances/Pins false}
 set width [expr { [info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 480 }]
-
-# A crop around the instances that match FLOW_IMAGE_FOCUS, with 10 um about them
-set area {}
-if { [info exists ::env(FLOW_IMAGE_FOCUS)] } {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set xs {}
-  set ys {}
-  foreach inst [$block getInsts] {
-    if { [string match $::env(FLOW_IMAGE_FOCUS) [$inst getName]] } {
-      set box [$inst getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-  }
-  if { [llength $xs] == 0 } {
-    error "no instance matches $::env(FLOW_IMAGE_FOCUS)"
-  }
-  set area [list -area [list [expr { [tcl::mathfunc::min {*}$xs] / double($units) - 10 }] \
-    [expr { [tcl::mathfunc::min {*}$ys] / double($units) - 10 }] \
-    [expr { [tcl::mathfunc::max {*}$xs] / double($units) + 10 }] \
-    [expr { [tcl::mathfunc::max {*}$ys] / double($units) + 10 }]]]
-}
-save_image -width $width {*}$area {*}[concat {*}[lmap option $options { list -display_option $option }]] \
+save_image -width $width {*}[concat {*}[lmap option $options { list -display_option $option }]] \
   $::env(FLOW_IMAGE)
