@@ -142,6 +142,7 @@ signoff:
 	$(MAKE) patch-porgy_vfe
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || status=1; done; \
+	$(MAKE) equivalence-porgy_vfe || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-sim || status=1; \
 	$(MAKE) handoff || status=1; \

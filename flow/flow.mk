@@ -122,7 +122,6 @@ patch-%: $(FLOW_NETLISTS)/%/synth.v
 	$(call FLOW_MAKE,$*) FLOW_VARIANT=patch do-6_report do-gds
 	cp $(call flow_patch_results,$*)/6_1_fill.sdc $(call flow_patch_results,$*)/6_final.sdc
 	python3 $(FLOW_ROOT)/flow/scripts/frozen_except.py --check $(FLOW_ROOT)/signoff/$*.toml $(call flow_patch_results,$*)/removed.txt
-	$(MAKE) --no-print-directory -C $(FLOW_ROOT) equivalence-$*
 
 # DEF copies of the floorplan and the placement, for the pictures and the check
 defs-%:
