@@ -60,7 +60,8 @@ module vfe_quantizer
 
   logic [2:0][24:0]        sum;
   logic [2:0][7:0]         index;
-  logic [2:0]              clamped;
+  logic [2:0]              below;
+  logic [2:0]              above;
 
   // local copy of the configuration, stable for the whole tile
   always_ff @(posedge clk) begin
@@ -110,10 +111,11 @@ module vfe_quantizer
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       sum[a] = s2_high[a] + {{8{s2_low[a][24]}}, s2_low[a][24:8]};
-      clamped[a] = sum[a][24] | (|sum[a][23:16]);
-      if (sum[a][24]) begin
+      below[a] = sum[a][24];
+      above[a] = |sum[a][23:16];
+      if (below[a]) begin
         index[a] = 8'd0;
-      end else if (|sum[a][23:16]) begin
+      end else if (above[a]) begin
         index[a] = 8'd255;
       end else begin
         index[a] = sum[a][15:8];
@@ -139,32 +141,38 @@ module vfe_quantizer
   end
 
   // Clamped points of the tile
-  // The count runs a stage behind the key, and its upper half takes the
-  // lower half's carry a cycle late, so that neither the index adders nor a
-  // twelve-bit carry chain sit in front of it. The count is read only at the
+  // The index mux's own selects are registered with the key and counted a
+  // stage later, and the upper half of the count takes the lower half's
+  // carry a cycle late, so that neither the index adders nor a twelve-bit
+  // carry chain sit in front of the count. The count is read only at the
   // end of the tile, long after the last carry has settled.
   localparam int LOW_W = (INDEX_W + 1) / 2;
   localparam int HIGH_W = INDEX_W + 1 - LOW_W;
 
-  logic              clamped_point;
+  logic [2:0]        clamped_below;
+  logic [2:0]        clamped_above;
+  logic              clamped;
   logic              clamped_carry;
   logic [LOW_W-1:0]  clamped_low;
   logic [HIGH_W-1:0] clamped_high;
 
   always_ff @(posedge clk) begin
     if (rst || tile_init) begin
-      clamped_point <= 1'b0;
+      clamped_below <= '0;
+      clamped_above <= '0;
       clamped_carry <= 1'b0;
       clamped_low <= '0;
       clamped_high <= '0;
     end else begin
-      clamped_point <= s2_valid & (|clamped);
-      clamped_carry <= clamped_point & (&clamped_low);
-      clamped_low <= clamped_low + LOW_W'(clamped_point);
+      clamped_below <= {3{s2_valid}} & below;
+      clamped_above <= {3{s2_valid}} & above;
+      clamped_carry <= clamped & (&clamped_low);
+      clamped_low <= clamped_low + LOW_W'(clamped);
       clamped_high <= clamped_high + HIGH_W'(clamped_carry);
     end
   end
 
+  assign clamped = |{clamped_below, clamped_above};
   assign clamped_count = {clamped_high, clamped_low};
 
 endmodule
