@@ -198,6 +198,33 @@ if { [llength $waiting] > 0 } {
   utl::error FLW 974 "[llength $waiting] new cells have no placed neighbour, such as [lindex $waiting 0]."
 }
 
+# A new flop stays at the mean place of its nets where a released flop of
+# its module and clock lies within 20 um, and otherwise starts at the
+# nearest such flop, so that it lands beside the leaf net it joins below.
+# Placed at the mean of its nets alone, a counter of the quantizer ended
+# 150 um from its leaf buffer and broke the clock slew limit.
+proc nearest_flop { candidates x y } {
+  set best {}
+  foreach candidate $candidates {
+    lassign [[find_inst $candidate] getLocation] cx cy
+    set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+    if { $best eq {} || $distance < [lindex $best 0] } {
+      set best [list $distance $candidate]
+    }
+  }
+  return $best
+}
+
+set reach [expr { 20 * [$block getDbUnitsPerMicron] }]
+dict for {name candidates} $clock_neighbours {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  lassign [nearest_flop $candidates $x $y] distance nearest
+  if { $distance > $reach } {
+    $inst setLocation {*}[[find_inst $nearest] getLocation]
+  }
+}
+
 # Legalization
 # Every released cell is LOCKED while the new ones find free sites, and gets
 # its own status back after.
@@ -235,16 +262,8 @@ set moved 0
 dict for {name candidates} $clock_neighbours {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  set best {}
-  foreach candidate $candidates {
-    set other [find_inst $candidate]
-    lassign [$other getLocation] cx cy
-    set distance [expr { abs($cx - $x) + abs($cy - $y) }]
-    if { $best eq {} || $distance < [lindex $best 0] } {
-      set best [list $distance [[$other findITerm CLK] getNet]]
-    }
-  }
-  [$inst findITerm CLK] connect [lindex $best 1]
+  set nearest [find_inst [lindex [nearest_flop $candidates $x $y] 1]]
+  [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
 }
 
 # Timing of the new paths
@@ -273,9 +292,12 @@ if { $setup < 0 || $hold < 0 } {
       $net setDoNotTouch 1
     }
   }
+  # The margin covers the sign-off's derates and reconvergence, which the
+  # flow's own timing leaves out; without it a clamp-flag path passed here and
+  # missed setup at sign-off by 10 ps.
   set sides {}
   if { $setup < 0 } {
-    lappend sides -setup
+    lappend sides -setup -setup_margin 30
   }
   if { $hold < 0 } {
     lappend sides -hold

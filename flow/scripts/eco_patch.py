@@ -73,6 +73,7 @@ def read_lefs(paths):
 
 
 WIDTH = 65536
+INVERTER = "INVx1_ASAP7_75t_R"
 MASK = (1 << WIDTH) - 1
 
 
@@ -441,6 +442,18 @@ def main():
             if word in behaving:
                 matched[0] += 1
                 return ("old", behaving[word])
+            # The complement of a database net costs one inverter, and keeps
+            # the copy from rebuilding the logic behind it, such as an adder's
+            # carry chain.
+            if word ^ MASK in behaving:
+                matched[0] += 1
+                counter[0] += 1
+                instance = f"{args.prefix}{counter[0]}"
+                created_nets[net] = f"{args.prefix}net_{len(created_nets)}"
+                lines.append(f"make_eco_net {{{created_nets[net]}}}")
+                created_cells.append((instance, INVERTER, new.driver[net][0],
+                                      [("A", "old", behaving[word ^ MASK]), ("Y", "new", created_nets[net])]))
+                return ("new", created_nets[net])
         leaf = new.leaf(net)
         if leaf is not None and leaf[0] == "register" and leaf[1] in added_registers:
             created_nets[net] = f"{args.prefix}net_{len(created_nets)}"
