@@ -281,17 +281,21 @@ foreach name $added {
     }
   }
 }
+foreach inst [$block getInsts] {
+  if { [dict exists $released [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if { ![dict exists $touched [$net getName]] } {
+    $net setDoNotTouch 1
+  }
+}
+
+# Slew and load of the new nets, and of released nets that gained far sinks
+repair_design
+
 if { $setup < 0 || $hold < 0 } {
-  foreach inst [$block getInsts] {
-    if { [dict exists $released [$inst getName]] } {
-      $inst setDoNotTouch 1
-    }
-  }
-  foreach net [$block getNets] {
-    if { ![dict exists $touched [$net getName]] } {
-      $net setDoNotTouch 1
-    }
-  }
   # The margin covers the sign-off's derates and reconvergence, which the
   # flow's own timing leaves out; without it a clamp-flag path passed here and
   # missed setup at sign-off by 10 ps.
@@ -303,15 +307,15 @@ if { $setup < 0 || $hold < 0 } {
     lappend sides -hold
   }
   repair_timing {*}$sides
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-  }
-  foreach net [$block getNets] {
-    $net setDoNotTouch 0
-  }
-  legalize $block $released
-  utl::info FLW 979 "Repaired patch: setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]]."
 }
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+legalize $block $released
+utl::info FLW 979 "Repaired patch: setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]]."
 set resized 0
 set added {}
 foreach inst [$block getInsts] {
