@@ -70,9 +70,11 @@ $(BUILD)/equivalence/vfe_bank/pass: $(BUILD)/synth/vfe_bank/synth.v $$(EQ_NETLIS
 	tail -3 $(EQ_DIR)/eqcheck.log
 	touch $@
 
-# Equivalence of the patched top with the new RTL
-# The top has two clocks, so the control rule is off, and its partitions and
-# SRAMs are compared at their pins.
+# Equivalence of the patched top with the new RTL, in two proofs
+# The patched netlist is proved against the new synthesis netlist, and that
+# netlist against the RTL, with the synthesis stages as hints. The top has
+# two clocks, so the control rule is off, and its partitions and SRAMs are
+# compared at their pins. Both proofs run, and either one undecided fails.
 EQ_TOP_DIR = $(realpath $(BUILD))/equivalence/porgy_vfe
 EQ_TOP_NETLIST = $(call flow_patch_results,porgy_vfe)/6_final.v
 EQ_TOP_LIBS = $(SLOW_LIBS) $(call macro_libs,porgy_vfe)
@@ -81,16 +83,23 @@ EQ_TOP_LIB_LIST = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_
 .PHONY: equivalence-porgy_vfe
 equivalence-porgy_vfe: $(BUILD)/equivalence/porgy_vfe/pass
 
-$(BUILD)/equivalence/porgy_vfe/pass: $(BUILD)/synth/porgy_vfe/synth.v $(EQ_TOP_NETLIST) $(ROOT)/tools/eqcheck/porgy_vfe.yaml
+$(BUILD)/equivalence/porgy_vfe/pass: $(BUILD)/synth/porgy_vfe/synth.v $(EQ_TOP_NETLIST) $(ROOT)/tools/eqcheck/porgy_vfe.yaml $(ROOT)/tools/eqcheck/porgy_vfe_patch.yaml
 	rm -rf $(EQ_TOP_DIR)
 	mkdir -p $(EQ_TOP_DIR)/in
 	cp -r $(BUILD)/synth/porgy_vfe/stages $(EQ_TOP_DIR)/in/stages
 	cp $(EQ_TOP_LIBS) $(EQ_TOP_DIR)/in/
 	python3 tools/eqcheck/without_ports.py scan_out < $(EQ_TOP_NETLIST) > $(EQ_TOP_DIR)/in/netlist.v
+	python3 tools/eqcheck/without_ports.py scan_out < $(BUILD)/synth/porgy_vfe/synth.v > $(EQ_TOP_DIR)/in/synth.v
 	gatesyn ref --top porgy_vfe $(addprefix --lib ,$(EQ_TOP_LIBS)) --remove-port scan_out \
 		--findings $(EQ_TOP_DIR)/in/findings.txt -o $(EQ_TOP_DIR)/in/ref.v $(call design_files,porgy_vfe) \
 		> $(EQ_TOP_DIR)/ref.log 2>&1 || (tail -20 $(EQ_TOP_DIR)/ref.log; exit 1)
-	sed -e 's|@LIBS@|$(EQ_TOP_LIB_LIST)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/porgy_vfe.yaml > $(EQ_TOP_DIR)/job.yaml
-	cd $(EQ_TOP_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
-	tail -3 $(EQ_TOP_DIR)/eqcheck.log
+	for job in porgy_vfe_patch porgy_vfe; do \
+	  sed -e 's|@LIBS@|$(EQ_TOP_LIB_LIST)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/$$job.yaml > $(EQ_TOP_DIR)/$$job.yaml; \
+	done
+	status=0; \
+	for job in porgy_vfe_patch porgy_vfe; do \
+	  (cd $(EQ_TOP_DIR) && eqcheck --config $$job.yaml > $$job.log 2>&1) || status=1; \
+	  echo "equivalence $$job:"; grep "Verdict" $(EQ_TOP_DIR)/$$job.log | tail -1 || echo "no verdict"; \
+	done; \
+	exit $$status
 	touch $@
