@@ -22,3 +22,4 @@ at 1.0 GHz.
    checks_sim
    integration
    results
+   eco

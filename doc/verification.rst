@@ -435,7 +435,7 @@ All twelve runs pass with the bench and cases of commit 7a7f323, on the RTL of
 commit 78e0b05, in the sign-off command's bench check (16 of 16 items, 21 s with the
 build, 5.9 s for the twelve runs) and in the four-state simulator (``make bench``, all
 twelve in 9.6 s on four threads). They pass again in the four-state simulator on the
-RTL of commit 537cbb1, whose clamped-point counter runs a stage later. Before the
+RTL of commit c813e87, whose clamped-point counter runs a stage later. Before the
 change the sign-off check failed the config run alone, because the RTL now answers
 0x018 with wait states where the bench expected an unmapped address. The times below
 are the simulator's wall-clock seconds of each run in the sign-off check, which ran
