@@ -166,3 +166,33 @@ The figure is an estimate, and it leaves out the following:
   move with it.
 * The scan shift mode, and any workload other than the bench's one run.
 * The loss in the supply grid and the power of the package.
+
+What the ECO of release 1.2 moved
+---------------------------------
+
+Release 1.2 patches the routed top of 1.1 for CLAMPED_POINTS
+(:doc:`eco`). Its release run ``clean-5`` rebuilt the partitions and the
+released top equal byte for byte to 1.1's and measured every figure again.
+The figures above are 1.1's (run ``top-8``, equal in ``clean-4``). These moved:
+
+=========================================  ====================  ====================
+Figure (check)                             Release 1.1           Release 1.2
+=========================================  ====================  ====================
+Setup at SS, func (sign-off slack)         +25.3 ps              +5.9 ps
+Hold at FF, func (sign-off slack)          +12.1 ps              +12.2 ps
+Flat setup at SS, func (check-flat-timing) +26.4 ps              -11.5 ps (fails)
+Flat hold at FF, func (check-flat-timing)  +9.1 ps               +9.1 ps
+Core clock skew across corners             25.5 ps               26.9 ps
+Mean-read round trip, worst hop slack      6 cycles, +300.9 ps   6 cycles, +300.0 ps
+Idle power, share of full load             3.0% (1.375 mW)       3.0% (1.405 mW)
+Cells of the top, placed                   42,973                43,168
+Wire length of the top                     599,635 um            609,395 um
+=========================================  ====================  ====================
+
+The static IR drop (VDD 1.07%, VSS 0.99% summed), the SLVT shares, the
+channels and the partitions' figures did not move. Both slack figures'
+worst setup paths now end at the new clamp flag ``u_quantizer.clamped_above[0]``
+from the index adders. Sign-off times that path at +5.9 ps, with 51 ps of
+clock reconvergence credit on the shared clock path, and the flat session,
+on the flow's own SPEF of the patched top, at -11.5 ps. The difference was
+not analysed further, and the flat check stays a listed miss of release 1.2.

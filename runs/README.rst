@@ -35,6 +35,9 @@ top-8       porgy_vfe    GDS, sign-off     +25.3      0             +12.1      2
 clean-3     all levels   make signoff      +25.3      0             +12.1      21        0     93,246
 top-9       porgy_vfe    final stage       n/a        n/a           n/a        n/a       n/a   n/a
 clean-4     all levels   make signoff      +25.3      0             +12.1      21        0     93,246
+eco-1       porgy_vfe    functional patch  -68.4      n/a           n/a        n/a       0     n/a
+eco-2       porgy_vfe    functional patch  +5.9       0             +12.2      n/a       0     n/a
+clean-5     all levels   make signoff      +5.9       0             +12.2      n/a       0     n/a
 ==========  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -55,7 +58,10 @@ the own checks). The clean-1 row gives the top's figures before the point store 
 checkout's run of them, and ``top-8.rst`` the input stage's fix after the
 RTL freeze, and ``clean-3.rst`` the release run of every level with the
 hand-off and the release bars, ``top-9.rst`` the top's M9 straps made
-supply pins, and ``clean-4.rst`` the release run of 1.1, signed off at every
-level). top-7's overflow of 8 is the total of
+supply pins, ``clean-4.rst`` the release run of 1.1, signed off at every level,
+``eco-1.rst`` and ``eco-2.rst`` the functional ECO of the top for
+CLAMPED_POINTS, and ``clean-5.rst`` the release run of 1.2). The eco and
+clean-5 rows give sign-off's figures of the patched top; their overflow and
+area were not read. top-7's overflow of 8 is the total of
 the global router's final congestion report, which counts against the
 capacity left after the layer adjustments; the same report read 75 for top-5.
