@@ -10,10 +10,6 @@ ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Release whose routed top the functional ECO patches
-ECO_BASE ?= v1.1
-ECO_BASE_DIR := $(BUILD)/base
-
 .DEFAULT_GOAL := ci
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -55,15 +51,30 @@ macro_lefs = $(foreach macro,$(call design_macros,$(1)),\
 	$(if $(filter $(macro),$(PARTITIONS)),$(wildcard $(BUILD)/flow/abstract/$(macro).lef),$(PLATFORM_DIR)/lef/$(macro).lef))
 blackboxes = $(filter $(PARTITIONS),$(call design_macros,$(1)))
 
-# Sources of the release, taken from git whenever ECO_BASE names another commit
-.PHONY: FORCE
-$(ECO_BASE_DIR)/source: FORCE
-	mkdir -p $(@D)
-	commit=$$(git rev-parse --verify --quiet '$(ECO_BASE)^{commit}') || { echo "ECO_BASE $(ECO_BASE) names no commit"; exit 1; }; \
-	if [ "$$(cat $@ 2>/dev/null)" != "$$commit" ]; then \
-	  rm -rf $(@D)/rtl $(@D)/design.json; \
-	  git archive $$commit rtl design.json | tar -x -C $(@D) && echo $$commit > $@; \
-	fi
+# Functional ECO sources
+# The released sources stay as they are. The ECO's RTL and bench changes are
+# patches in eco/, applied to a copy of the sources under build/eco/source,
+# whose design JSON names its files from the project's root.
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests/cases design.json
+
+.PHONY: eco-source
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*') scripts/eco_design.py
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb model design.json $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
+	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO_SOURCE)/design.json build/eco/source > $@.part
+	mv $@.part $@
 
 # Floorplan, placement and views
 include flow/flow.mk
@@ -80,7 +91,7 @@ include tools/sim.mk
 # Protocol models, outside CI
 -include model/murphi/model.mk
 
-.PHONY: sim bench synth synth-all equivalence early model model-test ci ci-floorplan signoff clean
+.PHONY: sim bench synth synth-all equivalence early model model-test ci ci-eco ci-floorplan signoff clean
 
 sim: $(BUILD)/sim/$(CASE).log
 
@@ -105,7 +116,7 @@ early-%: $$(if $$(filter vfe_bank,$$*),defs-vfe_bank,$(BUILD)/synth/$$*/synth.v)
 # Every step runs even after one has failed, and CI fails if any did. CI
 # places only the bank, so the floorplan check covers the bank alone.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model-test $(foreach level,$(LEVELS),ci-function-$(level)) check-reset-x \
+CI_STEPS := model-test $(foreach level,$(LEVELS),ci-function-$(level)) ci-eco check-reset-x \
 	synth-all place-vfe_bank equivalence $(foreach level,$(LEVELS),early-$(level)) ci-floorplan
 
 # Reference model against its hand-worked examples
@@ -114,6 +125,12 @@ model-test:
 
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci/$* -j $(THREADS)
+
+# The ECO's sources are checked as far as their sources allow.
+CI_ECO_CHECKS ?= lock,design,bench
+ci-eco: $(ECO_DESIGN)
+	python3 -m pytest -q $(ECO_SOURCE)/model/test_model.py
+	signoff run signoff/porgy_vfe_eco.toml --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci/porgy_vfe_eco -j $(THREADS)
 
 ci-floorplan:
 	$(MAKE) check-floorplan FLOW_PARTITIONS=vfe_bank
@@ -126,28 +143,41 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of every level from a clean build, partitions first
-# Each level goes through its ECO step; the partitions' views come from
-# their final databases before the top is synthesized against them. The top
-# is laid out from the release's RTL and then patched to the current RTL. The
-# project's own checks follow the sign-off runs, whose reports some of them read,
-# and the hand-off views come last, from the final layouts and sign-off's
-# extraction.
+# Sign-off of every level from a clean build
+# The partitions are laid out first, and their views come from their final
+# databases before the top is synthesized against them. The released top is
+# laid out from the released sources, and the ECO's patch stage then patches
+# its routed database to the ECO's synthesis. Each sign-off run starts as soon
+# as its layout exists, beside the layout work that follows, and writes its
+# log to build/signoff/NAME.log. The project's own checks follow the sign-off
+# runs, whose reports some of them read, and the hand-off views come last,
+# from the final layouts and sign-off's extraction.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_CONFIGS := $(PARTITIONS) porgy_vfe porgy_vfe_eco
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(1).log 2>&1
+
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/base $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_work
+	rm -rf $(BUILD)/synth $(BUILD)/eco $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_work $(BUILD)/checks
+	mkdir -p $(BUILD)/signoff
 	$(MAKE) $(foreach level,$(PARTITIONS),$(BUILD)/synth/$(level)/synth.v)
 	$(MAKE) abstracts
-	$(MAKE) $(BUILD)/synth/porgy_vfe/synth.v
-	$(MAKE) eco-porgy_vfe
-	$(MAKE) patch-porgy_vfe
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || status=1; done; \
+	( $(call signoff_run,vfe_bank); $(call signoff_run,vfe_encoder) ) & partitions=$$!; \
+	$(MAKE) $(BUILD)/synth/porgy_vfe/synth.v && $(MAKE) eco-porgy_vfe || status=1; \
+	( $(call signoff_run,porgy_vfe) ) & released=$$!; \
+	$(MAKE) eco-source $(ECO_DIR)/synth/porgy_vfe/synth.v && $(MAKE) patch-porgy_vfe || status=1; \
+	$(call signoff_run,porgy_vfe_eco); \
+	wait $$partitions $$released; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  tail -1 $(BUILD)/signoff/$$config.log | sed "s/^/$$config: /"; \
+	  tail -1 $(BUILD)/signoff/$$config.log | grep -q "^SIGNOFF PASS" || status=1; \
+	done; \
 	$(MAKE) equivalence-porgy_vfe || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) checks-sim || status=1; \
+	$(MAKE) checks-sim CHECK_DESIGN=$(ECO_DESIGN) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/lib
+	rm -rf $(BUILD)/sim $(BUILD)/synth $(BUILD)/eco $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/lib

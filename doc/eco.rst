@@ -1,9 +1,10 @@
 Functional ECO
 ==============
 
-Release 1.2 adds the read-only register CLAMPED_POINTS (0x018) to the routed
-top of release 1.1 as a functional ECO, the way a block owner changes a block
-after hand-off. The partitions and the rest of the top stay as released. The
+Releases 1.2 and 1.3 add the read-only register CLAMPED_POINTS (0x018) to
+the routed top of release 1.1 as a functional ECO, the way a block owner
+changes a block after hand-off. The partitions and the rest of the top stay
+as released. The
 register counts the points of the last completed tile that the quantizer
 clamped on at least one axis (:doc:`interface`, Registers).
 
@@ -42,17 +43,44 @@ the selects that the released index logic already computes (run ``eco-2``).
 The count is read only at the end of the tile, long after the last carry has
 settled.
 
+Sources of the ECO
+------------------
+
+The released design's sources and scripts stay as they are, so that make
+rebuilds the released top exactly. The change lives in ``eco/`` as two
+patches, which ``make eco-source`` applies with ``patch -p1`` to a copy of
+``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and ``design.json`` under
+``build/eco/source``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Patch
+     - Content
+   * - ``eco/clamped_points_rtl.patch``
+     - the quantizer's flags and counter, the register and its read path
+   * - ``eco/clamped_points_bench.patch``
+     - the reference model's count, the test cases with clamping tiles and
+       their ``clamped.hex`` files (written by ``model/gen_cases.py`` in the
+       copy), and the testbench's checks, which read the copy's cases
+
+``scripts/eco_design.py`` then writes ``build/eco/design.json``, the copy's
+design JSON with every file named from the project's root. The ECO's
+sign-off configuration ``signoff/porgy_vfe_eco.toml`` reads it, and the ECO's
+synthesis runs from the copy, so its cells are named as the released
+synthesis names them.
+
 How the patch is made
 ---------------------
 
-``make signoff`` builds the partitions as always, and the top twice. The
-released top is laid out from the RTL of the release, which make takes from
-git into ``build/base`` (``ECO_BASE``, ``v1.1`` by default), and goes through
-every stage to its timing ECO as in the release. ``make patch-porgy_vfe``
-then carries the new RTL into that routed database in a flow stage of its own
-(the ``patch`` variant, ``flow/common/patch.tcl``):
+``make signoff`` builds the partitions as always, and the top from the
+released sources through every stage to its timing ECO, as in the release.
+``make patch-porgy_vfe`` then carries the ECO's synthesis into that routed
+database in a flow stage of its own (the ``patch`` variant,
+``flow/common/patch.tcl``):
 
-1. The new RTL is synthesized as the top always is.
+1. The ECO's copy of the RTL is synthesized as the top always is.
 2. ``flow/scripts/eco_patch.py`` takes the fan-in cones of the new registers
    and of the registers that the change reaches (the bridge's, the read data
    and error registers of the register file) from the new netlist. A cone
@@ -68,26 +96,45 @@ then carries the new RTL into that routed database in a flow stage of its own
    every released cell LOCKED, so no released cell moves. The new flops join
    the leaf clock net of the nearest flop of their own module and clock, so
    the tree keeps its cells and places.
-5. Slew and load, then setup with 30 ps of margin and hold, are repaired on
+5. The new flops become scan flops and are spliced into the release's scan
+   chains (Scan chains, below).
+6. Slew and load, then setup with 30 ps of margin and hold, are repaired on
    the new cells and the nets they touch, with every released cell and every
    other net set dont_touch. Only the nets whose pins changed lose their wires, and
    global and detailed routing run incrementally. Fill goes back in, and the
    final report writes the database, DEF, netlist, SPEF, SDC and GDS with the
    M9 supply pins.
-6. The cells removed are written to ``removed.txt``.
-   ``flow/scripts/frozen_except.py`` writes that list into the top's frozen
-   table, and the stage fails when the committed list no longer matches.
+7. The cells removed are written to ``removed.txt`` and the counts to
+   ``patch.json``. ``flow/scripts/frozen_except.py`` writes the removed list
+   and the reason, with the patch's counts, into the ECO configuration's
+   frozen table, and the stage fails when the committed table no longer
+   matches.
+
+Plan and bounds
+---------------
+
+The ECO's sign-off configuration holds the patch to its plan with goals of
+its own. No released cell may move or change size, since only new cells
+are legalized and repaired. The ECO's synthesis adds 308 cells that the
+released netlist lacks (277 gates and 31 flops, the patch's edit list).
+Repair of the new nets added 46 buffers at release 1.2, and the scan splice
+adds a lockup latch where a chain changes clock branch. The bound on cells
+added is 450, which leaves about half the copied cells again for repair and
+scan. The nets rerouted are the new and rewired nets and the released nets
+whose wires the incremental route takes up around them (1,271 at release
+1.2). Their bound is 1,600.
 
 How it is checked
 -----------------
 
-The sign-off command judges the patched top as any other layout and compares
-it with the released one. Its frozen table starts from the released top's
+The sign-off command judges the patched top with ``signoff/porgy_vfe_eco.toml``
+as any other layout, with the same locked limits as the released top, and
+compares it with the released one. Its frozen table starts from the released top's
 final DEF and keeps the ports, supply and signal pins, pin order, outline,
 placement and clock tree. Only the new flops (as new clock sinks) and the
 removed gates are excepted. Its ``equiv`` check proves the patched netlist
-equal to the new synthesis and its ``rtl`` check to the new RTL, register by
-register. The team's equivalence checker runs after the sign-off runs
+equal to the ECO's synthesis and its ``rtl`` check to the ECO's RTL,
+register by register. The team's equivalence checker runs after the sign-off runs
 (``make equivalence-porgy_vfe``) in two proofs: the patched netlist against
 the new synthesis netlist, and that netlist against the RTL. The
 testbench checks the register after every tile of every run

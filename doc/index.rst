@@ -23,3 +23,4 @@ at 1.0 GHz.
    integration
    results
    eco
+   releases

@@ -8,16 +8,15 @@ FLOW_THREADS   ?= 8
 FLOW_PLATFORM  ?= asap7
 FLOW_NETLISTS  ?= $(FLOW_ROOT)/build/synth
 FLOW_SDCS      ?= $(FLOW_ROOT)/constraints
-# The top is laid out from the release's netlist and patched afterwards.
-FLOW_BASE_LEVELS   ?= porgy_vfe
-FLOW_BASE_NETLISTS ?= $(FLOW_ROOT)/build/base/synth
+# The functional ECO's synthesis, from the patched copy of the sources
+FLOW_PATCH_NETLISTS ?= $(FLOW_ROOT)/build/eco/synth
 OPENROAD_EXE   ?= $(shell command -v openroad)
 VIEWER_EXE     ?= $(shell command -v openroad)
 
 # The platform sets its own list, so this one must come from the command line.
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-flow_netlist = $(if $(filter $(FLOW_BASE_LEVELS),$(1)),$(FLOW_BASE_NETLISTS),$(FLOW_NETLISTS))/$(1)/synth.v
+flow_netlist = $(FLOW_NETLISTS)/$(1)/synth.v
 flow_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/base
 flow_eco_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/eco
 flow_logs    = $(FLOW_WORK)/logs/$(FLOW_PLATFORM)/$(1)/base
@@ -106,12 +105,14 @@ flow_patch_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/patch
 FLOW_PATCH_LEVELS ?= porgy_vfe
 flow_final_variant = $(if $(filter $(1),$(FLOW_PATCH_LEVELS)),patch,eco)
 flow_final_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/$(call flow_final_variant,$(1))
+# The sign-off configuration that judges that layout
+flow_final_signoff = $(if $(filter $(1),$(FLOW_PATCH_LEVELS)),$(1)_eco,$(1))
 flow_patch_objects = $(FLOW_WORK)/objects/$(FLOW_PLATFORM)/$(1)/patch
 FLOW_PATCH_LEFS = $(wildcard $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/fakeram*.lef $(FLOW_WORK)/abstract/*.lef)
 
 .PHONY: patch-%
-patch-%: $(FLOW_NETLISTS)/%/synth.v
+patch-%: $(FLOW_PATCH_NETLISTS)/%/synth.v
 	test -s $(call flow_eco_results,$*)/6_final.odb
 	mkdir -p $(call flow_patch_results,$*) $(call flow_patch_objects,$*)
 	python3 $(FLOW_ROOT)/flow/scripts/eco_patch.py --new $< --base $(call flow_eco_results,$*)/6_final.v \
@@ -121,7 +122,8 @@ patch-%: $(FLOW_NETLISTS)/%/synth.v
 	$(call FLOW_MAKE,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/patch.tcl RUN_LOG_NAME_STEM=7_patch
 	$(call FLOW_MAKE,$*) FLOW_VARIANT=patch do-6_report do-gds
 	cp $(call flow_patch_results,$*)/6_1_fill.sdc $(call flow_patch_results,$*)/6_final.sdc
-	python3 $(FLOW_ROOT)/flow/scripts/frozen_except.py --check $(FLOW_ROOT)/signoff/$*.toml $(call flow_patch_results,$*)/removed.txt
+	python3 $(FLOW_ROOT)/flow/scripts/frozen_except.py --check $(FLOW_ROOT)/signoff/$(call flow_final_signoff,$*).toml \
+	  $(call flow_patch_results,$*)/removed.txt $(call flow_patch_results,$*)/patch.json
 
 # DEF copies of the floorplan and the placement, for the pictures and the check
 defs-%:

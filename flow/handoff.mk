@@ -13,7 +13,7 @@ HANDOFF_CORNERS := SS TT FF
 handoff_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 handoff_final = $(call flow_final_results,$(1))/6_final.$(2)
-handoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+handoff_spef = $(BUILD)/signoff/$(call flow_final_signoff,$(1))/parasitics/$(2).spef
 HANDOFF_SRAMS = $(filter-out $(PARTITIONS),$(sort $(foreach level,$(LEVELS),$(call design_macros,$(level)))))
 
 # Cell libraries of a corner, as sign-off reads them
@@ -53,7 +53,7 @@ HANDOFF_TOP_LIBS = SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(call handoff_flow_lib
 	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(call handoff_flow_libs,$(1),fast)'
 
 handoff_inputs = $(call handoff_final,$(1),odb) $(call handoff_final,$(1),def) $(call handoff_final,$(1),gds) \
-	$(call handoff_final,$(1),spef) $(call handoff_final,$(1),sdc) $(BUILD)/signoff/$(1)/report.json \
+	$(call handoff_final,$(1),spef) $(call handoff_final,$(1),sdc) $(BUILD)/signoff/$(call flow_final_signoff,$(1))/report.json \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner))) \
 	$(if $(filter $(1),$(PARTITIONS)),$(foreach view,$(FLOW_VIEW_CORNERS),$(FLOW_WORK)/abstract/$(1)_$(view).lib) $(FLOW_WORK)/abstract/$(1).lef)
 

@@ -5,7 +5,7 @@ clean-5: the release run of commit 86ab55e
 with HOME unset and the clone placed so that the sign-off command's lock
 check found the locked limits, from 02:43 to 04:38 (115 minutes, beside the
 release bars' runs below). It rebuilt the partitions and the released top
-from the RTL of tag ``v1.1``, patched the top to the new RTL, signed off
+from the RTL of commit 0c3f6f6 (tag ``v1.1``), patched the top to the new RTL, signed off
 every level, and ran the own checks and the hand-off. The make target ended
 with exit 2, because two own checks failed (below). The commit is tagged
 ``v1.2``.

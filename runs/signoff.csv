@@ -1,25 +1,46 @@
 name,figure,value
 porgy_vfe,bench_channels_per_cycle,8
 porgy_vfe,bench_cycles_per_point,6.876
-porgy_vfe,bench_idle_end_ns,51265.1
-porgy_vfe,bench_idle_start_ns,47265.1
-porgy_vfe,bench_load_end_ns,46946.9
-porgy_vfe,bench_load_start_ns,4701.9
-porgy_vfe,cell_area_um2,6048.12
+porgy_vfe,bench_idle_end_ns,51225.1
+porgy_vfe,bench_idle_start_ns,47225.1
+porgy_vfe,bench_load_end_ns,46926.9
+porgy_vfe,bench_load_start_ns,4681.9
+porgy_vfe,cell_area_um2,6025.87
 porgy_vfe,core_area_um2,136687
 porgy_vfe,die_area_um2,136932
 porgy_vfe,die_aspect_ratio,1.50009
 porgy_vfe,excepted_endpoints,1048
 porgy_vfe,exceptions,14
-porgy_vfe,hold_slack_ns,0.012128
+porgy_vfe,hold_slack_ns,0.012143
 porgy_vfe,max_delays_ns,1
 porgy_vfe,period_ns,1
-porgy_vfe,power_mw,175.241
-porgy_vfe,setup_slack_ns,0.00585
-porgy_vfe,synth_cells,23907
+porgy_vfe,power_mw,175.101
+porgy_vfe,setup_slack_ns,0.02534
+porgy_vfe,synth_cells,25467
 porgy_vfe,tile_cycle_margin,2.124
-porgy_vfe,timed_endpoints,33900
-porgy_vfe,wire_length_um,609326
+porgy_vfe,timed_endpoints,33816
+porgy_vfe,wire_length_um,599635
+porgy_vfe_eco,bench_channels_per_cycle,8
+porgy_vfe_eco,bench_cycles_per_point,6.876
+porgy_vfe_eco,bench_idle_end_ns,51265.1
+porgy_vfe_eco,bench_idle_start_ns,47265.1
+porgy_vfe_eco,bench_load_end_ns,46946.9
+porgy_vfe_eco,bench_load_start_ns,4701.9
+porgy_vfe_eco,cell_area_um2,6048.12
+porgy_vfe_eco,core_area_um2,136687
+porgy_vfe_eco,die_area_um2,136932
+porgy_vfe_eco,die_aspect_ratio,1.50009
+porgy_vfe_eco,excepted_endpoints,1048
+porgy_vfe_eco,exceptions,14
+porgy_vfe_eco,hold_slack_ns,0.012128
+porgy_vfe_eco,max_delays_ns,1
+porgy_vfe_eco,period_ns,1
+porgy_vfe_eco,power_mw,175.241
+porgy_vfe_eco,setup_slack_ns,0.00585
+porgy_vfe_eco,synth_cells,23907
+porgy_vfe_eco,tile_cycle_margin,2.124
+porgy_vfe_eco,timed_endpoints,33900
+porgy_vfe_eco,wire_length_um,609326
 vfe_bank,bench_channels_per_cycle,8
 vfe_bank,bench_cycles_per_point,6.876
 vfe_bank,bench_idle_end_ns,51225.1

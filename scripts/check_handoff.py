@@ -10,7 +10,7 @@ import sys
 import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from checklib import BUILD, LEVELS, PARTITIONS, PLATFORM, ROOT, TOP, CannotRun, finish, level_file, need, run  # noqa: E402
+from checklib import BUILD, LEVELS, PARTITIONS, PLATFORM, ROOT, TOP, CannotRun, finish, level_file, need, run, signoff_name  # noqa: E402
 
 FLAVOURS = ("RVT", "LVT", "SLVT")
 VIEWS = {"SS": "slow", "TT": "typical", "FF": "fast"}
@@ -226,7 +226,7 @@ def cell_libraries(corner, folder):
 
 
 def signoff_figure(level, check, mode, corner):
-    path = os.path.join(BUILD, "signoff", level, "report.json")
+    path = os.path.join(BUILD, "signoff", signoff_name(level), "report.json")
     need(path)
     with open(path) as text:
         figures = json.load(text).get("figures", {})

@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-from checklib import BUILD, PARTITIONS, TOP, CannotRun, need, run
+from checklib import BUILD, PARTITIONS, TOP, CannotRun, need, run, signoff_name
 
 LIMIT_PCT = 3.0
 TOP_LIMIT_PCT = 2.0
@@ -39,7 +39,7 @@ def main():
     options = parser.parse_args()
 
     def body():
-        levels = {level: drops(os.path.join(options.reports, level, "report.json")) for level in (TOP,) + PARTITIONS}
+        levels = {level: drops(os.path.join(options.reports, signoff_name(level), "report.json")) for level in (TOP,) + PARTITIONS}
         rails = sorted(levels[TOP])
         failures = []
         for level, found in levels.items():

@@ -28,6 +28,13 @@ def level_file(level, name):
     return os.path.join(RESULTS, level, "base", name)
 
 
+def signoff_name(level):
+    """The sign-off configuration that judges the level's final layout: the ECO's where a patch was written."""
+    if os.path.exists(os.path.join(RESULTS, level, "patch", "6_final.def")):
+        return f"{level}_eco"
+    return level
+
+
 def finish(check, passed, figure):
     print(f"CHECK {check} {'PASS' if passed else 'FAIL'} {figure}")
     sys.exit(0 if passed else 1)

@@ -270,6 +270,7 @@ def main():
     parser.add_argument("--simulator", help="command template with {top}, {files}, {args} and {vcd}")
     parser.add_argument("--flow-work", type=Path, default=PROJECT / "build/flow")
     parser.add_argument("--work", type=Path, default=PROJECT / "build/checks/idle_power")
+    parser.add_argument("--design", type=Path, default=PROJECT / "design.json", help="design JSON whose RTL and bench are run")
     parser.add_argument("--corner", default="TT", choices=["TT", "SS"])
     parser.add_argument("--activity", type=Path, metavar="FOLDER",
                         help="take the window files (load.tcl, idle.tcl, windows.json) of an earlier run from FOLDER "
@@ -278,7 +279,7 @@ def main():
     if not options.simulator and not options.activity:
         parser.error("--simulator is needed for a new workload run")
     options.work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((PROJECT / "design.json").read_text())
+    design = json.loads(options.design.read_text())
     bench = design["bench"]
     top = design["top"]
     clocks = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}

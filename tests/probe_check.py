@@ -65,11 +65,12 @@ def main():
     parser.add_argument("--simulator", required=True, help="command template with {top}, {files} and {args}")
     parser.add_argument("--rtl-root", type=Path, default=PROJECT, help="checkout whose rtl/ is simulated")
     parser.add_argument("--work", type=Path, default=PROJECT / "build/checks/probes")
+    parser.add_argument("--design", type=Path, default=PROJECT / "design.json", help="design JSON whose RTL and bench are run")
     parser.add_argument("--runs", nargs="*", help="run names (default: every run of the bench)")
     parser.add_argument("--jobs", type=int, default=4)
     options = parser.parse_args()
 
-    design = json.loads((PROJECT / "design.json").read_text())
+    design = json.loads(options.design.read_text())
     files = [options.rtl_root / name for name in design["files"]]
     files += sorted((options.rtl_root / "rtl/models").glob("*.sv"))
     files += [PROJECT / name for name in design["bench"]["files"]]

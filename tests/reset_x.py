@@ -17,9 +17,10 @@ def main():
     parser.add_argument("--simulator", required=True, help="command template with {top}, {files} and {args}")
     parser.add_argument("--rtl-root", type=Path, default=PROJECT, help="checkout whose rtl/ is simulated")
     parser.add_argument("--work", type=Path, default=PROJECT / "build/checks/reset_x")
+    parser.add_argument("--design", type=Path, default=PROJECT / "design.json", help="design JSON whose RTL and bench are run")
     options = parser.parse_args()
 
-    design = json.loads((PROJECT / "design.json").read_text())
+    design = json.loads(options.design.read_text())
     files = [options.rtl_root / name for name in design["files"]]
     files += sorted((options.rtl_root / "rtl/models").glob("*.sv"))
     files.append(HERE / "reset_x_tb.sv")
