@@ -26,9 +26,11 @@ endef
 $(BUILD)/synth/%/synth.v: $$(call design_files,$$*) $(ROOT)/constraints/%.sdc $(ROOT)/tools/synth.tcl $(SLOW_LIBS) $$(call macro_libs,$$*)
 	$(call synthesize,$*,$(@D),$(ROOT),$(call design_files,$*))
 
-# The released top, from the sources of the release, named as in the release
-$(ECO_BASE_DIR)/synth/porgy_vfe/synth.v: $(ECO_BASE_DIR)/source $(ROOT)/constraints/porgy_vfe.sdc $(ROOT)/tools/synth.tcl $(SLOW_LIBS) $$(call macro_libs,porgy_vfe)
-	$(call synthesize,porgy_vfe,$(@D),$(ECO_BASE_DIR),$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BASE_DIR)/design.json"))["files"]))'))
+# The patched top, from the ECO's copy of the sources, named as in that copy
+eco_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE)/design.json)
+
+$(ECO_DIR)/synth/porgy_vfe/synth.v: $(ECO_DESIGN) $(ROOT)/constraints/porgy_vfe.sdc $(ROOT)/tools/synth.tcl $(SLOW_LIBS) $$(call macro_libs,porgy_vfe)
+	$(call synthesize,porgy_vfe,$(@D),$(ECO_SOURCE),$(eco_files))
 
 # Simulation
 # Each run of the bench in four states, which also shows any control output
@@ -70,9 +72,9 @@ $(BUILD)/equivalence/vfe_bank/pass: $(BUILD)/synth/vfe_bank/synth.v $$(EQ_NETLIS
 	tail -3 $(EQ_DIR)/eqcheck.log
 	touch $@
 
-# Equivalence of the patched top with the new RTL, in two proofs
-# The patched netlist is proved against the new synthesis netlist, and that
-# netlist against the RTL, with the synthesis stages as hints. The top has
+# Equivalence of the patched top with the ECO's RTL, in two proofs
+# The patched netlist is proved against the ECO's synthesis netlist, and that
+# netlist against the ECO's RTL, with the synthesis stages as hints. The top has
 # two clocks, so the control rule is off, and its partitions and SRAMs are
 # compared at their pins. Both proofs run, and either one undecided fails.
 EQ_TOP_DIR = $(realpath $(BUILD))/equivalence/porgy_vfe
@@ -83,15 +85,15 @@ EQ_TOP_LIB_LIST = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_
 .PHONY: equivalence-porgy_vfe
 equivalence-porgy_vfe: $(BUILD)/equivalence/porgy_vfe/pass
 
-$(BUILD)/equivalence/porgy_vfe/pass: $(BUILD)/synth/porgy_vfe/synth.v $(EQ_TOP_NETLIST) $(ROOT)/tools/eqcheck/porgy_vfe.yaml $(ROOT)/tools/eqcheck/porgy_vfe_patch.yaml
+$(BUILD)/equivalence/porgy_vfe/pass: $(ECO_DIR)/synth/porgy_vfe/synth.v $(EQ_TOP_NETLIST) $(ROOT)/tools/eqcheck/porgy_vfe.yaml $(ROOT)/tools/eqcheck/porgy_vfe_patch.yaml
 	rm -rf $(EQ_TOP_DIR)
 	mkdir -p $(EQ_TOP_DIR)/in
-	cp -r $(BUILD)/synth/porgy_vfe/stages $(EQ_TOP_DIR)/in/stages
+	cp -r $(ECO_DIR)/synth/porgy_vfe/stages $(EQ_TOP_DIR)/in/stages
 	cp $(EQ_TOP_LIBS) $(EQ_TOP_DIR)/in/
 	python3 tools/eqcheck/without_ports.py scan_out < $(EQ_TOP_NETLIST) > $(EQ_TOP_DIR)/in/netlist.v
-	python3 tools/eqcheck/without_ports.py scan_out < $(BUILD)/synth/porgy_vfe/synth.v > $(EQ_TOP_DIR)/in/synth.v
+	python3 tools/eqcheck/without_ports.py scan_out < $(ECO_DIR)/synth/porgy_vfe/synth.v > $(EQ_TOP_DIR)/in/synth.v
 	gatesyn ref --top porgy_vfe $(addprefix --lib ,$(EQ_TOP_LIBS)) --remove-port scan_out \
-		--findings $(EQ_TOP_DIR)/in/findings.txt -o $(EQ_TOP_DIR)/in/ref.v $(call design_files,porgy_vfe) \
+		--findings $(EQ_TOP_DIR)/in/findings.txt -o $(EQ_TOP_DIR)/in/ref.v $(call json_get,$(ECO_DESIGN),files) \
 		> $(EQ_TOP_DIR)/ref.log 2>&1 || (tail -20 $(EQ_TOP_DIR)/ref.log; exit 1)
 	for job in porgy_vfe_patch porgy_vfe; do \
 	  sed -e 's|@LIBS@|$(EQ_TOP_LIB_LIST)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/$$job.yaml > $(EQ_TOP_DIR)/$$job.yaml; \

@@ -5,6 +5,8 @@
 
 CHECK_SIM_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 CHECK_SIM_SEED ?= 1
+# Design JSON whose RTL and bench the checks run
+CHECK_DESIGN ?= design.json
 CHECK_SIM_RTL = poppy sim --seed $(CHECK_SIM_SEED) -timescale 1ns/1ps --top {top} -f {files} {args}
 CHECK_SIM_GATES = poppy sim --seed $(CHECK_SIM_SEED) -timescale 1ns/1ps -nospecify --top {top} -f {files} {args}
 CHECK_SIM_DUMP = $(CHECK_SIM_RTL) -vcd {vcd} +vcd_arrays
@@ -13,7 +15,7 @@ CHECK_SIM_DUMP = $(CHECK_SIM_RTL) -vcd {vcd} +vcd_arrays
 
 # Four-state run of the RTL from an unknown start
 check-reset-x:
-	python3 tests/reset_x.py --simulator '$(CHECK_SIM_RTL)'
+	python3 tests/reset_x.py --design $(CHECK_DESIGN) --simulator '$(CHECK_SIM_RTL)'
 
 # Shift through every chain of the latest layout of every level, with the
 # kit's cell models and no timing
@@ -22,7 +24,7 @@ check-scan:
 
 # Workload run of the RTL, dumped for power on the latest netlists
 check-idle-power:
-	python3 tests/idle_power.py --simulator '$(CHECK_SIM_DUMP)'
+	python3 tests/idle_power.py --design $(CHECK_DESIGN) --simulator '$(CHECK_SIM_DUMP)'
 
 checks-sim:
 	status=0; \
@@ -34,4 +36,4 @@ checks-sim:
 # Every bench run of the RTL with probes bound inside: mean-read round trip
 # per bank and the end of pass 2 after the last update
 check-probes:
-	python3 tests/probe_check.py --simulator '$(CHECK_SIM_RTL)'
+	python3 tests/probe_check.py --design $(CHECK_DESIGN) --simulator '$(CHECK_SIM_RTL)'
