@@ -7,12 +7,13 @@ import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BUILD = os.path.join(ROOT, "build")
+BUILD = os.environ.get("CHECK_BUILD", os.path.join(ROOT, "build"))
 RESULTS = os.path.join(BUILD, "flow", "results", "asap7")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 TOP = "porgy_vfe"
 PARTITIONS = ("vfe_bank", "vfe_encoder")
 LEVELS = PARTITIONS + (TOP,)
+SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
 
 
 class CannotRun(Exception):
@@ -236,11 +237,22 @@ def read_verilog(paths):
 
 # Flat sessions in OpenSTA
 
-def flat_inputs(options):
-    """Netlists and parasitics of every level, from LEVEL=PATH options or the final results."""
+def signoff_spef(level, corner):
+    """Sign-off's extraction of the level's final layout at a corner."""
+    return os.path.join(BUILD, "signoff", level, "parasitics", f"{SIGNOFF_CORNERS[corner]}.spef")
+
+
+def flat_inputs(options, corner=None):
+    """Netlists and parasitics of every level, from LEVEL=PATH options, else the final results.
+
+    With a corner the parasitics are sign-off's extraction at that corner, otherwise the flow's final SPEF.
+    """
     netlists = {level: level_file(level, "6_final.v") for level in LEVELS}
     netlists.update(pairs(options.netlist, LEVELS))
-    spefs = {level: level_file(level, "6_final.spef") for level in LEVELS}
+    if corner:
+        spefs = {level: signoff_spef(level, corner) for level in LEVELS}
+    else:
+        spefs = {level: level_file(level, "6_final.spef") for level in LEVELS}
     for level, path in pairs(options.spef, LEVELS).items():
         spefs[level] = None if os.path.basename(path) == "none" else path
     need(*netlists.values())

@@ -36,12 +36,58 @@ set ::clock_tree_built 1
 source $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Analysis as sign-off sets it
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_crpr_enabled 1
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
 proc ps {time} {
   format %.1f [sta::time_sta_ui $time]
 }
 
+proc loaded {pin} {
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        $edges finish
+        return 1
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+
 # Worst and total slack
 if {"slack" in $::env(FLAT_TASKS)} {
+  # A net that its SPEF lacks is timed with its pin loads alone, which is how a
+  # stale or partial extraction shows. Drivers without loads are left out.
+  with_output_to_variable text {
+    report_parasitic_annotation -report_unannotated
+  }
+  set unannotated {}
+  set sections 0
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $name -> partial]} {
+      incr sections
+      continue
+    }
+    if {$name eq ""} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin [sta::get_port_pin [sta::find_port [sta::top_instance] $name]]
+    }
+    if {$partial ne "" || [loaded $pin]} {
+      lappend unannotated $name
+    }
+  }
+  if {$sections != 2} {
+    error "cannot read report_parasitic_annotation"
+  }
+  puts $output "unannotated [llength $unannotated] [lrange $unannotated 0 9]"
   foreach {check side} {setup max hold min} {
     puts $output "slack $check [ps [sta::worst_slack_cmd $side]] [ps [sta::total_negative_slack_cmd $side]] [sta::endpoint_violation_count $side]"
   }
