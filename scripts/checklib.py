@@ -246,7 +246,7 @@ def read_verilog(paths):
 
 def signoff_spef(level, corner):
     """Sign-off's extraction of the level's final layout at a corner."""
-    return os.path.join(BUILD, "signoff", level, "parasitics", f"{SIGNOFF_CORNERS[corner]}.spef")
+    return os.path.join(BUILD, "signoff", signoff_name(level), "parasitics", f"{SIGNOFF_CORNERS[corner]}.spef")
 
 
 def flat_inputs(options, corner=None):
