@@ -192,7 +192,8 @@ Wire length of the top                     599,635 um            609,395 um
 The static IR drop (VDD 1.07%, VSS 0.99% summed), the SLVT shares, the
 channels and the partitions' figures did not move. Both slack figures'
 worst setup paths now end at the new clamp flag ``u_quantizer.clamped_above[0]``
-from the index adders. Sign-off times that path at +5.9 ps, with 51 ps of
+from the index adders. Sign-off times that path at +5.9 ps, with 36.8 ps of
 clock reconvergence credit on the shared clock path, and the flat session,
-on the flow's own SPEF of the patched top, at -11.5 ps. The difference was
-not analysed further, and the flat check stays a listed miss of release 1.2.
+on the flow's own SPEF of the patched top, at -11.5 ps. The flat check was a
+listed miss of release 1.2. Run ``flat-1`` found the cause in the
+parasitics, and the check now reads sign-off's extraction of every level.

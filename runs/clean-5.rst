@@ -58,9 +58,11 @@ The flat session's one failing endpoint, rerun from the same build::
     path u_quantizer.clamped_above[0]$_DFF_P_/D (DFFHQNx1_ASAP7_75t_R) 1430.8 1442.3 -11.5 (VIOLATED)
 
 Sign-off times the same path from ``u_quantizer.s2_high[1]`` at +5.9 ps on
-its own extraction, with 51 ps of clock reconvergence credit. The flat
-session reads the flow's SPEF of the patched top. The cause of the
-difference was not analysed.
+its own extraction, with 36.8 ps of clock reconvergence credit (an earlier
+version of this record gave 51 ps, which the report does not bear out). The
+flat session reads the flow's SPEF of the patched top. The cause of the
+difference was found later (run ``flat-1``): the router's extraction carries
+about 8% more capacitance than sign-off's.
 
 Hand-off
 --------
