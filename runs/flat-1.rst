@@ -140,3 +140,28 @@ OpenRCX (coupling threshold, cut resistances or the extraction model) was
 not traced. The typical corner, the roundtrip and skew checks on sign-off's
 extraction, and ``make check-flat-timing`` from a work tree's own build were
 not run.
+
+Clock gates in shift mode
+-------------------------
+
+A second session, built the same way, found one more difference. Sign-off
+reads its own copies of the kit's sequential libraries, without the
+condition on the clock gates' CLK to GCLK arcs (``when`` ENA or SE), while
+the flat session read the kit's files. With the condition, OpenSTA passes
+no clock edge through a gate whose enable is held, so in shift mode the flat
+session left some registers behind the gates untimed, among them the
+encoder's scan hold path ``u_encoder/upd_data[35]`` to ``[37]/SI``. The flat
+sessions now read copies without the condition, written under
+``build/checks/lib``, and the check fails when a kit file holds no such
+condition. On the build of run ``clean-5``:
+
+================  ==========  =========
+Shift, hold       Before      After
+================  ==========  =========
+SS                +47.9 ps    +29.2 ps
+FF                +15.3 ps    +8.8 ps
+================  ==========  =========
+
+Every other figure of the table above stayed as it was. A copy of the kit's
+libraries with the condition already removed made the check fail with "no
+clock gate condition found".

@@ -274,6 +274,32 @@ def partition_instances(netlist):
     return {instance.lstrip("\\"): level for level, instance in found}
 
 
+# The kit's clock gates time CLK to GCLK only while ENA or SE is high, so
+# OpenSTA passes no clock edge through a gate whose enable is held, and the
+# registers behind it go untimed. The flat sessions read copies of the
+# sequential libraries without that condition, as sign-off does.
+GATE_CONDITION = re.compile(r'^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$')
+
+
+def ungated_libraries(corner):
+    """Folder of the sequential libraries of a corner without the clock gates' arc condition."""
+    process = {"slow": "SS", "fast": "FF"}[corner]
+    folder = os.path.join(BUILD, "checks", "lib")
+    os.makedirs(folder, exist_ok=True)
+    for flavour in ("LVT", "RVT", "SLVT"):
+        name = f"asap7sc7p5t_SEQ_{flavour}_{process}_nldm_220123.lib"
+        source = os.path.join(PLATFORM, "lib", "NLDM", name)
+        need(source)
+        with open(source) as text:
+            lines = text.read().splitlines(keepends=True)
+        kept = [line for line in lines if not GATE_CONDITION.match(line.rstrip("\n"))]
+        if len(kept) == len(lines):
+            raise CannotRun(f"no clock gate condition found in {name}")
+        with open(os.path.join(folder, name), "w") as text:
+            text.writelines(kept)
+    return folder
+
+
 def run_flat(netlists, spefs, mode, corner, tasks, hops=None, log=None):
     """One OpenSTA session on the linked levels; returns the lines that the session script wrote."""
     instances = partition_instances(netlists[TOP])
@@ -288,6 +314,7 @@ def run_flat(netlists, spefs, mode, corner, tasks, hops=None, log=None):
         environment = dict(os.environ,
                            FLAT_NETLISTS=" ".join([netlists[TOP]] + [netlists[level] for level in PARTITIONS]),
                            FLAT_TOP=TOP, FLAT_SPEFS=" ".join(parasitics), FLAT_CORNER=corner,
+                           FLAT_SEQUENTIAL=ungated_libraries(corner),
                            FLAT_SDC=os.path.join("constraints", f"{TOP}_{mode}.sdc"),
                            FLAT_TASKS=" ".join(tasks), FLAT_HOPS=hops or "", FLAT_OUT=output)
         command = ["sta", "-no_init", "-no_splash", "-exit", os.path.join(ROOT, "scripts", "flat_sta.tcl")]

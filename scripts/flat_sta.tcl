@@ -9,10 +9,12 @@ set output [open $::env(FLAT_OUT) w]
 # one view, which serves both corners.
 set process [dict get {slow SS fast FF} $corner]
 foreach flavour {LVT RVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 SEQ_%s_%s_nldm_220123} {
+  foreach group {AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122} {
     set stem asap7sc7p5t_[format $group $flavour $process]
     read_liberty [lindex [glob $platform/$stem.lib $platform/$stem.lib.gz] 0]
   }
+  # Sequential cells from the copies whose clock gates pass every edge
+  read_liberty $::env(FLAT_SEQUENTIAL)/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
 }
 foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256 fakeram7_2048x39} {
   read_liberty $platform/$macro.lib
