@@ -266,6 +266,9 @@ dict for {name candidates} $clock_neighbours {
   [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
 }
 
+# Scan
+source $::env(FLOW_DIR)/common/patch_scan.tcl
+
 # Timing of the new paths
 # Released cells and nets are dont_touch during the repair, so that only the
 # new cells are sized and only their nets buffered.
@@ -357,7 +360,7 @@ foreach corner $::env(CORNERS) {
 utl::info FLW 977 "After the patch: setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]]."
 
 set channel [open $::env(FLOW_PATCH_RESULTS)/patch.json w]
-puts $channel "{\"cells_added\": [llength $added], \"registers_added\": [llength $registers], \"cells_removed\": [llength $removed], \"pins_rewired\": [llength $rewired], \"cells_resized\": $resized, \"cells_moved\": $moved, \"nets_rerouted\": $rerouted}"
+puts $channel "{\"cells_added\": [llength $added], \"registers_added\": [llength $registers], \"cells_removed\": [llength $removed], \"pins_rewired\": [llength $rewired], \"cells_resized\": $resized, \"cells_moved\": $moved, \"nets_rerouted\": $rerouted, \"lockup_latches_added\": $scan_lockups}"
 close $channel
 
 set channel [open $::env(FLOW_PATCH_RESULTS)/removed.txt w]
