@@ -28,6 +28,12 @@ scan_shift  ``check-scan``       Each level's chains are traced in the     Captu
                                  the kit's cell models. The first known
                                  bit at ``scan_out`` gives the length, and
                                  a pattern of 96 bits must follow it.
+                                 On the patched top, the chains that the
+                                 patch stage changed are taken from its
+                                 log. Every register new to the patch must
+                                 be a scan flop on a chain that the log
+                                 lists it in, and no chain may be longer
+                                 than the release's longest.
 idle_power  ``check-idle-power`` The bench's workload run is dumped, and   Glitches, and the activity of nets that
                                  the windows between its FIGURE lines      the RTL does not name (they are
                                  ``load_start_ns``, ``load_end_ns``,       propagated from the annotated pins).

@@ -23,6 +23,8 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LOCKUP = re.compile(r"^DLLx\d")
 FLOW_CHAIN = re.compile(r"Scan chain (\d+): (\S+), (\d+) registers, (\S+) to (\S+)\.")
+PATCH_THROUGH = re.compile(r"Scan chain through (\S+): (\S+), (\d+) registers of the top after (\S+), (\S+) to (\S+)\.")
+PATCH_FLOP = re.compile(r"Scan chain (?:\d+|through \S+): (?:inserted (\S+) after \S+|appended (\S+))\.$")
 PATTERN_BITS = 96
 
 
@@ -63,6 +65,34 @@ def flow_chains(logs):
         if found:
             chains = found
     return chains
+
+
+def patch_chains(logs, chains):
+    """The chains that the patch stage changed, laid over the stitching's, and
+    the new registers that it put on them."""
+    log = logs.parent / "eco" / "7_patch.log"
+    if not log.exists():
+        raise RuntimeError(f"the patched layout has no patch log {log}")
+    chains = dict(chains)
+    flops = set()
+    for line in log.read_text(errors="replace").splitlines():
+        match = FLOW_CHAIN.search(line)
+        if match:
+            index, clock, length, port_in, port_out = match.groups()
+            chains[port_in] = {"clock": clock, "length": int(length), "out": port_out}
+        match = PATCH_THROUGH.search(line)
+        if match:
+            partition, clock, length, after, port_in, port_out = match.groups()
+            chains[port_in] = {"clock": clock, "top": int(length), "out": port_out, "after": after}
+        match = PATCH_FLOP.search(line)
+        if match:
+            flops.add(match.group(1) or match.group(2))
+    return chains, flops
+
+
+def verilog_name(name):
+    """An instance name as the netlist writes it, from the router's own form."""
+    return name.replace("\\", "")
 
 
 def write_netlist(layout, level, target, work):
@@ -267,6 +297,15 @@ def main():
     for level in levels:
         results, logs = level_paths(options.flow_work, level)
         reported = flow_chains(logs)
+        # The longest chain of the release bounds every chain of the patch.
+        limit = max((chain["length"] for chain in reported.values()), default=0)
+        patched = (results.parent / "patch" / "6_final.v").exists()
+        patch_flops = set()
+        if patched:
+            try:
+                reported, patch_flops = patch_chains(logs, reported)
+            except RuntimeError as error:
+                faults.append(f"{level}: {error}")
         if level in replaced:
             stage, path, skipped = "given", Path(replaced[level]), []
         else:
@@ -297,26 +336,54 @@ def main():
         off_chain = [instance.name for instance in scan_flops if id(instance) not in on_chain]
         if off_chain:
             faults.append(f"{level}: {len(off_chain)} scan registers on no chain, such as {off_chain[0]}")
+        # new registers of the patch, against the release's netlist
+        if patched:
+            released = netlist.parse((results.parent / "eco" / "6_final.v").read_text(errors="replace"))[level]
+            released_names = {instance.name for instance in released.instances}
+            on_chain_names = {flop.name for chain in chains for flop in chain["flops"]}
+            logged = {verilog_name(name) for name in patch_flops}
+            new_registers = [instance for instance in module.instances
+                             if instance.name not in released_names and re.match(r"^(SDF|DFF)", instance.cell)]
+            if not new_registers:
+                faults.append(f"{level}: the patched layout has no new register")
+            for instance in new_registers:
+                if not SCAN_FLOP.match(instance.cell):
+                    faults.append(f"{level}: new register {instance.name} is a {instance.cell}, not a scan flop")
+                elif instance.name not in on_chain_names:
+                    faults.append(f"{level}: new register {instance.name} is on no chain")
+                elif instance.name not in logged:
+                    faults.append(f"{level}: new register {instance.name} is on a chain that the patch log does not list it in")
+            print(f"{level}: {len(new_registers)} new registers, {len(logged)} listed by the patch")
+
         expected = []
         for chain in chains:
             own = reported.get(chain["in"])
+            if limit and chain["length"] > limit:
+                faults.append(f"{level}: {chain['in']} has {chain['length']} registers, more than the release's "
+                              f"longest chain of {limit}")
             if own is None and not chain["through"]:
                 if chain["out"] is None:
                     print(f"{level}: {chain['in']} has no chain")
                 else:
                     expected.append(chain)
                 continue
+            if own and "top" in own:
+                found = (len(chain["flops"]), chain["out"])
+                wanted = (own["top"], own["out"])
+            elif own:
+                found = (chain["length"], chain["out"])
+                wanted = (own["length"], own["out"])
             if chain["fault"]:
                 faults.append(f"{level}: {chain['in']} {chain['fault']}")
-            elif own and (own["length"], own["out"]) != (chain["length"], chain["out"]):
-                faults.append(f"{level}: {chain['in']} reaches {chain['out']} after {chain['length']} registers, "
-                              f"the flow reported {own['out']} after {own['length']}")
+            elif own and found != wanted:
+                faults.append(f"{level}: {chain['in']} reaches {chain['out']} after {found[0]} registers of its own, "
+                              f"the flow reported {wanted[1]} after {wanted[0]}")
             elif chain["out"] is not None:
                 expected.append(chain)
                 continue
             # A chain that the netlist breaks is still shifted as the flow
             # reported it, taking one inversion for each register.
-            if own:
+            if own and "length" in own:
                 expected.append({"in": chain["in"], "out": own["out"], "length": own["length"], "inversions": own["length"]})
 
         # shift simulation of every chain that ends at a port
