@@ -263,14 +263,15 @@ proc scan_order { insts place } {
 }
 
 # A lockup latch where the segment changes clock branch, as the release's
-# stitching adds them, named apart from the released latches
+# stitching adds them, named apart from the released latches. It starts at
+# the launching pin rather than halfway to the next flop, which stretched a
+# leaf clock net to 64 ps of slew (limit 60) in the first run.
 set scan_lockups 0
-proc scan_lockup { clock_net from_place to_place net } {
+proc scan_lockup { clock_net place net } {
   set name "scan_lockup_eco_$::scan_lockups"
   incr ::scan_lockups
   set latch [odb::dbInst_create $::block [$::db findMaster DLLx1_ASAP7_75t_R] $name]
-  $latch setLocation [expr { ([lindex $from_place 0] + [lindex $to_place 0]) / 2 }] \
-    [expr { ([lindex $from_place 1] + [lindex $to_place 1]) / 2 }]
+  $latch setLocation {*}$place
   $latch setPlacementStatus PLACED
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect $clock_net
@@ -288,7 +289,7 @@ proc scan_splice { terminal insts clock_net place } {
   set branch [expr { $clock_net eq "" ? "" : "entry" }]
   foreach inst $insts {
     if { $branch ne "" && $branch ne [scan_branch $inst] } {
-      set net [scan_lockup $clock_net $place [scan_place $inst] $net]
+      set net [scan_lockup $clock_net $place $net]
     }
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
@@ -335,6 +336,15 @@ dict for {index lines} $inserted {
   }
 }
 
+# The one pin that a partition's scan output drives
+proc scan_sink { net } {
+  set sinks [concat [$net getBTerms] [lmap iterm [$net getITerms] { expr { [$iterm isOutputSignal] ? [continue] : $iterm } }]]
+  if { [llength $sinks] != 1 } {
+    utl::error FLW 990 "[$net getName] drives [llength $sinks] pins, not the one of a partition's scan output."
+  }
+  return [lindex $sinks 0]
+}
+
 # Overflow
 # The flops that found their chain full are appended, as one segment, to the
 # chain through a partition whose scan output and port give the shortest
@@ -358,7 +368,11 @@ dict for {clock insts} $overflow {
     set output [$partition findITerm [string map {scan_in scan_out} [[[lindex $block_step 2] getMTerm] getName]]]
     set box [$output getBBox]
     set start [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-    set terminal [lindex $port_step 2]
+    # The segment goes in right at the partition's pin, ahead of the buffers
+    # that the release put on the way to the port. Cut at the port, the entry
+    # latch took its data from the far end of those buffers and borrowed
+    # 188 ps in func mode.
+    set terminal [scan_sink [$output getNet]]
     set box [expr { [string match *dbBTerm $terminal] ? [$terminal getBBox] : [[$terminal getInst] getBBox] }]
     set end [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     set detour [expr { [scan_distance $start $centre] + [scan_distance $centre $end] }]
