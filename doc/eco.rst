@@ -132,6 +132,98 @@ quantizer sits, and along the east edge of ``u_bank1``. It is drawn by
 .. image:: images/porgy_vfe_patch.png
    :width: 100%
 
-The new flops are not on the scan chains, since the flow adds no scan cells
-after the release's stitching. The chains of the release shift as before
-(``check-scan``).
+Scan
+----
+
+The patch stage also puts the new flops on the scan chains, in
+``flow/common/patch_scan.tcl``. It runs after the new flops have joined their
+leaf clock nets and before the repair, so the rewired scan nets are repaired,
+legalized and routed with the rest of the patch. Every new flop is a
+DFFHQNx1, and it is swapped for an SDFHx1 as the release's swap does. Both
+cells have only a QN output, so D, CLK and QN carry over unchanged, and the
+count enable and the tile-start clear stay in the D logic in front of the
+flop. SE is taken from the ``scan_en`` net of the nearest released flop.
+
+A new flop goes into the chain right behind the nearest released flop on its
+own clock branch (the same clock gate, or the same clock net where no gate
+drives it), as long as that chain stays within the release's longest chain of
+1,947 registers. The pin that followed the released flop moves to the new
+flop's output, so any hold buffers of the release stay in front of the new
+flop. All 31 new flops are on ``core_clk``, but the four ``core_clk`` chains
+of the top already hold 7,787 registers, one less than 4 x 1,947. The flops
+that find their chain full are therefore appended, as one segment, to a chain
+that runs through a partition, between the partition's scan output and the
+output buffer of its port. The stage takes the chain whose scan output and
+port give the shortest detour past the new flops, orders the segment by
+nearest neighbour with each clock branch kept together, and adds a DLLx1
+lockup latch wherever the segment changes branch, starting at the partition
+itself. A latch is clocked from the leaf net of the launching side and placed
+at the launching pin, where that leaf net already runs.
+
+In this patch none of the new flops found room in the top's own chains, so
+all 31 went behind ``u_bank0``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 10 10 38
+
+   * - Chain
+     - Clock
+     - Before
+     - After
+     - Change
+   * - ``scan_in[0]`` to ``scan_out[0]``, through ``u_bank0``
+     - ``core_clk``
+     - 777
+     - 808
+     - the 19 counter and flag flops of ``u_quantizer``, then the 12
+       ``clamped_points`` flops of ``u_host.u_regs``, after
+       ``u_bank0/scan_out[0]``
+   * - ``scan_in[1]`` to ``scan_in[19]``, through the partitions
+     - ``core_clk``
+     - 777, 859 or 856
+     - the same
+     - none
+   * - ``scan_in[20]`` to ``scan_in[22]``, the top's chains 0 to 2
+     - ``core_clk``
+     - 1,947 each
+     - the same
+     - none, because each is full
+   * - ``scan_in[23]``, the top's chain 3
+     - ``core_clk``
+     - 1,946
+     - 1,946
+     - none, because no new flop has its nearest flop of the same branch
+       there
+   * - ``scan_in[24]``, the top's chain 4
+     - ``hclk``
+     - 92
+     - 92
+     - none, because no new flop is on ``hclk``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Lockup latch
+     - Clock net
+     - Between
+   * - ``scan_lockup_eco_0``
+     - ``clknet_leaf_1_core_clk``, the leaf of ``u_bank0``'s clock pin
+     - ``u_bank0/scan_out[0]`` and ``u_quantizer.clamped_above[2]``
+   * - ``scan_lockup_eco_1``
+     - ``clknet_leaf_44__08979_``, the leaf of
+       ``u_quantizer.clamped_below[0]``
+     - ``u_quantizer.clamped_below[0]`` and
+       ``u_host.u_regs.clamped_points[3]``
+
+The longest chain stays at 1,947 registers, so the shift time of a pattern
+does not change. The patch log gives every changed chain in the stitching's
+own form (``Scan chain N: CLOCK, LEN registers, IN to OUT.``, or ``Scan chain
+through PARTITION: CLOCK, N registers of the top after PIN, IN to OUT.``),
+its length before the patch and every flop that it inserted.
+``check-scan`` traces the patched top, checks that every new flop is a scan
+flop on a chain that the log lists it in and that no chain is longer than
+1,947 registers, and shifts every chain. The new latches are excepted from
+the frozen table's clock tree by the pattern ``scan_lockup_eco_*``, because
+each adds a sink to a released leaf clock net.

@@ -273,7 +273,13 @@ source $::env(FLOW_DIR)/common/patch_scan.tcl
 # Released cells and nets are dont_touch during the repair, so that only the
 # new cells are sized and only their nets buffered.
 estimate_parasitics -placement
+# Setup is taken with scan_en held off, as sign-off's func mode takes it.
+# With scan_en free the released scan_en paths stay worst at -74 ps, which
+# the repair may not touch, and it stopped early with a clamp flag 8 ps short
+# at sign-off.
+set_case_analysis 0 [get_ports scan_en]
 set setup [sta::worst_slack -max]
+unset_case_analysis [get_ports scan_en]
 set hold [sta::worst_slack -min]
 utl::info FLW 978 "Placed patch: setup [format %.1f $setup], hold [format %.1f $hold]."
 set touched {}
@@ -302,14 +308,14 @@ if { $setup < 0 || $hold < 0 } {
   # The margin covers the sign-off's derates and reconvergence, which the
   # flow's own timing leaves out; without it a clamp-flag path passed here and
   # missed setup at sign-off by 10 ps.
-  set sides {}
   if { $setup < 0 } {
-    lappend sides -setup -setup_margin 30
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 30
+    unset_case_analysis [get_ports scan_en]
   }
   if { $hold < 0 } {
-    lappend sides -hold
+    repair_timing -hold
   }
-  repair_timing {*}$sides
 }
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
