@@ -16,7 +16,7 @@ def frozen_reason(counts):
     """The frozen table's reason, from the counts in the patch stage's patch.json."""
     try:
         flops = int(counts["registers_added"])
-        latches = int(counts.get("latches_added", 0))
+        latches = int(counts["lockup_latches_added"])
         added = int(counts["cells_added"])
         removed = int(counts["cells_removed"])
     except (KeyError, TypeError, ValueError) as error:
@@ -24,9 +24,9 @@ def frozen_reason(counts):
     others = added - flops - latches
     if others < 0:
         sys.exit("frozen_except: patch.json counts more flops and latches than cells added")
-    scan = f" and spliced into the scan chains with {latches} lockup latches" if latches else ""
-    return (f'reason = "the functional ECO for CLAMPED_POINTS adds {flops} flops, clocked from the leaf nets '
-            f'of their neighbours{scan}, and {others} other cells, and removes the {removed} released cells '
+    return (f'reason = "the functional ECO for CLAMPED_POINTS adds {flops} scan flops, clocked from the leaf nets '
+            f'of their neighbours, {latches} lockup latches that splice them into the scan chains, '
+            f'and {others} other cells, and removes the {removed} released cells '
             f'that the new read mux, address decode and bridge logic replace; every other released cell keeps its place"')
 
 
