@@ -78,30 +78,52 @@ $(BUILD)/equivalence/vfe_bank/pass: $(BUILD)/synth/vfe_bank/synth.v $$(EQ_NETLIS
 # two clocks, so the control rule is off, and its partitions and SRAMs are
 # compared at their pins. Both proofs run, and either one undecided fails.
 EQ_TOP_DIR = $(realpath $(BUILD))/equivalence/porgy_vfe
+EQ_RTL_DIR = $(realpath $(BUILD))/equivalence/porgy_vfe_rtl
+EQ_TOP_SYNTH ?= $(ECO_DIR)/synth/porgy_vfe/synth.v
 EQ_TOP_NETLIST = $(call flow_patch_results,porgy_vfe)/6_final.v
 EQ_TOP_LIBS = $(SLOW_LIBS) $(call macro_libs,porgy_vfe)
 EQ_TOP_LIB_LIST = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_TOP_LIBS),in/$(notdir $(lib)))))]
 
-.PHONY: equivalence-porgy_vfe
-equivalence-porgy_vfe: $(BUILD)/equivalence/porgy_vfe/pass
+# Reference and synthesis netlist, in the folder given
+# The reference boxes the partitions as the synthesis does. Their views box
+# them too once the layout has written them, but before that the reference
+# would hold the partitions' logic, which the netlist lacks.
+define eq_top_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp -r $(ECO_DIR)/synth/porgy_vfe/stages $(1)/in/stages
+	cp $(EQ_TOP_LIBS) $(1)/in/
+	python3 tools/eqcheck/without_ports.py scan_out < $(EQ_TOP_SYNTH) > $(1)/in/synth.v
+	gatesyn ref --top porgy_vfe $(addprefix --lib ,$(EQ_TOP_LIBS)) $(addprefix --blackbox ,$(call blackboxes,porgy_vfe)) \
+		--remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(call json_get,$(ECO_DESIGN),files) \
+		> $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; exit 1)
+endef
 
-$(BUILD)/equivalence/porgy_vfe/pass: $(ECO_DIR)/synth/porgy_vfe/synth.v $(EQ_TOP_NETLIST) $(ROOT)/tools/eqcheck/porgy_vfe.yaml $(ROOT)/tools/eqcheck/porgy_vfe_patch.yaml
-	rm -rf $(EQ_TOP_DIR)
-	mkdir -p $(EQ_TOP_DIR)/in
-	cp -r $(ECO_DIR)/synth/porgy_vfe/stages $(EQ_TOP_DIR)/in/stages
-	cp $(EQ_TOP_LIBS) $(EQ_TOP_DIR)/in/
-	python3 tools/eqcheck/without_ports.py scan_out < $(EQ_TOP_NETLIST) > $(EQ_TOP_DIR)/in/netlist.v
-	python3 tools/eqcheck/without_ports.py scan_out < $(ECO_DIR)/synth/porgy_vfe/synth.v > $(EQ_TOP_DIR)/in/synth.v
-	gatesyn ref --top porgy_vfe $(addprefix --lib ,$(EQ_TOP_LIBS)) --remove-port scan_out \
-		--findings $(EQ_TOP_DIR)/in/findings.txt -o $(EQ_TOP_DIR)/in/ref.v $(call json_get,$(ECO_DESIGN),files) \
-		> $(EQ_TOP_DIR)/ref.log 2>&1 || (tail -20 $(EQ_TOP_DIR)/ref.log; exit 1)
-	for job in porgy_vfe_patch porgy_vfe; do \
-	  sed -e 's|@LIBS@|$(EQ_TOP_LIB_LIST)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/$$job.yaml > $(EQ_TOP_DIR)/$$job.yaml; \
-	done
+# Jobs run in the folder given, each with its verdict line
+define eq_top_run
 	status=0; \
-	for job in porgy_vfe_patch porgy_vfe; do \
-	  (cd $(EQ_TOP_DIR) && eqcheck --config $$job.yaml > $$job.log 2>&1) || status=1; \
-	  echo "equivalence $$job:"; grep "Verdict" $(EQ_TOP_DIR)/$$job.log | tail -1 || echo "no verdict"; \
+	for job in $(2); do \
+	  sed -e 's|@LIBS@|$(EQ_TOP_LIB_LIST)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/$$job.yaml > $(1)/$$job.yaml; \
+	  (cd $(1) && eqcheck --config $$job.yaml > $$job.log 2>&1) || status=1; \
+	  verdict=$$(grep -o "Verdict: [^:(]* (exit [0-9]*)" $(1)/$$job.log | tail -1); \
+	  echo "equivalence $$job: $${verdict:-no verdict}"; \
 	done; \
 	exit $$status
+endef
+
+.PHONY: equivalence-porgy_vfe equivalence-porgy_vfe-rtl
+equivalence-porgy_vfe: $(BUILD)/equivalence/porgy_vfe/pass
+
+equivalence-porgy_vfe-rtl: $(BUILD)/equivalence/porgy_vfe_rtl/pass
+
+$(BUILD)/equivalence/porgy_vfe/pass: $(EQ_TOP_SYNTH) $(ECO_DESIGN) $(EQ_TOP_NETLIST) $(ROOT)/tools/eqcheck/porgy_vfe.yaml $(ROOT)/tools/eqcheck/porgy_vfe_patch.yaml
+	$(call eq_top_inputs,$(EQ_TOP_DIR))
+	python3 tools/eqcheck/without_ports.py scan_out < $(EQ_TOP_NETLIST) > $(EQ_TOP_DIR)/in/netlist.v
+	$(call eq_top_run,$(EQ_TOP_DIR),porgy_vfe_patch porgy_vfe)
+	touch $@
+
+# The second proof alone, which needs no layout
+$(BUILD)/equivalence/porgy_vfe_rtl/pass: $(EQ_TOP_SYNTH) $(ECO_DESIGN) $(ROOT)/tools/eqcheck/porgy_vfe.yaml
+	$(call eq_top_inputs,$(EQ_RTL_DIR))
+	$(call eq_top_run,$(EQ_RTL_DIR),porgy_vfe)
 	touch $@
