@@ -11,34 +11,35 @@ otherwise the flow's own after extraction. Their overflow is counted at the
 end of global routing against the full capacity of each edge, and DRC is the
 router's count of markers after detailed routing.
 
-==========  ===========  ================  =========  ============  =========  ========  ====  ==============
-Run         Level        Stage reached     WNS, ps    TNS, ps       Hold, ps   Overflow  DRC   Area, um2
-==========  ===========  ================  =========  ============  =========  ========  ====  ==============
-bank-1      vfe_bank     detailed place    +33.6      0             +15.1      0         n/a   9,743
-encoder-1   vfe_encoder  detailed place    +60.1      0             +15.9      0         n/a   5,369
-encoder-2   vfe_encoder  detailed place    +41.1      0             +14.7      6         n/a   5,347
-top-1       porgy_vfe    detailed place    -977.3     -1,921,053    +19.0      n/a       n/a   n/a
-top-2       porgy_vfe    detailed place    -1,615.6   -1,516,551    +24.2      220,649   n/a   90,643
-top-3       porgy_vfe    detailed place    -408.9     -73,110       +37.5      6,365     n/a   90,580
-top-4       porgy_vfe    GDS, ECO          +45.3      0             +7.5       0         0     93,864
-top-5       porgy_vfe    GDS, sign-off     +22.9      0             +8.5       0         0     93,702
-bank-2      vfe_bank     GDS, sign-off     +36.3      0             +9.5       0         0     9,908
-bank-3      vfe_bank     GDS, sign-off     +42.7      0             +9.5       0         0     9,908
-encoder-3   vfe_encoder  detailed route    n/a        n/a           n/a        0         3     6,361
-encoder-4   vfe_encoder  GDS               +17.3      0             +10.4      0         0     6,333
-encoder-5   vfe_encoder  GDS, sign-off     +33.1      0             +8.8       0         0     6,332
-clean-1     all levels   make signoff      +22.9      0             +8.5       0         0     93,702
-top-6       porgy_vfe    global place      +70.9      0             -2.1       16,260    n/a   n/a
-top-7       porgy_vfe    GDS, sign-off     +59.5      0             +6.9       8         0     93,668
-clean-2     all levels   make signoff      +59.5      0             +6.9       8         0     93,668
-top-8       porgy_vfe    GDS, sign-off     +25.3      0             +12.1      21        0     93,246
-clean-3     all levels   make signoff      +25.3      0             +12.1      21        0     93,246
-top-9       porgy_vfe    final stage       n/a        n/a           n/a        n/a       n/a   n/a
-clean-4     all levels   make signoff      +25.3      0             +12.1      21        0     93,246
-eco-1       porgy_vfe    functional patch  -68.4      n/a           n/a        n/a       0     n/a
-eco-2       porgy_vfe    functional patch  +5.9       0             +12.2      n/a       0     n/a
-clean-5     all levels   make signoff      +5.9       0             +12.2      n/a       0     n/a
-==========  ===========  ================  =========  ============  =========  ========  ====  ==============
+=============  ===========  ================  =========  ============  =========  ========  ====  ==============
+Run            Level        Stage reached     WNS, ps    TNS, ps       Hold, ps   Overflow  DRC   Area, um2
+=============  ===========  ================  =========  ============  =========  ========  ====  ==============
+bank-1         vfe_bank     detailed place    +33.6      0             +15.1      0         n/a   9,743
+encoder-1      vfe_encoder  detailed place    +60.1      0             +15.9      0         n/a   5,369
+encoder-2      vfe_encoder  detailed place    +41.1      0             +14.7      6         n/a   5,347
+top-1          porgy_vfe    detailed place    -977.3     -1,921,053    +19.0      n/a       n/a   n/a
+top-2          porgy_vfe    detailed place    -1,615.6   -1,516,551    +24.2      220,649   n/a   90,643
+top-3          porgy_vfe    detailed place    -408.9     -73,110       +37.5      6,365     n/a   90,580
+top-4          porgy_vfe    GDS, ECO          +45.3      0             +7.5       0         0     93,864
+top-5          porgy_vfe    GDS, sign-off     +22.9      0             +8.5       0         0     93,702
+bank-2         vfe_bank     GDS, sign-off     +36.3      0             +9.5       0         0     9,908
+bank-3         vfe_bank     GDS, sign-off     +42.7      0             +9.5       0         0     9,908
+encoder-3      vfe_encoder  detailed route    n/a        n/a           n/a        0         3     6,361
+encoder-4      vfe_encoder  GDS               +17.3      0             +10.4      0         0     6,333
+encoder-5      vfe_encoder  GDS, sign-off     +33.1      0             +8.8       0         0     6,332
+clean-1        all levels   make signoff      +22.9      0             +8.5       0         0     93,702
+top-6          porgy_vfe    global place      +70.9      0             -2.1       16,260    n/a   n/a
+top-7          porgy_vfe    GDS, sign-off     +59.5      0             +6.9       8         0     93,668
+clean-2        all levels   make signoff      +59.5      0             +6.9       8         0     93,668
+top-8          porgy_vfe    GDS, sign-off     +25.3      0             +12.1      21        0     93,246
+clean-3        all levels   make signoff      +25.3      0             +12.1      21        0     93,246
+top-9          porgy_vfe    final stage       n/a        n/a           n/a        n/a       n/a   n/a
+clean-4        all levels   make signoff      +25.3      0             +12.1      21        0     93,246
+eco-1          porgy_vfe    functional patch  -68.4      n/a           n/a        n/a       0     n/a
+eco-2          porgy_vfe    functional patch  +5.9       0             +12.2      n/a       0     n/a
+clean-5        all levels   make signoff      +5.9       0             +12.2      n/a       0     n/a
+equivalence-1  porgy_vfe    equivalence       n/a        n/a           n/a        n/a       n/a   n/a
+=============  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
 placement or detailed routing. The top runs up to top-3 rest on abstracts of
@@ -60,7 +61,9 @@ RTL freeze, and ``clean-3.rst`` the release run of every level with the
 hand-off and the release bars, ``top-9.rst`` the top's M9 straps made
 supply pins, ``clean-4.rst`` the release run of 1.1, signed off at every level,
 ``eco-1.rst`` and ``eco-2.rst`` the functional ECO of the top for
-CLAMPED_POINTS, and ``clean-5.rst`` the release run of 1.2). The eco and
+CLAMPED_POINTS, ``clean-5.rst`` the release run of 1.2, and
+``equivalence-1.rst`` the proof of the ECO's synthesis against its RTL and
+the cause of its lower cell count). The eco and
 clean-5 rows give sign-off's figures of the patched top; their overflow and
 area were not read. top-7's overflow of 8 is the total of
 the global router's final congestion report, which counts against the
