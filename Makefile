@@ -147,9 +147,11 @@ ci:
 # The partitions are laid out first, and their views come from their final
 # databases before the top is synthesized against them. The released top is
 # laid out from the released sources, and the ECO's patch stage then patches
-# its routed database to the ECO's synthesis. Each sign-off run starts as soon
-# as its layout exists, beside the layout work that follows, and writes its
-# log to build/signoff/NAME.log. The project's own checks follow the sign-off
+# its routed database to the ECO's synthesis. The partitions' sign-off runs
+# start as soon as their layouts exist, beside the top's layout work. The
+# tops' runs wait for them, because their levels and power checks read the
+# partitions' own reports (a top judged earlier fails both). Each run writes
+# its log to build/signoff/NAME.log. The project's own checks follow the sign-off
 # runs, whose reports some of them read, and the hand-off views come last,
 # from the final layouts and sign-off's extraction.
 SIGNOFF_THREADS ?= 4
@@ -162,12 +164,14 @@ signoff:
 	$(MAKE) $(foreach level,$(PARTITIONS),$(BUILD)/synth/$(level)/synth.v)
 	$(MAKE) abstracts
 	status=0; \
-	( $(call signoff_run,vfe_bank); $(call signoff_run,vfe_encoder) ) & partitions=$$!; \
+	$(call signoff_run,vfe_bank) & bank=$$!; \
+	$(call signoff_run,vfe_encoder) & encoder=$$!; \
 	$(MAKE) $(BUILD)/synth/porgy_vfe/synth.v && $(MAKE) eco-porgy_vfe || status=1; \
-	( $(call signoff_run,porgy_vfe) ) & released=$$!; \
 	$(MAKE) eco-source $(ECO_DIR)/synth/porgy_vfe/synth.v && $(MAKE) patch-porgy_vfe || status=1; \
+	wait $$bank $$encoder; \
+	$(call signoff_run,porgy_vfe) & released=$$!; \
 	$(call signoff_run,porgy_vfe_eco); \
-	wait $$partitions $$released; \
+	wait $$released; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  tail -1 $(BUILD)/signoff/$$config.log | sed "s/^/$$config: /"; \
 	  tail -1 $(BUILD)/signoff/$$config.log | grep -q "^SIGNOFF PASS" || status=1; \
