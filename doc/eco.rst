@@ -131,8 +131,8 @@ The sign-off command judges the patched top with ``signoff/porgy_vfe_eco.toml``
 as any other layout, with the same locked limits as the released top, and
 compares it with the released one. Its frozen table starts from the released top's
 final DEF and keeps the ports, supply and signal pins, pin order, outline,
-placement and clock tree. Only the new flops (as new clock sinks) and the
-removed gates are excepted. Its ``equiv`` check proves the patched netlist
+placement and clock tree. Only the new flops and lockup latches (as new
+clock sinks) and the removed gates are excepted. Its ``equiv`` check proves the patched netlist
 equal to the ECO's synthesis and its ``rtl`` check to the ECO's RTL,
 register by register. The team's equivalence checker runs after the sign-off runs
 (``make equivalence-porgy_vfe``) in two proofs: the patched netlist against
@@ -143,32 +143,46 @@ testbench checks the register after every tile of every run
 Figures
 -------
 
-The patch of the released top with the RTL of commit c813e87 and the flow
-of commit e9d945b (run ``eco-2``, ``runs/eco-2.rst``):
+The patch of the released top with the scan splice, at commit fe47290
+(run ``eco-3``, ``runs/eco-3.rst``), with the figures of release 1.2's
+patch (run ``eco-2``) beside it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Figure
-     - Value
+     - eco-3
+     - eco-2
    * - cells added (sign-off frozen check)
+     - 379, 31 of them scan flops and 2 lockup latches
      - 354, 31 of them flops
    * - cells removed
      - 159
+     - 159
    * - released cells resized or moved
      - 0 and 0
+     - 0 and 0
    * - nets rerouted (sign-off frozen check)
+     - 1,284
      - 1,271
    * - released register pins rewired
      - 65
+     - 65
    * - setup slack, func at SS (sign-off)
-     - +5.9 ps (release: +25.3 ps)
+     - +25.9 ps
+     - +5.9 ps
    * - hold slack, func at FF (sign-off)
-     - +12.2 ps (release: +12.1 ps)
+     - +12.1 ps
+     - +12.2 ps
 
-The worst setup path after the patch runs from the index adders into a new
-clamp flag (``u_quantizer.s2_high[1]`` to ``u_quantizer.clamped_above[0]``).
+The release's own top has +25.3 ps of setup and +12.1 ps of hold. Release
+1.2's worst path ran from the index adders into a new clamp flag
+(``u_quantizer.s2_high[1]`` to ``u_quantizer.clamped_above[0]``). In eco-3
+the repair took setup with ``scan_en`` held off, so the released ``scan_en``
+paths no longer stopped it, and that path has +31.9 ps. The worst path is
+the release's own, from ``m_axis_vox_tready`` into the drain's data
+registers.
 The map below shows the new gates and flops and the places of the removed
 gates, on the whole die and on the patched region. The removed gates sat at
 the register block and the bridge in the spine. The new cells lie beside the

@@ -39,6 +39,8 @@ eco-1          porgy_vfe    functional patch  -68.4      n/a           n/a      
 eco-2          porgy_vfe    functional patch  +5.9       0             +12.2      n/a       0     n/a
 clean-5        all levels   make signoff      +5.9       0             +12.2      n/a       0     n/a
 equivalence-1  porgy_vfe    equivalence       n/a        n/a           n/a        n/a       n/a   n/a
+flat-1         all levels   flat timing       +5.9       0             +8.8       n/a       n/a   n/a
+eco-3          porgy_vfe    functional patch  +25.9      0             +12.1      n/a       0     n/a
 =============  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -63,8 +65,11 @@ supply pins, ``clean-4.rst`` the release run of 1.1, signed off at every level,
 ``eco-1.rst`` and ``eco-2.rst`` the functional ECO of the top for
 CLAMPED_POINTS, ``clean-5.rst`` the release run of 1.2, and
 ``equivalence-1.rst`` the proof of the ECO's synthesis against its RTL and
-the cause of its lower cell count). The eco and
-clean-5 rows give sign-off's figures of the patched top; their overflow and
+the cause of its lower cell count, ``flat-1.rst`` the flat timing check on
+sign-off's extraction, with the build of clean-5, and ``eco-3.rst`` the
+patch with its flops on the scan chains). The eco, flat-1 and
+clean-5 rows give sign-off's figures of the patched top (flat-1 the flat
+check's); their overflow and
 area were not read. top-7's overflow of 8 is the total of
 the global router's final congestion report, which counts against the
 capacity left after the layer adjustments; the same report read 75 for top-5.
