@@ -26,21 +26,21 @@ porgy_vfe_eco,bench_idle_end_ns,51265.1
 porgy_vfe_eco,bench_idle_start_ns,47265.1
 porgy_vfe_eco,bench_load_end_ns,46946.9
 porgy_vfe_eco,bench_load_start_ns,4701.9
-porgy_vfe_eco,cell_area_um2,6048.12
+porgy_vfe_eco,cell_area_um2,6054.35
 porgy_vfe_eco,core_area_um2,136687
 porgy_vfe_eco,die_area_um2,136932
 porgy_vfe_eco,die_aspect_ratio,1.50009
 porgy_vfe_eco,excepted_endpoints,1048
 porgy_vfe_eco,exceptions,14
-porgy_vfe_eco,hold_slack_ns,0.012128
+porgy_vfe_eco,hold_slack_ns,0.012095
 porgy_vfe_eco,max_delays_ns,1
 porgy_vfe_eco,period_ns,1
-porgy_vfe_eco,power_mw,175.241
-porgy_vfe_eco,setup_slack_ns,0.00585
+porgy_vfe_eco,power_mw,175.247
+porgy_vfe_eco,setup_slack_ns,0.025876
 porgy_vfe_eco,synth_cells,23907
 porgy_vfe_eco,tile_cycle_margin,2.124
-porgy_vfe_eco,timed_endpoints,33900
-porgy_vfe_eco,wire_length_um,609326
+porgy_vfe_eco,timed_endpoints,33966
+porgy_vfe_eco,wire_length_um,610081
 vfe_bank,bench_channels_per_cycle,8
 vfe_bank,bench_cycles_per_point,6.876
 vfe_bank,bench_idle_end_ns,51225.1
