@@ -14,12 +14,13 @@ clone carries, so nothing in the build reads them.
      - Run
      - Content
    * - 1.3
-     - see the README
+     - 1416741
      - ``clean-6``
      - Release 1.2's function, rebuilt from the checkout alone. The released
        sources are release 1.1's again, and the CLAMPED_POINTS change is a
        patch in ``eco/`` with its own sign-off configuration. The ECO's
-       flops are on the scan chains.
+       flops are on the scan chains, and the patched top is proved equal to
+       its RTL.
    * - 1.2
      - 86ab55e (tag ``v1.2``)
      - ``clean-5``
@@ -65,3 +66,17 @@ Release 1.3 keeps the released sources as they are and applies the change as
 patches to a copy, judges the patched top with its own sign-off configuration
 (``signoff/porgy_vfe_eco.toml``), and splices the new flops into the scan
 chains.
+
+Release 1.3 also mends three checks that failed at 1.2. The flat timing
+check reads sign-off's extraction of every level and the sequential
+libraries without the clock gates' arc condition, as sign-off does (run
+``flat-1``). The 1.2 miss of -11.5 ps came from the router's extraction,
+which carries about 8% more capacitance than sign-off's. The team's
+equivalence checker took the RTL's x (the drain's read past the end of its
+beats) as a value that the netlist had to match, and with x as don't care it
+proves the ECO's synthesis equal to the ECO's RTL in seconds (run
+``equivalence-1``). The same record explains why the ECO's synthesis has
+1,560 fewer cells than the release's: the widened address decode flips the
+form of the hold multiplexers elsewhere, at the same area. The patch stage's
+repair now takes setup with ``scan_en`` held off, so the new clamp flag path,
+which missed the flat check at 1.2, has +31.9 ps at sign-off (run ``eco-3``).

@@ -167,33 +167,40 @@ The figure is an estimate, and it leaves out the following:
 * The scan shift mode, and any workload other than the bench's one run.
 * The loss in the supply grid and the power of the package.
 
-What the ECO of release 1.2 moved
----------------------------------
+What the functional ECO moved
+-----------------------------
 
-Release 1.2 patches the routed top of 1.1 for CLAMPED_POINTS
-(:doc:`eco`). Its release run ``clean-5`` rebuilt the partitions and the
-released top equal byte for byte to 1.1's and measured every figure again.
-The figures above are 1.1's (run ``top-8``, equal in ``clean-4``). These moved:
+Releases 1.2 and 1.3 patch the routed top of 1.1 for CLAMPED_POINTS
+(:doc:`eco`), and 1.3 also puts the new flops on the scan chains. Their
+release runs ``clean-5`` and ``clean-6`` rebuilt the partitions and the
+released top equal byte for byte to 1.1's and measured every figure again,
+on the patched top. The figures above are 1.1's (run ``top-8``, equal in
+``clean-4``). These moved:
 
-=========================================  ====================  ====================
-Figure (check)                             Release 1.1           Release 1.2
-=========================================  ====================  ====================
-Setup at SS, func (sign-off slack)         +25.3 ps              +5.9 ps
-Hold at FF, func (sign-off slack)          +12.1 ps              +12.2 ps
-Flat setup at SS, func (check-flat-timing) +26.4 ps              -11.5 ps (fails)
-Flat hold at FF, func (check-flat-timing)  +9.1 ps               +9.1 ps
-Core clock skew across corners             25.5 ps               26.9 ps
-Mean-read round trip, worst hop slack      6 cycles, +300.9 ps   6 cycles, +300.0 ps
-Idle power, share of full load             3.0% (1.375 mW)       3.0% (1.405 mW)
-Cells of the top, placed                   42,973                43,168
-Wire length of the top                     599,635 um            609,395 um
-=========================================  ====================  ====================
+=========================================  ====================  ====================  ====================
+Figure (check)                             Release 1.1           Release 1.2           Release 1.3
+=========================================  ====================  ====================  ====================
+Setup at SS, func (sign-off slack)         +25.3 ps              +5.9 ps               +25.9 ps
+Hold at FF, func (sign-off slack)          +12.1 ps              +12.2 ps              +12.1 ps
+Flat setup at SS, func (check-flat-timing) +26.4 ps              -11.5 ps (fails)      +29.9 ps
+Flat hold at FF, func (check-flat-timing)  +9.1 ps               +9.1 ps               +8.8 ps
+Core clock skew across corners             25.5 ps               26.9 ps               26.9 ps
+Mean-read round trip, worst hop slack      6 cycles, +300.9 ps   6 cycles, +300.0 ps   6 cycles, +301.0 ps
+Idle power, share of full load             3.0% (1.375 mW)       3.0% (1.405 mW)       3.1% (1.408 mW)
+SLVT share of the top                      7.2%                  7.2%                  7.3%
+Cells of the top, placed                   42,973                43,168                not read
+Wire length of the top                     599,635 um            609,395 um            not read
+=========================================  ====================  ====================  ====================
 
-The static IR drop (VDD 1.07%, VSS 0.99% summed), the SLVT shares, the
-channels and the partitions' figures did not move. Both slack figures'
-worst setup paths now end at the new clamp flag ``u_quantizer.clamped_above[0]``
-from the index adders. Sign-off times that path at +5.9 ps, with 36.8 ps of
-clock reconvergence credit on the shared clock path, and the flat session,
-on the flow's own SPEF of the patched top, at -11.5 ps. The flat check was a
-listed miss of release 1.2. Run ``flat-1`` found the cause in the
-parasitics, and the check now reads sign-off's extraction of every level.
+The static IR drop (VDD 1.07%, VSS 0.99% summed), the channels and the
+partitions' figures did not move. At 1.2 both slack figures' worst setup
+paths ended at the new clamp flag ``u_quantizer.clamped_above[0]`` from the
+index adders, which sign-off timed at +5.9 ps and the flat session, on the
+flow's own SPEF of the patched top, at -11.5 ps. Run ``flat-1`` found the
+cause in the parasitics, and the check now reads sign-off's extraction of
+every level. At 1.3 the patch's repair takes setup with ``scan_en`` held
+off, that path has +31.9 ps, and the worst setup path of the patched top is
+the release's own, from ``m_axis_vox_tready`` into the drain's data
+registers. The flat check's hold figure at FF is 0.3 ps lower than 1.1's
+because its sessions now read sign-off's extraction of every level
+(``runs/flat-1.rst``).

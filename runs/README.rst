@@ -41,6 +41,7 @@ clean-5        all levels   make signoff      +5.9       0             +12.2    
 equivalence-1  porgy_vfe    equivalence       n/a        n/a           n/a        n/a       n/a   n/a
 flat-1         all levels   flat timing       +5.9       0             +8.8       n/a       n/a   n/a
 eco-3          porgy_vfe    functional patch  +25.9      0             +12.1      n/a       0     n/a
+clean-6        all levels   make signoff      +25.9      0             +12.1      n/a       0     n/a
 =============  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -67,8 +68,8 @@ CLAMPED_POINTS, ``clean-5.rst`` the release run of 1.2, and
 ``equivalence-1.rst`` the proof of the ECO's synthesis against its RTL and
 the cause of its lower cell count, ``flat-1.rst`` the flat timing check on
 sign-off's extraction, with the build of clean-5, and ``eco-3.rst`` the
-patch with its flops on the scan chains). The eco, flat-1 and
-clean-5 rows give sign-off's figures of the patched top (flat-1 the flat
+patch with its flops on the scan chains, and ``clean-6.rst`` the release
+run of 1.3). The eco, flat-1, clean-5 and clean-6 rows give sign-off's figures of the patched top (flat-1 the flat
 check's); their overflow and
 area were not read. top-7's overflow of 8 is the total of
 the global router's final congestion report, which counts against the
