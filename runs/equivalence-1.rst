@@ -13,11 +13,11 @@ than the release's.
 The attempts ran at 4 threads, except 4, 7 and 8 at 3 and 5 and 6 at 1,
 which ran beside another attempt. Attempts 1 to 9 ran on our own ECO
 synthesis, made before the partitions' views existed (23,939 cells, 7,912
-registers). Attempts 10 and 11 and the make target ran on the integrator's
-development build of main, made this morning: its ECO synthesis, made with
+registers). Attempts 10 and 11 and the make target ran on a
+development build of main: its ECO synthesis, made with
 the partitions' views (23,914 cells, 7,912 registers), the views themselves,
 and the patched top's final database. That synthesis read the same RTL,
-script and constraints as this branch, by the checksums of its run record,
+script and constraints as the first attempts, by the checksums of its run record,
 and that patched top already has the new flops on the scan chains. The build
 had not written the patched netlist, so we wrote it from the final database
 with the router, leaving out fill, tap and decap cells.
@@ -108,7 +108,7 @@ Synthesis count
 ---------------
 
 The release's synthesis of the top has 25,474 cells and 7,881 registers,
-the ECO's 23,914 cells and 7,912 registers (integrator's build, with views).
+the ECO's 23,914 cells and 7,912 registers (development build, with views).
 The ECO's synthesis is run correctly. Its command, script, constraints,
 libraries, views and settings are those of the release's, and its run record
 differs only in the RTL files that the patch changes and in paths written
@@ -120,7 +120,7 @@ sources synthesized from a copy in a folder like the ECO's gave the same
 25,548 cells as from the root (runs without views, 2 threads).
 
 Apart from the 31 new flops, the cells that differ are gates. By cell type
-(integrator's build):
+(development build):
 
 ===========  =======  =======  ======
 Cell         Release  ECO      Change
