@@ -109,7 +109,11 @@ each level and for the ECO's configuration, each into a folder of its own::
     SIGNOFF PASS vfe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS vfe_encoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The tops' release runs were still running when this record was written.
+    SIGNOFF PASS porgy_vfe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS porgy_vfe_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every level and the ECO's configuration passed its release bars, with
+nothing open.
 
 The first starts of the two tops' release runs, beside the make run's own
 runs of both tops and the CI run below, ran the machine out of memory
