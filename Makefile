@@ -52,9 +52,10 @@ macro_lefs = $(foreach macro,$(call design_macros,$(1)),\
 blackboxes = $(filter $(PARTITIONS),$(call design_macros,$(1)))
 
 # Functional ECO sources
-# The released sources stay as they are. The ECO's RTL and bench changes are
+# An ECO leaves the released sources as they are. Its RTL and bench changes are
 # patches in eco/, applied to a copy of the sources under build/eco/source,
-# whose design JSON names its files from the project's root.
+# whose design JSON names its files from the project's root. The patch stage
+# (make patch-porgy_vfe) takes its netlist from that copy.
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_DESIGN := $(ECO_DIR)/design.json
@@ -91,7 +92,7 @@ include tools/sim.mk
 # Protocol models, outside CI
 -include model/murphi/model.mk
 
-.PHONY: sim bench synth synth-all equivalence early model model-test ci ci-eco ci-floorplan signoff clean
+.PHONY: sim bench synth synth-all equivalence early model model-test ci ci-floorplan signoff clean
 
 sim: $(BUILD)/sim/$(CASE).log
 
@@ -116,7 +117,7 @@ early-%: $$(if $$(filter vfe_bank,$$*),defs-vfe_bank,$(BUILD)/synth/$$*/synth.v)
 # Every step runs even after one has failed, and CI fails if any did. CI
 # places only the bank, so the floorplan check covers the bank alone.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model-test $(foreach level,$(LEVELS),ci-function-$(level)) ci-eco check-reset-x \
+CI_STEPS := model-test $(foreach level,$(LEVELS),ci-function-$(level)) check-reset-x \
 	synth-all place-vfe_bank equivalence $(foreach level,$(LEVELS),early-$(level)) ci-floorplan
 
 # Reference model against its hand-worked examples
@@ -125,12 +126,6 @@ model-test:
 
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci/$* -j $(THREADS)
-
-# The ECO's sources are checked as far as their sources allow.
-CI_ECO_CHECKS ?= lock,design,bench
-ci-eco: $(ECO_DESIGN)
-	python3 -m pytest -q $(ECO_SOURCE)/model/test_model.py
-	signoff run signoff/porgy_vfe_eco.toml --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci/porgy_vfe_eco -j $(THREADS)
 
 ci-floorplan:
 	$(MAKE) check-floorplan FLOW_PARTITIONS=vfe_bank
@@ -145,17 +140,15 @@ ci:
 
 # Sign-off of every level from a clean build
 # The partitions are laid out first, and their views come from their final
-# databases before the top is synthesized against them. The released top is
-# laid out from the released sources, and the ECO's patch stage then patches
-# its routed database to the ECO's synthesis. The partitions' sign-off runs
-# start as soon as their layouts exist, beside the top's layout work. The
-# tops' runs wait for them, because their levels and power checks read the
-# partitions' own reports (a top judged earlier fails both). Each run writes
-# its log to build/signoff/NAME.log. The project's own checks follow the sign-off
-# runs, whose reports some of them read, and the hand-off views come last,
-# from the final layouts and sign-off's extraction.
+# databases before the top is synthesized against them. The partitions'
+# sign-off runs start as soon as their layouts exist, beside the top's layout
+# work. The top's run waits for them, because its levels and power checks read
+# the partitions' own reports (a top judged earlier fails both). Each run
+# writes its log to build/signoff/NAME.log. The project's own checks follow the
+# sign-off runs, whose reports some of them read, and the hand-off views come
+# last, from the final layouts and sign-off's extraction.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_CONFIGS := $(PARTITIONS) porgy_vfe porgy_vfe_eco
+SIGNOFF_CONFIGS := $(PARTITIONS) porgy_vfe
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(1).log 2>&1
 
 signoff:
@@ -167,18 +160,15 @@ signoff:
 	$(call signoff_run,vfe_bank) & bank=$$!; \
 	$(call signoff_run,vfe_encoder) & encoder=$$!; \
 	$(MAKE) $(BUILD)/synth/porgy_vfe/synth.v && $(MAKE) eco-porgy_vfe || status=1; \
-	$(MAKE) eco-source $(ECO_DIR)/synth/porgy_vfe/synth.v && $(MAKE) patch-porgy_vfe || status=1; \
 	wait $$bank $$encoder; \
-	$(call signoff_run,porgy_vfe) & released=$$!; \
-	$(call signoff_run,porgy_vfe_eco); \
-	wait $$released; \
+	$(call signoff_run,porgy_vfe); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  tail -1 $(BUILD)/signoff/$$config.log | sed "s/^/$$config: /"; \
 	  tail -1 $(BUILD)/signoff/$$config.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
 	$(MAKE) equivalence-porgy_vfe || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) checks-sim CHECK_DESIGN=$(ECO_DESIGN) || status=1; \
+	$(MAKE) checks-sim || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	exit $$status

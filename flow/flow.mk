@@ -99,14 +99,16 @@ eco-final-%:
 # Functional ECO on the final database of the ECO stage, written as the fill
 # stage of its own variant. The registers named here are those whose logic the
 # RTL change reaches; registers new to the RTL are found on their own.
-PATCH_REGISTERS_porgy_vfe = u_host.u_bridge.* u_host.u_regs.hold_rdata* u_host.u_regs.hold_error*
+PATCH_REGISTERS_porgy_vfe ?=
 flow_patch_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/patch
-# Levels whose final layout is the patch's rather than the ECO stage's
-FLOW_PATCH_LEVELS ?= porgy_vfe
+# Levels whose final layout is the patch's rather than the ECO stage's, while
+# a functional ECO is released as a patch
+FLOW_PATCH_LEVELS ?=
 flow_final_variant = $(if $(filter $(1),$(FLOW_PATCH_LEVELS)),patch,eco)
 flow_final_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/$(call flow_final_variant,$(1))
-# The sign-off configuration that judges that layout
+# The sign-off configuration that judges a patched layout, with its frozen table
 flow_final_signoff = $(if $(filter $(1),$(FLOW_PATCH_LEVELS)),$(1)_eco,$(1))
+flow_patch_signoff = $(1)_eco
 flow_patch_objects = $(FLOW_WORK)/objects/$(FLOW_PLATFORM)/$(1)/patch
 FLOW_PATCH_LEFS = $(wildcard $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/fakeram*.lef $(FLOW_WORK)/abstract/*.lef)
@@ -122,7 +124,7 @@ patch-%: $(FLOW_PATCH_NETLISTS)/%/synth.v
 	$(call FLOW_MAKE,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/patch.tcl RUN_LOG_NAME_STEM=7_patch
 	$(call FLOW_MAKE,$*) FLOW_VARIANT=patch do-6_report do-gds
 	cp $(call flow_patch_results,$*)/6_1_fill.sdc $(call flow_patch_results,$*)/6_final.sdc
-	python3 $(FLOW_ROOT)/flow/scripts/frozen_except.py --check $(FLOW_ROOT)/signoff/$(call flow_final_signoff,$*).toml \
+	python3 $(FLOW_ROOT)/flow/scripts/frozen_except.py --check $(FLOW_ROOT)/signoff/$(call flow_patch_signoff,$*).toml \
 	  $(call flow_patch_results,$*)/removed.txt $(call flow_patch_results,$*)/patch.json
 
 # DEF copies of the floorplan and the placement, for the pictures and the check

@@ -9,9 +9,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
 from vfe_model import (CHANNELS, MAX_POINTS, Point, TileConfig, WeightMemory,  # noqa: E402
-                       bank_of, channel_output, drain_beat_edges, home_slot, linear_layer,
-                       make_key, point_features, quantize, run_tile, split_stream, timed_order,
-                       truncating_mean, voxel_key)
+                       bank_of, channel_output, drain_beat_edges, home_slot, index_clamped,
+                       key_indexes, linear_layer, make_key, point_clamped, point_features,
+                       quantize, run_tile, split_stream, timed_order, truncating_mean, voxel_key)
 
 
 # Weight memory built straight from the layout in the specification
@@ -54,6 +54,45 @@ def test_quantizer_rounds_down_and_clamps():
     assert quantize(32767, -32768, 0xFFFF) == 255
     assert quantize(-32768, 32767, 0xFFFF) == 0
     assert quantize(-32768, 32767, 0) == 0
+
+
+def test_clamped_index_at_both_ends():
+    assert not index_clamped(0, 0, 0x1000)
+    assert index_clamped(-1, 0, 0x1000)
+    assert not index_clamped(4095, 0, 0x1000)
+    assert index_clamped(4096, 0, 0x1000)
+    assert index_clamped(-32768, 32767, 0xFFFF)
+    assert index_clamped(32767, -32768, 0xFFFF)
+
+    # Not a power of two: 5,119 x 3,277 >> 16 is 255 and 5,120 x 3,277 >> 16 is 256
+    assert not index_clamped(5119, 0, 3277)
+    assert index_clamped(5120, 0, 3277)
+
+    # A zero reciprocal never clamps
+    assert not index_clamped(-32768, 32767, 0)
+
+
+def test_clamped_points_of_a_tile():
+    memory = weight_memory(0, {})
+    config = TileConfig(origin=(-16, 0, 100), recip=(4096, 4096, 4096))
+    inside = Point(0, 0, 100, 0)
+    low_x = Point(-17, 5, 200, 0)
+    high_y = Point(0, 4096, 200, 0)
+    low_z_high_x = Point(4080, 0, 99, 0)
+    assert not point_clamped(inside, config)
+    assert [point_clamped(p, config) for p in (low_x, high_y, low_z_high_x)] == [True] * 3
+    assert key_indexes(voxel_key(low_z_high_x, config)) == (255, 0, 0)
+
+    # A point clamped on two axes counts once, and every point of a voxel counts
+    result = run_tile(config, memory, [inside, low_x, high_y, low_z_high_x, low_x, inside])
+    assert result.clamped_points == 4
+    assert run_tile(config, memory, [inside, Point(4079, 4095, 4195, 0)]).clamped_points == 0
+
+    # An aborted tile loads no count
+    points = [low_x] * MAX_POINTS + [inside]
+    assert run_tile(config, memory, points[:MAX_POINTS]).clamped_points == MAX_POINTS
+    result = run_tile(config, memory, points)
+    assert result.aborted and result.clamped_points == 0
 
 
 def test_key_and_hash():
@@ -300,7 +339,8 @@ def test_committed_case_matches_model(name):
     tiles = split_stream(beats)
     summaries = read_hex(folder / "tiles.hex")
     voxels = read_hex(folder / "exp.hex")
-    assert len(registers) == 8 * len(tiles) == 8 * len(summaries)
+    clamped = read_hex(folder / "clamped.hex")
+    assert len(registers) == 8 * len(tiles) == 8 * len(summaries) == 8 * len(clamped)
 
     next_voxel = 0
     for index, (points, summary) in enumerate(zip(tiles, summaries)):
@@ -310,12 +350,54 @@ def test_committed_case_matches_model(name):
         assert (summary >> 12) & 0xFFF == result.voxel_count
         assert (summary >> 24) & 1 == result.aborted
         assert (summary >> 25) & 1 == result.saturated
+        assert clamped[index] == result.clamped_points
         expected = voxels[next_voxel:next_voxel + result.voxel_count]
         next_voxel += result.voxel_count
         for line, key in zip(expected, sorted(result.voxels)):
             assert line >> 512 == key
             assert [(line >> (16 * c)) & 0xFFFF for c in range(CHANNELS)] == list(result.voxels[key])
     assert next_voxel == len(voxels)
+
+
+def case_tiles(name):
+    folder = gen_cases.CASES_DIR / name
+    registers = read_hex(folder / "cfg.hex")
+    beats = [(value >> 64, value & (2 ** 64 - 1)) for value in read_hex(folder / "pts.hex")]
+    tiles = split_stream(beats)
+    configs = [TileConfig.from_registers(registers[8 * t:8 * t + 8]) for t in range(len(tiles))]
+    return list(zip(configs, tiles)), read_hex(folder / "clamped.hex")
+
+
+def clamped_axes(point, config):
+    return [(axis, ((coord - config.origin[axis]) * config.recip[axis] >> 16) > 255)
+            for axis, coord in enumerate((point.x, point.y, point.z))
+            if index_clamped(coord, config.origin[axis], config.recip[axis])]
+
+
+def test_clamping_tiles_of_small_name_one_axis_and_end_each():
+    tiles, clamped = case_tiles("small")
+    assert clamped[13:] == [1, 0, 2, 3, 4, 5, 6]
+    ends = [(0, False), None, (0, True), (1, False), (1, True), (2, False), (2, True)]
+    for (config, points), end in zip(tiles[13:], ends):
+        axes = [clamped_axes(point, config) for point in points]
+        assert all(not a for a in axes) if end is None else all(a in ([], [end]) for a in axes)
+
+
+def test_clamping_tiles_of_overflow_and_timing():
+    tiles, clamped = case_tiles("overflow")
+    memory = WeightMemory(read_hex(gen_cases.CASES_DIR / "overflow" / "wgt.hex"))
+    results = [run_tile(config, memory, points) for config, points in tiles[7:]]
+    assert [r.beats for r in results[:1]] == [MAX_POINTS]
+    assert [r.aborted for r in results] == [False, True, False]
+    assert clamped[7:] == [MAX_POINTS, 0, 7]
+    config, points = tiles[8]
+    assert sum(point_clamped(p, config) for p in points[:results[1].abort_point]) > 0
+
+    tiles, clamped = case_tiles("timing")
+    assert clamped[17:] == [5, 9]
+    for config, points in tiles[17:]:
+        keys = [voxel_key(point, config) for point in points]
+        assert timed_order(keys) == (0, 1, 2, 3) and len(keys) >= 8
 
 
 def test_generator_reproduces_committed_cases(tmp_path):

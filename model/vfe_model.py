@@ -142,6 +142,17 @@ def quantize(coord, origin, recip):
     return clamp((distance * recip) >> 16, 0, 255)
 
 
+def index_clamped(coord, origin, recip):
+    """True where the index before the clamp lies below 0 or above 255."""
+    index = ((coord - origin) * recip) >> 16
+    return not 0 <= index <= 255
+
+
+def point_clamped(point, config):
+    return any(index_clamped(coord, config.origin[axis], config.recip[axis])
+               for axis, coord in enumerate((point.x, point.y, point.z)))
+
+
 def voxel_key(point, config):
     ix = quantize(point.x, config.origin[0], config.recip[0])
     iy = quantize(point.y, config.origin[1], config.recip[1])
@@ -223,6 +234,7 @@ class TileResult:
     abort_reason: str = ""
     voxels: dict = field(default_factory=dict)
     saturated: bool = False
+    clamped_points: int = 0
     bank_voxels: list = field(default_factory=lambda: [0] * BANKS)
 
     @property
@@ -236,9 +248,10 @@ def run_tile(config, memory, points):
     if not points:
         raise ValueError("a tile has at least one point")
 
-    # Pass 1: keys, directory occupancy, sums
+    # Pass 1: keys, directory occupancy, sums, clamped points
     keys = []
     sums = {}
+    clamped = 0
     for index, point in enumerate(points):
         if index == MAX_POINTS:
             result.aborted = True
@@ -261,8 +274,10 @@ def run_tile(config, memory, points):
         total[2] += point.z
         total[3] += 1
         keys.append(key)
+        clamped += point_clamped(point, config)
     if result.aborted:
         return result
+    result.clamped_points = clamped
 
     # Sweep
     means = {key: tuple(truncating_mean(total[a], total[3]) for a in range(3))

@@ -92,6 +92,7 @@ module porgy_vfe
   logic                          set_saturated;
   logic [INDEX_W-1:0]            last_voxels;
   logic                          last_voxels_load;
+  logic [INDEX_W:0]              clamped_count;
   logic                          host_wgt_req;
   logic                          host_wgt_write;
   logic [9:0]                    host_wgt_addr;
@@ -315,6 +316,7 @@ module porgy_vfe
     .set_saturated   (set_saturated),
     .last_voxels     (last_voxels),
     .last_voxels_load(last_voxels_load),
+    .clamped_count   (clamped_count),
     .wgt_req         (host_wgt_req),
     .wgt_write       (host_wgt_write),
     .wgt_addr        (host_wgt_addr),
@@ -423,6 +425,7 @@ module porgy_vfe
   vfe_quantizer u_quantizer (
     .clk          (front_clk),
     .rst          (front_rst),
+    .tile_init    (tile_init),
     .cfg_origin_x (cfg_origin_x),
     .cfg_origin_y (cfg_origin_y),
     .cfg_origin_z (cfg_origin_z),
@@ -441,7 +444,8 @@ module porgy_vfe
     .key_y        (key_y),
     .key_z        (key_z),
     .key_intensity(key_intensity),
-    .key_index    (key_index)
+    .key_index    (key_index),
+    .clamped_count(clamped_count)
   );
 
   vfe_insert_queue u_insert_queue (

@@ -47,7 +47,7 @@ module vfe_ahb_bridge
 
   assign word = ahb_haddr[6:2];
   assign core_address = (ahb_haddr[15:12] == WEIGHT_BASE[15:12])
-                      | ((ahb_haddr[15:7] == '0) & (word <= REG_LAST_VOXELS[6:2]))
+                      | ((ahb_haddr[15:7] == '0) & (word <= REG_CLAMPED_POINTS[6:2]))
                       | ((ahb_haddr[15:7] == '0) & (word >= REG_ORIGIN_X[6:2]) & (word <= REG_COMMIT[6:2]));
   assign accept = ahb_hsel & ahb_hready & ahb_htrans[1];
 

@@ -52,6 +52,7 @@ package vfe_pkg;
   parameter logic [15:0] REG_INT_ENABLE = 16'h000C;
   parameter logic [15:0] REG_TILE_COUNT = 16'h0010;
   parameter logic [15:0] REG_LAST_VOXELS = 16'h0014;
+  parameter logic [15:0] REG_CLAMPED_POINTS = 16'h0018;
   parameter logic [15:0] REG_ORIGIN_X = 16'h0020;
   parameter logic [15:0] REG_ORIGIN_Y = 16'h0024;
   parameter logic [15:0] REG_ORIGIN_Z = 16'h0028;

@@ -1,12 +1,14 @@
 // Quantizer: per axis, subtract the tile origin, multiply by the reciprocal
 // voxel size, shift by 16 and clamp to 0..255. The 17x16 multiply is split
 // into two 17x8 products in stage 2, which stage 3 adds and clamps, so no
-// stage carries more than one adder.
+// stage carries more than one adder. Stage 3 also counts the points of the
+// tile that were clamped on any axis, for CLAMPED_POINTS.
 module vfe_quantizer
   import vfe_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   tile_init,
 
   // tile configuration
   input  logic [COORD_W-1:0]     cfg_origin_x,
@@ -31,7 +33,8 @@ module vfe_quantizer
   output logic [COORD_W-1:0]     key_y,
   output logic [COORD_W-1:0]     key_z,
   output logic [INTENSITY_W-1:0] key_intensity,
-  output logic [INDEX_W-1:0]     key_index
+  output logic [INDEX_W-1:0]     key_index,
+  output logic [INDEX_W:0]       clamped_count
 );
 
   // point fields carried alongside
@@ -57,6 +60,8 @@ module vfe_quantizer
 
   logic [2:0][24:0]        sum;
   logic [2:0][7:0]         index;
+  logic [2:0]              below;
+  logic [2:0]              above;
 
   // local copy of the configuration, stable for the whole tile
   always_ff @(posedge clk) begin
@@ -106,9 +111,11 @@ module vfe_quantizer
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       sum[a] = s2_high[a] + {{8{s2_low[a][24]}}, s2_low[a][24:8]};
-      if (sum[a][24]) begin
+      below[a] = sum[a][24];
+      above[a] = |sum[a][23:16];
+      if (below[a]) begin
         index[a] = 8'd0;
-      end else if (|sum[a][23:16]) begin
+      end else if (above[a]) begin
         index[a] = 8'd255;
       end else begin
         index[a] = sum[a][15:8];
@@ -132,5 +139,40 @@ module vfe_quantizer
     key_intensity <= s2_point.intensity;
     key_index <= s2_point.index;
   end
+
+  // Clamped points of the tile
+  // The index mux's own selects are registered with the key and counted a
+  // stage later, and the upper half of the count takes the lower half's
+  // carry a cycle late, so that neither the index adders nor a twelve-bit
+  // carry chain sit in front of the count. The count is read only at the
+  // end of the tile, long after the last carry has settled.
+  localparam int LOW_W = (INDEX_W + 1) / 2;
+  localparam int HIGH_W = INDEX_W + 1 - LOW_W;
+
+  logic [2:0]        clamped_below;
+  logic [2:0]        clamped_above;
+  logic              clamped;
+  logic              clamped_carry;
+  logic [LOW_W-1:0]  clamped_low;
+  logic [HIGH_W-1:0] clamped_high;
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_init) begin
+      clamped_below <= '0;
+      clamped_above <= '0;
+      clamped_carry <= 1'b0;
+      clamped_low <= '0;
+      clamped_high <= '0;
+    end else begin
+      clamped_below <= {3{s2_valid}} & below;
+      clamped_above <= {3{s2_valid}} & above;
+      clamped_carry <= clamped & (&clamped_low);
+      clamped_low <= clamped_low + LOW_W'(clamped);
+      clamped_high <= clamped_high + HIGH_W'(clamped_carry);
+    end
+  end
+
+  assign clamped = |{clamped_below, clamped_above};
+  assign clamped_count = {clamped_high, clamped_low};
 
 endmodule

@@ -38,6 +38,7 @@ module vfe_regs
   input  logic set_saturated,
   input  logic [10:0] last_voxels,
   input  logic last_voxels_load,
+  input  logic [11:0] clamped_count,
   output logic wgt_req,
   output logic wgt_write,
   output logic [9:0] wgt_addr,
@@ -211,6 +212,7 @@ module vfe_regs
   logic status_saturated;
   logic [31:0] tile_count;
   logic [10:0] last_voxels_q;
+  logic [11:0] clamped_points;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -222,6 +224,7 @@ module vfe_regs
       status_saturated <= 1'b0;
       tile_count <= '0;
       last_voxels_q <= '0;
+      clamped_points <= '0;
       irq_level <= 1'b0;
     end else begin
       if (tile_start) begin
@@ -256,6 +259,7 @@ module vfe_regs
       end
       if (last_voxels_load) begin
         last_voxels_q <= last_voxels;
+        clamped_points <= clamped_count;
       end
 
       irq_level <= (abort_flag & int_enable[0]) | (status_done & int_enable[1]);
@@ -284,6 +288,7 @@ module vfe_regs
       REG_INT_ENABLE[15:2]: read_value = {30'd0, int_enable};
       REG_TILE_COUNT[15:2]: read_value = tile_count;
       REG_LAST_VOXELS[15:2]: read_value = {21'd0, last_voxels_q};
+      REG_CLAMPED_POINTS[15:2]: read_value = {20'd0, clamped_points};
       REG_ORIGIN_X[15:2]: read_value = {16'd0, staging.origin_x};
       REG_ORIGIN_Y[15:2]: read_value = {16'd0, staging.origin_y};
       REG_ORIGIN_Z[15:2]: read_value = {16'd0, staging.origin_z};

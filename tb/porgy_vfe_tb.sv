@@ -10,6 +10,7 @@ module porgy_vfe_tb;
   localparam logic [15:0] INT_ENABLE = 16'h000C;
   localparam logic [15:0] TILE_COUNT = 16'h0010;
   localparam logic [15:0] LAST_VOXELS = 16'h0014;
+  localparam logic [15:0] CLAMPED_POINTS = 16'h0018;
   localparam logic [15:0] ORIGIN_X = 16'h0020;
   localparam logic [15:0] ORIGIN_Y = 16'h0024;
   localparam logic [15:0] ORIGIN_Z = 16'h0028;
@@ -64,6 +65,9 @@ module porgy_vfe_tb;
   localparam int TIMED_REPORTS = 4;
   localparam real BUS_MARGIN = 40.0;
   localparam real CROSSING_GUARD = 0.05;
+
+  // CLAMPED_POINTS loads 11 edges after the last beat of a timed tile of all four banks
+  localparam int LOAD_AFTER_LAST_BEAT = 11;
 
   real core_period = 1.0;
   real hclk_edge_time = 0.0;
@@ -187,11 +191,13 @@ module porgy_vfe_tb;
   logic [31:0] tile_memory [0:MAX_TILES-1];
   logic [31:0] config_memory [0:8*MAX_TILES-1];
   logic [31:0] weight_memory [0:1023];
+  logic [31:0] clamped_memory [0:MAX_TILES-1];
   int tile_total = 0;
   int tile_beats [MAX_TILES];
   int tile_voxels [MAX_TILES];
   bit tile_aborted [MAX_TILES];
   bit tile_saturated [MAX_TILES];
+  int tile_clamped [MAX_TILES];
   int tile_point_base [MAX_TILES];
   int tile_voxel_base [MAX_TILES];
   int point_total = 0;
@@ -221,6 +227,8 @@ module porgy_vfe_tb;
   real seq_tlast_time [MAX_SEQ];
   real seq_first_out_time [MAX_SEQ];
   real seq_last_out_time [MAX_SEQ];
+  int seq_offer_edge [MAX_SEQ];
+  int seq_tlast_edge [MAX_SEQ];
 
   // Stream state
   int drive_seq = 0;
@@ -251,6 +259,8 @@ module porgy_vfe_tb;
   int timed_seed = -1;
   int timed_case_first = 0;
   int timed_point_edges [8];
+  int tile_tlast_delay [MAX_TILES];
+  int aimed_reads_done = 0;
 
   // Point port closed by a TLAST or a core reset. closed_seq is the tile whose
   // drain (or ABORT) must end first, -1 for none.
@@ -264,6 +274,7 @@ module porgy_vfe_tb;
   logic [31:0] committed [8];
   logic [31:0] int_enable = '0;
   int last_completed_voxels = 0;
+  int last_completed_clamped = 0;
   int errors = 0;
   real core_fall_time = -1.0;
   real core_rise_time = -1.0;
@@ -352,21 +363,27 @@ module porgy_vfe_tb;
     string folder;
     int first;
     bit timed;
-    folder = {"tests/cases/", name, "/"};
+    folder = {"build/eco/source/tests/cases/", name, "/"};
     first = tile_total;
     if (!file_exists({folder, "tiles.hex"})) begin
       fail({"no case in ", folder});
       finish_run();
     end
+    if (!file_exists({folder, "clamped.hex"})) begin
+      fail({"no clamped.hex in ", folder});
+      finish_run();
+    end
     for (int t = first; t < MAX_TILES; t++) begin
       tile_memory[t] = 32'hFFFF_FFFF;
       timing_memory[t] = 32'h0;
+      clamped_memory[t] = 'x;
     end
     $readmemh({folder, "tiles.hex"}, tile_memory, first);
     $readmemh({folder, "cfg.hex"}, config_memory, 8 * first);
     $readmemh({folder, "wgt.hex"}, weight_memory);
     $readmemh({folder, "pts.hex"}, point_memory, point_total);
     $readmemh({folder, "exp.hex"}, voxel_memory, voxel_total);
+    $readmemh({folder, "clamped.hex"}, clamped_memory, first);
     timed = file_exists({folder, "timing.hex"});
     if (timed) begin
       $readmemh({folder, "timing.hex"}, timing_memory, first);
@@ -378,6 +395,11 @@ module porgy_vfe_tb;
       tile_voxels[tile_total] = int'(tile_memory[tile_total][23:12]);
       tile_aborted[tile_total] = tile_memory[tile_total][24];
       tile_saturated[tile_total] = tile_memory[tile_total][25];
+      tile_clamped[tile_total] = int'(clamped_memory[tile_total][11:0]);
+      if ($isunknown(clamped_memory[tile_total])) begin
+        fail($sformatf("case %s tile %0d: no count in clamped.hex", name, tile_total - first));
+        finish_run();
+      end
       tile_timed_beats[tile_total] = int'(timing_memory[tile_total][15:0]);
       tile_timed_gaps[tile_total] = timing_memory[tile_total][16];
       tile_point_base[tile_total] = point_total;
@@ -697,6 +719,7 @@ module porgy_vfe_tb;
     if (s_axis_pts_tlast) begin
       seq_ended[s] = 1'b1;
       seq_tlast_time[s] = $realtime;
+      seq_tlast_edge[s] = core_edge_count;
       drain_seq = s;
       load_expected(s);
       if (timed_tile(s)) begin
@@ -775,6 +798,8 @@ module porgy_vfe_tb;
           s_axis_pts_tvalid = 1'b0;
         end else if (drive_seq < released) begin
           index = tile_point_base[order[drive_seq]] + drive_beat;
+          if (drive_beat == 0 && seq_offer_edge[drive_seq] < 0)
+            seq_offer_edge[drive_seq] = core_edge_count;
           s_axis_pts_tvalid = 1'b1;
           s_axis_pts_tdata = point_memory[index][63:0];
           s_axis_pts_tlast = point_memory[index][64];
@@ -903,6 +928,11 @@ module porgy_vfe_tb;
   int bus_left_previous = 0;
   int bus_left_window = 0;
 
+  // Outcome of the last judged access, for reads aimed at a core edge
+  bit bus_last_checked = 1'b0;
+  bit bus_last_delayed = 1'b0;
+  int bus_last_acknowledge = -1;
+
   always @(core_rst_n)
     core_reset_change = $realtime;
 
@@ -910,7 +940,7 @@ module porgy_vfe_tb;
     hresetn_change = $realtime;
 
   function automatic bit bus_mapped(logic [15:0] addr);
-    return addr < 16'h0018 || (addr >= ORIGIN_X && addr < 16'h0044) || (addr >= WEIGHT_BASE && addr < 16'h9000);
+    return addr < 16'h001C || (addr >= ORIGIN_X && addr < 16'h0044) || (addr >= WEIGHT_BASE && addr < 16'h9000);
   endfunction
 
   // Time of edge n of hclk or core_clk; edges still to come are extrapolated
@@ -958,6 +988,8 @@ module porgy_vfe_tb;
     int previous_kind;
     real previous_end_time;
     string kind;
+    bus_last_checked = 1'b0;
+    bus_last_acknowledge = -1;
     if (!bus_mapped(transfer_addr[i]))
       return;
     weight = transfer_addr[i] >= WEIGHT_BASE;
@@ -995,6 +1027,8 @@ module porgy_vfe_tb;
     // request, and the access completes three hclk edges after the acknowledge rises
     capture = edge_after(1'b0, edge_time(1'b1, request), near);
     predicted = edge_after(1'b1, edge_time(1'b0, capture + (weight ? 12 : 2)), near) + 3;
+    bus_last_acknowledge = capture + (weight ? 12 : 2);
+    bus_last_delayed = delayed;
 
     bus_previous_kind = 1;
     bus_previous_end_edge = transfer_end_edge[i];
@@ -1007,6 +1041,7 @@ module porgy_vfe_tb;
       bus_left_window++;
       return;
     end
+    bus_last_checked = 1'b1;
     if (weight)
       bus_checked_weights++;
     else
@@ -1179,6 +1214,7 @@ module porgy_vfe_tb;
       INT_ENABLE: return 32'h3;
       TILE_COUNT: return 32'hFFFF_FFFF;
       LAST_VOXELS: return 32'h7FF;
+      CLAMPED_POINTS: return 32'hFFF;
       default: return 32'h0;
     endcase
   endfunction
@@ -1314,6 +1350,7 @@ module porgy_vfe_tb;
     end
     int_enable = '0;
     last_completed_voxels = 0;
+    last_completed_clamped = 0;
   endfunction
 
   task automatic do_check_reset_values();
@@ -1323,6 +1360,7 @@ module porgy_vfe_tb;
     reg_expect(INT_ENABLE, 32'h3, 32'h0);
     reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'h0);
     reg_expect(LAST_VOXELS, 32'h7FF, 32'h0);
+    reg_expect(CLAMPED_POINTS, 32'hFFF, 32'h0);
     for (int i = 0; i < 8; i++)
       reg_expect(ORIGIN_X + 16'(4 * i), CONFIG_MASK[i], 32'h0);
     reg_expect(COMMIT, 32'hFFFF_FFFF, 32'h0);
@@ -1359,6 +1397,7 @@ module porgy_vfe_tb;
     logic [31:0] status;
     logic [31:0] count;
     logic [31:0] voxels;
+    logic [31:0] clamped;
     int started_before;
     bit next_ended;
     t = order[s];
@@ -1375,6 +1414,7 @@ module porgy_vfe_tb;
       if (count !== 32'(tiles_started))
         fail($sformatf("tile %0d aborted: TILE_COUNT %0d, expected %0d", s, count, tiles_started));
       reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
+      reg_expect(CLAMPED_POINTS, 32'hFFF, 32'(last_completed_clamped));
       if (int_enable[0] && irq !== 1'b1)
         fail("irq low while STATUS.ABORT is set and enabled");
 
@@ -1403,6 +1443,7 @@ module porgy_vfe_tb;
     started_before = tiles_started;
     reg_read(TILE_COUNT, count);
     reg_read(LAST_VOXELS, voxels);
+    reg_read(CLAMPED_POINTS, clamped);
     next_ended = s + 1 < order.size() && seq_ended[s + 1];
     if (released <= s + 1 && count !== 32'(started_before))
       fail($sformatf("tile %0d: TILE_COUNT %0d, expected %0d", s, count, started_before));
@@ -1413,6 +1454,9 @@ module porgy_vfe_tb;
         fail($sformatf("tile %0d: STATUS.SATURATED %b, expected %b", s, status[3], tile_saturated[t]));
       if (voxels[10:0] !== 11'(tile_voxels[t]))
         fail($sformatf("tile %0d: LAST_VOXELS %0d, expected %0d", s, voxels[10:0], tile_voxels[t]));
+      if (clamped[11:0] !== 12'(tile_clamped[t]))
+        fail($sformatf("tile %0d (case tile %0d): CLAMPED_POINTS %0d, expected %0d", s, t, clamped[11:0],
+                       tile_clamped[t]));
     end
     if (int_enable[1] && irq !== 1'b1)
       fail("irq low while STATUS.DONE is set and enabled");
@@ -1420,6 +1464,7 @@ module porgy_vfe_tb;
     if (int_enable[1] && !next_ended)
       wait_irq(1'b0, 8);
     last_completed_voxels = tile_voxels[t];
+    last_completed_clamped = tile_clamped[t];
     note($sformatf("tile %0d (case tile %0d) done: %0d voxels, %0d points", s, t, seq_received[s], tile_beats[t]));
   endtask
 
@@ -1528,6 +1573,7 @@ module porgy_vfe_tb;
         fail($sformatf("CTRL reads %08h after the flush, expected RUN only", control));
       if (!waiting)
         reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'h0);
+      reg_expect(CLAMPED_POINTS, 32'hFFF, 32'(last_completed_clamped));
     end
   endtask
 
@@ -1614,14 +1660,71 @@ module porgy_vfe_tb;
   // Tests
 
   task automatic test_stream(bit serial, int repeats);
+    int flushed;
+    int s;
     for (int r = 0; r < repeats; r++)
       for (int t = 0; t < tile_total; t++)
         void'(add_seq(t));
     power_up(40, 4, 32'h3);
     run_sequence(0, order.size() - 1, serial);
-    if (!serial)
+    flushed = 0;
+    if (!serial) begin
       run_paused_tile(longest_tile(1'b0));
-    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(order.size()));
+    end else begin
+      // The most clamped tile flushed from idle, then played
+      flushed = most_clamped_tile();
+      run_flushed_tile(flushed);
+      s = add_seq(flushed);
+      run_sequence(s, s, 1'b1);
+      flushed = 1;
+    end
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(order.size() - flushed));
+  endtask
+
+  function automatic int most_clamped_tile();
+    int best;
+    best = 0;
+    for (int t = 0; t < tile_total; t++)
+      if (!tile_aborted[t] && tile_clamped[t] > tile_clamped[best])
+        best = t;
+    return best;
+  endfunction
+
+  // FLUSH written with RUN while the source waits in front of a whole tile: every point is
+  // dropped up to TLAST, and neither count nor TILE_COUNT moves
+  task automatic run_flushed_tile(int t);
+    int s;
+    int started;
+    logic [31:0] control;
+    logic [31:0] clamped;
+    s = add_seq(t);
+    seq_cut[s] = 1'b1;
+    started = tiles_started;
+    if (tile_clamped[t] == last_completed_clamped)
+      fail($sformatf("flushed tile %0d has the count of the last completed tile, %0d", t, last_completed_clamped));
+    set_run(32'h0);
+    released = s + 1;
+    core_cycles(40);
+    set_run(RUN | FLUSH);
+    for (int i = 0; i < 1000; i++) begin
+      reg_read(CTRL, control);
+      if (!control[1])
+        break;
+      core_cycles(16);
+    end
+    if (control[1] || !control[0])
+      fail($sformatf("CTRL reads %08h after the flush, expected RUN only", control));
+    if (!seq_ended[s] || seq_accepted[s] != tile_beats[t])
+      fail($sformatf("flush of tile %0d ended after %0d of %0d points", s, seq_accepted[s], tile_beats[t]));
+    reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(started));
+    reg_expect(STATUS, BUSY | DONE | PHASE, 32'h0);
+    reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
+    reg_read(CLAMPED_POINTS, clamped);
+    if (clamped[11:0] !== 12'(last_completed_clamped))
+      fail($sformatf("tile %0d (case tile %0d) flushed: CLAMPED_POINTS %0d, expected %0d from the last completed tile",
+                     s, t, clamped[11:0], last_completed_clamped));
+    else
+      note($sformatf("tile %0d (case tile %0d) flushed, CLAMPED_POINTS kept at %0d", s, t, clamped[11:0]));
   endtask
 
   // CTRL.RUN cleared in pass 1 while the source keeps offering: nothing taken until RUN is
@@ -1760,6 +1863,8 @@ module porgy_vfe_tb;
     reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'h0);
     reg_write(LAST_VOXELS, 32'h55);
     reg_expect(LAST_VOXELS, 32'h7FF, 32'h0);
+    reg_write(CLAMPED_POINTS, 32'h555);
+    reg_expect(CLAMPED_POINTS, 32'hFFF, 32'h0);
     reg_write(STATUS, 32'hFFFF_FFFF);
     reg_expect(STATUS, 32'h7F, 32'h0);
     reg_expect(COMMIT, 32'hFFFF_FFFF, 32'h0);
@@ -1824,19 +1929,20 @@ module porgy_vfe_tb;
         fail($sformatf("burst with BUSY, read %0d: %08h error %b", i, transfer_rdata[i], transfer_error[i]));
     end
     transfer_set(0, 1'b0, ID, '0);
-    transfer_set(1, 1'b0, 16'h0018, '0);
+    transfer_set(1, 1'b0, CLAMPED_POINTS, '0);
     transfer_set(2, 1'b1, 16'h001C, 32'hFFFF_FFFF);
     transfer_set(3, 1'b0, ORIGIN_Z, '0);
     transfer_set(4, 1'b0, 16'h9004, '0);
     transfer_set(5, 1'b0, RECIP_X, '0);
-    for (int i = 1; i < 6; i++)
+    transfer_set(6, 1'b0, 16'h001C, '0);
+    for (int i = 1; i < 7; i++)
       transfer_gap[i] = random_range(0, 2);
-    ahb_run(6, 1'b0);
+    ahb_run(7, 1'b0);
     if (transfer_rdata[0] !== ID_VALUE || transfer_rdata[1] !== 32'h0 || transfer_rdata[3] !== staging[2]
-        || transfer_rdata[4] !== 32'h0 || transfer_rdata[5] !== staging[3])
-      fail($sformatf("pipelined reads with IDLE between them: %08h %08h %08h %08h %08h", transfer_rdata[0],
-                     transfer_rdata[1], transfer_rdata[3], transfer_rdata[4], transfer_rdata[5]));
-    for (int i = 0; i < 6; i++)
+        || transfer_rdata[4] !== 32'h0 || transfer_rdata[5] !== staging[3] || transfer_rdata[6] !== 32'h0)
+      fail($sformatf("pipelined reads with IDLE between them: %08h %08h %08h %08h %08h %08h", transfer_rdata[0],
+                     transfer_rdata[1], transfer_rdata[3], transfer_rdata[4], transfer_rdata[5], transfer_rdata[6]));
+    for (int i = 0; i < 7; i++)
       if (transfer_error[i])
         fail($sformatf("pipelined transfer %0d to %04h: ERROR", i, transfer_addr[i]));
 
@@ -2106,6 +2212,7 @@ module porgy_vfe_tb;
     seq_abandoned[s] = 1'b1;
     recover_core(1'b0);
     reg_expect(LAST_VOXELS, 32'h7FF, 32'h0);
+    reg_expect(CLAMPED_POINTS, 32'hFFF, 32'h0);
     s = add_seq(0);
     run_sequence(s, s, 1'b1);
     reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'd1);
@@ -2211,10 +2318,25 @@ module porgy_vfe_tb;
     int s;
     int kind;
     int length;
+    logic [31:0] clamped;
     for (int t = 0; t < tile_total; t++)
       void'(add_seq(t));
     power_up(32, 2, 32'h3);
     run_sequence(0, order.size() - 1, 1'b1);
+
+    // hresetn alone keeps both counts of the last tile, and a core reset alone clears them
+    if (last_completed_clamped == 0)
+      fail("the last tile of the case has no clamped point");
+    hsync();
+    ahb_reset(2);
+    reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
+    reg_read(CLAMPED_POINTS, clamped);
+    if (clamped[11:0] !== 12'(last_completed_clamped))
+      fail($sformatf("CLAMPED_POINTS %0d after hresetn alone, expected %0d", clamped[11:0], last_completed_clamped));
+    else
+      note($sformatf("CLAMPED_POINTS %0d kept through hresetn", clamped[11:0]));
+    core_reset(32, 0.5);
+    recover_core(1'b0);
 
     // Random start states
     for (int r = 0; r < 6; r++) begin
@@ -2353,9 +2475,116 @@ module porgy_vfe_tb;
         random_state = 1;
       s = add_seq(t);
       run_sequence(s, s, 1'b1);
+      tile_tlast_delay[t] = seq_tlast_edge[s] - seq_offer_edge[s];
     end
-    if (timed_tiles_checked != tile_total - first)
-      fail($sformatf("%0d of %0d timed tiles checked", timed_tiles_checked, tile_total - first));
+    aimed_reads(first);
+    if (timed_tiles_checked != tile_total - first + aimed_reads_done)
+      fail($sformatf("%0d of %0d timed tiles checked", timed_tiles_checked, tile_total - first + aimed_reads_done));
+  endtask
+
+  // Reads of CLAMPED_POINTS aimed at the edge that loads it (value before the load) and at
+  // the edge after (new value), in timed tiles of all four banks with clamped points. The
+  // second tile is played last before the first aimed play, so each read tells the values apart.
+  task automatic aimed_reads(int first);
+    int tiles [$];
+    for (int t = first; t < tile_total; t++)
+      if (tile_clamped[t] > 0 && tile_beats[t] >= 8 && tile_timed_beats[t] == 4 * tile_beats[t]
+          && timed_banks(t) == 4'hF && !tile_timed_gaps[t])
+        tiles.push_back(t);
+    if (tiles.size() < 2 || tiles[tiles.size() - 1] != tile_total - 1) begin
+      fail("the timed case has no two tiles with clamped points, the last one at its end, to aim reads at");
+      return;
+    end
+    aimed_play(tiles[tiles.size() - 2], 0);
+    aimed_play(tiles[tiles.size() - 1], 1);
+  endtask
+
+  function automatic logic [3:0] timed_banks(int t);
+    logic [3:0] banks;
+    banks = '0;
+    for (int b = 0; b < tile_timed_beats[t]; b++)
+      banks[edge_memory[tile_edge_base[t] + b][25:24]] = 1'b1;
+    return banks;
+  endfunction
+
+  // The hclk edge whose request the core acknowledges at core edge n, or -1 for none
+  function automatic int request_edge_for(int n);
+    int request;
+    bit near;
+    near = 1'b0;
+    request = edge_after(1'b1, edge_time(1'b0, n - 3), near);
+    near = 1'b0;
+    if (edge_after(1'b0, edge_time(1'b1, request), near) != n - 2 || near)
+      return -1;
+    return request;
+  endfunction
+
+  task automatic aimed_play(int t, int offset);
+    int s;
+    int last_beat;
+    int release_edge;
+    int load_edge;
+    int request;
+    int expected;
+    logic [31:0] data;
+    s = add_seq(t);
+    program_config(t);
+    last_beat = int'(edge_memory[tile_edge_base[t] + tile_timed_beats[t] - 1][23:0]);
+    expected = offset == 0 ? last_completed_clamped : tile_clamped[t];
+    if (last_completed_clamped == tile_clamped[t])
+      fail($sformatf("aimed tile %0d: the counts before and after the load are both %0d", s, tile_clamped[t]));
+
+    // Release at the edge that, with the delay from offer to TLAST seen in the tile's
+    // first play, puts the target edge where a request can be acknowledged
+    release_edge = core_edge_count + 4;
+    for (int k = 0; k < 5 && request_edge_for(release_edge + tile_tlast_delay[t] + last_beat
+                                              + LOAD_AFTER_LAST_BEAT + offset) < 0; k++)
+      release_edge++;
+    random_state = 32'h9E37_79B9 ^ (32'(timed_seed) * 32'h0001_0DCD) ^ (32'(t - timed_case_first + 1) * 32'h2C1B_3C6D);
+    while (core_edge_count < release_edge)
+      @(posedge core_clk);
+    #(core_period * 0.05);
+    released = s + 1;
+    wait_ended(s);
+
+    load_edge = seq_tlast_edge[s] + last_beat + LOAD_AFTER_LAST_BEAT;
+    request = request_edge_for(load_edge + offset);
+    if (request < 0) begin
+      fail($sformatf("aimed tile %0d: TLAST %0d edges after the offer instead of %0d, so no read can be acknowledged at edge %0d",
+                     s, seq_tlast_edge[s] - seq_offer_edge[s], tile_tlast_delay[t], load_edge + offset));
+      finish_tile(s);
+      return;
+    end
+
+    // The address phase ends at the hclk edge before the request rises, so the master
+    // starts one edge earlier
+    if (hclk_edge_count > request - 2) begin
+      fail($sformatf("aimed tile %0d: hclk edge %0d has passed before the read could start", s, request - 2));
+      finish_tile(s);
+      return;
+    end
+    while (hclk_edge_count < request - 2)
+      @(posedge hclk);
+    #(HCLK_DRIVE * 2.0);
+    transfer_set(0, 1'b0, CLAMPED_POINTS, '0);
+    ahb_run(1, 1'b0);
+    data = transfer_rdata[0];
+    if (transfer_error[0] || transfer_start_edge[0] != request - 1 || !bus_last_checked || bus_last_delayed
+        || bus_last_acknowledge != load_edge + offset)
+      fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS not acknowledged at core edge %0d (address phase to hclk edge %0d, expected %0d, acknowledge %0d%s%s)",
+                     s, load_edge + offset, transfer_start_edge[0], request - 1, bus_last_acknowledge,
+                     transfer_error[0] ? ", ERROR" : "", bus_last_delayed ? ", held for the previous acknowledge" : ""));
+    else if (data[11:0] !== 12'(expected) && offset == 0)
+      fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS acknowledged at the loading edge %0d returned %0d, expected %0d from before the load",
+                     s, load_edge, data[11:0], expected));
+    else if (data[11:0] !== 12'(expected))
+      fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS acknowledged %0d edges after the loading edge %0d returned %0d, expected the new value %0d",
+                     s, offset, load_edge, data[11:0], expected));
+    else
+      note($sformatf("aimed tile %0d: read acknowledged %0d edges after the loading edge %0d (last beat at %0d) returned %0d",
+                     s, offset, load_edge, seq_tlast_edge[s] + last_beat, data[11:0]));
+    aimed_reads_done++;
+    finish_tile(s);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2376,7 +2605,11 @@ module porgy_vfe_tb;
       seq_tlast_time[s] = -1.0;
       seq_first_out_time[s] = -1.0;
       seq_last_out_time[s] = -1.0;
+      seq_offer_edge[s] = -1;
+      seq_tlast_edge[s] = -1;
     end
+    for (int t = 0; t < MAX_TILES; t++)
+      tile_tlast_delay[t] = -1;
     forget_core_state();
 
     if ($value$plusargs("period_ns=%f", period_option))

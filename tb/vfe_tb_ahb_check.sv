@@ -35,7 +35,7 @@ module vfe_tb_ahb_check (
 
   // Registers and the weight window; everything else is answered at once
   function automatic bit mapped(logic [15:0] address);
-    return (address >= 16'h0000 && address < 16'h0018) || (address >= 16'h0020 && address < 16'h0044)
+    return (address >= 16'h0000 && address < 16'h001C) || (address >= 16'h0020 && address < 16'h0044)
            || (address >= 16'h8000 && address < 16'h9000);
   endfunction
 
