@@ -72,15 +72,17 @@ $(BUILD)/equivalence/vfe_bank/pass: $(BUILD)/synth/vfe_bank/synth.v $$(EQ_NETLIS
 	tail -3 $(EQ_DIR)/eqcheck.log
 	touch $@
 
-# Equivalence of the patched top with the ECO's RTL, in two proofs
-# The patched netlist is proved against the ECO's synthesis netlist, and that
-# netlist against the ECO's RTL, with the synthesis stages as hints. The top has
-# two clocks, so the control rule is off, and its partitions and SRAMs are
-# compared at their pins. Both proofs run, and either one undecided fails.
+# Equivalence of the top's final netlist with its RTL, in two proofs
+# The final netlist, spare cells included, is proved against the synthesis
+# netlist, and that netlist against the RTL, with the synthesis stages as hints.
+# The top has two clocks, so the control rule is off, and its partitions and
+# SRAMs are compared at their pins. Both proofs run, and either one undecided
+# fails. EQ_TOP_SYNTH and EQ_TOP_DESIGN name an ECO's synthesis and sources.
 EQ_TOP_DIR = $(realpath $(BUILD))/equivalence/porgy_vfe
 EQ_RTL_DIR = $(realpath $(BUILD))/equivalence/porgy_vfe_rtl
-EQ_TOP_SYNTH ?= $(ECO_DIR)/synth/porgy_vfe/synth.v
-EQ_TOP_NETLIST = $(call flow_patch_results,porgy_vfe)/6_final.v
+EQ_TOP_SYNTH ?= $(BUILD)/synth/porgy_vfe/synth.v
+EQ_TOP_DESIGN ?= design.json
+EQ_TOP_NETLIST = $(call flow_final_results,porgy_vfe)/6_final.v
 EQ_TOP_LIBS = $(SLOW_LIBS) $(call macro_libs,porgy_vfe)
 EQ_TOP_LIB_LIST = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_TOP_LIBS),in/$(notdir $(lib)))))]
 
@@ -91,11 +93,11 @@ EQ_TOP_LIB_LIST = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_
 define eq_top_inputs
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	cp -r $(ECO_DIR)/synth/porgy_vfe/stages $(1)/in/stages
+	cp -r $(dir $(EQ_TOP_SYNTH))stages $(1)/in/stages
 	cp $(EQ_TOP_LIBS) $(1)/in/
 	python3 tools/eqcheck/without_ports.py scan_out < $(EQ_TOP_SYNTH) > $(1)/in/synth.v
 	gatesyn ref --top porgy_vfe $(addprefix --lib ,$(EQ_TOP_LIBS)) $(addprefix --blackbox ,$(call blackboxes,porgy_vfe)) \
-		--remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(call json_get,$(ECO_DESIGN),files) \
+		--remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(call json_get,$(EQ_TOP_DESIGN),files) \
 		> $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; exit 1)
 endef
 
@@ -116,14 +118,14 @@ equivalence-porgy_vfe: $(BUILD)/equivalence/porgy_vfe/pass
 
 equivalence-porgy_vfe-rtl: $(BUILD)/equivalence/porgy_vfe_rtl/pass
 
-$(BUILD)/equivalence/porgy_vfe/pass: $(EQ_TOP_SYNTH) $(ECO_DESIGN) $(EQ_TOP_NETLIST) $(ROOT)/tools/eqcheck/porgy_vfe.yaml $(ROOT)/tools/eqcheck/porgy_vfe_patch.yaml
+$(BUILD)/equivalence/porgy_vfe/pass: $(EQ_TOP_SYNTH) $(call json_get,$(EQ_TOP_DESIGN),files) $(EQ_TOP_NETLIST) $(ROOT)/tools/eqcheck/porgy_vfe.yaml $(ROOT)/tools/eqcheck/porgy_vfe_layout.yaml
 	$(call eq_top_inputs,$(EQ_TOP_DIR))
 	python3 tools/eqcheck/without_ports.py scan_out < $(EQ_TOP_NETLIST) > $(EQ_TOP_DIR)/in/netlist.v
-	$(call eq_top_run,$(EQ_TOP_DIR),porgy_vfe_patch porgy_vfe)
+	$(call eq_top_run,$(EQ_TOP_DIR),porgy_vfe_layout porgy_vfe)
 	touch $@
 
 # The second proof alone, which needs no layout
-$(BUILD)/equivalence/porgy_vfe_rtl/pass: $(EQ_TOP_SYNTH) $(ECO_DESIGN) $(ROOT)/tools/eqcheck/porgy_vfe.yaml
+$(BUILD)/equivalence/porgy_vfe_rtl/pass: $(EQ_TOP_SYNTH) $(call json_get,$(EQ_TOP_DESIGN),files) $(ROOT)/tools/eqcheck/porgy_vfe.yaml
 	$(call eq_top_inputs,$(EQ_RTL_DIR))
 	$(call eq_top_run,$(EQ_RTL_DIR),porgy_vfe)
 	touch $@
