@@ -24,7 +24,8 @@ export SKIP_REPORT_METRICS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/common/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/common/check_macros.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/common/check_supply.tcl
+# Spare groups go in after the grid, so every later step works around them.
+export POST_PDN_TCL = $(FLOW_DIR)/common/spares.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl

@@ -32,6 +32,9 @@ export FLOOR_STORE_CHANNEL = 10.0
 export FLOOR_INPUT_SPAN = 40.0
 export FLOOR_HUB_BAND = 6.0
 export FLOOR_FEATURE_SPAN = 80.0
+# Spare groups keep out of the rows where the port registers are held: the
+# 2.2 um cut around each block and the ten rows beside its pin edge.
+export FLOOR_PORT_BAND = 6.0
 
 # Placement
 # The unit regions leave the placer's lower bound of density meaningless, so
