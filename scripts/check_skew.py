@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Core clock skew at every register and SRAM clock pin of all levels, flat, at both corners."""
+"""Core clock skew at every register and SRAM clock pin of all levels, flat, on sign-off's extraction at both corners."""
 
 import argparse
+import concurrent.futures
 import os
 import sys
 
@@ -24,20 +25,28 @@ def mean(values):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", action="append", metavar="LEVEL=PATH", help="in place of the level's 6_final.v")
-    parser.add_argument("--spef", action="append", metavar="LEVEL=PATH", help="in place of the level's 6_final.spef, or none")
+    parser.add_argument("--spef", action="append", metavar="LEVEL=PATH",
+                        help="in place of sign-off's extraction of the level at both corners, or none")
+    parser.add_argument("--jobs", type=int, default=2, help="sessions at once")
     parser.add_argument("--logs", default=os.path.join(BUILD, "checks", "skew"))
     options = parser.parse_args()
 
     def body():
-        netlists, spefs = flat_inputs(options)
+        # Each corner's session reads sign-off's extraction at that corner
+        inputs = {corner: flat_inputs(options, corner) for corner in CORNERS}
+        netlists = inputs[CORNERS[0]][0]
         instances = sorted(partition_instances(netlists[TOP]))
         os.makedirs(options.logs, exist_ok=True)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+            sessions = {corner: pool.submit(run_flat, netlists, inputs[corner][1], "func", corner, ["arrivals"],
+                                            log=os.path.join(options.logs, f"func_{corner}.log")) for corner in CORNERS}
+            results = {corner: session.result() for corner, session in sessions.items()}
+
         failures = []
         relative = []
         figures = []
         for corner in CORNERS:
-            lines = run_flat(netlists, spefs, "func", corner, ["arrivals"],
-                             log=os.path.join(options.logs, f"func_{corner}.log"))
+            lines = results[corner]
             unclocked = [line[1] for line in lines if line[0] == "unclocked"]
             if unclocked:
                 failures.append(f"{len(unclocked)} sinks without a core_clk arrival at {corner}, such as {unclocked[0]}")
@@ -76,7 +85,7 @@ def main():
         across = spread(relative)
         if across > LIMIT_PS:
             failures.append(f"skew across corners {across:.1f} ps")
-        missing = [level for level, path in spefs.items() if not path]
+        missing = sorted({level for _, spefs in inputs.values() for level, path in spefs.items() if not path})
         if missing:
             failures.append(f"no parasitics for {', '.join(missing)}")
         figure = "; ".join(figures) + f"; {across:.1f} ps across corners"
