@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Mean-read round trip of every bank: register stages and the timing of each hop."""
+"""Mean-read round trip of every bank: register stages, and each hop timed on sign-off's extraction at both corners."""
 
 import argparse
 import collections
+import concurrent.futures
 import fnmatch
 import os
 import re
@@ -16,6 +17,7 @@ LIMIT_CYCLES = 8
 MOST_STAGES = 16
 CLOCK_PINS = {"CLK", "clk"}
 SCAN_PINS = {"SI", "SE"}
+CORNERS = ("slow", "fast")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 
 
@@ -195,17 +197,20 @@ def tcl_list(words):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", action="append", metavar="LEVEL=PATH", help="in place of the level's 6_final.v")
-    parser.add_argument("--spef", action="append", metavar="LEVEL=PATH", help="in place of the level's 6_final.spef, or none")
+    parser.add_argument("--spef", action="append", metavar="LEVEL=PATH",
+                        help="in place of sign-off's extraction of the level at both corners, or none")
     parser.add_argument("--issue", default="u_pass2_seq.issue_slot*", help="issue register bits in the top")
     parser.add_argument("--accumulator", default="u_accumulator*", help="accumulator macro in the bank")
     parser.add_argument("--bank-ports", default="mrd_*")
     parser.add_argument("--encoder-ports", default="mean_x mean_y mean_z")
     parser.add_argument("--encoder", default="u_encoder")
+    parser.add_argument("--jobs", type=int, default=2, help="sessions at once")
     parser.add_argument("--logs", default=os.path.join(BUILD, "checks", "roundtrip"))
     options = parser.parse_args()
 
     def body():
-        netlists, spefs = flat_inputs(options)
+        inputs = {corner: flat_inputs(options, corner) for corner in CORNERS}
+        netlists = inputs[CORNERS[0]][0]
         planned = planned_latency()
         modules = read_verilog([netlists[level] for level in netlists])
         masters = read_lef(platform_lefs())
@@ -238,7 +243,7 @@ def main():
                 pins = [f"{flat.cells[number][0]}/{label}" for number in layers[depth + 1] for label in sorted(reached[number])]
                 hops.append((f"{bank}:{depth}-{depth + 1}", [flat.cells[number][0] for number in layers[depth]], pins))
 
-        # Every hop at the slow corner, with parasitics
+        # Every hop at both corners, each with its own extraction
         os.makedirs(options.logs, exist_ok=True)
         with tempfile.NamedTemporaryFile("w", suffix=".tcl", dir=options.logs, delete=False) as script:
             script.write("set hops {\n")
@@ -246,22 +251,32 @@ def main():
                 script.write(f"  {{{name} {tcl_list(sources)} {tcl_list(pins)}}}\n")
             script.write("}\n")
         try:
-            lines = run_flat(netlists, spefs, "func", "slow", ["hops"], hops=script.name,
-                             log=os.path.join(options.logs, "func_slow.log"))
+            with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+                sessions = {corner: pool.submit(run_flat, netlists, inputs[corner][1], "func", corner, ["hops"],
+                                                hops=script.name, log=os.path.join(options.logs, f"func_{corner}.log"))
+                            for corner in CORNERS}
+                results = {corner: session.result() for corner, session in sessions.items()}
         finally:
             os.unlink(script.name)
-        slacks = {}
+
+        slacks = {corner: {} for corner in CORNERS}
         failures = []
-        for line in lines:
-            if line[0] != "hop":
-                continue
-            if len(line) < 5:
-                failures.append(f"hop {line[1]} {line[2]}")
-                continue
-            slacks[line[1]] = float(line[2])
-            print(f"  {line[1]:16} slack {float(line[2]):8.1f} ps  {line[3]} -> {line[4]}")
-        unreported = [name for name, _, _ in hops if name not in slacks and not any(name in text for text in failures)]
-        failures += [f"hop {name} not reported" for name in unreported]
+        for corner in CORNERS:
+            broken = []
+            for line in results[corner]:
+                if line[0] != "hop":
+                    continue
+                if len(line) < 5:
+                    broken.append(line[1])
+                    failures.append(f"hop {line[1]} {line[2]} at {corner}")
+                    continue
+                slacks[corner][line[1]] = float(line[2])
+                print(f"  {corner:4} {line[1]:16} slack {float(line[2]):8.1f} ps  {line[3]} -> {line[4]}")
+            failures += [f"hop {name} not reported at {corner}" for name, _, _ in hops
+                         if name not in slacks[corner] and name not in broken]
+            late = [name for name, slack in slacks[corner].items() if slack < 0]
+            if late:
+                failures.append(f"{len(late)} hops miss the period at {corner}, such as {late[0]}")
 
         if len(set(counts.values())) != 1:
             failures.append("banks differ")
@@ -269,14 +284,12 @@ def main():
             failures.append(f"more than {LIMIT_CYCLES} cycles")
         if any(count != planned for count in counts.values()):
             failures.append(f"the package's MEAN_READ_LATENCY is {planned}")
-        late = [name for name, slack in slacks.items() if slack < 0]
-        if late:
-            failures.append(f"{len(late)} hops miss the period, such as {late[0]}")
-        missing = [level for level, path in spefs.items() if not path]
+        missing = sorted({level for _, spefs in inputs.values() for level, path in spefs.items() if not path})
         if missing:
             failures.append(f"no parasitics for {', '.join(missing)}")
-        worst = min(slacks.values()) if slacks else float("nan")
-        figure = ", ".join(f"{bank} {count}" for bank, count in counts.items()) + f" cycles, worst hop slack {worst:.1f} ps"
+        worst = {corner: min(values.values()) if values else float("nan") for corner, values in slacks.items()}
+        figure = (", ".join(f"{bank} {count}" for bank, count in counts.items()) + " cycles, worst hop slack "
+                  + ", ".join(f"{worst[corner]:.1f} ps {corner}" for corner in CORNERS))
         if failures:
             figure += " [" + "; ".join(failures) + "]"
         return not failures, figure
