@@ -249,18 +249,21 @@ def signoff_spef(level, corner):
     return os.path.join(BUILD, "signoff", signoff_name(level), "parasitics", f"{SIGNOFF_CORNERS[corner]}.spef")
 
 
-def flat_inputs(options, corner=None):
-    """Netlists and parasitics of every level, from LEVEL=PATH options, else the final results.
+def flat_inputs(options, corner):
+    """Netlists and parasitics of every level at a corner, from LEVEL=PATH options, else the final results.
 
-    With a corner the parasitics are sign-off's extraction at that corner, otherwise the flow's final SPEF.
+    The parasitics are sign-off's extraction at that corner. A level without one fails the check, unless
+    --spef names another file (or none) for it.
     """
     netlists = {level: level_file(level, "6_final.v") for level in LEVELS}
     netlists.update(pairs(options.netlist, LEVELS))
-    if corner:
-        spefs = {level: signoff_spef(level, corner) for level in LEVELS}
-    else:
-        spefs = {level: level_file(level, "6_final.spef") for level in LEVELS}
-    for level, path in pairs(options.spef, LEVELS).items():
+    spefs = {level: signoff_spef(level, corner) for level in LEVELS}
+    chosen = pairs(options.spef, LEVELS)
+    absent = [level for level in LEVELS if level not in chosen and not os.path.isfile(spefs[level])]
+    if absent:
+        raise CannotRun(f"no sign-off extraction at {corner} ({SIGNOFF_CORNERS[corner]}.spef) of "
+                        + ", ".join(f"{level} in {os.path.dirname(spefs[level])}" for level in absent))
+    for level, path in chosen.items():
         spefs[level] = None if os.path.basename(path) == "none" else path
     need(*netlists.values())
     need(*[path for path in spefs.values() if path])
