@@ -11,12 +11,20 @@ missing or cannot be read. ``make checks`` runs all of them, and
 ``make check-NAME`` runs one.
 
 The three timing checks link the routed netlists of all levels flat
-(``6_final.v`` of the top, one bank and the encoder) and read each level's
-``6_final.spef``, the partitions' at every instance (``read_spef -path``). They
-run in OpenSTA with the top's constraints of the mode, the slow corner's
-Liberty at SS and the fast corner's at FF, and the clocks propagated. ASAP7 has
-one set of extraction rules, so the same SPEF serves both corners. A check that
-is given no SPEF for some level still reports its figures, but it fails.
+(``6_final.v`` of the top, one bank and the encoder) and read sign-off's
+extraction of each level, the partitions' at every instance
+(``read_spef -path``). Each session runs in OpenSTA at one corner with the
+top's constraints of the mode and the clocks propagated. The slow corner's
+session reads the Liberty at SS and ``SS.spef``, and the fast corner's reads
+the Liberty at FF and ``FF.spef``, both from
+``build/signoff/CONFIG/parasitics``. CONFIG is the sign-off configuration that
+judged the level's final layout, so it is ``porgy_vfe_eco`` for a top that
+carries the ECO's patch. ASAP7 has one set of extraction rules, so the two
+files hold the same values, but each session still reads its own corner's
+file. The router's ``6_final.spef`` is not read, because it carries about 8%
+more capacitance than sign-off's extraction of the same wires. A missing
+extraction fails the check. A check that is given no
+SPEF for some level still reports its figures, but it fails.
 
 Checks
 ------
@@ -32,15 +40,17 @@ Checks
      - What it leaves out
    * - ``check-roundtrip``
      - Mean read: same stage count for every bank, at most 8 cycles, and
-       equal to ``MEAN_READ_LATENCY``. Every hop meets 1.0 ns at SS.
+       equal to ``MEAN_READ_LATENCY``. Every hop meets 1.0 ns at SS and
+       at FF.
      - For each bank, a breadth-first search over register stages from the
        issue register bits (``u_pass2_seq.issue_slot``) through that bank's
        accumulator macro to the first encoder register. Only the bank's
        ``mrd_`` ports and the encoder's ``mean_x``, ``mean_y`` and ``mean_z``
        ports are joined. Each hop is then timed from the registers of one
-       stage to the data pins of the next (worst setup slack, func mode, SS).
-     - Final netlists and SPEF of all levels, the kit's LEF for pin
-       directions, the package.
+       stage to the data pins of the next (worst setup slack, func mode), at
+       SS and at FF.
+     - Final netlists and sign-off's extraction of all levels, the kit's LEF
+       for pin directions, the package.
      - Contention and bypasses. The mean valid bit, which takes the same
        route, is not traced.
    * - ``check-skew``
@@ -51,7 +61,7 @@ Checks
        is the spread of its own sinks together with each partition's mean
        arrival. Across corners, each arrival is taken from the mean of its
        corner.
-     - As above.
+     - Final netlists and sign-off's extraction of all levels.
      - Clock gates, which are not sinks, and ``hclk``.
    * - ``check-flat-timing``
      - No negative setup or hold slack across the hierarchy.
@@ -100,7 +110,8 @@ Running on other inputs
 -----------------------
 
 Every script takes ``--help``. The timing checks accept ``--netlist LEVEL=PATH``
-and ``--spef LEVEL=PATH`` (``none`` for no parasitics), so they can be run on
+and ``--spef LEVEL=PATH``, whose file replaces sign-off's extraction of the
+level at both corners (``none`` for no parasitics). They can then be run on
 the synthesized or placed netlists while the routed ones do not exist yet, for
 example::
 
