@@ -22,6 +22,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LOCKUP = re.compile(r"^DLLx\d")
+SPARE = re.compile(r"^spare_")
 FLOW_CHAIN = re.compile(r"Scan chain (\d+): (\S+), (\d+) registers, (\S+) to (\S+)\.")
 PATCH_THROUGH = re.compile(r"Scan chain through (\S+): (\S+), (\d+) registers of the top after (\S+), (\S+) to (\S+)\.")
 PATCH_FLOP = re.compile(r"Scan chain (?:\d+|through \S+): (?:inserted (\S+) after \S+|appended (\S+))\.$")
@@ -332,7 +333,10 @@ def main():
 
         # structure against the flow's report
         on_chain = {id(flop) for chain in chains for flop in chain["flops"]}
-        scan_flops = [instance for instance in module.instances if SCAN_FLOP.match(instance.cell)]
+        # Spare flops are left unclocked and tied off for a later metal-only
+        # ECO, so they stay off the chains.
+        scan_flops = [instance for instance in module.instances
+                      if SCAN_FLOP.match(instance.cell) and not SPARE.match(instance.name)]
         off_chain = [instance.name for instance in scan_flops if id(instance) not in on_chain]
         if off_chain:
             faults.append(f"{level}: {len(off_chain)} scan registers on no chain, such as {off_chain[0]}")
