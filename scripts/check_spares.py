@@ -1,0 +1,322 @@
+#!/usr/bin/env python3
+"""Spare cell groups of each level: their mix, reach, placement and tie-offs."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+import numpy
+
+from checklib import (LEVELS, PARTITIONS, RESULTS, ROOT, CannotRun, level_file, need, pairs, platform_lefs,
+                      read_lef, run)
+
+SPARES = os.path.join(ROOT, "flow", "spares.json")
+PHYSICAL = ("FILLER", "TAPCELL", "DECAPx")
+SPARE_NAME = re.compile(r"^(spare_g\d+_\d+)_([a-z0-9]+)_(\d+)$")
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def keep(net, connections, nets):
+    if net is not None and "spare_" in connections:
+        nets[net] = CONNECTION.findall(connections)
+
+
+def read_layout(path):
+    """Units, {component: (master, status, x, y, orientation)} in database units, and the
+    connections of the nets that reach a spare cell, {net: [(instance, pin)]}."""
+    need(path)
+    units = None
+    components = {}
+    nets = {}
+    declared = {}
+    counted = {"COMPONENTS": 0, "NETS": 0}
+    section = None
+    entry = ""
+    net = None
+    pending = ""
+    connecting = False
+    with open(path) as text:
+        for line in text:
+            words = line.split(None, 2)
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("COMPONENTS", "NETS") and len(words) > 1:
+                    section = words[0]
+                    declared[section] = int(words[1])
+                elif words[0] == "UNITS":
+                    units = int(line.split()[3])
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1].strip() == section:
+                section = None
+                continue
+
+            # Components, one entry up to its semicolon
+            if section == "COMPONENTS":
+                entry += line
+                if not line.rstrip().endswith(";"):
+                    continue
+                head = entry.split()
+                if len(head) < 3 or head[0] != "-":
+                    raise CannotRun(f"unparsed component in {path}: {entry.strip()[:80]}")
+                place = PLACEMENT.search(entry)
+                if place:
+                    components[head[1]] = (head[2], place.group(1), int(place.group(2)), int(place.group(3)),
+                                           place.group(4))
+                else:
+                    components[head[1]] = (head[2], "UNPLACED", 0, 0, "N")
+                counted[section] += 1
+                entry = ""
+                continue
+
+            # Nets: connections come first, then the routing after the first "+"
+            if words[0] == "-":
+                keep(net, pending, nets)
+                counted[section] += 1
+                net = words[1]
+                pending = words[2] if len(words) > 2 else ""
+                connecting = True
+            elif connecting and words[0].startswith("("):
+                pending += line
+            else:
+                connecting = False
+                continue
+            cut = pending.find("+")
+            if cut >= 0:
+                pending = pending[:cut]
+                connecting = False
+            if pending.rstrip().endswith(";"):
+                connecting = False
+        keep(net, pending, nets)
+
+    if units is None:
+        raise CannotRun(f"no UNITS line in {path}")
+    for name in ("COMPONENTS", "NETS"):
+        if name not in declared:
+            raise CannotRun(f"no {name} section in {path}")
+        if section == name or counted[name] != declared[name]:
+            raise CannotRun(f"{name} of {path} declares {declared[name]} entries, {counted[name]} were read")
+    return units, components, nets
+
+
+def wanted_mix(spares, level):
+    """{kind: (master, number)} of one group of the level, tie cells included."""
+    repeat = spares["repeat"][level]
+    mix = {cell["kind"]: (cell["master"], cell["count"] * repeat) for cell in spares["cells"]}
+    mix["tie"] = (spares["tie"], repeat)
+    return mix
+
+
+def group_faults(group, cells, mix):
+    """What keeps a group's {name: master} from holding exactly the mix."""
+    faults = []
+    for kind, (master, number) in mix.items():
+        for index in range(number):
+            name = f"{group}_{kind}_{index}"
+            if name not in cells:
+                faults.append(f"{name} missing")
+            elif cells[name] != master:
+                faults.append(f"{name} is a {cells[name]}, not a {master}")
+    expected = {f"{group}_{kind}_{index}" for kind, (_, number) in mix.items() for index in range(number)}
+    faults += [f"{name} is not part of the mix" for name in sorted(set(cells) - expected)]
+    return faults
+
+
+def worst_reach(points, groups):
+    """The cell farthest from its nearest group, and that distance, where a cell's distance to
+    a group is the largest Manhattan distance to any of the group's cells (all in um)."""
+    centres = numpy.array([point for _, point in points])
+    u = centres[:, 0] + centres[:, 1]
+    v = centres[:, 0] - centres[:, 1]
+    bounds = []
+    for members in groups:
+        mu = members[:, 0] + members[:, 1]
+        mv = members[:, 0] - members[:, 1]
+        bounds.append((mu.min(), mu.max(), mv.min(), mv.max()))
+    umin, umax, vmin, vmax = (numpy.array(column) for column in zip(*bounds))
+    nearest = numpy.empty(len(points))
+    for start in range(0, len(points), 4096):
+        part = slice(start, start + 4096)
+        uu = u[part, None]
+        vv = v[part, None]
+        distance = numpy.maximum(numpy.maximum(uu - umin, umax - uu), numpy.maximum(vv - vmin, vmax - vv))
+        nearest[part] = distance.min(axis=1)
+    worst = int(nearest.argmax())
+    return points[worst][0], float(nearest[worst])
+
+
+def check_level(level, layout, record, spares, masters, faults):
+    units, components, nets = read_layout(layout)
+    need(record)
+    with open(record) as text:
+        inserted = json.load(text)
+    if inserted.get("level") != level:
+        raise CannotRun(f"{record} is the record of {inserted.get('level')}, not {level}")
+    reach = float(spares["reach_um"])
+    if float(inserted["reach_um"]) != reach:
+        faults.append(f"{level}: the record was planned for a reach of {inserted['reach_um']} um, "
+                      f"the description gives {reach:g} um")
+    mix = wanted_mix(spares, level)
+    group_size = sum(number for _, number in mix.values())
+
+    # Record against the description
+    recorded = {}
+    for group in inserted["groups"]:
+        cells = {cell["name"]: cell for cell in group["cells"]}
+        for fault in group_faults(group["name"], {name: cell["master"] for name, cell in cells.items()}, mix):
+            faults.append(f"{level}: record of {group['name']}: {fault}")
+        recorded.update(cells)
+
+    # Groups as the layout holds them
+    in_layout = {}
+    for name, (master, *_) in components.items():
+        if name.startswith("spare_"):
+            match = SPARE_NAME.match(name)
+            group = match.group(1) if match else name
+            in_layout.setdefault(group, {})[name] = master
+    complete = []
+    for group, cells in sorted(in_layout.items()):
+        problems = group_faults(group, cells, mix)
+        if problems:
+            faults.append(f"{level}: {group} is incomplete: {problems[0]}"
+                          + (f" and {len(problems) - 1} more" if len(problems) > 1 else ""))
+        else:
+            complete.append(group)
+
+    # Placement against the record
+    moved = 0
+    missing = {}
+    for name, cell in sorted(recorded.items()):
+        if name not in components:
+            missing.setdefault(name.rsplit("_", 2)[0], []).append(name)
+            continue
+        master, status, x, y, orientation = components[name]
+        place = (master, status, x, y, orientation)
+        wanted = (cell["master"], "FIXED", int(cell["x"]), int(cell["y"]), cell["orient"])
+        if place != wanted:
+            moved += 1
+            faults.append(f"{level}: {name} is {status} {master} at ({x} {y}) {orientation}, "
+                          f"inserted FIXED {cell['master']} at ({cell['x']} {cell['y']}) {cell['orient']}")
+    for group, names in sorted(missing.items()):
+        faults.append(f"{level}: {len(names)} cells of {group} in the record are missing from the layout, "
+                      f"such as {names[0]}")
+    for name in sorted(set(components) - set(recorded)):
+        if name.startswith("spare_"):
+            faults.append(f"{level}: {name} is in the layout but not in the record")
+
+    # Tie-offs and open outputs
+    net_of = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+    ties = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            match = SPARE_NAME.match(instance)
+            if match and match.group(2) == "tie" and pin == "L":
+                ties.setdefault(match.group(1), set()).add(net)
+    loose = 0
+    for name in sorted(recorded):
+        match = SPARE_NAME.match(name)
+        if name not in components or not match or match.group(2) == "tie":
+            continue
+        group = match.group(1)
+        master = components[name][0]
+        if master not in masters:
+            raise CannotRun(f"{master} of {name} is in no LEF")
+        for pin, direction in sorted(masters[master]["pins"].items()):
+            net = net_of.get((name, pin))
+            if direction == "INPUT" and net not in ties.get(group, ()):
+                loose += 1
+                faults.append(f"{level}: {name} {pin} is on {net or 'no net'}, not on a tie net of {group}")
+            elif direction == "OUTPUT" and net is not None and len(nets[net]) > 1:
+                loose += 1
+                others = [f"{instance.replace(chr(92), '')} {other}" for instance, other in nets[net] if instance != name]
+                faults.append(f"{level}: {name} {pin} drives {net} ({', '.join(others[:3])})")
+
+    # Reach of the complete groups from every placed standard cell
+    scale = float(units)
+    points = []
+    for name, (master, status, x, y, orientation) in components.items():
+        if name.startswith("spare_") or master.startswith(PHYSICAL) or master in PARTITIONS:
+            continue
+        if master not in masters:
+            raise CannotRun(f"{master} of {name} is in no LEF")
+        if not masters[master]["class"].startswith("CORE"):
+            continue
+        if status == "UNPLACED":
+            raise CannotRun(f"{name} in {layout} is not placed")
+        width, height = masters[master]["size"]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        points.append((name, (x / scale + width / 2, y / scale + height / 2)))
+    centres = []
+    for group in complete:
+        members = []
+        for name in in_layout[group]:
+            master, _, x, y, orientation = components[name]
+            width, height = masters[master]["size"]
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            members.append((x / scale + width / 2, y / scale + height / 2))
+        centres.append(numpy.array(members))
+    if not points:
+        raise CannotRun(f"no placed standard cell in {layout}")
+    if centres:
+        worst_cell, worst = worst_reach(points, centres)
+    else:
+        worst_cell, worst = points[0][0], float("inf")
+    if worst > reach:
+        faults.append(f"{level}: {worst_cell.replace(chr(92), '')} is {worst:.1f} um from the nearest complete group, "
+                      f"more than {reach:g} um")
+
+    mix_text = ", ".join(f"{kind} {number}" for kind, (_, number) in mix.items())
+    planned = inserted.get("planned_reach_um")
+    print(f"{level:12} {len(in_layout)} groups of {group_size} cells ({mix_text}), {len(complete)} complete, "
+          f"{len(inserted['groups'])} groups and {len(recorded)} cells in the record, {moved} off their place, "
+          f"{loose} pins not tied or not open; "
+          f"worst reach {worst:.1f} um at {worst_cell.replace(chr(92), '')} over {len(points)} cells "
+          f"(planned {planned} um, limit {reach:g} um)")
+    return f"{level} {len(complete)} groups {worst:.1f} um"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
+    parser.add_argument("--stage", default="final", choices=("3_place", "final"),
+                        help="placed DEF, or the final layout's")
+    parser.add_argument("--def", dest="defs", action="append", metavar="LEVEL=PATH", help="in place of the level's DEF")
+    parser.add_argument("--record", action="append", metavar="LEVEL=PATH", help="in place of the level's record")
+    options = parser.parse_args()
+
+    def body():
+        need(SPARES)
+        with open(SPARES) as text:
+            spares = json.load(text)
+        defs = {}
+        for level in options.levels:
+            if options.stage == "final":
+                defs[level] = level_file(level, "6_final.def")
+            else:
+                defs[level] = os.path.join(RESULTS, level, "base", "3_place.def")
+        defs.update(pairs(options.defs, options.levels))
+        records = {level: os.path.join(RESULTS, level, "base", "spares.json") for level in options.levels}
+        records.update(pairs(options.record, options.levels))
+        masters = read_lef(platform_lefs())
+        faults = []
+        figures = [check_level(level, defs[level], records[level], spares, masters, faults) for level in options.levels]
+        for fault in faults:
+            print(f"fault: {fault}")
+        figure = ", ".join(figures) + f" (limit {spares['reach_um']:g} um, {options.stage})"
+        if faults:
+            figure += f" [{len(faults)} faults, first: {faults[0]}]"
+        return not faults, figure
+
+    run("spares", body)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
