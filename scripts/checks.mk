@@ -4,7 +4,7 @@ CHECK_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECK_PYTHON ?= python3
 CHECK_JOBS ?= 2
 CHECK_UTILIZATION_STAGE ?= 3_place
-CHECKS := roundtrip skew flat-timing ir slvt utilization channels
+CHECKS := roundtrip skew flat-timing ir slvt utilization channels spares
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
@@ -37,6 +37,9 @@ check-utilization: $(addprefix defs-,$(PARTITIONS))
 
 check-channels:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_channels.py
+
+check-spares:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_spares.py --stage final
 
 # Drop map of the top from the sign-off command's IR data, for the results
 .PHONY: ir-picture
