@@ -177,8 +177,14 @@ views-%:
 	    RUN_LOG_NAME_STEM=8_abstract_$$corner || exit 1; \
 	done
 
-# Floorplan check
+# Floorplan check, and the spare cells of the placed DEFs
+# Both checks run, and the target fails if either did.
 .PHONY: check-floorplan
 FLOW_CHECK_LEVELS ?= $(FLOW_PARTITIONS)
-check-floorplan:
-	python3 $(FLOW_ROOT)/flow/scripts/check_floorplan.py --work $(FLOW_WORK) $(FLOW_CHECK_LEVELS)
+check-floorplan: $(addprefix defs-,$(FLOW_CHECK_LEVELS))
+	status=0; \
+	python3 $(FLOW_ROOT)/flow/scripts/check_floorplan.py --work $(FLOW_WORK) $(FLOW_CHECK_LEVELS) || status=1; \
+	python3 $(FLOW_ROOT)/scripts/check_spares.py --stage 3_place --levels $(FLOW_CHECK_LEVELS) \
+	  $(foreach level,$(FLOW_CHECK_LEVELS),--def $(level)=$(call flow_results,$(level))/3_place.def \
+	  --record $(level)=$(call flow_results,$(level))/spares.json) || status=1; \
+	exit $$status
