@@ -90,16 +90,110 @@ Checks
        top's own logic, so they are printed but not judged.
      - The top's DEF (``6_final.def``) and the partitions' LEF views.
      - Gaps between the front end's own macros and to the die edge.
+   * - ``check-spares``
+     - Every standard cell within 50 um (Manhattan) of a complete spare
+       group. Every group holds exactly the mix of ``flow/spares.json``, and
+       every spare cell is where it was inserted, tied off, with its outputs
+       open.
+     - For each cell, the distance to a group is the largest distance from
+       the cell's centre to the centres of the group's cells, and the worst
+       cell's distance to its nearest complete group is reported. Each spare
+       is compared with the level's insertion record.
+     - Final DEF of each level, or the placed DEF (``3_place.def``) in CI's
+       floorplan check. The insertion record ``spares.json`` of each level's
+       ``base`` results.
+     - Fill, tap and decap cells, macros and partitions, and the spares
+       themselves. Overlaps of the spares are left to the flow's placement checks.
 
 The band of the utilization check reaches 14 points above the starting figure,
 because taps, scan, the clock tree and repair buffers are added after the
 floorplan is sized. It reaches 2 points below it, since a layout that comes out
 emptier than planned was given too large an outline.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells for a later metal-only ECO. They are
+placed before global placement on a regular grid over the level's standard
+cells, as FIXED and dont_touch instances. A group of a level holds each kind of
+``flow/spares.json`` (``count`` cells) as many times as the level's ``repeat``,
+and as many tie-low cells. With a repeat of 2 that is 30 logic cells and 2 tie
+cells a group, for example four SDFHx1 flops and two ICGx1 clock gates.
+
+The names are fixed, so the check can tell the groups apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Name
+     - Object
+   * - ``spare_g<col>_<row>``
+     - Group at grid column and row (``spare_g0_1``)
+   * - ``spare_g<col>_<row>_<kind>_<k>``
+     - Spare cell, k from 0 to count times repeat minus 1 (``spare_g0_1_nand2_3``)
+   * - ``spare_g<col>_<row>_tie_<t>``
+     - Tie cell, t from 0 to repeat minus 1
+   * - ``spare_g<col>_<row>_low_<t>``
+     - Net driven by that tie cell's ``L`` pin
+
+Every input pin of a spare (the flops' ``CLK``, ``D``, ``SE`` and ``SI``
+included) must be on a net that a tie cell of its own group drives, and every
+output must be unconnected or alone on its net. A group that is incomplete in
+the DEF counts for no cell's reach. The insertion stage writes a record a level
+(``build/flow/results/asap7/LEVEL/base/spares.json``) with the origin and
+orientation of every spare in database units, as in the DEF's ``COMPONENTS``.
+A spare that is no longer FIXED at that origin and orientation, a spare of the
+record that is missing from the DEF and a ``spare_*`` instance that the record
+does not list all fail the check.
+
+The spare flops are not clocked and stay off the scan chains, so the scan check
+(``make check-scan``) leaves out registers named ``spare_*``. Every other
+register must still be on a chain. On the bank's final netlist with one
+functional flop taken off its chain (the next flop's ``SI`` moved to its
+``SI`` net, its own ``SI`` tied low) the scan check failed with
+``1 scan registers on no chain, such as
+g_feature[0].u_feature.merge_data[103]$_SDFFE_PP0P_``,
+and it passed on the same netlist with two tied-off spare flops added.
+
+``make checks`` runs it on the final DEFs. In CI, ``make check-floorplan``
+writes the placed DEFs from the placement databases and runs it on them, and
+fails if either the floorplan check or the spare check failed.
+
+Until the layouts with spares exist, the check was tried on copies of the
+clean build's DEFs with synthetic groups added in free row space (3 by 3
+groups in each partition, 11 by 8 at the top) and a matching record. It passed
+with a worst reach of 45.9 um (bank), 38.2 um (encoder) and 49.1 um (top) in
+under 3 seconds for all three levels, the same figures as a brute-force
+computation. It failed on each of these faults, the first four on the bank's
+placed copy and the last on the top's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Line printed
+   * - One group removed
+     - ``32 cells of spare_g1_1 in the record are missing from the layout``
+   * - A spare output on a functional net
+     - ``spare_g1_1_nand2_0 Y drives _00001_ (_14651_ A, ...)``
+   * - A spare moved two sites east
+     - ``spare_g2_2_flop_1 is FIXED SDFHx1_ASAP7_75t_R at (115074 109080) FS,
+       inserted FIXED SDFHx1_ASAP7_75t_R at (114966 109080) FS``
+   * - A spare input taken off its tie net
+     - ``spare_g0_0_inv_0 A is on no net, not on a tie net of spare_g0_0``
+   * - Groups too far apart (10 by 7 at the top)
+     - ``_37339_ is 51.4 um from the nearest complete group, more than 50 um``
+
+A missing record, DEF or ``flow/spares.json`` fails it too, and so does a DEF
+whose ``NETS`` or ``COMPONENTS`` section holds fewer entries than it declares.
+
 Running on other inputs
 -----------------------
 
-Every script takes ``--help``. The timing checks accept ``--netlist LEVEL=PATH``
+Every script takes ``--help``. The spare check accepts ``--def LEVEL=PATH``,
+``--record LEVEL=PATH``, ``--levels`` and ``--stage 3_place``. The timing checks accept ``--netlist LEVEL=PATH``
 and ``--spef LEVEL=PATH`` (``none`` for no parasitics), so they can be run on
 the synthesized or placed netlists while the routed ones do not exist yet, for
 example::
