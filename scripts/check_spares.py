@@ -19,6 +19,10 @@ PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
 def keep(net, connections, nets):
     if net is not None and "spare_" in connections:
         nets[net] = CONNECTION.findall(connections)
@@ -234,7 +238,7 @@ def check_level(level, layout, record, spares, masters, faults):
                 faults.append(f"{level}: {name} {pin} is on {net or 'no net'}, not on a tie net of {group}")
             elif direction == "OUTPUT" and net is not None and len(nets[net]) > 1:
                 loose += 1
-                others = [f"{instance.replace(chr(92), '')} {other}" for instance, other in nets[net] if instance != name]
+                others = [f"{plain(instance)} {other}" for instance, other in nets[net] if instance != name]
                 faults.append(f"{level}: {name} {pin} drives {net} ({', '.join(others[:3])})")
 
     # Reach of the complete groups from every placed standard cell
@@ -267,20 +271,22 @@ def check_level(level, layout, record, spares, masters, faults):
         raise CannotRun(f"no placed standard cell in {layout}")
     if centres:
         worst_cell, worst = worst_reach(points, centres)
+        if worst > reach:
+            faults.append(f"{level}: {plain(worst_cell)} is {worst:.1f} um from the nearest complete group, "
+                          f"more than {reach:g} um")
     else:
-        worst_cell, worst = points[0][0], float("inf")
-    if worst > reach:
-        faults.append(f"{level}: {worst_cell.replace(chr(92), '')} is {worst:.1f} um from the nearest complete group, "
-                      f"more than {reach:g} um")
+        worst_cell, worst = None, float("inf")
+        faults.append(f"{level}: no complete group, so no cell is within reach")
+    reach_text = f"{worst:.1f} um at {plain(worst_cell)}" if worst_cell else "none"
 
     mix_text = ", ".join(f"{kind} {number}" for kind, (_, number) in mix.items())
     planned = inserted.get("planned_reach_um")
     print(f"{level:12} {len(in_layout)} groups of {group_size} cells ({mix_text}), {len(complete)} complete, "
           f"{len(inserted['groups'])} groups and {len(recorded)} cells in the record, {moved} off their place, "
           f"{loose} pins not tied or not open; "
-          f"worst reach {worst:.1f} um at {worst_cell.replace(chr(92), '')} over {len(points)} cells "
+          f"worst reach {reach_text} over {len(points)} cells "
           f"(planned {planned} um, limit {reach:g} um)")
-    return f"{level} {len(complete)} groups {worst:.1f} um"
+    return f"{level} {len(complete)} groups " + (f"{worst:.1f} um" if worst_cell else "no reach")
 
 
 def main():
