@@ -17,8 +17,8 @@ clone carries, so nothing in the build reads them.
      - 1416741
      - ``clean-6``
      - Release 1.2's function, rebuilt from the checkout alone. The released
-       sources are release 1.1's again, and the CLAMPED_POINTS change is a
-       patch in ``eco/`` with its own sign-off configuration. The ECO's
+       sources are release 1.1's again, and the CLAMPED_POINTS change is
+       carried as patches with a sign-off configuration of its own. The ECO's
        flops are on the scan chains, and the patched top is proved equal to
        its RTL.
    * - 1.2
@@ -43,29 +43,32 @@ clone carries, so nothing in the build reads them.
 Release 1.1
 -----------
 
-Release 1.1 is the design that the repository's released sources build:
-``rtl/``, ``tb/``, ``tests/cases/``, ``model/`` and ``design.json`` hold its
-content, and ``signoff/porgy_vfe.toml`` judges its top. Since release 1.0 the
-specification fixes the edge of every voxel beat of a timed tile, counted
-from TLAST, and the length of every register bus access in edges of both
-clocks (:doc:`interface`, Drain timing and Register bus). The testbench
-checks both edge for edge, so the top's mutant check caught 27 of 30 mutants
-over all modules (bar 26) and 17 of 20 in control logic (bar 14). The top's
-DEF and LEF carry every M9 strap as a supply pin.
+Release 1.1 is the design that the released sources built up to release
+1.3: ``rtl/``, ``tb/``, ``tests/cases/``, ``model/`` and ``design.json`` held
+its content until commit 2000b64, and ``signoff/porgy_vfe.toml`` judged its
+top. Since release 1.0 the specification fixes the edge of every voxel
+beat of a timed tile, counted from TLAST, and the length of every register
+bus access in edges of both clocks (:doc:`interface`, Drain timing and
+Register bus). The testbench checks both edge for edge, so the top's mutant
+check caught 27 of 30 mutants over all modules (bar 26) and 17 of 20 in
+control logic (bar 14). The top's DEF and LEF carry every M9 strap as a
+supply pin.
 
 Releases 1.2 and 1.3
 --------------------
 
-Both add the read-only register CLAMPED_POINTS, the count of the last
+Both add the read-only register CLAMPED_POINTS (0x018), the count of the last
 completed tile's clamped points, so that firmware can see a tile whose grid
-missed part of the sweep. It is made as a functional ECO of release 1.1's
-routed top (:doc:`eco`): the partitions and the released top's cells, places,
-pins and clock tree stay as released. Release 1.2 carried the change in the
+missed part of the sweep. It was made as a functional ECO of release 1.1's
+routed top (:doc:`eco`), so the partitions and the released top's cells,
+places, pins and clock tree stayed as released. Release 1.2 carried the change in the
 sources themselves and laid the released top out from the RTL of a git tag.
-Release 1.3 keeps the released sources as they are and applies the change as
-patches to a copy, judges the patched top with its own sign-off configuration
-(``signoff/porgy_vfe_eco.toml``), and splices the new flops into the scan
-chains.
+Release 1.3 kept the released sources at 1.1's content and applied the change
+as two patches in ``eco/`` to a copy (``clamped_points_rtl.patch`` and
+``clamped_points_bench.patch``), judged the patched top with its own sign-off
+configuration (``signoff/porgy_vfe_eco.toml``), and spliced the new flops
+into the scan chains. Commit 2000b64 removed the patches and that
+configuration when it folded the change into the sources.
 
 Release 1.3 also mends three checks that failed at 1.2. The flat timing
 check reads sign-off's extraction of every level and the sequential
@@ -80,3 +83,117 @@ proves the ECO's synthesis equal to the ECO's RTL in seconds (run
 form of the hold multiplexers elsewhere, at the same area. The patch stage's
 repair now takes setup with ``scan_en`` held off, so the new clamp flag path,
 which missed the flat check at 1.2, has +31.9 ps at sign-off (run ``eco-3``).
+
+The change
+~~~~~~~~~~
+
+The RTL change touches four places of the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Unit
+     - Change
+   * - quantizer (``u_quantizer``)
+     - registers the index mux's selects of every axis, below 0 and above
+       255, with the key in stage 3 (``clamped_below``, ``clamped_above``),
+       and counts the points with any of them set a stage later in two
+       six-bit halves, the upper half taking the lower half's carry a cycle
+       late (``clamped_carry``, ``clamped_low``, ``clamped_high``). A tile
+       start clears them.
+   * - register file (``u_host.u_regs``)
+     - copies the count into ``clamped_points`` when LAST_VOXELS is loaded,
+       and reads it at 0x018
+   * - bridge (``u_host.u_bridge``)
+     - sends 0x018 to the core domain instead of answering it as unmapped
+   * - top and host interface
+     - carry the twelve count bits from the quantizer to the register file
+
+The counter runs behind the key because a first patch, which counted in
+stage 3 with one twelve-bit increment, missed setup by 68 ps at SS from the
+index adders through the count enable into the carry chain (run ``eco-1``).
+A single registered flag then still missed by 11 to 31 ps, because the patch
+rebuilt its cone from the middle of the index adders, so the flags became
+the selects that the released index logic already computes (run ``eco-2``).
+The count is read only at the end of the tile, long after the last carry has
+settled. The patch named the bridge's registers and the register file's read
+data and error registers (``u_host.u_bridge.*``, ``u_host.u_regs.hold_rdata*``
+and ``u_host.u_regs.hold_error*``) as the released registers it reached.
+
+Plan and bounds
+~~~~~~~~~~~~~~~
+
+The ECO's synthesis added 308 cells that the released netlist lacked (277
+gates and 31 flops, the patch's edit list). Repair of the new nets added 46
+buffers at release 1.2, and the scan splice adds a lockup latch where a chain
+changes clock branch. The bound on cells added was 450, which leaves about
+half the copied cells again for repair and scan. The nets rerouted were the
+new and rewired nets and the released nets whose wires the incremental route
+took up around them (1,271 at release 1.2), and their bound was 1,600. No
+released cell could move or change size.
+
+Figures
+~~~~~~~
+
+The patch of release 1.3, at commit fe47290 (run ``eco-3``), beside release
+1.2's (run ``eco-2``). The release run ``clean-6`` recorded the same cell,
+net and slack figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - eco-3
+     - eco-2
+   * - cells added (sign-off frozen check)
+     - 379, 31 of them scan flops and 2 lockup latches
+     - 354, 31 of them flops
+   * - cells removed
+     - 159
+     - 159
+   * - released cells resized or moved
+     - 0 and 0
+     - 0 and 0
+   * - nets rerouted (sign-off frozen check)
+     - 1,284
+     - 1,271
+   * - released register pins rewired
+     - 65
+     - 65
+   * - setup slack, func at SS (sign-off)
+     - +25.9 ps
+     - +5.9 ps
+   * - hold slack, func at FF (sign-off)
+     - +12.1 ps
+     - +12.2 ps
+
+Release 1.1's own top has +25.3 ps of setup and +12.1 ps of hold. Release
+1.2's worst path ran from the index adders into a new clamp flag
+(``u_quantizer.s2_high[1]`` to ``u_quantizer.clamped_above[0]``). In eco-3
+the repair took setup with ``scan_en`` held off, so the released ``scan_en``
+paths no longer stopped it, and that path has +31.9 ps. The worst path is
+the release's own, from ``m_axis_vox_tready`` into the drain's data
+registers.
+
+None of the 31 new flops found room in the top's own chains, since the four
+``core_clk`` chains of the top already held 7,787 registers, one less than
+4 x 1,947. All 31 went behind ``u_bank0`` on the chain from ``scan_in[0]``,
+which grew from 777 to 808 registers: the 19 counter and flag flops of
+``u_quantizer``, then the 12 ``clamped_points`` flops of ``u_host.u_regs``.
+Two lockup latches were added, ``scan_lockup_eco_0`` on
+``clknet_leaf_1_core_clk`` between ``u_bank0/scan_out[0]`` and
+``u_quantizer.clamped_above[2]``, and ``scan_lockup_eco_1`` on
+``clknet_leaf_44__08979_`` between ``u_quantizer.clamped_below[0]`` and
+``u_host.u_regs.clamped_points[3]``. The longest chain stayed at 1,947
+registers, so the shift time of a pattern did not change.
+
+The map below shows the new gates and flops and the places of the removed
+gates, on the whole die and on the patched region. The removed gates sat at
+the register block and the bridge in the spine. The new cells lie beside the
+cells on their nets: there, between the two point-store macros where the
+quantizer sits, and along the east edge of ``u_bank1``.
+
+.. image:: images/porgy_vfe_patch.png
+   :width: 100%
