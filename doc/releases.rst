@@ -13,6 +13,12 @@ clone carries, so nothing in the build reads them.
      - Commit
      - Run
      - Content
+   * - 2.0
+     - to be named by the release run
+     - to be named
+     - CLAMPED_POINTS folded into the released sources, spare cell groups at
+       every level, and the round-trip and skew checks on sign-off's
+       extraction. Every level is laid out again.
    * - 1.3
      - 1416741
      - ``clean-6``
@@ -39,6 +45,15 @@ clone carries, so nothing in the build reads them.
      - 339f188 (tag ``v1.0``)
      - ``clean-3``
      - Not signed off, because the top's mutant check stood at 25 of 30.
+
+RTL freeze
+----------
+
+The RTL freeze is declared again at the content of ``rtl/`` at commit
+2000b64. CLAMPED_POINTS was released as an ECO on top of release 1.1's
+sources, and 2.0 folds it into those sources and lays out a new base, so
+the freeze starts from there. A later change to ``rtl/`` needs a reason from
+a run record, a review or a failing test.
 
 Release 1.1
 -----------
@@ -197,3 +212,25 @@ quantizer sits, and along the east edge of ``u_bank1``.
 
 .. image:: images/porgy_vfe_patch.png
    :width: 100%
+
+Rebuilding release 1.3
+----------------------
+
+Release 1.3 is rebuilt from its own commit, not from a later checkout. Clone
+the repository with ``git clone --no-tags``, check out 1416741, and run
+``make signoff THREADS=8`` in the clone with HOME unset, the clone placed so
+that the sign-off command's lock check finds the locked limits, as run
+``clean-6`` did. At that commit the target lays out the partitions and the
+top from release 1.1's sources, makes the ECO's copy with
+``make eco-source``, patches the top with ``make patch-porgy_vfe`` and judges
+the patched top with ``signoff/porgy_vfe_eco.toml``. It took 125 minutes in
+``clean-6``. The partitions' and the released top's final DEF and netlists
+should come out byte for byte the same as release 1.1's, and the hand-off
+manifest should be headed ``# commit 1416741ed23e``.
+
+The release bars are then run on the same clone, once for each of
+``vfe_bank``, ``vfe_encoder``, ``porgy_vfe`` and ``porgy_vfe_eco``, with
+``signoff run signoff/CONFIG.toml --release -j 4`` and an ``--out`` folder of
+its own. Start the two tops' runs after the make run has finished. In
+``clean-6`` they started beside the make run's own sign-off runs, and the
+machine ran out of its 47 GB.
