@@ -18,8 +18,8 @@ top's constraints of the mode and the clocks propagated. The slow corner's
 session reads the Liberty at SS and ``SS.spef``, and the fast corner's reads
 the Liberty at FF and ``FF.spef``, both from
 ``build/signoff/CONFIG/parasitics``. CONFIG is the sign-off configuration that
-judged the level's final layout, so it is ``porgy_vfe_eco`` for a top that
-carries the ECO's patch. ASAP7 has one set of extraction rules, so the two
+judged the level's final layout. That is the level's own, or its ECO's
+(``LEVEL_eco``) where a functional patch was written (:doc:`eco`). ASAP7 has one set of extraction rules, so the two
 files hold the same values, but each session still reads its own corner's
 file. The router's ``6_final.spef`` is not read, because it carries about 8%
 more capacitance than sign-off's extraction of the same wires. A missing
