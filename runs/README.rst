@@ -52,25 +52,94 @@ view. top-4 was judged by sign-off for slack and electrical rules only, and
 top-5, with the new power grid, by the whole sign-off. top-9 ran the top's
 final stage alone, with its netlist and parasitics unchanged, and was judged
 by sign-off's IR and layout-versus-netlist checks only.
-Records: ``encoder-2.rst``, ``top-2.rst``, ``top-3.rst``, ``bank-2.rst``
-(the bank's clock tree), ``encoder-3.rst`` (the weight macros' seam),
-``bank-3.rst`` and ``encoder-5.rst`` (the signed-off partitions),
-``top-4.rst`` (the top to GDS), ``top-5.rst`` (the top's power grid and
-its sign-off) and ``clean-1.rst`` (every level from a clean checkout, with
-the own checks). The clean-1 row gives the top's figures before the point store was turned
-(``top-6.rst`` records top-6 and top-7, ``clean-2.rst`` the clean
-checkout's run of them, and ``top-8.rst`` the input stage's fix after the
-RTL freeze, and ``clean-3.rst`` the release run of every level with the
-hand-off and the release bars, ``top-9.rst`` the top's M9 straps made
-supply pins, ``clean-4.rst`` the release run of 1.1, signed off at every level,
-``eco-1.rst`` and ``eco-2.rst`` the functional ECO of the top for
-CLAMPED_POINTS, ``clean-5.rst`` the release run of 1.2, and
-``equivalence-1.rst`` the proof of the ECO's synthesis against its RTL and
-the cause of its lower cell count, ``flat-1.rst`` the flat timing check on
-sign-off's extraction, with the build of clean-5, and ``eco-3.rst`` the
-patch with its flops on the scan chains, and ``clean-6.rst`` the release
-run of 1.3). The eco, flat-1, clean-5 and clean-6 rows give sign-off's figures of the patched top (flat-1 the flat
-check's); their overflow and
-area were not read. top-7's overflow of 8 is the total of
-the global router's final congestion report, which counts against the
-capacity left after the layer adjustments; the same report read 75 for top-5.
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it decided
+   * - ``synthesis.rst``
+     - First synthesis of every level, and the encoder at eight channels a
+       cycle, which comes nearest its estimate.
+   * - ``encoder-2.rst``
+     - The encoder's outline is sized from the cells' and macros' LEF areas,
+       since the synthesis area counted the weight macros twice (encoder-1).
+   * - ``top-2.rst``
+     - Each crossbar slice is held under its bank after top-1's long paths,
+       and the 20 um spine overflows on every horizontal layer.
+   * - ``top-3.rst``
+     - The spine goes to 40 um, with the die grown to keep 1.5 to 1.
+   * - ``bank-2.rst``
+     - The bank's SRAM clock pins stay sinks of the register tree, with leaf
+       buffers of their own from the tree builder, rather than hung on a
+       leaf net or given a copied buffer.
+   * - ``encoder-3.rst``
+     - The two weight macros stand 2 um apart, because abutted they left
+       three router markers at their seam (encoder-4).
+   * - ``bank-3.rst``
+     - The ECO step reads the extracted SPEF at each corner, and the bank
+       is signed off.
+   * - ``encoder-5.rst``
+     - The encoder is signed off after the weight selection was rewritten.
+   * - ``top-4.rst``
+     - The top's units are held in place after the RTL fixes, and the top
+       reaches GDS.
+   * - ``top-5.rst``
+     - The top's power grid is rebuilt under the package's bumps, and the
+       top passes the whole sign-off.
+   * - ``clean-1.rst``
+     - Every level rebuilds from a clean checkout equal to the development
+       build, with the own checks.
+   * - ``top-6.rst``
+     - The point store faces west with the front end beside it (top-6
+       stopped, top-7 kept), and the scan chains get lockup latches where
+       they change clock branch.
+   * - ``clean-2.rst``
+     - The clean checkout rebuilds top-7 and the signed-off partitions.
+   * - ``top-8.rst``
+     - The input stage keeps the points taken while RUN falls, a fix after
+       the RTL freeze, and the top is built again.
+   * - ``clean-3.rst``
+     - Release run of 1.0, with the hand-off and the release bars. It was
+       not signed off, because the top's mutant check stood at 25 of 30.
+   * - ``top-9.rst``
+     - The top's M9 straps become supply pins of its DEF and LEF, with the
+       final stage run again alone.
+   * - ``clean-4.rst``
+     - Release run of 1.1, signed off at every level.
+   * - ``eco-1.rst``
+     - The patch stage for CLAMPED_POINTS is built, and its first patch
+       misses setup by 68 ps on the new counter.
+   * - ``eco-2.rst``
+     - The clamp flags become the released index selects, and the patch of
+       the released top meets timing.
+   * - ``clean-5.rst``
+     - Release run of 1.2, with the flat timing check and the equivalence
+       proof against the RTL failing.
+   * - ``equivalence-1.rst``
+     - The RTL's x is taken as don't care, so the proof of the ECO's
+       synthesis against its RTL ends, and the ECO's lower cell count is
+       traced to the address decode.
+   * - ``flat-1.rst``
+     - The flat timing check reads sign-off's extraction and the clock
+       gates' libraries as sign-off does, on the build of clean-5.
+   * - ``eco-3.rst``
+     - The patch's new flops are spliced into the scan chains, and setup is
+       repaired with ``scan_en`` held off.
+   * - ``clean-6.rst``
+     - Release run of 1.3, signed off at every level and for the ECO's
+       configuration.
+   * - ``extraction-1.rst``
+     - The round-trip and skew checks read sign-off's extraction at each
+       corner, with figures before and after on the build of clean-6.
+
+bank-1, encoder-1, encoder-4 and top-1 have no record of their own, and
+top-7 is recorded with top-6. The clean-1 row gives the top's figures before
+the point store was turned. The eco, flat-1, clean-5 and clean-6 rows give
+sign-off's figures of the patched top (flat-1 the flat check's), and their
+overflow and area were not read. top-7's overflow of 8 is the total of the
+global router's final congestion report, which counts against the capacity
+left after the layer adjustments. The same report read 75 for top-5.
