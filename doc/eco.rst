@@ -223,9 +223,8 @@ inputs off their tie nets and connect them, and disconnect a replaced gate
 instead of removing it. That stage, and goals that count spare cells used
 rather than cells added, are not built.
 
-Until then, note that the stage's dead-logic removal takes every logic cell
-whose outputs reach no pin. The spare gates have open outputs, so a patch
-run on today's layouts would remove them along with the replaced gates. The
-spare flops and clock gates are kept, since the removal never takes a
-register or a clock gate. A spare flop is already a scan flop (SDFHx1), but
-it is off the chains and would still have to be spliced in.
+The spare cells are dont_touch, and the stage leaves them alone. Its
+dead-logic removal skips dont_touch cells, whose outputs are open by design,
+and its repair restores dont_touch only on the cells and nets that it held
+itself. A spare flop is already a scan flop (SDFHx1), but it is off the
+chains and would still have to be spliced in.

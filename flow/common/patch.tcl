@@ -109,7 +109,9 @@ while 1 {
   set dead {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$master isSequential] || [string match ICG* [$master getName]] } {
+    # Spare cells are dont_touch, with open outputs by design.
+    if { [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$master isSequential] || [string match ICG* [$master getName]]
+         || [$inst isDoNotTouch] } {
       continue
     }
     set outputs 0
@@ -271,7 +273,8 @@ source $::env(FLOW_DIR)/common/patch_scan.tcl
 
 # Timing of the new paths
 # Released cells and nets are dont_touch during the repair, so that only the
-# new cells are sized and only their nets buffered.
+# new cells are sized and only their nets buffered. Cells and nets that were
+# dont_touch before (the spare cells) stay so afterwards.
 estimate_parasitics -placement
 # Setup is taken with scan_en held off, as sign-off's func mode takes it.
 # With scan_en free the released scan_en paths stay worst at -74 ps, which
@@ -290,14 +293,18 @@ foreach name $added {
     }
   }
 }
+set held_insts {}
 foreach inst [$block getInsts] {
-  if { [dict exists $released [$inst getName]] } {
+  if { [dict exists $released [$inst getName]] && ![$inst isDoNotTouch] } {
     $inst setDoNotTouch 1
+    lappend held_insts $inst
   }
 }
+set held_nets {}
 foreach net [$block getNets] {
-  if { ![dict exists $touched [$net getName]] } {
+  if { ![dict exists $touched [$net getName]] && ![$net isDoNotTouch] } {
     $net setDoNotTouch 1
+    lappend held_nets $net
   }
 }
 
@@ -317,10 +324,10 @@ if { $setup < 0 || $hold < 0 } {
     repair_timing -hold
   }
 }
-foreach inst [$block getInsts] {
+foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
-foreach net [$block getNets] {
+foreach net $held_nets {
   $net setDoNotTouch 0
 }
 legalize $block $released
