@@ -138,7 +138,7 @@ picture-%: defs-%
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
 	FLOW_DEF=$(call flow_results,$*)/3_place.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$*_placed.png \
 	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" \
-	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
+	$(VIEWER_EXE) -gui -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
 
 # The routed picture leaves out the rails and the lowest wires, which would
 # cover the cells.
@@ -148,7 +148,7 @@ picture-routed-porgy_vfe:
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
 	FLOW_DEF=$(call flow_final_results,porgy_vfe)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/porgy_vfe_routed.png \
 	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" FLOW_HIDDEN_LAYERS="M1 M2 V1 M8 V8 M9" FLOW_IMAGE_WIDTH=480 \
-	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
+	$(VIEWER_EXE) -gui -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
 
 # The patched region of the top: its new cells and the released cells it removed
 picture-patch-porgy_vfe:
@@ -158,7 +158,7 @@ picture-routed-%:
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
 	FLOW_DEF=$(call flow_eco_results,$*)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$*_routed.png \
 	FLOW_LEFS="" FLOW_HIDDEN_LAYERS="M1 M2 V1" FLOW_IMAGE_WIDTH=300 \
-	$(VIEWER_EXE) -exit -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
+	$(VIEWER_EXE) -gui -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
 
 # Partition views for the top, from the final database
 # Each corner's timing view is written in a session that has only that

@@ -21,6 +21,13 @@ foreach layer $hidden {
   lappend options [list Layers/$layer false]
 }
 lappend options {Misc/Instances/Pins false}
+
+# Spare groups stand out as highlighted cells. Selection needs the GUI, so the
+# viewer runs with it offscreen and exits here.
+select -type Inst -name spare_* -highlight 2
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr { $value / 1000.0 } }]
 set width [expr { [info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 480 }]
-save_image -width $width {*}[concat {*}[lmap option $options { list -display_option $option }]] \
+save_image -area $area -width $width {*}[concat {*}[lmap option $options { list -display_option $option }]] \
   $::env(FLOW_IMAGE)
+exit
