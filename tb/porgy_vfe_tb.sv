@@ -363,7 +363,7 @@ module porgy_vfe_tb;
     string folder;
     int first;
     bit timed;
-    folder = {"build/eco/source/tests/cases/", name, "/"};
+    folder = {"tests/cases/", name, "/"};
     first = tile_total;
     if (!file_exists({folder, "tiles.hex"})) begin
       fail({"no case in ", folder});
