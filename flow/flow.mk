@@ -134,11 +134,15 @@ defs-%:
 	    ODB_FILE=$(call flow_results,$*)/$${stage}.odb DEF_FILE=$(call flow_results,$*)/$${stage}.def || exit 1; \
 	done
 
+# Spare groups are ringed on each picture, since a group is only a few pixels.
+mark_spares = python3 $(FLOW_ROOT)/flow/scripts/mark_spares.py --def $(2) --record $(call flow_results,$(1))/spares.json --image $(3)
+
 picture-%: defs-%
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM_DIR=$(FLOW_HOME)/platforms/$(FLOW_PLATFORM) \
 	FLOW_DEF=$(call flow_results,$*)/3_place.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$*_placed.png \
 	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" \
 	$(VIEWER_EXE) -gui -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
+	$(call mark_spares,$*,$(call flow_results,$*)/3_place.def,$(FLOW_ROOT)/doc/images/$*_placed.png)
 
 # The routed picture leaves out the rails and the lowest wires, which would
 # cover the cells.
@@ -149,6 +153,7 @@ picture-routed-porgy_vfe:
 	FLOW_DEF=$(call flow_final_results,porgy_vfe)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/porgy_vfe_routed.png \
 	FLOW_LEFS="$(wildcard $(FLOW_WORK)/abstract/*.lef)" FLOW_HIDDEN_LAYERS="M1 M2 V1 M8 V8 M9" FLOW_IMAGE_WIDTH=480 \
 	$(VIEWER_EXE) -gui -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
+	$(call mark_spares,porgy_vfe,$(call flow_final_results,porgy_vfe)/6_final.def,$(FLOW_ROOT)/doc/images/porgy_vfe_routed.png)
 
 # The patched region of the top: its new cells and the released cells it removed
 picture-patch-porgy_vfe:
@@ -159,6 +164,7 @@ picture-routed-%:
 	FLOW_DEF=$(call flow_eco_results,$*)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$*_routed.png \
 	FLOW_LEFS="" FLOW_HIDDEN_LAYERS="M1 M2 V1" FLOW_IMAGE_WIDTH=300 \
 	$(VIEWER_EXE) -gui -no_init $(FLOW_ROOT)/flow/scripts/picture.tcl
+	$(call mark_spares,$*,$(call flow_eco_results,$*)/6_final.def,$(FLOW_ROOT)/doc/images/$*_routed.png)
 
 # Partition views for the top, from the final database
 # Each corner's timing view is written in a session that has only that
