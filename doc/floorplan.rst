@@ -306,6 +306,97 @@ Routed partitions
 The bank (first picture) and the encoder, routed on M2 to M6, with the rails
 and M1 hidden.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells, so that a later change can be made
+in the metal layers alone. A group holds a few of each common gate, a clock
+gate and two scan flops, with every input tied to a tie cell of its own group
+and every output left open. The stage ``flow/common/spares.tcl`` places them
+right after the power grid, before global placement, as FIXED and dont_touch
+instances, so the placer works around them and no repair, tree, scan, fill or
+timing ECO step moves, sizes, removes or uses them. They are not in the RTL,
+so the synthesis counts and the proofs of the RTL are unchanged. The flops'
+clock, scan enable and scan input are tied too, which keeps them off the
+clock tree and off the scan chains.
+
+The mix follows the cells that the CLAMPED_POINTS patch of release 1.3
+needed (``runs/eco-3.rst``: 379 cells, among them 69 inverters, 68 buffers,
+about 120 AND-OR and OR-AND gates, 31 flops, 12 NOR2, 3 NAND2 and 2 XOR2)
+and the netlists, whose most common flop is SDFHx1 in the regular flavour
+(2,876 of the bank's 3,108 flops at release 1.3). All spare cells are regular
+threshold cells, so they add nothing to the SLVT share.
+
+=============  ==========  ================================================================
+Cell           Per unit    Reason
+=============  ==========  ================================================================
+INVx2          2           The commonest gate of the patch and of every netlist, and the
+                           usual fix for a wrong polarity.
+BUFx2          1           A repeater for a net that a change makes longer.
+NAND2x1        1           Universal two-input gates. With an inverter they stand in for
+NOR2x1         1           the AND2, OR2 and larger AND and OR gates that the patch used.
+AOI22x1        1           The patch's largest share was AND-OR logic (AO32, OA332). A
+OAI22x1        1           2-2 AOI or OAI with inverters makes a mux or a two-term select.
+XNOR2x1        1           Compares and parity, which no other spare can form in one cell.
+ICGx1          1           A new enable for a register bank, in the design's own clock gate.
+SDFHx1         2           The design's most common flop, already a scan flop, for a new
+                           state bit or a pipeline stage.
+TIELOx1        1           Ties every input of the unit's cells low.
+=============  ==========  ================================================================
+
+A group holds this unit once at the top and several times in a partition,
+so that the spare cells come to about 1.5% of each level's standard cells:
+
+===========  ======  ==============  =========  ======  ===========  ==============  ===========
+Level        Repeat  Cells a group   Pitch, um  Groups  Spare cells  Share           Worst reach
+===========  ======  ==============  =========  ======  ===========  ==============  ===========
+vfe_bank     3       33 and 3 ties   47         9       297          1.8% of 16,278  48.9 um
+vfe_encoder  5       55 and 5 ties   49         6       330          1.6% of 21,101  48.3 um
+porgy_vfe    1       11 and 1 tie    34         60      660          1.7% of 39,954  49.8 um
+===========  ======  ==============  =========  ======  ===========  ==============  ===========
+
+Spare cells count without the tie cells, against the other standard cells
+of the final layout (fill, taps and decaps aside) of run ``spares-1``.
+
+The grid
+~~~~~~~~
+
+Every standard cell must lie within 50 um, Manhattan distance, of a complete
+spare group, counted to the group's farthest cell. The groups stand on a
+staggered grid: rows one pitch apart, points two pitches apart along a row,
+and every other row shifted by one pitch. The Manhattan circles of radius one
+pitch around such points tile the plane, so every point is within one pitch
+of a grid point, and the pitch starts at the 50 um of the reach. A grid point
+serves the cell area nearer to it than to any other point. Its group goes
+where it fits closest to the farthest of that area, which moves the groups of
+points over a macro or a partition into the channels beside it. Points that
+serve no cell area get no group.
+
+The groups keep out of the blocks' cut rows and halos, out of every placement
+blockage and, at the top, out of the port register rows beside each
+partition's and SRAM's pin edge (6 um, the 2.2 um cut and ten rows). All of
+these are found by query of the floorplan, as are the blocks' pin edges. Each
+group packs into rows 3.8 um wide, which fits the 4.3 um of rows left in the
+top's channels between partitions. The script ``flow/scripts/spare_grid.py``
+then measures the reach from every row position, one per micron, and shrinks
+the pitch by 1 um until the worst is within 50 um.
+
+The pitch that this gives follows each level's shape. In the bank the five
+macros fill the north two thirds, so the groups stand in the south band and
+the macro channels, and 47 um is enough. The encoder's cell area is
+an L around its two weight macros (49 um). At the top the point
+store's 10 um pin channel is held for its port registers and gets no group,
+so the middle of that channel, 83 um from either end, must be reached from
+the front end's strip and from the channel east of macro B. That, and the
+vertical channels between the partitions, which hold only a group's width,
+take the pitch down to 34 um.
+
+.. image:: images/porgy_vfe_routed.png
+
+The layout pictures mark the spare groups as highlighted cells.
+``make checks`` measures the groups on every final layout, and CI's floorplan
+check measures them on the bank's placed layout (:doc:`checks`, Spare cells).
+
 Checks
 ------
 
