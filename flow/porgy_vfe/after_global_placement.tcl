@@ -20,31 +20,15 @@ utl::info FLW 979 "$regions unit regions dropped before legalization."
 source $::env(FLOW_DIR)/porgy_vfe/off_blocks.tcl
 
 # Port buffers
-# The port buffering before global placement leaves core_rst_n bare (it feeds
-# only the reset synchronizer's flops), and sign-off wants a buffer between
-# every switching input and its logic. Any input still bare gets one here,
-# before legalization.
-set bare 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-       || [$bterm getName] in {core_clk hclk} } {
-    continue
-  }
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      set buffered 1
-    }
-  }
-  if { !$buffered && [llength [$net getITerms]] > 0 } {
-    set name [$bterm getName]
-    if { [string match {*\[*} $name] } {
-      utl::warn FLW 992 "Input $name has no buffer and is left as it is."
-      continue
-    }
-    insert_buffer -net $name -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name input_$name -net_name ${name}_buffered
-    incr bare
-  }
+# The port buffering before global placement leaves core_rst_n bare, since it
+# feeds only the reset synchronizer's flops. A repair buffer there was removed
+# again by the setup repair after legalization, and sign-off wants a buffer
+# between every switching input and its logic. The inputs named in
+# FLOOR_PORT_BUFFERS get a dont_touch buffer of their own here.
+foreach name $::env(FLOOR_PORT_BUFFERS) {
+  set net [$block findNet $name]
+  insert_buffer -net $name -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name input_$name -net_name ${name}_buffered
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  $buffer setDoNotTouch 1
+  utl::info FLW 991 "Input $name buffered by [$buffer getName]."
 }
-utl::info FLW 991 "$bare bare input ports buffered."

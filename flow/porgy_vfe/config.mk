@@ -74,6 +74,8 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/porgy_vfe/hold_for_placement.t
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/porgy_vfe/after_skip_io_placement.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/porgy_vfe/hold_for_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/porgy_vfe/after_global_placement.tcl
+# Inputs that the port buffering leaves bare, buffered in that hook
+export FLOOR_PORT_BUFFERS = core_rst_n
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/porgy_vfe/after_detail_placement.tcl
 
 # Clock tree
