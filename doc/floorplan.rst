@@ -352,7 +352,7 @@ Level        Repeat  Cells a group   Pitch, um  Groups  Spare cells  Share      
 ===========  ======  ==============  =========  ======  ===========  ==============  ===========
 vfe_bank     3       33 and 3 ties   47         9       297          1.8% of 16,278  48.9 um
 vfe_encoder  5       55 and 5 ties   49         6       330          1.6% of 21,101  48.3 um
-porgy_vfe    1       11 and 1 tie    34         60      660          1.7% of 39,954  49.8 um
+porgy_vfe    1       11 and 1 tie    34         60      660          1.6% of 40,297  49.8 um
 ===========  ======  ==============  =========  ======  ===========  ==============  ===========
 
 Spare cells count without the tie cells, against the other standard cells
