@@ -14,11 +14,13 @@ clone carries, so nothing in the build reads them.
      - Run
      - Content
    * - 2.0
-     - to be named by the release run
-     - to be named
+     - 03be04e
+     - ``clean-7``
      - CLAMPED_POINTS folded into the released sources, spare cell groups at
-       every level, and the round-trip and skew checks on sign-off's
-       extraction. Every level is laid out again.
+       every level (9, 6 and 60 groups, every cell within 50 um of one), and
+       the round-trip and skew checks on sign-off's extraction. Every level
+       is laid out again and signed off, and the top is proved equal to its
+       synthesis and its RTL with the spare cells in.
    * - 1.3
      - 1416741
      - ``clean-6``

@@ -177,20 +177,24 @@ released top equal byte for byte to 1.1's and measured every figure again,
 on the patched top. The figures above are 1.1's (run ``top-8``, equal in
 ``clean-4``). These moved:
 
-=========================================  ====================  ====================  ====================
-Figure (check)                             Release 1.1           Release 1.2           Release 1.3
-=========================================  ====================  ====================  ====================
-Setup at SS, func (sign-off slack)         +25.3 ps              +5.9 ps               +25.9 ps
-Hold at FF, func (sign-off slack)          +12.1 ps              +12.2 ps              +12.1 ps
-Flat setup at SS, func (check-flat-timing) +26.4 ps              -11.5 ps (fails)      +29.9 ps
-Flat hold at FF, func (check-flat-timing)  +9.1 ps               +9.1 ps               +8.8 ps
-Core clock skew across corners             25.5 ps               26.9 ps               26.9 ps
-Mean-read round trip, worst hop slack      6 cycles, +300.9 ps   6 cycles, +300.0 ps   6 cycles, +301.0 ps
-Idle power, share of full load             3.0% (1.375 mW)       3.0% (1.405 mW)       3.1% (1.408 mW)
-SLVT share of the top                      7.2%                  7.2%                  7.3%
-Cells of the top, placed                   42,973                43,168                not read
-Wire length of the top                     599,635 um            609,395 um            not read
-=========================================  ====================  ====================  ====================
+==========================================  ===================  ===================  ===================  =======================
+Figure (check)                              Release 1.1          Release 1.2          Release 1.3          Release 2.0
+==========================================  ===================  ===================  ===================  =======================
+Setup at SS, func (sign-off slack)          +25.3 ps             +5.9 ps              +25.9 ps             +24.4 ps
+Hold at FF, func (sign-off slack)           +12.1 ps             +12.2 ps             +12.1 ps             +11.9 ps
+Flat setup at SS, func (check-flat-timing)  +26.4 ps             -11.5 ps (fails)     +29.9 ps             +24.4 ps
+Flat hold at FF, func (check-flat-timing)   +9.1 ps              +9.1 ps              +8.8 ps              +9.0 ps
+Core clock skew across corners              25.5 ps              26.9 ps              26.9 ps              28.8 ps (a)
+Mean-read round trip, worst hop slack       6 cycles, +300.9 ps  6 cycles, +300.0 ps  6 cycles, +301.0 ps  6 cycles, +339.6 ps (a)
+Idle power, share of full load              3.0% (1.375 mW)      3.0% (1.405 mW)      3.1% (1.408 mW)      2.8% (1.297 mW)
+SLVT share of the top                       7.2%                 7.2%                 7.3%                 7.5%
+Cells of the top, placed                    42,973               43,168               not read             41,017
+Wire length of the top                      599,635 um           609,395 um           not read             595,439 um
+==========================================  ===================  ===================  ===================  =======================
+
+Release 2.0 (run ``clean-7``) is laid out again from the folded sources with
+spare cells, so its column is a new layout, not a patch. Its figures marked
+(a) come from sign-off's extraction, the others' from the router's.
 
 The static IR drop (VDD 1.07%, VSS 0.99% summed), the channels and the
 partitions' figures did not move. At 1.2 both slack figures' worst setup

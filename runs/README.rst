@@ -43,6 +43,7 @@ flat-1         all levels   flat timing       +5.9       0             +8.8     
 eco-3          porgy_vfe    functional patch  +25.9      0             +12.1      n/a       0     n/a
 clean-6        all levels   make signoff      +25.9      0             +12.1      n/a       0     n/a
 spares-1       all levels   GDS, sign-off     +24.4      0             +11.9      n/a       0     n/a
+clean-7        all levels   make signoff      +24.4      0             +11.9      n/a       0     n/a
 =============  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -140,11 +141,14 @@ Records
      - Every level laid out again from the folded sources with spare cell
        groups, the unit cut to eleven cells to keep the top near 1.6%, and
        ``core_rst_n`` given a port buffer of its own.
+   * - ``clean-7.rst``
+     - Release run of 2.0, signed off at every level with the spare cells,
+       every own check and both equivalence proofs passing.
 
 bank-1, encoder-1, encoder-4 and top-1 have no record of their own, and
 top-7 is recorded with top-6. The clean-1 row gives the top's figures before
 the point store was turned. The eco, flat-1, clean-5 and clean-6 rows give
 sign-off's figures of the patched top (flat-1 the flat check's), and their
-overflow and area were not read, nor were spares-1's. top-7's overflow of 8 is the total of the
+overflow and area were not read, nor were spares-1's and clean-7's. top-7's overflow of 8 is the total of the
 global router's final congestion report, which counts against the capacity
 left after the layer adjustments. The same report read 75 for top-5.

@@ -16,13 +16,13 @@ encoder 6, but the top needed 62 groups at a 33 um pitch, and 930 spare cells
 were 2.2% of its other cells. The unit is now eleven cells, repeated 3 times
 in a bank group, 5 times in an encoder group and once at the top:
 
-==========  ======  ==========  ==========  =======================  ============
-Level       Groups  Pitch, um   Spare cells Share of other cells      Worst reach
-==========  ======  ==========  ==========  =======================  ============
-vfe_bank    9       47          297         1.8% of 16,278           48.9 um
-vfe_encoder 6       49          330         1.6% of 21,101           48.3 um
-porgy_vfe   60      34          660         1.6% of 40,297           49.8 um
-==========  ======  ==========  ==========  =======================  ============
+===========  ======  =========  ===========  ====================  ===========
+Level        Groups  Pitch, um  Spare cells  Share of other cells  Worst reach
+===========  ======  =========  ===========  ====================  ===========
+vfe_bank     9       47         297          1.8% of 16,278        48.9 um
+vfe_encoder  6       49         330          1.6% of 21,101        48.3 um
+porgy_vfe    60      34         660          1.6% of 40,297        49.8 um
+===========  ======  =========  ===========  ====================  ===========
 
 The spare check on the final layouts::
 
