@@ -61,10 +61,7 @@ partitions and 6 for the top::
     release vfe_bank exit 0 at 18:28:07: SIGNOFF PASS vfe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     release vfe_encoder exit 0 at 18:41:10: SIGNOFF PASS vfe_encoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     release porgy_vfe start 19:19:49 (started by hand beside the make's own top run)
-
-The top's release bar had not ended when this record was written (its
-mutant runs were still going at 20:12); its verdict is recorded in a note
-below once it ends.
+    release porgy_vfe ended at 20:22:02: SIGNOFF PASS porgy_vfe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top's release bar was started by hand at 19:19, beside the make's own
 run of the top, because started after it, as the script planned, it would
