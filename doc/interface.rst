@@ -444,9 +444,10 @@ with ERROR, and any access that meets a reset of either domain, has no fixed
 length.
 
 ``irq`` is the level (``STATUS.ABORT`` and ``INT_ENABLE[0]``) or
-(``STATUS.DONE`` and ``INT_ENABLE[1]``), synchronized into ``hclk``. It follows
-a change of those bits within one ``core_clk`` cycle and three ``hclk``
-cycles.
+(``STATUS.DONE`` and ``INT_ENABLE[1]``) or, from release 2.1,
+(``STATUS.CLAMPED`` and ``INT_ENABLE[2]``), synchronized into ``hclk``. It
+follows a change of those bits within one ``core_clk`` cycle and three
+``hclk`` cycles.
 
 Registers
 ---------
@@ -602,6 +603,11 @@ writes, with OKAY. Every register is reset by the core reset, not by
      - PHASE
      - RO
      - IDLE 0, PASS1 1, SWEEP 2, PASS2 3, DRAIN 4, CLEAR 5
+   * - [7]
+     - CLAMPED
+     - RO, W1C
+     - from release 2.1: a completed tile had clamped points. It is set at the
+       core edge that loads CLAMPED_POINTS with a value other than 0.
 
 .. list-table:: INT_ENABLE fields
    :header-rows: 1
@@ -619,6 +625,10 @@ writes, with OKAY. Every register is reset by the core reset, not by
      - DONE
      - RW
      - raise ``irq`` while STATUS.DONE is 1
+   * - [2]
+     - CLAMPED
+     - RW
+     - from release 2.1: raise ``irq`` while STATUS.CLAMPED is 1
 
 TILE_COUNT [31:0] counts every entry into pass 1, aborted tiles included, and
 wraps at 2^32. LAST_VOXELS [10:0] is the number of voxels sent by the last
@@ -647,6 +657,15 @@ no other time:
   loads the register returns the value from before the load, and a read
   acknowledged at a later edge returns the new value. LAST_VOXELS behaves in
   the same way.
+
+From release 2.1, STATUS.CLAMPED lets firmware take an interrupt instead of
+polling CLAMPED_POINTS. The bit is set only at an edge that loads
+CLAMPED_POINTS with a value other than 0. A completed tile without clamped
+points, an aborted tile and a flush leave it as it is. It is cleared by a
+STATUS write with bit 7 set, like the other W1C bits, and by a core reset,
+while a reset of ``hresetn`` alone leaves it. When a clearing write is
+acknowledged at the edge that sets it, the set wins and the bit reads 1.
+INT_ENABLE[2] is cleared by a core reset only, like the other enables.
 
 Staging and commit
 ~~~~~~~~~~~~~~~~~~
