@@ -111,7 +111,8 @@ Checks
        is compared with the level's insertion record.
      - Final DEF of each level, or the placed DEF (``3_place.def``) in CI's
        floorplan check. The insertion record ``spares.json`` of each level's
-       ``base`` results.
+       ``base`` results, and the top's metal record where ``METAL_RECORD``
+       names one.
      - Fill, tap and decap cells, macros and partitions, and the spares
        themselves. Overlaps of the spares are left to the flow's placement checks.
 
@@ -199,11 +200,81 @@ placed copy and the last on the top's:
 A missing record, DEF or ``flow/spares.json`` fails it too, and so does a DEF
 whose ``NETS`` or ``COMPONENTS`` section holds fewer entries than it declares.
 
+After a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change of the top rewires some spares and writes a record,
+``metal.json``, beside the metal stage's results. It lists the spares used
+(instance, master, the pins the change connects and the place in um), the nets
+rewired and rerouted, and the counts. The check reads it when ``METAL_RECORD``
+names it::
+
+   make check-spares METAL_RECORD=build/flow/results/asap7/porgy_vfe/metal/metal.json
+
+The top is then checked on the ``6_final.def`` in the record's folder. Every
+spare of the record must be in the layout with the master given. Each pin that
+the record lists must be connected: an input to a net other than its group's
+tie net, an output to a net with at least one load. Each of those nets must be
+among ``nets_rewired``. The other inputs of a used spare must still be on the
+tie net, and its other outputs open. The place given in the record must fall
+inside the cell. The counts must agree with the lists, and the added, removed,
+moved and resized cells must all be 0. Every spare that the record does not use
+is checked as before, so a connected spare missing from the record fails with
+``... and the metal record does not list it``.
+
+A group with a used cell is no longer complete. The 50 um reach is a target of
+the layout as released, and we do not relax it after a metal change. The check
+prints the complete groups left and the worst reach against the limit, and a
+reach above the limit is printed as a ``MISS`` line that fails the check. A
+miss is kept apart from the faults, so that a change which uses up the spares
+near some cells can be told from one that is wired wrongly.
+
+The released top has a worst reach of 49.8 um, so there is little to spare.
+Using any cell of 22 of its 60 groups takes the reach above 50 um on its own
+(``spare_g2_4`` and ``spare_g2_6`` both give 59.5 um). A change should draw its
+spares from the other 38 groups where it can, and a change that needs one of
+the 22 will fail this check.
+
+The metal mode was tried on copies of the released top's DEF, edited in the
+build folder. In the good copy the NAND2 of ``spare_g3_1`` takes two nets of a
+nearby gate and drives the input of a nearby buffer and the D input of the
+group's first flop, and that flop is put on the clock, scan enable and scan
+chain of ``u_insert_queue.queue_pop$_DFF_P_`` just ahead of it. That copy
+passed with 59 complete groups and 49.8 um. These faults failed it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Line printed
+   * - Record lists only ``A`` and ``Y`` of the NAND2, layout has ``B`` on a
+       net
+     - ``spare_g3_1_nand2_0 B is on _13344_, not on a tie net of spare_g3_1``
+   * - Record lists ``B``, layout leaves it on the tie
+     - ``spare_g3_1_nand2_0 B is used by the metal change but is on
+       spare_g3_1_low_0, a tie net``
+   * - Wired flop left out of the record
+     - ``spare_g3_1_flop_0 CLK is on clknet_leaf_15__09005_, not on a tie net
+       of spare_g3_1 and the metal record does not list it`` (and four more)
+   * - Wrong master in the record
+     - ``the metal record uses spare_g3_1_nand2_0 as a NOR2x1_ASAP7_75t_R, the
+       layout holds a NAND2x1_ASAP7_75t_R``
+   * - Counts that disagree
+     - ``the metal record counts 9 nets_rerouted, its list holds 4`` and
+       ``the metal record gives cells_moved 1, a metal-only change needs 0``
+   * - The same change made in ``spare_g1_5``
+     - ``MISS porgy_vfe: load_slew11304 is 55.3 um from the nearest complete
+       group, more than 50 um``
+
+Without a record the check prints exactly what it printed before.
+
 Running on other inputs
 -----------------------
 
 Every script takes ``--help``. The spare check accepts ``--def LEVEL=PATH``,
-``--record LEVEL=PATH``, ``--levels`` and ``--stage 3_place``. The timing
+``--record LEVEL=PATH``, ``--metal-record LEVEL=PATH``, ``--levels`` and
+``--stage 3_place``. The timing
 checks accept ``--netlist LEVEL=PATH`` and ``--spef LEVEL=PATH``, whose file
 replaces sign-off's extraction of the level at both corners (``none`` for no
 parasitics). They can then be run on

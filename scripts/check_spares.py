@@ -9,8 +9,8 @@ import sys
 
 import numpy
 
-from checklib import (LEVELS, PARTITIONS, RESULTS, ROOT, CannotRun, level_file, need, pairs, platform_lefs,
-                      read_lef, run)
+from checklib import (LEVELS, PARTITIONS, RESULTS, ROOT, CannotRun, footprint, level_file, need, pairs,
+                      platform_lefs, read_lef, run)
 
 SPARES = os.path.join(ROOT, "flow", "spares.json")
 PHYSICAL = ("FILLER", "TAPCELL", "DECAPx")
@@ -106,6 +106,34 @@ def read_layout(path):
     return units, components, nets
 
 
+def read_metal(path, level, faults):
+    """{instance: entry} of the spares that a metal-only change uses, and the nets it rewired."""
+    need(path)
+    with open(path) as text:
+        record = json.load(text)
+    for key, kind in (("change", str), ("spares_used", list), ("nets_rewired", list), ("nets_rerouted", list),
+                      ("counts", dict)):
+        if not isinstance(record.get(key), kind):
+            raise CannotRun(f"{path} has no {key} {kind.__name__}")
+    used = {}
+    for entry in record["spares_used"]:
+        if not isinstance(entry, dict) or not isinstance(entry.get("instance"), str) \
+                or not isinstance(entry.get("master"), str) or not isinstance(entry.get("pins"), list):
+            raise CannotRun(f"unparsed entry of spares_used in {path}: {str(entry)[:80]}")
+        name = plain(entry["instance"])
+        if name in used:
+            faults.append(f"{level}: the metal record lists {name} twice")
+        used[name] = entry
+    counts = record["counts"]
+    for key in ("spares_used", "nets_rewired", "nets_rerouted"):
+        if counts.get(key) != len(record[key]):
+            faults.append(f"{level}: the metal record counts {counts.get(key)} {key}, its list holds {len(record[key])}")
+    for key in ("cells_added", "cells_removed", "cells_moved", "cells_resized"):
+        if counts.get(key) != 0:
+            faults.append(f"{level}: the metal record gives {key} {counts.get(key)}, a metal-only change needs 0")
+    return used, {plain(net) for net in record["nets_rewired"]}
+
+
 def wanted_mix(spares, level):
     """{kind: (master, number)} of one group of the level, tie cells included."""
     repeat = spares["repeat"][level]
@@ -152,8 +180,9 @@ def worst_reach(points, groups):
     return points[worst][0], float(nearest[worst])
 
 
-def check_level(level, layout, record, spares, masters, faults):
+def check_level(level, layout, record, spares, masters, faults, misses, metal=None):
     units, components, nets = read_layout(layout)
+    used, rewired = read_metal(metal, level, faults) if metal else ({}, set())
     need(record)
     with open(record) as text:
         inserted = json.load(text)
@@ -187,8 +216,31 @@ def check_level(level, layout, record, spares, masters, faults):
         if problems:
             faults.append(f"{level}: {group} is incomplete: {problems[0]}"
                           + (f" and {len(problems) - 1} more" if len(problems) > 1 else ""))
-        else:
+        elif not used.keys() & cells.keys():
             complete.append(group)
+
+    # Spares that the metal change uses, against the layout
+    for name, entry in sorted(used.items()):
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) == "tie":
+            faults.append(f"{level}: the metal record uses {name}, which is not a spare logic cell")
+        elif name not in components:
+            faults.append(f"{level}: the metal record uses {name}, which is not in the layout")
+        elif components[name][0] != entry["master"]:
+            faults.append(f"{level}: the metal record uses {name} as a {entry['master']}, "
+                          f"the layout holds a {components[name][0]}")
+        else:
+            master, _, x, y, orientation = components[name]
+            if master not in masters:
+                raise CannotRun(f"{master} of {name} is in no LEF")
+            unknown = sorted(set(entry["pins"]) - set(masters[master]["pins"]))
+            if unknown or not entry["pins"]:
+                faults.append(f"{level}: the metal record gives {name} the pins {entry['pins']}, "
+                              f"{master} has {sorted(masters[master]['pins'])}")
+            left, bottom, right, top = footprint(masters[master]["size"], x / units, y / units, orientation)
+            if not (left <= float(entry.get("x", "nan")) <= right and bottom <= float(entry.get("y", "nan")) <= top):
+                faults.append(f"{level}: the metal record places {name} at ({entry.get('x')}, {entry.get('y')}) um, "
+                              f"outside its cell at ({left:.3f} {bottom:.3f}) to ({right:.3f} {top:.3f})")
 
     # Placement against the record
     moved = 0
@@ -231,15 +283,26 @@ def check_level(level, layout, record, spares, masters, faults):
         master = components[name][0]
         if master not in masters:
             raise CannotRun(f"{master} of {name} is in no LEF")
+        connected = set(used[name]["pins"]) if name in used else set()
+        unlisted = " and the metal record does not list it" if metal and name not in used else ""
         for pin, direction in sorted(masters[master]["pins"].items()):
             net = net_of.get((name, pin))
-            if direction == "INPUT" and net not in ties.get(group, ()):
+            if pin in connected:
+                if net is None or (direction == "INPUT" and net in ties.get(group, ())) \
+                        or (direction == "OUTPUT" and len(nets[net]) < 2):
+                    loose += 1
+                    faults.append(f"{level}: {name} {pin} is used by the metal change but is on "
+                                  f"{net or 'no net'}" + (", a tie net" if net in ties.get(group, ()) else "")
+                                  + (" with no load" if net and direction == "OUTPUT" else ""))
+                elif plain(net) not in rewired:
+                    faults.append(f"{level}: {name} {pin} is on {net}, which the metal record does not list as rewired")
+            elif direction == "INPUT" and net not in ties.get(group, ()):
                 loose += 1
-                faults.append(f"{level}: {name} {pin} is on {net or 'no net'}, not on a tie net of {group}")
+                faults.append(f"{level}: {name} {pin} is on {net or 'no net'}, not on a tie net of {group}{unlisted}")
             elif direction == "OUTPUT" and net is not None and len(nets[net]) > 1:
                 loose += 1
                 others = [f"{plain(instance)} {other}" for instance, other in nets[net] if instance != name]
-                faults.append(f"{level}: {name} {pin} drives {net} ({', '.join(others[:3])})")
+                faults.append(f"{level}: {name} {pin} drives {net} ({', '.join(others[:3])}){unlisted}")
 
     # Reach of the complete groups from every placed standard cell
     scale = float(units)
@@ -269,18 +332,24 @@ def check_level(level, layout, record, spares, masters, faults):
         centres.append(numpy.array(members))
     if not points:
         raise CannotRun(f"no placed standard cell in {layout}")
+    # After a metal change the reach is still judged against the released
+    # limit, but as a miss, so a used group can be told from a broken one.
+    missed = misses if metal else faults
     if centres:
         worst_cell, worst = worst_reach(points, centres)
         if worst > reach:
-            faults.append(f"{level}: {plain(worst_cell)} is {worst:.1f} um from the nearest complete group, "
+            missed.append(f"{level}: {plain(worst_cell)} is {worst:.1f} um from the nearest complete group, "
                           f"more than {reach:g} um")
     else:
         worst_cell, worst = None, float("inf")
-        faults.append(f"{level}: no complete group, so no cell is within reach")
+        missed.append(f"{level}: no complete group, so no cell is within reach")
     reach_text = f"{worst:.1f} um at {plain(worst_cell)}" if worst_cell else "none"
 
     mix_text = ", ".join(f"{kind} {number}" for kind, (_, number) in mix.items())
     planned = inserted.get("planned_reach_um")
+    if metal:
+        touched = {SPARE_NAME.match(name).group(1) for name in used if SPARE_NAME.match(name)}
+        mix_text += f"; {len(used)} spares of {len(touched)} groups used by the metal change"
     print(f"{level:12} {len(in_layout)} groups of {group_size} cells ({mix_text}), {len(complete)} complete, "
           f"{len(inserted['groups'])} groups and {len(recorded)} cells in the record, {moved} off their place, "
           f"{loose} pins not tied or not open; "
@@ -296,6 +365,8 @@ def main():
                         help="placed DEF, or the final layout's")
     parser.add_argument("--def", dest="defs", action="append", metavar="LEVEL=PATH", help="in place of the level's DEF")
     parser.add_argument("--record", action="append", metavar="LEVEL=PATH", help="in place of the level's record")
+    parser.add_argument("--metal-record", action="append", metavar="LEVEL=PATH",
+                        help="metal.json of a metal-only change; its folder's 6_final.def is checked unless --def names one")
     options = parser.parse_args()
 
     def body():
@@ -308,18 +379,27 @@ def main():
                 defs[level] = level_file(level, "6_final.def")
             else:
                 defs[level] = os.path.join(RESULTS, level, "base", "3_place.def")
+        metal = pairs(options.metal_record, options.levels)
+        for level, path in metal.items():
+            defs[level] = os.path.join(os.path.dirname(path), "6_final.def")
         defs.update(pairs(options.defs, options.levels))
         records = {level: os.path.join(RESULTS, level, "base", "spares.json") for level in options.levels}
         records.update(pairs(options.record, options.levels))
         masters = read_lef(platform_lefs())
         faults = []
-        figures = [check_level(level, defs[level], records[level], spares, masters, faults) for level in options.levels]
+        misses = []
+        figures = [check_level(level, defs[level], records[level], spares, masters, faults, misses, metal.get(level))
+                   for level in options.levels]
         for fault in faults:
             print(f"fault: {fault}")
+        for miss in misses:
+            print(f"MISS {miss}")
         figure = ", ".join(figures) + f" (limit {spares['reach_um']:g} um, {options.stage})"
         if faults:
             figure += f" [{len(faults)} faults, first: {faults[0]}]"
-        return not faults, figure
+        if misses:
+            figure += f" [{len(misses)} misses, first: {misses[0]}]"
+        return not faults and not misses, figure
 
     run("spares", body)
 

@@ -5,6 +5,8 @@ CHECK_PYTHON ?= python3
 CHECK_JOBS ?= 2
 CHECK_UTILIZATION_STAGE ?= 3_place
 CHECKS := roundtrip skew flat-timing ir slvt utilization channels spares
+# Record (metal.json) of a metal-only change of the top, empty for the released flow
+METAL_RECORD ?=
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
@@ -39,7 +41,8 @@ check-channels:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_channels.py
 
 check-spares:
-	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_spares.py --stage final
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_spares.py --stage final \
+	  $(if $(METAL_RECORD),--metal-record porgy_vfe=$(abspath $(METAL_RECORD)))
 
 # Drop map of the top from the sign-off command's IR data, for the results
 .PHONY: ir-picture
