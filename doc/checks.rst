@@ -167,6 +167,39 @@ functional flop taken off its chain (the next flop's ``SI`` moved to its
 g_feature[0].u_feature.merge_data[103]$_SDFFE_PP0P_``,
 and it passed on the same netlist with two tied-off spare flops added.
 
+After a metal-only change the scan check takes the same record, through the
+same ``METAL_RECORD``, and checks the ``6_final.v`` in the record's folder as
+the top's netlist. The spares that the record uses are no longer left out, so
+a used spare flop must be found on a chain. A chain may be longer than the
+stitching reported by the used spare flops found on it. The release's longest
+chain (1955 registers at the top) still bounds every chain, so a used flop
+must go onto a shorter one, such as the top's own chain on ``scan_in[24]`` (92
+registers). Unused spare flops are still left out by name, but one spliced
+into a chain without a record entry makes that chain longer than reported.
+On the copies of the released top described under "After a metal-only change"
+below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Netlist and record
+     - Result
+   * - Spare flop put on ``scan_in[24]`` ahead of
+       ``u_host.u_irq_sync.stage2$_DFF_P_``, in the record
+     - Passed, every chain shifted, ``scan_in[24]`` with 93 registers
+   * - Spare flop put on ``scan_in[21]`` ahead of
+       ``u_insert_queue.queue_pop$_DFF_P_``, in the record
+     - ``scan_in[21] has 1956 registers, more than the release's longest chain
+       of 1955``
+   * - Released netlist, record lists the flop
+     - ``spare flop spare_g3_1_flop_0 is used by the metal change but is on
+       no chain``
+   * - Flop on ``scan_in[21]``, left out of the record
+     - ``scan_in[21] reaches scan_out[21] after 1956 registers of its own, the
+       flow reported scan_out[21] after 1955``, and the shift of that chain
+       failed with 45 of 97 bits wrong
+
 ``make checks`` runs it on the final DEFs. In CI, ``make check-floorplan``
 writes the placed DEFs from the placement databases and runs it on them, and
 fails if either the floorplan check or the spare check failed.

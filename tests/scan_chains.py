@@ -2,6 +2,7 @@
 """Scan shift check: trace every chain of every level and shift a pattern through it."""
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -89,6 +90,15 @@ def patch_chains(logs, chains):
         if match:
             flops.add(match.group(1) or match.group(2))
     return chains, flops
+
+
+def metal_spares(path):
+    """Names of the spares that a metal-only change uses, from its metal.json."""
+    record = json.loads(Path(path).read_text())
+    used = record.get("spares_used")
+    if not isinstance(used, list) or not all(isinstance(entry, dict) and "instance" in entry for entry in used):
+        raise ValueError(f"{path} has no spares_used list of instances")
+    return {verilog_name(entry["instance"]) for entry in used}
 
 
 def verilog_name(name):
@@ -282,8 +292,14 @@ def main():
     parser.add_argument("--levels", nargs="+", default=LEVELS)
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE",
                         help="take this netlist for a level in place of the layout's")
+    parser.add_argument("--metal-record", action="append", default=[], metavar="LEVEL=FILE",
+                        help="metal.json of a metal-only change; its folder's 6_final.v is checked unless --netlist names one")
     options = parser.parse_args()
     replaced = dict(item.split("=", 1) for item in options.netlist)
+    metal = dict(item.split("=", 1) for item in options.metal_record)
+    unknown = sorted((set(replaced) | set(metal)) - set(LEVELS))
+    if unknown:
+        raise ValueError(f"no level {unknown[0]}")
 
     faults = []
     summary = []
@@ -307,8 +323,14 @@ def main():
                 reported, patch_flops = patch_chains(logs, reported)
             except RuntimeError as error:
                 faults.append(f"{level}: {error}")
+        used = metal_spares(metal[level]) if level in metal else set()
         if level in replaced:
             stage, path, skipped = "given", Path(replaced[level]), []
+        elif level in metal:
+            stage, path, skipped = "metal", Path(metal[level]).parent / "6_final.v", []
+            if not path.exists():
+                faults.append(f"{level}: the metal change has no netlist {path}")
+                continue
         else:
             stage, path, skipped = latest_layout(results)
         if path is None:
@@ -334,12 +356,21 @@ def main():
         # structure against the flow's report
         on_chain = {id(flop) for chain in chains for flop in chain["flops"]}
         # Spare flops are left unclocked and tied off for a later metal-only
-        # ECO, so they stay off the chains.
+        # ECO, so they stay off the chains until the change uses them.
         scan_flops = [instance for instance in module.instances
                       if SCAN_FLOP.match(instance.cell) and not SPARE.match(instance.name)]
         off_chain = [instance.name for instance in scan_flops if id(instance) not in on_chain]
         if off_chain:
             faults.append(f"{level}: {len(off_chain)} scan registers on no chain, such as {off_chain[0]}")
+        if level in metal:
+            found = {instance.name: instance for instance in module.instances if instance.name in used}
+            for name in sorted(used - set(found)):
+                faults.append(f"{level}: the metal change uses {name}, which is not in the netlist")
+            used_flops = [instance for instance in found.values() if SCAN_FLOP.match(instance.cell)]
+            for instance in used_flops:
+                if id(instance) not in on_chain:
+                    faults.append(f"{level}: spare flop {instance.name} is used by the metal change but is on no chain")
+            print(f"{level}: {len(found)} spares used by the metal change, {len(used_flops)} of them scan flops")
         # new registers of the patch, against the release's netlist
         if patched:
             released = netlist.parse((results.parent / "eco" / "6_final.v").read_text(errors="replace"))[level]
@@ -371,12 +402,15 @@ def main():
                 else:
                     expected.append(chain)
                 continue
+            # A spare flop that the metal change puts on a chain lengthens it
+            # past what the stitching reported.
+            spliced = sum(1 for flop in chain["flops"] if flop.name in used)
             if own and "top" in own:
                 found = (len(chain["flops"]), chain["out"])
-                wanted = (own["top"], own["out"])
+                wanted = (own["top"] + spliced, own["out"])
             elif own:
                 found = (chain["length"], chain["out"])
-                wanted = (own["length"], own["out"])
+                wanted = (own["length"] + spliced, own["out"])
             if chain["fault"]:
                 faults.append(f"{level}: {chain['in']} {chain['fault']}")
             elif own and found != wanted:
