@@ -20,7 +20,8 @@ check-reset-x:
 # Shift through every chain of the latest layout of every level, with the
 # kit's cell models and no timing
 check-scan:
-	python3 tests/scan_chains.py --simulator '$(CHECK_SIM_GATES)'
+	python3 tests/scan_chains.py --simulator '$(CHECK_SIM_GATES)' \
+	  $(if $(METAL_RECORD),--metal-record porgy_vfe=$(abspath $(METAL_RECORD)))
 
 # Workload run of the RTL, dumped for power on the latest netlists
 check-idle-power:
