@@ -302,6 +302,24 @@ passed with 59 complete groups and 49.8 um. These faults failed it:
 
 Without a record the check prints exactly what it printed before.
 
+``make metal-picture METAL_RECORD=...`` draws the change for review
+(``doc/images/porgy_vfe_metal.png``). The released top is drawn by the viewer
+as for the flow's routed pictures and dimmed. The used spares are ringed in red
+and labelled with their role, and the routed wires of every net in
+``nets_rerouted`` are drawn in white from the metal stage's DEF. A used spare
+that is not in that DEF, or a rerouted net without routed wires, stops it
+without a picture. It was tried with the record of the passing copy above, and
+stopped as it should once ``metal_eco_y``, a net of that copy with no wires, was
+added to ``nets_rerouted``.
+
+The frozen table's reason in a sign-off configuration and the title of the
+patch picture are taken from the ECO's own record, not written into the
+scripts. Both read the patch stage's ``patch.json`` and a metal record, and use
+its ``change`` line where the record has one. For a metal record the reason
+gives the spares, nets rewired and nets rerouted, and the script stops if any
+cell is added, removed, moved or resized. The patch picture tells new registers
+and latches from new gates by their master.
+
 Running on other inputs
 -----------------------
 

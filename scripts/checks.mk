@@ -48,3 +48,9 @@ check-spares:
 .PHONY: ir-picture
 ir-picture:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_picture.py --level porgy_vfe --out doc/images/porgy_vfe_ir.png
+
+# Spares used and nets rerouted by the top's metal-only change, over the released layout
+.PHONY: metal-picture
+metal-picture:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/metal_picture.py \
+	  $(if $(METAL_RECORD),--record $(abspath $(METAL_RECORD))) --out doc/images/porgy_vfe_metal.png

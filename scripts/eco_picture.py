@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -18,12 +19,13 @@ from ir_picture import blocks, lef_sizes  # noqa: E402
 
 TOP = "porgy_vfe"
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-NEW_FLOPS = ("u_quantizer.clamped_", "u_host.u_regs.clamped_points")
+REGISTER_MASTERS = ("SDF", "DFF", "ASYNC_DFF")
+LATCH_MASTERS = ("DHL", "DLL")
 FILL_MASTERS = ("FILLER", "DECAP", "TAPCELL")
 
 
 def places(def_path, wanted):
-    """Origins in um of the instances that wanted() accepts, fill, decap and tap cells left out."""
+    """Masters and origins in um of the instances that wanted() accepts, fill, decap and tap cells left out."""
     units = 1000.0
     found = {}
     with open(def_path) as text:
@@ -32,7 +34,7 @@ def places(def_path, wanted):
                 units = float(line.split()[3])
             match = COMPONENT.match(line)
             if match and wanted(match.group(1)) and not match.group(2).startswith(FILL_MASTERS):
-                found[match.group(1)] = (float(match.group(3)) / units, float(match.group(4)) / units)
+                found[match.group(1)] = (match.group(2), float(match.group(3)) / units, float(match.group(4)) / units)
             if line.startswith("END COMPONENTS"):
                 break
     return found
@@ -45,22 +47,28 @@ def main():
     patched = os.path.join(RESULTS, TOP, "patch", "6_final.def")
     released = os.path.join(RESULTS, TOP, "eco", "6_final.def")
     removed_list = os.path.join(RESULTS, TOP, "patch", "removed.txt")
-    for path in (patched, released, removed_list):
+    record_path = os.path.join(RESULTS, TOP, "patch", "patch.json")
+    for path in (patched, released, removed_list, record_path):
         if not os.path.exists(path):
             sys.exit(f"eco_picture: {path} is missing")
+    with open(record_path) as text:
+        record = json.load(text)
+    if "cells_added" not in record or "cells_removed" not in record:
+        sys.exit(f"eco_picture: {record_path} has no cells_added or cells_removed")
+    change = record.get("change", "the functional patch")
 
     sizes = lef_sizes(glob.glob(os.path.join(BUILD, "flow", "abstract", "*.lef"))
                       + glob.glob(os.path.join(PLATFORM, "lef", "fakeram*.lef")))
     die, placed = blocks(patched, sizes)
     before = places(released, lambda name: True)
     after = places(patched, lambda name: True)
-    new = {name: xy for name, xy in after.items() if name not in before}
+    new = {name: place[1:] for name, place in after.items() if name not in before}
     removed_names = {line.strip() for line in open(removed_list) if line.strip()}
-    removed = {name: xy for name, xy in before.items() if name in removed_names}
+    removed = {name: place[1:] for name, place in before.items() if name in removed_names}
     if not new or len(removed) != len(removed_names):
         sys.exit(f"eco_picture: {len(new)} new cells, {len(removed)} of {len(removed_names)} removed cells found")
 
-    flops = {name: xy for name, xy in new.items() if name.startswith(NEW_FLOPS)}
+    flops = {name: xy for name, xy in new.items() if after[name][0].startswith(REGISTER_MASTERS + LATCH_MASTERS)}
     gates = {name: xy for name, xy in new.items() if name not in flops}
     xs = [x for x, _ in list(new.values()) + list(removed.values())]
     ys = [y for _, y in list(new.values()) + list(removed.values())]
@@ -70,7 +78,7 @@ def main():
     width = die[2] - die[0]
     height = die[3] - die[1]
     figure, axes = plt.subplots(1, 2, figsize=(13, 13 * height / width / 2 + 0.6), constrained_layout=True)
-    for axis, box, title in ((axes[0], die, f"{TOP}: the patch on the whole die"),
+    for axis, box, title in ((axes[0], die, f"{TOP}: {change} on the whole die"),
                              (axes[1], zoom, "the patched region")):
         for name, master, x, y, block_width, block_height in placed:
             axis.add_patch(Rectangle((x, y), block_width, block_height, facecolor="#e8eef2", edgecolor="#7f9fb3",
@@ -83,7 +91,7 @@ def main():
         axis.scatter([x for x, _ in gates.values()], [y for _, y in gates.values()], s=6, color="#d62728",
                      label=f"new gates ({len(gates)})")
         axis.scatter([x for x, _ in flops.values()], [y for _, y in flops.values()], s=16, color="#1f77b4",
-                     marker="s", label=f"new flops ({len(flops)})")
+                     marker="s", label=f"new flops and latches ({len(flops)})")
         axis.set_xlim(box[0], box[2])
         axis.set_ylim(box[1], box[3])
         axis.set_aspect("equal")
@@ -97,7 +105,8 @@ def main():
     figure.savefig(options.out, dpi=150, metadata={
         "Software": "scripts/eco_picture.py (rerun: make picture-patch-porgy_vfe)",
         "Source": os.path.relpath(patched, ROOT)})
-    print(f"{options.out}: {len(gates)} new gates, {len(flops)} new flops, {len(removed)} removed cells")
+    print(f"{options.out}: {len(gates)} new gates, {len(flops)} new flops and latches, {len(removed)} removed cells "
+          f"({record['cells_added']} added and {record['cells_removed']} removed in {os.path.basename(record_path)})")
     return 0
 
 
