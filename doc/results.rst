@@ -7,12 +7,11 @@ partition ``vfe_bank`` (``u_bank0`` to ``u_bank3``) and one encoder partition
 It holds 28 SRAMs, which are the kit's abstract macros with a typical-only
 Liberty view, so every figure that rests on them is an estimate. The figures
 below are those that chip integration needs beyond the sign-off verdicts of
-each level. Every one of them comes from run ``top-8``, the final ECO layouts
-of all three levels with the top built again after the input stage's fix, and
-each table names the check or report that gave it. The release runs
-``clean-3`` (release 1.0) and ``clean-4`` (release 1.1, which adds only the
-top's M9 supply pins) rebuilt the same layouts, and their checks printed the
-same figures (``runs/clean-3.rst``, ``runs/clean-4.rst``).
+each level. Every one of them comes from the release run ``clean-7`` of
+release 2.0, which laid out all three levels again with their spare cells, and
+each table names the check or report that gave it. The development run
+``spares-1`` gave final layouts and netlists equal to clean-7's byte for byte
+(``runs/clean-7.rst``).
 
 Timing across the levels
 ------------------------
@@ -25,15 +24,16 @@ slow corner's Liberty and FF the fast one's.
 =====  ======  ==============  ==========  =============  ==========
 Mode   Corner  Setup WNS       Setup TNS   Hold WNS       Hold TNS
 =====  ======  ==============  ==========  =============  ==========
-func   SS      +26.4 ps        0           +29.2 ps       0
-func   FF      +228.7 ps       0           +9.1 ps        0
-shift  SS      +172.7 ps       0           +40.8 ps       0
-shift  FF      +591.9 ps       0           +14.6 ps       0
+func   SS      +24.4 ps        0           +31.0 ps       0
+func   FF      +256.4 ps       0           +9.0 ps        0
+shift  SS      +252.1 ps       0           +31.0 ps       0
+shift  FF      +620.6 ps       0           +9.0 ps        0
 =====  ======  ==============  ==========  =============  ==========
 
 No endpoint fails in any of the four sessions (``CHECK flat-timing PASS``,
-run ``top-8``). The worst setup slack is at SS in the func mode and the worst
-hold slack at FF in the func mode. The shift mode runs ``core_clk`` at 10 ns.
+run ``clean-7``). The worst setup slack is at SS in the func mode, and the
+worst hold slack is at FF, where both modes give +9.0 ps. The shift mode runs
+``core_clk`` at 10 ns.
 
 Static IR drop
 --------------
@@ -45,23 +45,28 @@ the top's drop to the worse partition's, which is an upper bound, since the
 top's worst point need not be the one that feeds the partition's worst cell.
 
 ==============================  ===================  ===================  =========
-Level, run top-8                VDD                  VSS                  Limit
+Level, run clean-7              VDD                  VSS                  Limit
 ==============================  ===================  ===================  =========
 ``porgy_vfe`` (top)             0.57% (4.00 mV)      0.47% (3.32 mV)      2%
-``vfe_bank``                    0.50% (3.52 mV)      0.51% (3.60 mV)      1%
-``vfe_encoder``                 0.18% (1.27 mV)      0.17% (1.22 mV)      1%
-Top and worse partition         1.07% (bank)         0.99% (bank)         3%
+``vfe_bank``                    0.44% (3.06 mV)      0.46% (3.22 mV)      1%
+``vfe_encoder``                 0.18% (1.27 mV)      0.18% (1.25 mV)      1%
+Top and worse partition         1.01% (bank)         0.93% (bank)         3%
 ==============================  ===================  ===================  =========
 
-The drops are of the 0.7 V supply. The top's worst node is the bank
-``u_bank2`` on VDD and ``u_bank3`` on VSS, so the top's worst drop lies at the
-banks' own supply pins.
+The percentages are those that ``check-ir`` prints (``CHECK ir PASS``, run
+``clean-7``), and the drops in mV are from each level's sign-off report. The
+drops are of the 0.7 V supply. The top's VSS drop is 0.475% in sign-off's
+report, which the check prints as 0.47% and the picture's title rounds to
+0.48%. The top's worst VDD node is the supply pin of the bank ``u_bank2``. Its
+worst VSS node is a buffer of a gated clock branch
+(``clkbuf_2_0_0__09008_``) in the channel between the two point-store macros,
+where release 1.1 had it at the pin of ``u_bank3``.
 
 .. figure:: images/porgy_vfe_ir.png
    :width: 100%
 
    Static drop of the top on VDD (below 0.7 V) and VSS (above ground), run
-   ``top-8``. Each 1 um bin shows its worst node, and the cross marks the
+   ``clean-7``. Each 1 um bin shows its worst node, and the cross marks the
    worst node of the rail. Blank bins have no node, such as the SRAMs and the
    gaps between rails. The top's analysis sees each partition as one node, so
    each shows as a single point in its outline, and the drop inside a partition
@@ -77,24 +82,25 @@ Mean-read round trip
 
 ``check-roundtrip`` follows each bank's mean read through the register stages
 of the routed netlists, from the issue register at the hub through the bank's
-accumulator macro to the first encoder register, and times every hop at SS in
-the func mode. The specification allows at most 8 cycles, the same for every
-bank.
+accumulator macro to the first encoder register, and times every hop in the
+func mode at SS and FF, each with sign-off's extraction of every level at that
+corner. The specification allows at most 8 cycles, the same for every bank.
 
-=========  =====================  ======  =======================
-Bank       Stages                 Cycles  Worst hop slack, SS
-=========  =====================  ======  =======================
-u_bank0    6                      6       +332.9 ps
-u_bank1    6                      6       +327.6 ps
-u_bank2    6                      6       +303.9 ps
-u_bank3    6                      6       +300.9 ps
-=========  =====================  ======  =======================
+=========  ======  ======  ===================  ===================
+Bank       Stages  Cycles  Worst hop slack, SS  Worst hop slack, FF
+=========  ======  ======  ===================  ===================
+u_bank0    6       6       +342.3 ps            +673.1 ps
+u_bank1    6       6       +339.6 ps            +673.1 ps
+u_bank2    6       6       +390.3 ps            +673.1 ps
+u_bank3    6       6       +365.0 ps            +673.1 ps
+=========  ======  ======  ===================  ===================
 
 For every bank the six hops run from the issue register through the crossbar
 slice, the bank's input register, the accumulator macro, the bank's output
 register and the crossbar slice again to the encoder's input register
-(``CHECK roundtrip PASS``, run ``top-8``). The worst hop of each bank is the
-last one, from the crossbar slice to the encoder's mean registers.
+(``CHECK roundtrip PASS``, run ``clean-7``). At SS the worst hop of each bank
+is the last one, from the crossbar slice to the encoder's mean registers. At
+FF it is the read from the accumulator macro into the bank's output register.
 
 Standard-cell power
 -------------------
@@ -110,10 +116,11 @@ The split follows the clock nets in the netlist, from each clock port through
 buffers, inverters and clock gates to the register and SRAM clock pins:
 
 * The clock tree ahead of the gates holds every buffer and inverter that a
-  clock reaches without passing a clock gate. It feeds the 12 clock gates and
-  the 460 registers that have none: the control unit, the host interface on
-  both clocks, four flops of the input stage, the reset flops and one lockup
-  latch.
+  clock reaches without passing a clock gate (73 cells). It feeds the 12 clock
+  gates and the 472 registers that have none: the control unit, the host
+  interface on both clocks, four flops of the input stage, the reset flops and
+  one lockup latch. The check lists these 630 ungated clock pins in
+  ``build/checks/idle_power/ungated.txt``.
 * The gated branches hold the clock gates and every buffer and inverter after
   them, up to the clock pins.
 * Registers are the flops and lockup latches, including the internal power of
@@ -124,22 +131,22 @@ The first four rows are internal and switching power. Leakage of all standard
 cells is its own row.
 
 =================================  ===========  =======  ===========  =======
-Standard cells, run top-8          Full load    Share    Idle         Share
+Standard cells, run clean-7        Full load    Share    Idle         Share
 =================================  ===========  =======  ===========  =======
-Clock tree ahead of the gates      0.636 mW     1.4%     0.636 mW     46.2%
-Gated clock branches               11.131 mW    24.2%    0.005 mW     0.3%
-Registers                          23.938 mW    52.0%    0.511 mW     37.2%
-Other logic                        10.169 mW    22.1%    0.045 mW     3.3%
-Leakage                            0.159 mW     0.3%     0.179 mW     13.0%
-Total                              46.033 mW             1.375 mW
+Clock tree ahead of the gates      0.570 mW     1.2%     0.570 mW     43.9%
+Gated clock branches               11.064 mW    24.1%    0.005 mW     0.3%
+Registers                          23.914 mW    52.1%    0.527 mW     40.6%
+Other logic                        10.181 mW    22.2%    0.017 mW     1.3%
+Leakage                            0.158 mW     0.3%     0.179 mW     13.8%
+Total                              45.886 mW             1.297 mW
 =================================  ===========  =======  ===========  =======
 
-Idle is 3.0% of full load (``CHECK idle_power PASS 3.0%``), against the
-specification's limit of 15%. The full-load window runs from 4,682 to
-46,927 ns of the workload run and the idle window from 47,225 to 51,225 ns.
-No register toggles in the idle window. The bench keeps the register bus
-inputs moving there without a transfer, and the logic behind them draws the
-0.045 mW of other logic.
+Idle is 2.8% of full load (``CHECK idle_power PASS 2.8%``), against the
+specification's limit of 15%. The full-load window runs from 4,702 to
+46,947 ns of the workload run and the idle window from 47,265 to 51,265 ns.
+No register toggles in the idle window, where the registers' switching power
+is zero. The bench keeps the register bus inputs moving there without a
+transfer, and the logic behind them draws the 0.017 mW of other logic.
 
 In idle the clock tree ahead of the gates still runs at the full rate, so it
 and the clock pins of the ungated registers make up most of the idle figure.
@@ -157,8 +164,10 @@ The figure is an estimate, and it leaves out the following:
   idle 3.609 mW, all of it leakage in idle). The SRAM views are
   typical only, so their figures are rougher than the cells'.
 * A run of the routed netlist. The activity comes from the RTL, and every
-  netlist register and clock pin took it from its RTL counterpart by name (all
-  of them found one in this run).
+  netlist register and clock pin took it from its RTL counterpart by name.
+  Every clock pin found one, but 396 netlist registers did not. That is the
+  number of spare flops of all levels (54 in each bank, 60 in the encoder and
+  120 at the top), which are not in the RTL and have their clocks tied low.
 * Glitches. Activity is carried from the RTL registers, clock gates and
   inputs, and OpenSTA propagates it through the logic by probability, which
   knows no delays and takes the inputs of a gate as independent.
@@ -174,8 +183,8 @@ Releases 1.2 and 1.3 patch the routed top of 1.1 for CLAMPED_POINTS
 (:doc:`eco`), and 1.3 also puts the new flops on the scan chains. Their
 release runs ``clean-5`` and ``clean-6`` rebuilt the partitions and the
 released top equal byte for byte to 1.1's and measured every figure again,
-on the patched top. The figures above are 1.1's (run ``top-8``, equal in
-``clean-4``). These moved:
+on the patched top. These figures moved against 1.1's (run ``top-8``, equal
+in ``clean-4``), and the table gives 2.0's beside them:
 
 ==========================================  ===================  ===================  ===================  =======================
 Figure (check)                              Release 1.1          Release 1.2          Release 1.3          Release 2.0
@@ -196,15 +205,15 @@ Release 2.0 (run ``clean-7``) is laid out again from the folded sources with
 spare cells, so its column is a new layout, not a patch. Its figures marked
 (a) come from sign-off's extraction, the others' from the router's.
 
-The static IR drop (VDD 1.07%, VSS 0.99% summed), the channels and the
-partitions' figures did not move. At 1.2 both slack figures' worst setup
-paths ended at the new clamp flag ``u_quantizer.clamped_above[0]`` from the
-index adders, which sign-off timed at +5.9 ps and the flat session, on the
-flow's own SPEF of the patched top, at -11.5 ps. Run ``flat-1`` found the
-cause in the parasitics, and the check now reads sign-off's extraction of
-every level. At 1.3 the patch's repair takes setup with ``scan_en`` held
-off, that path has +31.9 ps, and the worst setup path of the patched top is
-the release's own, from ``m_axis_vox_tready`` into the drain's data
-registers. The flat check's hold figure at FF is 0.3 ps lower than 1.1's
-because its sessions now read sign-off's extraction of every level
+From 1.1 to 1.3 the static IR drop (VDD 1.07%, VSS 0.99% summed, run
+``top-8``), the channels and the partitions' figures did not move. At 1.2 both
+slack figures' worst setup paths ended at the new clamp flag
+``u_quantizer.clamped_above[0]`` from the index adders, which sign-off timed
+at +5.9 ps and the flat session, on the flow's own SPEF of the patched top, at
+-11.5 ps. Run ``flat-1`` found the cause in the parasitics, and the check now
+reads sign-off's extraction of every level. At 1.3 the patch's repair takes
+setup with ``scan_en`` held off, that path has +31.9 ps, and the worst setup
+path of the patched top is the release's own, from ``m_axis_vox_tready`` into
+the drain's data registers. The flat check's hold figure at FF is 0.3 ps lower
+than 1.1's because its sessions now read sign-off's extraction of every level
 (``runs/flat-1.rst``).
