@@ -42,8 +42,8 @@ equivalence-1  porgy_vfe    equivalence       n/a        n/a           n/a      
 flat-1         all levels   flat timing       +5.9       0             +8.8       n/a       n/a   n/a
 eco-3          porgy_vfe    functional patch  +25.9      0             +12.1      n/a       0     n/a
 clean-6        all levels   make signoff      +25.9      0             +12.1      n/a       0     n/a
-spares-1       all levels   GDS, sign-off     +24.4      0             +11.9      n/a       0     n/a
-clean-7        all levels   make signoff      +24.4      0             +11.9      n/a       0     n/a
+spares-1       all levels   GDS, sign-off     +24.4      0             +11.9      14 (a)    0     93,115 (a)
+clean-7        all levels   make signoff      +24.4      0             +11.9      14        0     93,115
 =============  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -149,6 +149,15 @@ bank-1, encoder-1, encoder-4 and top-1 have no record of their own, and
 top-7 is recorded with top-6. The clean-1 row gives the top's figures before
 the point store was turned. The eco, flat-1, clean-5 and clean-6 rows give
 sign-off's figures of the patched top (flat-1 the flat check's), and their
-overflow and area were not read, nor were spares-1's and clean-7's. top-7's overflow of 8 is the total of the
+overflow and area were not read. top-7's overflow of 8 is the total of the
 global router's final congestion report, which counts against the capacity
 left after the layer adjustments. The same report read 75 for top-5.
+
+The spares-1 and clean-7 rows give the top's overflow and area from clean-7's
+reports, read as for top-8. The overflow is the total of the top's final
+congestion report in global routing (14, against 0 in the bank and 2 in the
+encoder), and the area is sign-off's cell area and macro area of the top
+added up (5,894.9 and 87,220.6 um2). Like top-8's 93,246, this leaves out the
+taps (354.9 um2 in the top's final cell report). (a) The build of spares-1 no
+longer exists, and its final DEF and netlists of every level were byte for
+byte those of clean-7, so its figures are clean-7's.
