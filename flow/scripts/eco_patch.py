@@ -95,8 +95,10 @@ def leaf_word(key):
 
 
 class Netlist:
-    def __init__(self, path, outputs, blocks, functions=None):
+    def __init__(self, path, outputs, blocks, functions=None, skip=()):
         self.ports, self.instances = parse(path)
+        self.instances = {name: value for name, value in self.instances.items()
+                          if not any(fnmatch.fnmatchcase(name, pattern) for pattern in skip)}
         self.outputs = outputs
         self.blocks = blocks
         self.functions = functions or {}
@@ -339,6 +341,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="views of the cells and macros")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty views of the cells")
     parser.add_argument("--registers", nargs="+", required=True, help="registers whose logic the change reaches")
+    parser.add_argument("--skip", nargs="*", default=["spare_*"],
+                        help="database cells that take no part, such as unused spares")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
@@ -348,7 +352,7 @@ def main():
     shared = Codes()
     functions = read_functions(args.lib)
     new = Netlist(args.new, outputs, blocks, functions)
-    base = Netlist(args.base, outputs, blocks, functions)
+    base = Netlist(args.base, outputs, blocks, functions, args.skip)
 
     # Nets of the database by their logic, roots ahead of buffered copies
     available, roots = {}, set()
