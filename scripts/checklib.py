@@ -21,8 +21,9 @@ class CannotRun(Exception):
 
 
 def level_file(level, name):
-    """A file of the level's final layout: the functional patch's or the ECO step's where one was written."""
-    for variant in ("patch", "eco"):
+    """A file of the level's final layout: the metal-only change's, the functional patch's or the ECO step's
+    where one was written."""
+    for variant in ("metal", "patch", "eco"):
         path = os.path.join(RESULTS, level, variant, name)
         if os.path.exists(path):
             return path
@@ -30,7 +31,10 @@ def level_file(level, name):
 
 
 def signoff_name(level):
-    """The sign-off configuration that judges the level's final layout: the ECO's where a patch was written."""
+    """The sign-off configuration that judges the level's final layout: the metal-only change's or the
+    functional patch's where one was written."""
+    if os.path.exists(os.path.join(RESULTS, level, "metal", "6_final.def")):
+        return f"{level}_metal"
     if os.path.exists(os.path.join(RESULTS, level, "patch", "6_final.def")):
         return f"{level}_eco"
     return level
