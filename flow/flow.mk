@@ -104,10 +104,12 @@ flow_patch_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/patch
 # Levels whose final layout is the patch's rather than the ECO stage's, while
 # a functional ECO is released as a patch
 FLOW_PATCH_LEVELS ?=
-flow_final_variant = $(if $(filter $(1),$(FLOW_PATCH_LEVELS)),patch,eco)
+# Levels whose final layout is the metal-only change's
+FLOW_METAL_LEVELS ?= porgy_vfe
+flow_final_variant = $(if $(filter $(1),$(FLOW_METAL_LEVELS)),metal,$(if $(filter $(1),$(FLOW_PATCH_LEVELS)),patch,eco))
 flow_final_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/$(call flow_final_variant,$(1))
 # The sign-off configuration that judges a patched layout, with its frozen table
-flow_final_signoff = $(if $(filter $(1),$(FLOW_PATCH_LEVELS)),$(1)_eco,$(1))
+flow_final_signoff = $(if $(filter $(1),$(FLOW_METAL_LEVELS)),$(1)_metal,$(if $(filter $(1),$(FLOW_PATCH_LEVELS)),$(1)_eco,$(1)))
 flow_patch_signoff = $(1)_eco
 flow_patch_objects = $(FLOW_WORK)/objects/$(FLOW_PLATFORM)/$(1)/patch
 FLOW_PATCH_LEFS = $(wildcard $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
@@ -126,6 +128,33 @@ patch-%: $(FLOW_PATCH_NETLISTS)/%/synth.v
 	cp $(call flow_patch_results,$*)/6_1_fill.sdc $(call flow_patch_results,$*)/6_final.sdc
 	python3 $(FLOW_ROOT)/flow/scripts/frozen_except.py --check $(FLOW_ROOT)/signoff/$(call flow_patch_signoff,$*).toml \
 	  $(call flow_patch_results,$*)/removed.txt $(call flow_patch_results,$*)/patch.json
+
+# Metal-only ECO on the final database of the ECO stage, written as the fill
+# stage of its own variant. The plan in METAL_PLAN_<level> maps the change
+# onto spare cells; no cell is added, removed, moved or resized.
+METAL_PLAN_porgy_vfe ?= eco/clamped_irq.metal.json
+METAL_MIN_LAYER ?= M2
+METAL_MAX_LAYER ?= M4
+flow_metal_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/metal
+flow_metal_objects = $(FLOW_WORK)/objects/$(FLOW_PLATFORM)/$(1)/metal
+
+.PHONY: metal-%
+metal-%: $(FLOW_PATCH_NETLISTS)/%/synth.v
+	test -n "$(METAL_PLAN_$*)"
+	test -s $(call flow_eco_results,$*)/6_final.odb
+	mkdir -p $(call flow_metal_results,$*) $(call flow_metal_objects,$*)
+	python3 $(FLOW_ROOT)/flow/scripts/metal_plan.py --plan $(FLOW_ROOT)/$(METAL_PLAN_$*) \
+	  --base $(call flow_eco_results,$*)/6_final.v --new $< --def $(call flow_eco_results,$*)/6_final.def \
+	  --spares $(call flow_results,$*)/spares.json --lef $(FLOW_PATCH_LEFS) --lib $(SLOW_LIBS) \
+	  --tcl $(call flow_metal_objects,$*)/edits.tcl --mapping $(call flow_metal_objects,$*)/mapping.json \
+	  --table $(call flow_metal_objects,$*)/plan.rst
+	FLOW_METAL_EDITS=$(call flow_metal_objects,$*)/edits.tcl FLOW_METAL_RESULTS=$(call flow_metal_results,$*) \
+	METAL_MIN_LAYER=$(METAL_MIN_LAYER) METAL_MAX_LAYER=$(METAL_MAX_LAYER) \
+	$(call FLOW_MAKE,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/metal.tcl RUN_LOG_NAME_STEM=7_metal
+	$(call FLOW_MAKE,$*) FLOW_VARIANT=metal do-6_report do-gds
+	cp $(call flow_metal_results,$*)/6_1_fill.sdc $(call flow_metal_results,$*)/6_final.sdc
+	python3 $(FLOW_ROOT)/flow/scripts/metal_record.py $(call flow_metal_objects,$*)/mapping.json \
+	  $(call flow_metal_results,$*)/metal_routing.json > $(call flow_metal_results,$*)/metal.json
 
 # DEF copies of the floorplan and the placement, for the pictures and the check
 defs-%:

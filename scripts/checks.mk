@@ -6,7 +6,7 @@ CHECK_JOBS ?= 2
 CHECK_UTILIZATION_STAGE ?= 3_place
 CHECKS := roundtrip skew flat-timing ir slvt utilization channels spares
 # Record (metal.json) of a metal-only change of the top, empty for the released flow
-METAL_RECORD ?=
+METAL_RECORD ?= $(if $(filter porgy_vfe,$(FLOW_METAL_LEVELS)),$(call flow_metal_results,porgy_vfe)/metal.json)
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
