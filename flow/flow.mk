@@ -153,8 +153,10 @@ metal-%: $(FLOW_PATCH_NETLISTS)/%/synth.v
 	$(call FLOW_MAKE,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/metal.tcl RUN_LOG_NAME_STEM=7_metal
 	$(call FLOW_MAKE,$*) FLOW_VARIANT=metal do-6_report do-gds
 	cp $(call flow_metal_results,$*)/6_1_fill.sdc $(call flow_metal_results,$*)/6_final.sdc
-	python3 $(FLOW_ROOT)/flow/scripts/metal_record.py $(call flow_metal_objects,$*)/mapping.json \
-	  $(call flow_metal_results,$*)/metal_routing.json > $(call flow_metal_results,$*)/metal.json
+	python3 $(FLOW_ROOT)/flow/scripts/metal_record.py --mapping $(call flow_metal_objects,$*)/mapping.json \
+	  --routing $(call flow_metal_results,$*)/metal_routing.json --released $(call flow_eco_results,$*)/6_final.def \
+	  --changed $(call flow_metal_results,$*)/6_final.def > $(call flow_metal_results,$*)/metal.json.part
+	mv $(call flow_metal_results,$*)/metal.json.part $(call flow_metal_results,$*)/metal.json
 
 # DEF copies of the floorplan and the placement, for the pictures and the check
 defs-%:

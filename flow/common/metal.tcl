@@ -112,62 +112,90 @@ proc metal_rewire { inst pin name } {
 
 # The scan pin that follows a flop: a flop's SI, a latch's D, a partition's
 # scan input or a scan_out port, found through buffers. The pin that moves is
-# the first one on the flop's own output net, so hold buffers stay in front
-# of the next flop.
+# the first on that path whose fanout is scan alone, so hold buffers stay in
+# front of the next flop and no functional load changes its driver.
+proc scan_sink { iterm } {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  return [expr { ([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")
+                 || ([[$inst getMaster] isBlock] && [string match scan_in* $pin]) }]
+}
+
+proc scan_buffer_output { iterm } {
+  set inst [$iterm getInst]
+  if { [[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB\d)} [[$inst getMaster] getName]] } {
+    return [[$inst findITerm Y] getNet]
+  }
+  return "NULL"
+}
+
+# 1 when everything behind a load pin is scan, 0 when none of it is, and 2
+# when it mixes both
+proc scan_fanout { iterm } {
+  if { [scan_sink $iterm] } {
+    return 1
+  }
+  set output [scan_buffer_output $iterm]
+  if { $output eq "NULL" } {
+    return 0
+  }
+  set kinds {}
+  foreach bterm [$output getBTerms] {
+    lappend kinds [expr { [string match scan_out* [$bterm getName]] ? 1 : 0 }]
+  }
+  foreach next [$output getITerms] {
+    if { ![$next isOutputSignal] } {
+      lappend kinds [scan_fanout $next]
+    }
+  }
+  set kinds [lsort -unique $kinds]
+  if { $kinds eq {1} } {
+    return 1
+  }
+  if { $kinds eq {0} || $kinds eq {} } {
+    return 0
+  }
+  return 2
+}
+
 proc scan_follower { net } {
-  foreach first [$net getITerms] {
-    if { [$first isOutputSignal] } {
-      continue
-    }
-    set frontier [list $first]
-    while { [llength $frontier] > 0 } {
-      set frontier [lassign $frontier iterm]
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if { ([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")
-           || ([[$inst getMaster] isBlock] && [string match scan_in* $pin]) } {
-        return $first
+  while { 1 } {
+    set mixed "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
       }
-      if { $pin eq "A" && [regexp {^(BUF|HB\d)} $master] } {
-        set output [[$inst findITerm Y] getNet]
-        if { $output ne "NULL" } {
-          foreach next [$output getITerms] {
-            if { ![$next isOutputSignal] } {
-              lappend frontier $next
-            }
-          }
-          foreach bterm [$output getBTerms] {
-            if { [string match scan_out* [$bterm getName]] } {
-              return $first
-            }
-          }
-        }
+      set kind [scan_fanout $iterm]
+      if { $kind == 1 } {
+        return $iterm
+      }
+      if { $kind == 2 } {
+        set mixed $iterm
       }
     }
-  }
-  foreach bterm [$net getBTerms] {
-    if { [string match scan_out* [$bterm getName]] } {
-      utl::error FLW 995 "The chain ends at port [$bterm getName] right behind the flop; no pin to move."
+    if { $mixed eq "NULL" } {
+      utl::error FLW 996 "No scan pin follows net [$net getName]."
     }
+    set net [scan_buffer_output $mixed]
   }
-  utl::error FLW 996 "No scan pin follows net [$net getName]."
 }
 
 proc metal_splice { spare neighbour } {
   set output [[find_iterm $neighbour QN] getNet]
   set follower [scan_follower $output]
+  set scan_net [$follower getNet]
   set spare_output [[find_iterm $spare QN] getNet]
-  utl::info FLW 997 "Scan: $spare after $neighbour, before [[$follower getInst] getName]/[[$follower getMTerm] getName]."
+  utl::info FLW 997 "Scan: $spare after $neighbour on [$scan_net getName], before [[$follower getInst] getName]/[[$follower getMTerm] getName]."
   release [$follower getInst]
-  release $output
+  release $scan_net
   $follower disconnect
   $follower connect $spare_output
   set si [find_iterm $spare SI]
   release [$si getInst]
   release [$si getNet]
   $si disconnect
-  $si connect $output
+  $si connect $scan_net
 }
 
 source $::env(FLOW_METAL_EDITS)
@@ -192,14 +220,14 @@ utl::info FLW 980 "Rewired: setup [format %.1f $setup], hold [format %.1f $hold]
 # Their wires are kept, so the router reroutes each of them from what it has.
 # Destroying them first changed more segments (74 nets and about 3,900
 # segments against 70 and 2,300) for the same timing.
-set rerouted {}
+set rewired {}
 set pins_after [net_pins $block]
 dict for {name terms} $pins_after {
   if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms } {
-    lappend rerouted $name
+    lappend rewired $name
   }
 }
-utl::info FLW 981 "[llength $rerouted] nets to route."
+utl::info FLW 981 "[llength $rewired] nets to route."
 global_route -end_incremental
 
 # The detailed router takes its layer range from the same setting, and would
@@ -229,15 +257,8 @@ unset_case_analysis [get_ports scan_en]
 utl::info FLW 982 "After the metal ECO: setup [format %.1f $setup], hold [format %.1f [sta::worst_slack -min]]."
 
 # Record
-set rewired {}
-dict for {name terms} $pins_after {
-  if { [dict exists $pins_before $name] && [dict get $pins_before $name] ne $terms } {
-    lappend rewired $name
-  }
-}
 set channel [open $::env(FLOW_METAL_RESULTS)/metal_routing.json w]
 puts $channel "{\"nets_rewired\": \[[join [lmap name [lsort $rewired] {string cat \" [string map {\\ \\\\} $name] \"}] {, }]\],"
-puts $channel " \"nets_rerouted\": \[[join [lmap name [lsort $rerouted] {string cat \" [string map {\\ \\\\} $name] \"}] {, }]\],"
 puts $channel " \"cells_changed\": [expr { [cell_state $block] ne $cells_before }]}"
 close $channel
 
