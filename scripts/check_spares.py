@@ -211,13 +211,16 @@ def check_level(level, layout, record, spares, masters, faults, misses, metal=No
             group = match.group(1) if match else name
             in_layout.setdefault(group, {})[name] = master
     complete = []
+    provided = []
     for group, cells in sorted(in_layout.items()):
         problems = group_faults(group, cells, mix)
         if problems:
             faults.append(f"{level}: {group} is incomplete: {problems[0]}"
                           + (f" and {len(problems) - 1} more" if len(problems) > 1 else ""))
-        elif not used.keys() & cells.keys():
-            complete.append(group)
+        else:
+            provided.append(group)
+            if not used.keys() & cells.keys():
+                complete.append(group)
 
     # Spares that the metal change uses, against the layout
     for name, entry in sorted(used.items()):
@@ -320,30 +323,43 @@ def check_level(level, layout, record, spares, masters, faults, misses, metal=No
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         points.append((name, (x / scale + width / 2, y / scale + height / 2)))
-    centres = []
-    for group in complete:
-        members = []
-        for name in in_layout[group]:
-            master, _, x, y, orientation = components[name]
-            width, height = masters[master]["size"]
-            if orientation in ("E", "W", "FE", "FW"):
-                width, height = height, width
-            members.append((x / scale + width / 2, y / scale + height / 2))
-        centres.append(numpy.array(members))
+    def group_centres(groups):
+        centres = []
+        for group in groups:
+            members = []
+            for name in in_layout[group]:
+                master, _, x, y, orientation = components[name]
+                width, height = masters[master]["size"]
+                if orientation in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                members.append((x / scale + width / 2, y / scale + height / 2))
+            centres.append(numpy.array(members))
+        return centres
+
     if not points:
         raise CannotRun(f"no placed standard cell in {layout}")
-    # After a metal change the reach is still judged against the released
-    # limit, but as a miss, so a used group can be told from a broken one.
-    missed = misses if metal else faults
+    # The reach is a provision of the layout as released, so it is judged with
+    # every group counted. The reach that a metal change leaves, to the groups
+    # it did not touch, is a figure for the next change.
+    centres = group_centres(provided)
     if centres:
         worst_cell, worst = worst_reach(points, centres)
         if worst > reach:
-            missed.append(f"{level}: {plain(worst_cell)} is {worst:.1f} um from the nearest complete group, "
+            faults.append(f"{level}: {plain(worst_cell)} is {worst:.1f} um from the nearest complete group, "
                           f"more than {reach:g} um")
     else:
         worst_cell, worst = None, float("inf")
-        missed.append(f"{level}: no complete group, so no cell is within reach")
+        faults.append(f"{level}: no complete group, so no cell is within reach")
     reach_text = f"{worst:.1f} um at {plain(worst_cell)}" if worst_cell else "none"
+    left_text = ""
+    if metal:
+        left = group_centres(complete)
+        if left:
+            left_cell, left_worst = worst_reach(points, left)
+            left_text = f"; after the metal change {len(complete)} complete groups, worst reach " \
+                        f"{left_worst:.1f} um at {plain(left_cell)}"
+        else:
+            left_text = "; after the metal change no complete group"
 
     mix_text = ", ".join(f"{kind} {number}" for kind, (_, number) in mix.items())
     planned = inserted.get("planned_reach_um")
@@ -354,8 +370,11 @@ def check_level(level, layout, record, spares, masters, faults, misses, metal=No
           f"{len(inserted['groups'])} groups and {len(recorded)} cells in the record, {moved} off their place, "
           f"{loose} pins not tied or not open; "
           f"worst reach {reach_text} over {len(points)} cells "
-          f"(planned {planned} um, limit {reach:g} um)")
-    return f"{level} {len(complete)} groups " + (f"{worst:.1f} um" if worst_cell else "no reach")
+          f"(planned {planned} um, limit {reach:g} um){left_text}")
+    figure = f"{level} {len(provided)} groups " + (f"{worst:.1f} um" if worst_cell else "no reach")
+    if metal:
+        figure += f", {len(complete)} left " + (f"{left_worst:.1f} um" if left else "with no reach")
+    return figure
 
 
 def main():

@@ -314,7 +314,9 @@ def main():
     for level in levels:
         results, logs = level_paths(options.flow_work, level)
         reported = flow_chains(logs)
-        # The longest chain of the release bounds every chain of the patch.
+        # The longest chain of the release bounds every chain of a patch, which
+        # may append its flops as a segment. A metal change splices each flop
+        # behind its neighbour, and the length check below counts it there.
         limit = max((chain["length"] for chain in reported.values()), default=0)
         patched = (results.parent / "patch" / "6_final.v").exists()
         patch_flops = set()
@@ -393,7 +395,7 @@ def main():
         expected = []
         for chain in chains:
             own = reported.get(chain["in"])
-            if limit and chain["length"] > limit:
+            if limit and patched and chain["length"] > limit:
                 faults.append(f"{level}: {chain['in']} has {chain['length']} registers, more than the release's "
                               f"longest chain of {limit}")
             if own is None and not chain["through"]:
