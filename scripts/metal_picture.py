@@ -21,6 +21,31 @@ WIRE = (255, 255, 255, 255)
 RING = (255, 40, 40, 255)
 
 
+def connected_nets(path):
+    """Nets of a DEF with two or more pins."""
+    nets = set()
+    inside = False
+    name = None
+    pins = 0
+    for line in open(path):
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        if line.startswith("    - "):
+            if name and pins > 1:
+                nets.add(plain(name))
+            name = line.split()[1]
+            pins = 0
+        pins += len(re.findall(r"\(\s*\S+\s+\S+\s*\)", line.split("+")[0]))
+    if name and pins > 1:
+        nets.add(plain(name))
+    return nets
+
+
 def plain(name):
     return name.replace("\\", "")
 
@@ -129,7 +154,9 @@ def main():
     missing = sorted(set(used) - set(placed))
     if missing:
         fail(f"{len(missing)} used spares are not in {metal_def}, such as {missing[0]}")
-    unrouted = sorted(name for name in rerouted if not wires.get(name))
+    # A net that lost its last load also loses its wire, and only a net that
+    # still connects two pins must be routed.
+    unrouted = sorted(name for name in rerouted if not wires.get(name) and name in connected_nets(metal_def))
     if unrouted:
         fail(f"{len(unrouted)} rerouted nets have no routed wires in {metal_def}, such as {unrouted[0]}")
 
