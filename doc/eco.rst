@@ -207,24 +207,154 @@ flops, and the places of the removed gates. It writes
 picks the new flops out by the names of CLAMPED_POINTS's registers, so both
 must change before it draws another patch.
 
-The next ECO
-------------
+Metal-only change
+-----------------
 
-The next release's change is planned as a metal-only ECO. Every level
-carries groups of spare cells for it (:doc:`floorplan`, Spare cells), and the
-change will be made from those cells and from new wiring alone, with no cell
-added, moved or removed.
+Release 2.1 adds STATUS.CLAMPED and INT_ENABLE[2] (:doc:`interface`,
+Registers) as the first metal-only change. The released top keeps every
+cell, place and size, its fill included, and the change is built from spare
+cells (:doc:`floorplan`, Spare cells) and new wiring alone. The partitions are
+untouched. ``make metal-porgy_vfe`` writes the change as the ``metal``
+variant of the top, from the routed database of the ECO stage, and from then
+on that variant is the top's final layout (``FLOW_METAL_LEVELS``).
 
-The patch stage cannot do this yet. It places new cells from the library
-into free sites and removes the released gates that drive nothing, both of
-which change the base layers. A metal-only change needs the stage to map the
-copied cones onto the spare cells nearest to their nets, take those cells'
-inputs off their tie nets and connect them, and disconnect a replaced gate
-instead of removing it. That stage, and goals that count spare cells used
-rather than cells added, are not built.
+Plan
+~~~~
 
-The spare cells are dont_touch, and the stage leaves them alone. Its
-dead-logic removal skips dont_touch cells, whose outputs are open by design,
-and its repair restores dont_touch only on the cells and nets that it held
-itself. A spare flop is already a scan flop (SDFHx1), but it is off the
-chains and would still have to be spliced in.
+We start from the ECO's synthesis and the patch stage's cone extraction
+(``eco_patch.py``, with the spare cells left out of the released netlist).
+On the register file it finds two new registers and three released sinks
+whose logic changes: the D inputs of ``irq_level``, ``hold_rdata[7]`` and
+``hold_rdata[2]``. Its other hits are sinks whose logic synthesis built
+another way with the same function. The synthesized cones use AO, OA and
+wide AND cells that no spare group holds, so the gates are drawn again by
+hand in the forms that a group offers, reading released nets that the same
+random-word search finds:
+
+* the set condition is ``last_voxels_load`` and the OR of the twelve count
+  bits. The bits are read where their buffer chains end beside the register
+  file, and the latest ones (bit 0, and bits 1 and 6, which exist there only
+  inverted) enter the shortest branch of the tree;
+* STATUS.CLAMPED's next state is ``!rst & (set | (status & !(write_status &
+  wdata[7])))``, in which the set wins;
+* INT_ENABLE[2] reuses the load and hold enables of INT_ENABLE[1:0];
+* the new irq term and the two read bits are ORed in front of the released
+  flops' D pins. ``hold_rdata[7]`` reads the complement of its old D logic,
+  which leaves the released inverter that drove that pin with no load.
+
+The plan is ``eco/clamped_irq.metal.json``. It names for each gate its
+function, its inputs and the group that takes it. ``metal_plan.py`` picks
+the cell in that group, checks the plan's five D functions against the ECO's
+synthesis in 65,536 random words (it stops if any word differs) and writes
+the edits. A group holds one NAND2, NOR2, AOI22, OAI22 and XNOR2, two
+inverters and two flops, and a function can take a cell of another kind with
+some pins on one net or left on the tie: NOR2 as an AOI22 with both pins of
+each pair joined, NAND2 as an OAI22 joined the same way or as an AOI22 with
+its B pins tied, and an inverter as an XNOR2 or NOR2 with B tied. Counted
+against the six groups within reach of the register file and the count
+bits' nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Function
+     - Gates in the plan
+     - Cells that take them
+     - Cells of that kind in the six groups
+   * - NOR2
+     - 7
+     - 4 NOR2, 3 AOI22
+     - 6 NOR2
+   * - NAND2
+     - 7
+     - 6 NAND2, 1 OAI22
+     - 6 NAND2
+   * - AOI22
+     - 2
+     - 2 AOI22
+     - 6 AOI22
+   * - OAI22
+     - 5
+     - 5 OAI22
+     - 6 OAI22
+   * - Inverter
+     - 6
+     - 5 INV, 1 XNOR2
+     - 12 INV, 6 XNOR2
+   * - Flop
+     - 2
+     - 2 SDFHx1
+     - 12 SDFHx1
+
+Twenty-nine spare cells are used, from groups ``spare_g6_2``, ``g6_4``,
+``g6_6``, ``g7_3``, ``g7_5`` and ``g8_4``:
+
+.. include:: eco_metal_plan.rst
+
+Mapping, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A used spare leaves its group's tie only on the pins that the plan uses, and
+its other inputs stay tied. Its output gets a net of its own
+(``eco_<signal>``), and the three released D pins move to the new outputs. No
+other released pin is touched, except the scan input described below.
+
+Each spare flop is clocked from the leaf net of the nearest released flop
+that shares its clock in the ECO's synthesis (the ungated ``core_clk``), and
+takes that flop's ``scan_en`` net. It is spliced into that flop's chain right
+behind it: the spare's SI joins the chain's net, and the first pin behind it
+whose fanout is scan alone moves to the spare's QN. A buffer that also feeds
+logic stays where it is, so the splice never moves a functional load.
+STATUS.CLAMPED's flop (``spare_g6_4_flop_1``) follows ``slice_rst[1]`` and
+INT_ENABLE[2]'s (``spare_g8_4_flop_0``) follows ``hold_rdata[9]``. Both
+neighbours are on the chain of ``scan_in[21]``, which grows from 1,955 to
+1,957 registers. Neither needs a lockup latch.
+
+Timing and routing
+~~~~~~~~~~~~~~~~~~
+
+No repair runs, since it would add or size cells. Timing was closed by the
+plan itself. The critical path runs from count bit 0, whose chain of
+buffers ends about 610 ps after the clock edge, through the OR tree into
+STATUS.CLAMPED. The first plan put the tree's gates wherever a greedy pick
+found cells and missed by 155 ps, and grouping the tree in the three groups
+beside the count bits' nets still missed by 33 ps. Reading the late bits
+one buffer earlier and moving bit 0 into the shortest branch closed it
+(runs/metal-1). No spare buffer was needed.
+
+Only the nets whose pins changed are routed again, with global routing
+limited to M2 to M4 for them. Their wires are kept, so the detailed router
+reroutes each from what it has. It still redraws whole nets, so released
+nets that ran on higher layers lose segments there, and the masks that
+change are M1 to M7 and V1 to V6. M8, M9, V7 and V8, the power grid's top,
+are untouched, and the frozen table holds them.
+
+Record
+~~~~~~
+
+``results/asap7/porgy_vfe/metal/metal.json`` lists the spares used (instance,
+master, role, pins and place), the nets rewired, the nets whose wiring
+differs from the released DEF and the segments changed on each layer, with
+the counts. ``make metal-picture`` draws the change
+(``doc/images/porgy_vfe_metal.png``).
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/porgy_vfe_metal.toml`` judges the change with the top's locked
+limits. It reads ``build/eco/design.json``, the ECO's synthesis and the
+``metal`` layout. Its frozen table starts from the released top's final DEF
+and keeps the ports, pins, pin order, outline, base layers and clock tree,
+with only the two spare flops excepted from the tree, since they add sinks
+to released leaf nets. Its goals allow no cell added, removed, moved or
+resized, and a bound on rerouted nets that is derived from the plan in the
+configuration.
+
+Both proofs of the top run on the change's final netlist, against the ECO's
+synthesis and that synthesis against the patched RTL. The spare flops keep
+their names (``spare_g6_4_flop_1``, ``spare_g8_4_flop_0``) and are not
+renamed. The equivalence checks match them to ``status_clamped`` and
+``int_enable[2]`` by their next-state functions, as they match any renamed
+register.
+
