@@ -1,0 +1,652 @@
+--- a/tb/porgy_vfe_tb.sv
++++ b/tb/porgy_vfe_tb.sv
+@@ -28,6 +28,10 @@
+   localparam logic [31:0] DONE = 32'h4;
+   localparam logic [31:0] SATURATED = 32'h8;
+   localparam logic [31:0] PHASE = 32'h70;
++  localparam logic [31:0] CLAMPED = 32'h80;
++  localparam logic [31:0] ENABLE_ABORT = 32'h1;
++  localparam logic [31:0] ENABLE_DONE = 32'h2;
++  localparam logic [31:0] ENABLE_CLAMPED = 32'h4;
+   localparam int PHASE_IDLE = 0;
+   localparam int PHASE_PASS1 = 1;
+   localparam int PHASE_PASS2 = 3;
+@@ -260,7 +264,7 @@
+   int timed_case_first = 0;
+   int timed_point_edges [8];
+   int tile_tlast_delay [MAX_TILES];
+-  int aimed_reads_done = 0;
++  int timed_replays = 0;
+ 
+   // Point port closed by a TLAST or a core reset. closed_seq is the tile whose
+   // drain (or ABORT) must end first, -1 for none.
+@@ -275,6 +279,9 @@
+   logic [31:0] int_enable = '0;
+   int last_completed_voxels = 0;
+   int last_completed_clamped = 0;
++  bit status_clamped = 1'b0;
++  bit firmware_clears_clamped = 1'b0;
++  int seq_clamped_after [MAX_SEQ];
+   int errors = 0;
+   real core_fall_time = -1.0;
+   real core_rise_time = -1.0;
+@@ -321,6 +328,23 @@
+   endtask
+ 
+   // ---------------------------------------------------------------------------
++  // Interrupt: times of the latest changes, for latency checks
++
++  real irq_rise_time = -1.0;
++  real irq_fall_time = -1.0;
++  int irq_changes = 0;
++
++  always @(irq) begin
++    if (irq === 1'b1) begin
++      irq_rise_time = $realtime;
++      irq_changes++;
++    end else if (irq === 1'b0) begin
++      irq_fall_time = $realtime;
++      irq_changes++;
++    end
++  end
++
++  // ---------------------------------------------------------------------------
+   // Random numbers (xorshift, the same in every simulator)
+ 
+   function automatic int unsigned random_next();
+@@ -1210,8 +1234,8 @@
+     case ({addr[15:2], 2'b00})
+       ID: return 32'hFFFF_FFFF;
+       CTRL: return 32'h3;
+-      STATUS: return 32'h7F;
+-      INT_ENABLE: return 32'h3;
++      STATUS: return 32'hFF;
++      INT_ENABLE: return 32'h7;
+       TILE_COUNT: return 32'hFFFF_FFFF;
+       LAST_VOXELS: return 32'h7FF;
+       CLAMPED_POINTS: return 32'hFFF;
+@@ -1351,13 +1375,14 @@
+     int_enable = '0;
+     last_completed_voxels = 0;
+     last_completed_clamped = 0;
++    status_clamped = 1'b0;
+   endfunction
+ 
+   task automatic do_check_reset_values();
+     reg_expect(ID, 32'hFFFF_FFFF, ID_VALUE);
+     reg_expect(CTRL, 32'h3, 32'h0);
+-    reg_expect(STATUS, 32'h7F, 32'h0);
+-    reg_expect(INT_ENABLE, 32'h3, 32'h0);
++    reg_expect(STATUS, 32'hFF, 32'h0);
++    reg_expect(INT_ENABLE, 32'h7, 32'h0);
+     reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'h0);
+     reg_expect(LAST_VOXELS, 32'h7FF, 32'h0);
+     reg_expect(CLAMPED_POINTS, 32'hFFF, 32'h0);
+@@ -1400,6 +1425,7 @@
+     logic [31:0] clamped;
+     int started_before;
+     bit next_ended;
++    bit clamped_after;
+     t = order[s];
+     wait_ended(s);
+ 
+@@ -1410,6 +1436,8 @@
+       seq_abort_seen[s] = 1'b1;
+       if (status[2] || status[0] || int'(status[6:4]) != PHASE_IDLE)
+         fail($sformatf("tile %0d aborted: STATUS %08h, expected idle with DONE and BUSY clear", s, status));
++      if (status[7] !== status_clamped)
++        fail($sformatf("tile %0d aborted: STATUS.CLAMPED %b, expected %b as before the tile", s, status[7], status_clamped));
+       reg_read(TILE_COUNT, count);
+       if (count !== 32'(tiles_started))
+         fail($sformatf("tile %0d aborted: TILE_COUNT %0d, expected %0d", s, count, tiles_started));
+@@ -1419,10 +1447,17 @@
+         fail("irq low while STATUS.ABORT is set and enabled");
+ 
+       // Source keeps the next tile waiting; nothing may be taken until ABORT is cleared
++      if (firmware_clears_clamped) begin
++        reg_write(STATUS, CLAMPED);
++        status_clamped = 1'b0;
++        read_status(status);
++        if (status[7] || !status[1])
++          fail($sformatf("tile %0d aborted: STATUS %08h after writing CLAMPED alone, expected ABORT kept", s, status));
++      end
+       core_cycles(abort_hold_cycles);
+       seq_abort_cleared[s] = 1'b1;
+       reg_write(STATUS, ABORT);
+-      if (int_enable[0])
++      if (int_enable[0] && !(status_clamped && int_enable[2]))
+         wait_irq(1'b0, 8);
+       note($sformatf("tile %0d (case tile %0d) aborted as expected, TILE_COUNT %0d", s, t, count));
+       return;
+@@ -1432,7 +1467,11 @@
+       core_cycles(1);
+     if (seq_received[s] < tile_voxels[t])
+       fail($sformatf("tile %0d: only %0d of %0d voxels after 100,000 cycles", s, seq_received[s], tile_voxels[t]));
+-    if (int_enable[1])
++
++    // STATUS.CLAMPED sticks from the first completed tile with clamped points, unless a
++    // test cleared it behind this tile's set
++    clamped_after = seq_clamped_after[s] >= 0 ? seq_clamped_after[s] != 0 : status_clamped || tile_clamped[t] > 0;
++    if (int_enable[1] || (int_enable[2] && clamped_after))
+       wait_irq(1'b1, 2000);
+     do_wait_status(DONE, DONE, 0, 4000, status);
+     check_complete(s);
+@@ -1457,12 +1496,32 @@
+       if (clamped[11:0] !== 12'(tile_clamped[t]))
+         fail($sformatf("tile %0d (case tile %0d): CLAMPED_POINTS %0d, expected %0d", s, t, clamped[11:0],
+                        tile_clamped[t]));
++      if (status[7] !== clamped_after)
++        fail($sformatf("tile %0d (case tile %0d, %0d clamped points): STATUS.CLAMPED %b, expected %b", s, t,
++                       tile_clamped[t], status[7], clamped_after));
+     end
++    status_clamped = clamped_after;
+     if (int_enable[1] && irq !== 1'b1)
+       fail("irq low while STATUS.DONE is set and enabled");
++    if (int_enable[2] && status_clamped && irq !== 1'b1)
++      fail("irq low while STATUS.CLAMPED is set and enabled");
++
++    // CLAMPED alone first, which must leave DONE and SATURATED
++    if (firmware_clears_clamped) begin
++      reg_write(STATUS, CLAMPED);
++      status_clamped = 1'b0;
++      read_status(status);
++      if (status[7] || !status[2] || status[3] !== tile_saturated[t])
++        fail($sformatf("tile %0d: STATUS %08h after writing CLAMPED alone, expected DONE kept, SATURATED %b", s, status,
++                       tile_saturated[t]));
++      if (int_enable[2] && !int_enable[1])
++        wait_irq(1'b0, 8);
++    end
+     reg_write(STATUS, DONE | SATURATED);
+-    if (int_enable[1] && !next_ended)
++    if (int_enable[1] && !next_ended && !(status_clamped && int_enable[2]))
+       wait_irq(1'b0, 8);
++    if (int_enable[2] && status_clamped && irq !== 1'b1)
++      fail("irq low after clearing DONE while STATUS.CLAMPED is set and enabled");
+     last_completed_voxels = tile_voxels[t];
+     last_completed_clamped = tile_clamped[t];
+     note($sformatf("tile %0d (case tile %0d) done: %0d voxels, %0d points", s, t, seq_received[s], tile_beats[t]));
+@@ -1702,6 +1761,11 @@
+     started = tiles_started;
+     if (tile_clamped[t] == last_completed_clamped)
+       fail($sformatf("flushed tile %0d has the count of the last completed tile, %0d", t, last_completed_clamped));
++    if (status_clamped) begin
++      reg_write(STATUS, CLAMPED);
++      status_clamped = 1'b0;
++    end
++    reg_expect(STATUS, CLAMPED, 32'h0);
+     set_run(32'h0);
+     released = s + 1;
+     core_cycles(40);
+@@ -1717,7 +1781,7 @@
+     if (!seq_ended[s] || seq_accepted[s] != tile_beats[t])
+       fail($sformatf("flush of tile %0d ended after %0d of %0d points", s, seq_accepted[s], tile_beats[t]));
+     reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(started));
+-    reg_expect(STATUS, BUSY | DONE | PHASE, 32'h0);
++    reg_expect(STATUS, BUSY | DONE | PHASE | CLAMPED, 32'h0);
+     reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
+     reg_read(CLAMPED_POINTS, clamped);
+     if (clamped[11:0] !== 12'(last_completed_clamped))
+@@ -1842,6 +1906,7 @@
+     read_status(status);
+     if (status[1] || status[0])
+       fail($sformatf("STATUS %08h at the end", status));
++    clamped_sequence();
+   endtask
+ 
+   // Staging writes and COMMIT in pass 2, weight window refused during a tile
+@@ -1866,7 +1931,7 @@
+     reg_write(CLAMPED_POINTS, 32'h555);
+     reg_expect(CLAMPED_POINTS, 32'hFFF, 32'h0);
+     reg_write(STATUS, 32'hFFFF_FFFF);
+-    reg_expect(STATUS, 32'h7F, 32'h0);
++    reg_expect(STATUS, 32'hFF, 32'h0);
+     reg_expect(COMMIT, 32'hFFFF_FFFF, 32'h0);
+     for (int i = 0; i < 5; i++) begin
+       reg_write(unmapped[i], 32'hA5A5_5A5A);
+@@ -2274,7 +2339,7 @@
+       for (int i = 2; i < 6; i++)
+         reg_expect(ORIGIN_X + 16'(4 * i), 32'hFFFF, values[i]);
+       reg_expect(CTRL, 32'h3, RUN);
+-      reg_expect(INT_ENABLE, 32'h3, 32'h2);
++      reg_expect(INT_ENABLE, 32'h7, 32'h2);
+ 
+       // Read cut at cycle k, then a read in the first cycle after
+       transfer_set(0, 1'b0, ORIGIN_Y, '0);
+@@ -2300,6 +2365,30 @@
+     reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'd1);
+   endtask
+ 
++  // First reads of STATUS and INT_ENABLE once a core reset has ended: ERROR while the bridge
++  // has not seen the end, then the reset values
++  task automatic first_after_core_reset();
++    logic [15:0] addresses [2];
++    int tries;
++    addresses = '{STATUS, INT_ENABLE};
++    for (int i = 0; i < 2; i++) begin
++      tries = 0;
++      do begin
++        transfer_set(0, 1'b0, addresses[i], '0);
++        ahb_run(1, 1'b0);
++        tries++;
++      end while (transfer_error[0] && tries < 3);
++      if (transfer_error[0])
++        fail($sformatf("read of %04h: ERROR %0d times after the core reset ended", addresses[i], tries));
++      else if ((transfer_rdata[0] & (i == 0 ? CLAMPED : ENABLE_CLAMPED)) !== 32'h0)
++        fail($sformatf("read of %04h after the core reset: %08h, new bit not cleared", addresses[i], transfer_rdata[0]));
++      else
++        note($sformatf("read of %04h after the core reset: %08h after %0d ERROR", addresses[i], transfer_rdata[0], tries - 1));
++    end
++    if (irq !== 1'b0)
++      fail("irq high after the core reset");
++  endtask
++
+   // Judge a core register read that a core reset may have hit
+   function automatic void judge_read(int k, logic [15:0] expected);
+     if (core_fall_time >= 0.0 && core_fall_time <= transfer_start_time[0] && core_rise_time >= transfer_start_time[0]) begin
+@@ -2324,11 +2413,32 @@
+     power_up(32, 2, 32'h3);
+     run_sequence(0, order.size() - 1, 1'b1);
+ 
+-    // hresetn alone keeps both counts of the last tile, and a core reset alone clears them
+-    if (last_completed_clamped == 0)
++    // hresetn alone keeps both counts of the last tile, STATUS.CLAMPED and INT_ENABLE[2],
++    // and a core reset alone clears them
++    if (last_completed_clamped == 0 || !status_clamped)
+       fail("the last tile of the case has no clamped point");
++    if (irq !== 1'b0)
++      fail("irq high with STATUS.CLAMPED set while INT_ENABLE[2] is 0");
++    set_int_enable(ENABLE_ABORT | ENABLE_DONE | ENABLE_CLAMPED);
+     hsync();
+     ahb_reset(2);
++    fork
++      begin
++        transfer_set(0, 1'b0, STATUS, '0);
++        ahb_run(1, 1'b1);
++        if (transfer_error[0] || transfer_rdata[0][7] !== 1'b1)
++          fail($sformatf("first STATUS read after hresetn alone: %08h, error %b, expected CLAMPED kept", transfer_rdata[0],
++                         transfer_error[0]));
++        else
++          note($sformatf("first STATUS read after hresetn alone: %08h", transfer_rdata[0]));
++      end
++      begin
++        hclk_cycles(3);
++        if (irq !== 1'b1)
++          fail("irq not high three hclk cycles after hresetn alone, with STATUS.CLAMPED set and enabled");
++      end
++    join
++    reg_expect(INT_ENABLE, 32'h7, int_enable);
+     reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
+     reg_read(CLAMPED_POINTS, clamped);
+     if (clamped[11:0] !== 12'(last_completed_clamped))
+@@ -2336,6 +2446,9 @@
+     else
+       note($sformatf("CLAMPED_POINTS %0d kept through hresetn", clamped[11:0]));
+     core_reset(32, 0.5);
++    if (irq !== 1'b0)
++      fail("irq high at the end of a core reset");
++    first_after_core_reset();
+     recover_core(1'b0);
+ 
+     // Random start states
+@@ -2478,8 +2591,9 @@
+       tile_tlast_delay[t] = seq_tlast_edge[s] - seq_offer_edge[s];
+     end
+     aimed_reads(first);
+-    if (timed_tiles_checked != tile_total - first + aimed_reads_done)
+-      fail($sformatf("%0d of %0d timed tiles checked", timed_tiles_checked, tile_total - first + aimed_reads_done));
++    aimed_status(first);
++    if (timed_tiles_checked != tile_total - first + timed_replays)
++      fail($sformatf("%0d of %0d timed tiles checked", timed_tiles_checked, tile_total - first + timed_replays));
+   endtask
+ 
+   // Reads of CLAMPED_POINTS aimed at the edge that loads it (value before the load) and at
+@@ -2519,20 +2633,17 @@
+     return request;
+   endfunction
+ 
+-  task automatic aimed_play(int t, int offset);
+-    int s;
++  // Plays timed tile t as seq s and lands one register access at the core edge offset edges
++  // after the one that loads CLAMPED_POINTS. landed is 0, after a failure, where it missed.
++  task automatic aimed_access(int t, int offset, bit write, logic [15:0] addr, logic [31:0] wdata, output int s,
++                              output int load_edge, output bit landed);
+     int last_beat;
+     int release_edge;
+-    int load_edge;
+     int request;
+-    int expected;
+-    logic [31:0] data;
++    landed = 1'b0;
+     s = add_seq(t);
+     program_config(t);
+     last_beat = int'(edge_memory[tile_edge_base[t] + tile_timed_beats[t] - 1][23:0]);
+-    expected = offset == 0 ? last_completed_clamped : tile_clamped[t];
+-    if (last_completed_clamped == tile_clamped[t])
+-      fail($sformatf("aimed tile %0d: the counts before and after the load are both %0d", s, tile_clamped[t]));
+ 
+     // Release at the edge that, with the delay from offer to TLAST seen in the tile's
+     // first play, puts the target edge where a request can be acknowledged
+@@ -2546,34 +2657,50 @@
+     #(core_period * 0.05);
+     released = s + 1;
+     wait_ended(s);
++    timed_replays++;
+ 
+     load_edge = seq_tlast_edge[s] + last_beat + LOAD_AFTER_LAST_BEAT;
+     request = request_edge_for(load_edge + offset);
+     if (request < 0) begin
+-      fail($sformatf("aimed tile %0d: TLAST %0d edges after the offer instead of %0d, so no read can be acknowledged at edge %0d",
++      fail($sformatf("aimed tile %0d: TLAST %0d edges after the offer instead of %0d, so no access can be acknowledged at edge %0d",
+                      s, seq_tlast_edge[s] - seq_offer_edge[s], tile_tlast_delay[t], load_edge + offset));
+-      finish_tile(s);
+       return;
+     end
+ 
+     // The address phase ends at the hclk edge before the request rises, so the master
+     // starts one edge earlier
+     if (hclk_edge_count > request - 2) begin
+-      fail($sformatf("aimed tile %0d: hclk edge %0d has passed before the read could start", s, request - 2));
+-      finish_tile(s);
++      fail($sformatf("aimed tile %0d: hclk edge %0d has passed before the access could start", s, request - 2));
+       return;
+     end
+     while (hclk_edge_count < request - 2)
+       @(posedge hclk);
+     #(HCLK_DRIVE * 2.0);
+-    transfer_set(0, 1'b0, CLAMPED_POINTS, '0);
++    transfer_set(0, write, addr, wdata);
+     ahb_run(1, 1'b0);
+-    data = transfer_rdata[0];
+     if (transfer_error[0] || transfer_start_edge[0] != request - 1 || !bus_last_checked || bus_last_delayed
+         || bus_last_acknowledge != load_edge + offset)
+-      fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS not acknowledged at core edge %0d (address phase to hclk edge %0d, expected %0d, acknowledge %0d%s%s)",
+-                     s, load_edge + offset, transfer_start_edge[0], request - 1, bus_last_acknowledge,
+-                     transfer_error[0] ? ", ERROR" : "", bus_last_delayed ? ", held for the previous acknowledge" : ""));
++      fail($sformatf("aimed tile %0d: %s of %04h not acknowledged at core edge %0d (address phase to hclk edge %0d, expected %0d, acknowledge %0d%s%s)",
++                     s, write ? "write" : "read", addr, load_edge + offset, transfer_start_edge[0], request - 1,
++                     bus_last_acknowledge, transfer_error[0] ? ", ERROR" : "",
++                     bus_last_delayed ? ", held for the previous acknowledge" : ""));
++    else
++      landed = 1'b1;
++  endtask
++
++  task automatic aimed_play(int t, int offset);
++    int s;
++    int load_edge;
++    int expected;
++    bit landed;
++    logic [31:0] data;
++    expected = offset == 0 ? last_completed_clamped : tile_clamped[t];
++    if (last_completed_clamped == tile_clamped[t])
++      fail($sformatf("aimed tile %0d: the counts before and after the load are both %0d", order.size(), tile_clamped[t]));
++    aimed_access(t, offset, 1'b0, CLAMPED_POINTS, '0, s, load_edge, landed);
++    data = transfer_rdata[0];
++    if (!landed)
++      ;
+     else if (data[11:0] !== 12'(expected) && offset == 0)
+       fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS acknowledged at the loading edge %0d returned %0d, expected %0d from before the load",
+                      s, load_edge, data[11:0], expected));
+@@ -2582,12 +2709,253 @@
+                      s, offset, load_edge, data[11:0], expected));
+     else
+       note($sformatf("aimed tile %0d: read acknowledged %0d edges after the loading edge %0d (last beat at %0d) returned %0d",
+-                     s, offset, load_edge, seq_tlast_edge[s] + last_beat, data[11:0]));
+-    aimed_reads_done++;
++                     s, offset, load_edge, load_edge - LOAD_AFTER_LAST_BEAT, data[11:0]));
+     finish_tile(s);
+   endtask
+ 
+   // ---------------------------------------------------------------------------
++  // STATUS.CLAMPED and its interrupt
++
++  // irq follows a change of its sources at core edge n within one core_clk cycle and three
++  // hclk cycles: exactly one change since changes_before, after that edge and by then
++  task automatic irq_follows(logic level, int n, int changes_before, string cause);
++    real start;
++    real deadline;
++    real changed;
++    start = edge_time(1'b0, n);
++    deadline = start + core_period + 3.0 * HCLK_PERIOD;
++    if ($realtime < deadline)
++      #(deadline - $realtime + 0.01);
++    changed = level ? irq_rise_time : irq_fall_time;
++    if (irq !== level || irq_changes != changes_before + 1 || changed <= start || changed > deadline)
++      fail($sformatf("irq after %s at core edge %0d (%0.3f ns) is %b after %0d changes, the last to %b at %0.3f ns; expected one change to %b by %0.3f ns",
++                     cause, n, start, irq, irq_changes - changes_before, level, changed, level, deadline));
++    else
++      note($sformatf("irq went to %b %0.3f ns after %s at core edge %0d", level, changed - start, cause, n));
++  endtask
++
++  function automatic void irq_still(logic level, int changes_before, string during);
++    if (irq !== level || irq_changes != changes_before)
++      fail($sformatf("irq is %b after %0d changes %s, expected to stay %b", irq, irq_changes - changes_before, during, level));
++  endfunction
++
++  // A register write, and the core edge that acknowledged it
++  task automatic write_at(logic [15:0] addr, logic [31:0] data, output int edge_number);
++    reg_write(addr, data);
++    edge_number = bus_last_checked ? bus_last_acknowledge : -1;
++    if (!bus_last_checked)
++      fail($sformatf("write of %08h to %04h: the core edge of its acknowledge cannot be told", data, addr));
++  endtask
++
++  task automatic set_int_enable(logic [31:0] value);
++    int acknowledged;
++    int changes;
++    logic was_high;
++    logic now_high;
++    was_high = status_clamped && int_enable[2];
++    now_high = status_clamped && value[2];
++    changes = irq_changes;
++    write_at(INT_ENABLE, value, acknowledged);
++    int_enable = value;
++    if (now_high != was_high && acknowledged >= 0)
++      irq_follows(now_high, acknowledged, changes, $sformatf("INT_ENABLE written with %0h", value));
++    else if (now_high == was_high) begin
++      hclk_cycles(4);
++      irq_still(now_high, changes, $sformatf("after INT_ENABLE written with %0h", value));
++    end
++  endtask
++
++  task automatic clear_clamped();
++    int acknowledged;
++    int changes;
++    bit fall;
++    fall = status_clamped && int_enable[2];
++    changes = irq_changes;
++    write_at(STATUS, CLAMPED, acknowledged);
++    status_clamped = 1'b0;
++    if (fall && acknowledged >= 0)
++      irq_follows(1'b0, acknowledged, changes, "STATUS written with CLAMPED");
++    reg_expect(STATUS, CLAMPED, 32'h0);
++  endtask
++
++  // Aimed at the edge that sets STATUS.CLAMPED, in timed tiles: reads that tell the value
++  // before the set from the one after, the clearing write at that edge, which the set must
++  // win, and at the edge after, and the irq on each change
++  task automatic aimed_status(int first);
++    int tiles [$];
++    int plain;
++    int s;
++    int load_edge;
++    int changes;
++    bit landed;
++    logic [31:0] saved_enable;
++    logic [31:0] status;
++    plain = -1;
++    for (int t = first; t < tile_total; t++)
++      if (tile_beats[t] >= 8 && tile_timed_beats[t] == 4 * tile_beats[t] && timed_banks(t) == 4'hF
++          && !tile_timed_gaps[t]) begin
++        if (tile_clamped[t] > 0)
++          tiles.push_back(t);
++        else if (plain < 0)
++          plain = t;
++      end
++    if (tiles.size() < 2 || plain < 0) begin
++      fail("the timed case has no two tiles with clamped points and one without to aim STATUS accesses at");
++      return;
++    end
++    saved_enable = int_enable;
++
++    // A clamping tile with INT_ENABLE[2] at 0: no irq, whatever STATUS.CLAMPED was
++    set_int_enable(32'h0);
++    clear_clamped();
++    changes = irq_changes;
++    s = add_seq(tiles[0]);
++    run_sequence(s, s, 1'b1);
++    timed_replays++;
++    hclk_cycles(8);
++    irq_still(1'b0, changes, "through a clamping tile with INT_ENABLE at 0");
++    reg_expect(STATUS, CLAMPED, CLAMPED);
++
++    // INT_ENABLE[2] raises and drops irq, and the W1C drops it
++    set_int_enable(ENABLE_CLAMPED);
++    set_int_enable(32'h0);
++    set_int_enable(ENABLE_CLAMPED);
++    clear_clamped();
++
++    // Read at the setting edge: the value from before; irq rises after that edge
++    changes = irq_changes;
++    aimed_access(tiles[0], 0, 1'b0, STATUS, '0, s, load_edge, landed);
++    status = transfer_rdata[0];
++    if (landed && status[7] !== 1'b0)
++      fail($sformatf("aimed tile %0d: read of STATUS acknowledged at the setting edge %0d returned %08h, expected CLAMPED clear from before",
++                     s, load_edge, status));
++    else if (landed)
++      note($sformatf("aimed tile %0d: read of STATUS acknowledged at the setting edge %0d returned %08h", s, load_edge, status));
++    finish_tile(s);
++    irq_follows(1'b1, load_edge, changes, "the set of STATUS.CLAMPED");
++
++    // Clearing write at the setting edge with the bit already set: the set wins, irq stays
++    changes = irq_changes;
++    aimed_access(tiles[1], 0, 1'b1, STATUS, CLAMPED, s, load_edge, landed);
++    reg_read(STATUS, status);
++    if (landed && status[7] !== 1'b1)
++      fail($sformatf("aimed tile %0d: STATUS %08h after a CLAMPED clear acknowledged at the setting edge %0d, where the set wins",
++                     s, status, load_edge));
++    else if (landed)
++      note($sformatf("aimed tile %0d: CLAMPED clear acknowledged at the setting edge %0d, STATUS reads %08h", s, load_edge, status));
++    finish_tile(s);
++    irq_still(1'b1, changes, "through a clear that the set won");
++
++    // The same from a clear bit: the set wins and irq rises after the setting edge
++    clear_clamped();
++    changes = irq_changes;
++    aimed_access(tiles[0], 0, 1'b1, STATUS, CLAMPED, s, load_edge, landed);
++    reg_read(STATUS, status);
++    if (landed && status[7] !== 1'b1)
++      fail($sformatf("aimed tile %0d: STATUS %08h after a CLAMPED clear acknowledged at the setting edge %0d from a clear bit, where the set wins",
++                     s, status, load_edge));
++    else if (landed)
++      note($sformatf("aimed tile %0d: CLAMPED clear acknowledged at the setting edge %0d from a clear bit, STATUS reads %08h", s,
++                     load_edge, status));
++    finish_tile(s);
++    irq_follows(1'b1, load_edge, changes, "the set of STATUS.CLAMPED against a clear");
++
++    // A tile without clamped points sets nothing, and the clear at its loading edge holds
++    changes = irq_changes;
++    aimed_access(plain, 0, 1'b1, STATUS, CLAMPED, s, load_edge, landed);
++    seq_clamped_after[s] = 0;
++    reg_read(STATUS, status);
++    if (landed && status[7] !== 1'b0)
++      fail($sformatf("aimed tile %0d: STATUS %08h after a CLAMPED clear acknowledged at the loading edge %0d of a tile without clamped points",
++                     s, status, load_edge));
++    else if (landed)
++      note($sformatf("aimed tile %0d: CLAMPED clear acknowledged at the loading edge %0d of a tile without clamped points, STATUS reads %08h",
++                     s, load_edge, status));
++    finish_tile(s);
++    irq_follows(1'b0, load_edge, changes, "a CLAMPED clear at the loading edge of a tile without clamped points");
++
++    // Read at the edge after the set: the new value
++    changes = irq_changes;
++    aimed_access(tiles[1], 1, 1'b0, STATUS, '0, s, load_edge, landed);
++    status = transfer_rdata[0];
++    if (landed && status[7] !== 1'b1)
++      fail($sformatf("aimed tile %0d: read of STATUS acknowledged the edge after the setting edge %0d returned %08h, expected CLAMPED set",
++                     s, load_edge, status));
++    else if (landed)
++      note($sformatf("aimed tile %0d: read of STATUS acknowledged the edge after the setting edge %0d returned %08h", s, load_edge,
++                     status));
++    finish_tile(s);
++    irq_follows(1'b1, load_edge, changes, "the set of STATUS.CLAMPED");
++
++    // Clearing write the edge after the set: the clear holds. irq stays low with
++    // INT_ENABLE[2] at 0, as the bit is up for one cycle only.
++    set_int_enable(32'h0);
++    clear_clamped();
++    changes = irq_changes;
++    aimed_access(tiles[0], 1, 1'b1, STATUS, CLAMPED, s, load_edge, landed);
++    seq_clamped_after[s] = 0;
++    reg_read(STATUS, status);
++    if (landed && status[7] !== 1'b0)
++      fail($sformatf("aimed tile %0d: STATUS %08h after a CLAMPED clear acknowledged the edge after the setting edge %0d",
++                     s, status, load_edge));
++    else if (landed)
++      note($sformatf("aimed tile %0d: CLAMPED clear acknowledged the edge after the setting edge %0d, STATUS reads %08h", s,
++                     load_edge, status));
++    finish_tile(s);
++    irq_still(1'b0, changes, "through a tile with INT_ENABLE at 0");
++
++    if (int_enable != saved_enable)
++      set_int_enable(saved_enable);
++  endtask
++
++  // STATUS.CLAMPED through a clamping tile, an abort and a tile without clamped points,
++  // first with firmware clearing it after each tile, then left to stick
++  task automatic clamped_sequence();
++    int tiles [3];
++    int s;
++    int changes;
++    logic [31:0] status;
++    tiles = '{-1, -1, -1};
++    for (int t = 0; t < tile_total; t++) begin
++      if (!tile_aborted[t] && tile_clamped[t] > 0 && (tiles[0] < 0 || tile_beats[t] < tile_beats[tiles[0]]))
++        tiles[0] = t;
++      if (tile_aborted[t])
++        tiles[1] = t;
++      if (!tile_aborted[t] && tile_clamped[t] == 0 && (tiles[2] < 0 || tile_beats[t] < tile_beats[tiles[2]]))
++        tiles[2] = t;
++    end
++    if (tiles[0] < 0 || tiles[1] < 0 || tiles[2] < 0) begin
++      fail("case lacks a completed tile with clamped points, an aborted tile or a completed tile without clamped points");
++      return;
++    end
++    set_int_enable(ENABLE_ABORT | ENABLE_CLAMPED);
++    for (int round = 0; round < 2; round++) begin
++      firmware_clears_clamped = round == 0;
++      for (int i = 0; i < 3; i++) begin
++        changes = irq_changes;
++        s = add_seq(tiles[i]);
++        run_sequence(s, s, 1'b1);
++        read_status(status);
++        if (status[7] !== status_clamped)
++          fail($sformatf("tile %0d (case tile %0d, %0d clamped points%s): STATUS.CLAMPED %b, expected %b", s, tiles[i],
++                         tile_clamped[tiles[i]], tile_aborted[tiles[i]] ? ", aborted" : "", status[7], status_clamped));
++        if (i == 2)
++          irq_still(status_clamped, changes, "through a tile without clamped points");
++        else if (irq !== status_clamped)
++          fail($sformatf("irq %b with STATUS %08h and INT_ENABLE %0h", irq, status, int_enable));
++      end
++      if (round == 0)
++        note($sformatf("STATUS.CLAMPED %b after case tiles %0d, %0d and %0d, cleared after each", status_clamped,
++                       tiles[0], tiles[1], tiles[2]));
++      else
++        note($sformatf("STATUS.CLAMPED %b after case tiles %0d, %0d and %0d, never cleared", status_clamped, tiles[0],
++                       tiles[1], tiles[2]));
++    end
++    firmware_clears_clamped = 1'b0;
++    clear_clamped();
++  endtask
++
++  // ---------------------------------------------------------------------------
+   // Main
+ 
+   initial begin
+@@ -2607,6 +2975,7 @@
+       seq_last_out_time[s] = -1.0;
+       seq_offer_edge[s] = -1;
+       seq_tlast_edge[s] = -1;
++      seq_clamped_after[s] = -1;
+     end
+     for (int t = 0; t < MAX_TILES; t++)
+       tile_tlast_delay[t] = -1;
