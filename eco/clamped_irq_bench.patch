@@ -99,10 +99,11 @@
        reg_read(TILE_COUNT, count);
        if (count !== 32'(tiles_started))
          fail($sformatf("tile %0d aborted: TILE_COUNT %0d, expected %0d", s, count, tiles_started));
-@@ -1419,10 +1447,17 @@
+@@ -1418,11 +1446,20 @@
+       if (int_enable[0] && irq !== 1'b1)
          fail("irq low while STATUS.ABORT is set and enabled");
  
-       // Source keeps the next tile waiting; nothing may be taken until ABORT is cleared
++      // CLAMPED alone, which must leave ABORT
 +      if (firmware_clears_clamped) begin
 +        reg_write(STATUS, CLAMPED);
 +        status_clamped = 1'b0;
@@ -110,6 +111,8 @@
 +        if (status[7] || !status[1])
 +          fail($sformatf("tile %0d aborted: STATUS %08h after writing CLAMPED alone, expected ABORT kept", s, status));
 +      end
++
+       // Source keeps the next tile waiting; nothing may be taken until ABORT is cleared
        core_cycles(abort_hold_cycles);
        seq_abort_cleared[s] = 1'b1;
        reg_write(STATUS, ABORT);
@@ -118,7 +121,7 @@
          wait_irq(1'b0, 8);
        note($sformatf("tile %0d (case tile %0d) aborted as expected, TILE_COUNT %0d", s, t, count));
        return;
-@@ -1432,7 +1467,11 @@
+@@ -1432,7 +1469,11 @@
        core_cycles(1);
      if (seq_received[s] < tile_voxels[t])
        fail($sformatf("tile %0d: only %0d of %0d voxels after 100,000 cycles", s, seq_received[s], tile_voxels[t]));
@@ -131,7 +134,7 @@
        wait_irq(1'b1, 2000);
      do_wait_status(DONE, DONE, 0, 4000, status);
      check_complete(s);
-@@ -1457,12 +1496,32 @@
+@@ -1457,12 +1498,32 @@
        if (clamped[11:0] !== 12'(tile_clamped[t]))
          fail($sformatf("tile %0d (case tile %0d): CLAMPED_POINTS %0d, expected %0d", s, t, clamped[11:0],
                         tile_clamped[t]));
@@ -165,7 +168,7 @@
      last_completed_voxels = tile_voxels[t];
      last_completed_clamped = tile_clamped[t];
      note($sformatf("tile %0d (case tile %0d) done: %0d voxels, %0d points", s, t, seq_received[s], tile_beats[t]));
-@@ -1702,6 +1761,11 @@
+@@ -1702,6 +1763,11 @@
      started = tiles_started;
      if (tile_clamped[t] == last_completed_clamped)
        fail($sformatf("flushed tile %0d has the count of the last completed tile, %0d", t, last_completed_clamped));
@@ -177,7 +180,7 @@
      set_run(32'h0);
      released = s + 1;
      core_cycles(40);
-@@ -1717,7 +1781,7 @@
+@@ -1717,7 +1783,7 @@
      if (!seq_ended[s] || seq_accepted[s] != tile_beats[t])
        fail($sformatf("flush of tile %0d ended after %0d of %0d points", s, seq_accepted[s], tile_beats[t]));
      reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(started));
@@ -186,7 +189,7 @@
      reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
      reg_read(CLAMPED_POINTS, clamped);
      if (clamped[11:0] !== 12'(last_completed_clamped))
-@@ -1842,6 +1906,7 @@
+@@ -1842,6 +1908,7 @@
      read_status(status);
      if (status[1] || status[0])
        fail($sformatf("STATUS %08h at the end", status));
@@ -194,7 +197,7 @@
    endtask
  
    // Staging writes and COMMIT in pass 2, weight window refused during a tile
-@@ -1866,7 +1931,7 @@
+@@ -1866,7 +1933,7 @@
      reg_write(CLAMPED_POINTS, 32'h555);
      reg_expect(CLAMPED_POINTS, 32'hFFF, 32'h0);
      reg_write(STATUS, 32'hFFFF_FFFF);
@@ -203,7 +206,7 @@
      reg_expect(COMMIT, 32'hFFFF_FFFF, 32'h0);
      for (int i = 0; i < 5; i++) begin
        reg_write(unmapped[i], 32'hA5A5_5A5A);
-@@ -2274,7 +2339,7 @@
+@@ -2274,7 +2341,7 @@
        for (int i = 2; i < 6; i++)
          reg_expect(ORIGIN_X + 16'(4 * i), 32'hFFFF, values[i]);
        reg_expect(CTRL, 32'h3, RUN);
@@ -212,7 +215,7 @@
  
        // Read cut at cycle k, then a read in the first cycle after
        transfer_set(0, 1'b0, ORIGIN_Y, '0);
-@@ -2300,6 +2365,30 @@
+@@ -2300,6 +2367,30 @@
      reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'd1);
    endtask
  
@@ -243,7 +246,7 @@
    // Judge a core register read that a core reset may have hit
    function automatic void judge_read(int k, logic [15:0] expected);
      if (core_fall_time >= 0.0 && core_fall_time <= transfer_start_time[0] && core_rise_time >= transfer_start_time[0]) begin
-@@ -2324,11 +2413,32 @@
+@@ -2324,11 +2415,32 @@
      power_up(32, 2, 32'h3);
      run_sequence(0, order.size() - 1, 1'b1);
  
@@ -278,7 +281,7 @@
      reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
      reg_read(CLAMPED_POINTS, clamped);
      if (clamped[11:0] !== 12'(last_completed_clamped))
-@@ -2336,6 +2446,9 @@
+@@ -2336,6 +2448,9 @@
      else
        note($sformatf("CLAMPED_POINTS %0d kept through hresetn", clamped[11:0]));
      core_reset(32, 0.5);
@@ -288,7 +291,7 @@
      recover_core(1'b0);
  
      // Random start states
-@@ -2478,8 +2591,9 @@
+@@ -2478,8 +2593,9 @@
        tile_tlast_delay[t] = seq_tlast_edge[s] - seq_offer_edge[s];
      end
      aimed_reads(first);
@@ -300,7 +303,7 @@
    endtask
  
    // Reads of CLAMPED_POINTS aimed at the edge that loads it (value before the load) and at
-@@ -2519,20 +2633,17 @@
+@@ -2519,20 +2635,17 @@
      return request;
    endfunction
  
@@ -326,7 +329,7 @@
  
      // Release at the edge that, with the delay from offer to TLAST seen in the tile's
      // first play, puts the target edge where a request can be acknowledged
-@@ -2546,34 +2657,50 @@
+@@ -2546,48 +2659,305 @@
      #(core_period * 0.05);
      released = s + 1;
      wait_ended(s);
@@ -362,11 +365,20 @@
 -      fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS not acknowledged at core edge %0d (address phase to hclk edge %0d, expected %0d, acknowledge %0d%s%s)",
 -                     s, load_edge + offset, transfer_start_edge[0], request - 1, bus_last_acknowledge,
 -                     transfer_error[0] ? ", ERROR" : "", bus_last_delayed ? ", held for the previous acknowledge" : ""));
+-    else if (data[11:0] !== 12'(expected) && offset == 0)
+-      fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS acknowledged at the loading edge %0d returned %0d, expected %0d from before the load",
+-                     s, load_edge, data[11:0], expected));
+-    else if (data[11:0] !== 12'(expected))
+-      fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS acknowledged %0d edges after the loading edge %0d returned %0d, expected the new value %0d",
+-                     s, offset, load_edge, data[11:0], expected));
 +      fail($sformatf("aimed tile %0d: %s of %04h not acknowledged at core edge %0d (address phase to hclk edge %0d, expected %0d, acknowledge %0d%s%s)",
 +                     s, write ? "write" : "read", addr, load_edge + offset, transfer_start_edge[0], request - 1,
 +                     bus_last_acknowledge, transfer_error[0] ? ", ERROR" : "",
 +                     bus_last_delayed ? ", held for the previous acknowledge" : ""));
-+    else
+     else
+-      note($sformatf("aimed tile %0d: read acknowledged %0d edges after the loading edge %0d (last beat at %0d) returned %0d",
+-                     s, offset, load_edge, seq_tlast_edge[s] + last_beat, data[11:0]));
+-    aimed_reads_done++;
 +      landed = 1'b1;
 +  endtask
 +
@@ -381,18 +393,17 @@
 +      fail($sformatf("aimed tile %0d: the counts before and after the load are both %0d", order.size(), tile_clamped[t]));
 +    aimed_access(t, offset, 1'b0, CLAMPED_POINTS, '0, s, load_edge, landed);
 +    data = transfer_rdata[0];
-+    if (!landed)
-+      ;
-     else if (data[11:0] !== 12'(expected) && offset == 0)
-       fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS acknowledged at the loading edge %0d returned %0d, expected %0d from before the load",
-                      s, load_edge, data[11:0], expected));
-@@ -2582,12 +2709,253 @@
-                      s, offset, load_edge, data[11:0], expected));
-     else
-       note($sformatf("aimed tile %0d: read acknowledged %0d edges after the loading edge %0d (last beat at %0d) returned %0d",
--                     s, offset, load_edge, seq_tlast_edge[s] + last_beat, data[11:0]));
--    aimed_reads_done++;
-+                     s, offset, load_edge, load_edge - LOAD_AFTER_LAST_BEAT, data[11:0]));
++    if (landed) begin
++      if (data[11:0] !== 12'(expected) && offset == 0)
++        fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS acknowledged at the loading edge %0d returned %0d, expected %0d from before the load",
++                       s, load_edge, data[11:0], expected));
++      else if (data[11:0] !== 12'(expected))
++        fail($sformatf("aimed tile %0d: read of CLAMPED_POINTS acknowledged %0d edges after the loading edge %0d returned %0d, expected the new value %0d",
++                       s, offset, load_edge, data[11:0], expected));
++      else
++        note($sformatf("aimed tile %0d: read acknowledged %0d edges after the loading edge %0d (last beat at %0d) returned %0d",
++                       s, offset, load_edge, load_edge - LOAD_AFTER_LAST_BEAT, data[11:0]));
++    end
      finish_tile(s);
    endtask
  
@@ -488,7 +499,7 @@
 +    end
 +    saved_enable = int_enable;
 +
-+    // A clamping tile with INT_ENABLE[2] at 0: no irq, whatever STATUS.CLAMPED was
++    // A clamping tile with INT_ENABLE at 0 sets the bit and raises no irq
 +    set_int_enable(32'h0);
 +    clear_clamped();
 +    changes = irq_changes;
@@ -620,8 +631,8 @@
 +        run_sequence(s, s, 1'b1);
 +        read_status(status);
 +        if (status[7] !== status_clamped)
-+          fail($sformatf("tile %0d (case tile %0d, %0d clamped points%s): STATUS.CLAMPED %b, expected %b", s, tiles[i],
-+                         tile_clamped[tiles[i]], tile_aborted[tiles[i]] ? ", aborted" : "", status[7], status_clamped));
++          fail($sformatf("tile %0d (case tile %0d, %0d clamped points, aborted %b): STATUS.CLAMPED %b, expected %b", s,
++                         tiles[i], tile_clamped[tiles[i]], tile_aborted[tiles[i]], status[7], status_clamped));
 +        if (i == 2)
 +          irq_still(status_clamped, changes, "through a tile without clamped points");
 +        else if (irq !== status_clamped)
@@ -642,7 +653,7 @@
    // Main
  
    initial begin
-@@ -2607,6 +2975,7 @@
+@@ -2607,6 +2977,7 @@
        seq_last_out_time[s] = -1.0;
        seq_offer_edge[s] = -1;
        seq_tlast_edge[s] = -1;
