@@ -34,7 +34,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-+  // Interrupt: times of the latest changes, for latency checks
++  // Interrupt changes, timed for the latency checks
 +
 +  real irq_rise_time = -1.0;
 +  real irq_fall_time = -1.0;
@@ -219,8 +219,8 @@
      reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'd1);
    endtask
  
-+  // First reads of STATUS and INT_ENABLE once a core reset has ended: ERROR while the bridge
-+  // has not seen the end, then the reset values
++  // First reads of STATUS and INT_ENABLE after a core reset. They may end with ERROR until
++  // the bridge has seen the end, and then return the reset values.
 +  task automatic first_after_core_reset();
 +    logic [15:0] addresses [2];
 +    int tries;
@@ -411,7 +411,7 @@
 +  // STATUS.CLAMPED and its interrupt
 +
 +  // irq follows a change of its sources at core edge n within one core_clk cycle and three
-+  // hclk cycles: exactly one change since changes_before, after that edge and by then
++  // hclk cycles, so exactly one change since changes_before falls after that edge and by then
 +  task automatic irq_follows(logic level, int n, int changes_before, string cause);
 +    real start;
 +    real deadline;
@@ -472,9 +472,9 @@
 +    reg_expect(STATUS, CLAMPED, 32'h0);
 +  endtask
 +
-+  // Aimed at the edge that sets STATUS.CLAMPED, in timed tiles: reads that tell the value
-+  // before the set from the one after, the clearing write at that edge, which the set must
-+  // win, and at the edge after, and the irq on each change
++  // Accesses aimed at the edge that sets STATUS.CLAMPED in timed tiles. Reads there and at
++  // the edge after tell the value before the set from the one after. A clearing write there
++  // loses to the set, and one at the edge after holds. irq is timed on each change.
 +  task automatic aimed_status(int first);
 +    int tiles [$];
 +    int plain;
