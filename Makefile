@@ -129,6 +129,7 @@ ci-function-%:
 
 # The ECO's patched copy, judged by its own configuration
 ci-function-eco: eco-source
+	cd $(ECO_SOURCE) && python3 -m pytest -q model/test_model.py
 	signoff run signoff/porgy_vfe_metal.toml --only lock,design,bench --out $(BUILD)/signoff/ci/porgy_vfe_metal -j $(THREADS)
 
 ci-floorplan:
@@ -175,7 +176,7 @@ signoff:
 	done; \
 	$(MAKE) equivalence-porgy_vfe EQ_TOP_SYNTH=$(ECO_DIR)/synth/porgy_vfe/synth.v EQ_TOP_DESIGN=$(ECO_DESIGN) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) checks-sim || status=1; \
+	$(MAKE) checks-sim CHECK_DESIGN=$(ECO_DESIGN) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	exit $$status
