@@ -38,9 +38,10 @@ def level_paths(work, level):
 
 def latest_layout(results):
     """The latest stage's netlist or DEF, and the stages that have neither.
-    The ECO step's final layout, where it wrote one, comes before the rest."""
+    A metal change's, a patch's or the ECO step's final layout, where one was
+    written, comes before the rest."""
     skipped = []
-    for variant in ("patch", "eco"):
+    for variant in ("metal", "patch", "eco"):
         final = results.parent / variant / "6_final.v"
         if final.exists():
             return "6_final", final, skipped
@@ -333,6 +334,9 @@ def main():
             if not path.exists():
                 faults.append(f"{level}: the metal change has no netlist {path}")
                 continue
+        elif (results.parent / "metal" / "6_final.v").exists():
+            faults.append(f"{level}: a metal change was written but no --metal-record names its spares")
+            continue
         else:
             stage, path, skipped = latest_layout(results)
         if path is None:
