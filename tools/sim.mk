@@ -30,7 +30,7 @@ check-idle-power:
 checks-sim:
 	status=0; \
 	for target in check-reset-x check-scan check-idle-power check-probes; do \
-	  $(MAKE) --no-print-directory -f $(CHECK_SIM_MAKEFILE) $$target || status=1; \
+	  $(MAKE) --no-print-directory -f $(CHECK_SIM_MAKEFILE) $$target METAL_RECORD='$(METAL_RECORD)' || status=1; \
 	done; \
 	exit $$status
 
