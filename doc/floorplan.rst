@@ -415,6 +415,13 @@ The layout pictures mark the spare groups as highlighted cells.
 ``make checks`` measures the groups on every final layout, and CI's floorplan
 check measures them on the bank's placed layout (:doc:`checks`, Spare cells).
 
+Release 2.1's metal change took 29 cells from six of the top's groups, all
+around the register file and the ends of the clamped-point counter's buffer
+chains (:doc:`eco`, Metal-only change). The 54 groups left complete reach
+every cell within 97.3 um, so a later change near the register file will
+need cells from those six groups' remaining cells or from farther away. The
+partitions' groups are untouched.
+
 Checks
 ------
 

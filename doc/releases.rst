@@ -13,6 +13,14 @@ clone carries, so nothing in the build reads them.
      - Commit
      - Run
      - Content
+   * - 2.1
+     - 7b65a41
+     - ``clean-8``
+     - STATUS.CLAMPED and INT_ENABLE[2], a clamped-tile interrupt, as the
+       first metal-only change of the released top: 29 spare cells rewired,
+       no cell added, removed, moved or resized. The RTL, model and bench
+       changes are patches in ``eco/``, and release 2.0's sources, flow and
+       top are unchanged.
    * - 2.0
      - 03be04e
      - ``clean-7``
@@ -214,6 +222,23 @@ quantizer sits, and along the east edge of ``u_bank1``.
 
 .. image:: images/porgy_vfe_patch.png
    :width: 100%
+
+Rebuilding release 2.0
+----------------------
+
+Release 2.1 keeps release 2.0's sources, flow and top as they are, so its
+``make signoff`` rebuilds release 2.0's top on the way: the ECO stage's
+final layout (``build/flow/results/asap7/porgy_vfe/eco``) is release 2.0's
+top, and the metal change starts from it. Run ``clean-8`` compared its final
+DEF and netlist, and the partitions', with run ``clean-7``'s on the same
+machine (runs/clean-8). ``signoff/porgy_vfe.toml`` judges that layout as it
+judged release 2.0, and the same make run signs it off beside the change.
+
+To rebuild release 2.0 exactly as released, hand-off views included, clone
+the repository with ``git clone --no-tags``, check out 03be04e and run
+``make signoff THREADS=8`` with HOME unset, the clone placed so that the
+sign-off command's lock check finds the locked limits, as run ``clean-7``
+did. It took 134 minutes there.
 
 Rebuilding release 1.3
 ----------------------
