@@ -20,6 +20,27 @@ porgy_vfe,synth_cells,23888
 porgy_vfe,tile_cycle_margin,2.124
 porgy_vfe,timed_endpoints,33816
 porgy_vfe,wire_length_um,595439
+porgy_vfe_metal,bench_channels_per_cycle,8
+porgy_vfe_metal,bench_cycles_per_point,6.876
+porgy_vfe_metal,bench_idle_end_ns,51265.1
+porgy_vfe_metal,bench_idle_start_ns,47265.1
+porgy_vfe_metal,bench_load_end_ns,46946.9
+porgy_vfe_metal,bench_load_start_ns,4701.9
+porgy_vfe_metal,cell_area_um2,5894.91
+porgy_vfe_metal,core_area_um2,136687
+porgy_vfe_metal,die_area_um2,136932
+porgy_vfe_metal,die_aspect_ratio,1.50009
+porgy_vfe_metal,excepted_endpoints,1056
+porgy_vfe_metal,exceptions,14
+porgy_vfe_metal,hold_slack_ns,0.011864
+porgy_vfe_metal,max_delays_ns,1
+porgy_vfe_metal,period_ns,1
+porgy_vfe_metal,power_mw,174.909
+porgy_vfe_metal,setup_slack_ns,0.024383
+porgy_vfe_metal,synth_cells,23913
+porgy_vfe_metal,tile_cycle_margin,2.124
+porgy_vfe_metal,timed_endpoints,33970
+porgy_vfe_metal,wire_length_um,597075
 vfe_bank,bench_channels_per_cycle,8
 vfe_bank,bench_cycles_per_point,6.876
 vfe_bank,bench_idle_end_ns,51265.1
