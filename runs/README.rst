@@ -44,6 +44,8 @@ eco-3          porgy_vfe    functional patch  +25.9      0             +12.1    
 clean-6        all levels   make signoff      +25.9      0             +12.1      n/a       0     n/a
 spares-1       all levels   GDS, sign-off     +24.4      0             +11.9      14 (a)    0     93,115 (a)
 clean-7        all levels   make signoff      +24.4      0             +11.9      14        0     93,115
+metal-1        porgy_vfe    metal change      +24.4      0             +11.9      n/a       0     93,115
+clean-8        all levels   make signoff      +24.4      0             +11.9      14        0     93,115
 =============  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -144,6 +146,19 @@ Records
    * - ``clean-7.rst``
      - Release run of 2.0, signed off at every level with the spare cells,
        every own check and both equivalence proofs passing.
+   * - ``metal-1.rst``
+     - The metal stage of release 2.1: the plan grouped beside the count
+       bits' nets and the register file to meet setup without repair, the
+       router's layer range, kept wires and a scan splice at a scan-only pin.
+   * - ``clean-8.rst``
+     - Release run of 2.1: the partitions and the released top signed off,
+       release 2.0's layouts rebuilt byte for byte, and the metal change
+       passing every check but its record, with both proofs and every own
+       check passing.
+
+The metal-1 and clean-8 rows give the metal change's sign-off figures
+(clean-8's run), and the area of the released top, which the change keeps.
+metal-1's overflow was not read, since only the changed nets were routed.
 
 bank-1, encoder-1, encoder-4 and top-1 have no record of their own, and
 top-7 is recorded with top-6. The clean-1 row gives the top's figures before
