@@ -358,3 +358,39 @@ renamed. The equivalence checks match them to ``status_clamped`` and
 ``int_enable[2]`` by their next-state functions, as they match any renamed
 register.
 
+
+Hand-written mutants of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check draws its mutants from the whole top, and
+in the release runs none of them fell in the new logic. ``make
+check-eco-mutants`` therefore runs the patched bench, all twelve runs in the
+simulator, on nineteen mutants of the change that ``tests/eco_mutants.json``
+lists as exact edits to the patched copy's ``vfe_regs.sv``: the clear winning
+over the set at one edge, a set on any load, on odd counts only, from a count
+of 2, from the count loaded before, by an abort and one edge late, the clear
+on bit 6, on any write or never, either new bit kept through a core reset,
+INT_ENABLE[2] not written or not read, STATUS.CLAMPED read at bit 8, the cause
+enabled by INT_ENABLE[1], by nothing or never raised, and the cause one
+``core_clk`` cycle late. The unmutated copy must pass every run first. An edit
+whose text is not found exactly once, or a run that ends without a bench
+verdict, fails the check, as a mutant that cannot be judged.
+
+On the patched copy of this release's sources (``make check-eco-mutants``,
+run by hand on 2026-12-25), 18 of the 19 mutants failed the bench, most in
+several runs. The cause one ``core_clk`` cycle late survived every run. It
+is waived in the table, with its reason, because it meets the specification:
+``doc/interface.rst`` bounds ``irq``'s latency at one ``core_clk`` cycle and
+three ``hclk`` cycles after the change and does not fix it. The bench measured
+4.73 and 5.73 ns in its twelve timed changes, the same with the mutant, since
+the extra core cycle ended before the same ``hclk`` edge. With the design's
+two-stage synchronizer the latency is at most one ``core_clk`` and two
+``hclk`` cycles, so one more core cycle (1 ns) stays inside the bound's
+spare ``hclk`` cycle (2.5 ns) at every phase. The bench times ``irq`` at two of
+the five phases that the two clocks take to each other.
+
+The check was seen to fail three ways: with ``--no-waivers`` on that mutant
+(``survivors: irq_a_cycle_late``); with a table whose edit for
+``enable_not_written`` named text that the file does not hold (``edit text
+found 0 times``); and with a simulator command that runs nothing, where the
+unmutated copy has no bench verdict.
