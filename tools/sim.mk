@@ -11,7 +11,7 @@ CHECK_SIM_RTL = poppy sim --seed $(CHECK_SIM_SEED) -timescale 1ns/1ps --top {top
 CHECK_SIM_GATES = poppy sim --seed $(CHECK_SIM_SEED) -timescale 1ns/1ps -nospecify --top {top} -f {files} {args}
 CHECK_SIM_DUMP = $(CHECK_SIM_RTL) -vcd {vcd} +vcd_arrays
 
-.PHONY: check-reset-x check-scan check-idle-power check-probes checks-sim
+.PHONY: check-reset-x check-scan check-idle-power check-probes checks-sim check-eco-mutants
 
 # Four-state run of the RTL from an unknown start
 check-reset-x:
@@ -38,3 +38,7 @@ checks-sim:
 # per bank and the end of pass 2 after the last update
 check-probes:
 	python3 tests/probe_check.py --design $(CHECK_DESIGN) --simulator '$(CHECK_SIM_RTL)'
+
+# Hand-written mutants of the ECO's change, each run through the patched bench
+check-eco-mutants: eco-source
+	python3 tests/eco_mutants.py --design $(ECO_DESIGN) --simulator '$(CHECK_SIM_RTL)'
