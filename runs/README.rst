@@ -46,6 +46,7 @@ spares-1       all levels   GDS, sign-off     +24.4      0             +11.9    
 clean-7        all levels   make signoff      +24.4      0             +11.9      14        0     93,115
 metal-1        porgy_vfe    metal change      +24.4      0             +11.9      n/a       0     93,115
 clean-8        all levels   make signoff      +24.4      0             +11.9      14        0     93,115
+clean-9        all levels   make signoff      +24.4      0             +11.9      14        0     93,115
 =============  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -155,9 +156,14 @@ Records
        release 2.0's layouts rebuilt byte for byte, and the metal change
        passing every check but its record, with both proofs and every own
        check passing.
+   * - ``clean-9.rst``
+     - Release run of 2.1 at 97d99f5: every level and the metal change
+       signed off with their release bars, the change's record item
+       included, and every layout byte for byte clean-8's.
 
-The metal-1 and clean-8 rows give the metal change's sign-off figures
-(clean-8's run), and the area of the released top, which the change keeps.
+The metal-1, clean-8 and clean-9 rows give the metal change's sign-off
+figures (clean-8's and clean-9's runs, equal), and the area of the released
+top, which the change keeps.
 metal-1's overflow was not read, since only the changed nets were routed.
 
 bank-1, encoder-1, encoder-4 and top-1 have no record of their own, and
