@@ -14,13 +14,15 @@ clone carries, so nothing in the build reads them.
      - Run
      - Content
    * - 2.1
-     - 7b65a41
-     - ``clean-8``
+     - 97d99f5
+     - ``clean-9``
      - STATUS.CLAMPED and INT_ENABLE[2], a clamped-tile interrupt, as the
        first metal-only change of the released top: 29 spare cells rewired,
        no cell added, removed, moved or resized. The RTL, model and bench
        changes are patches in ``eco/``, and release 2.0's sources, flow and
-       top are unchanged.
+       top are unchanged. An earlier release run of 7b65a41 (``clean-8``)
+       gave the same layouts but failed the change's record item, since
+       its figures had not been recorded before that commit.
    * - 2.0
      - 03be04e
      - ``clean-7``
@@ -229,9 +231,10 @@ Rebuilding release 2.0
 Release 2.1 keeps release 2.0's sources, flow and top as they are, so its
 ``make signoff`` rebuilds release 2.0's top on the way: the ECO stage's
 final layout (``build/flow/results/asap7/porgy_vfe/eco``) is release 2.0's
-top, and the metal change starts from it. Run ``clean-8`` compared its final
-DEF and netlist, and the partitions', with run ``clean-7``'s on the same
-machine (runs/clean-8). ``signoff/porgy_vfe.toml`` judges that layout as it
+top, and the metal change starts from it. Runs ``clean-8`` and ``clean-9``
+compared its final DEF and netlist, and the partitions', with run
+``clean-7``'s on the same machine, and found them byte for byte equal
+(runs/clean-8, runs/clean-9). ``signoff/porgy_vfe.toml`` judges that layout as it
 judged release 2.0, and the same make run signs it off beside the change.
 
 To rebuild release 2.0 exactly as released, hand-off views included, clone

@@ -7,11 +7,13 @@ partition ``vfe_bank`` (``u_bank0`` to ``u_bank3``) and one encoder partition
 It holds 28 SRAMs, which are the kit's abstract macros with a typical-only
 Liberty view, so every figure that rests on them is an estimate. The figures
 below are those that chip integration needs beyond the sign-off verdicts of
-each level. Every one of them comes from the release run ``clean-7`` of
-release 2.0, which laid out all three levels again with their spare cells, and
-each table names the check or report that gave it. The development run
-``spares-1`` gave final layouts and netlists equal to clean-7's byte for byte
-(``runs/clean-7.rst``).
+each level. Every one of them comes from the release run ``clean-9`` of
+release 2.1, on the metal change's layout of the top and release 2.0's layouts
+of the partitions, unless it names another run, and each table names the
+check or report that gave it. The earlier release run ``clean-8`` gave final
+layouts and netlists equal to clean-9's byte for byte, and the same check
+lines (``runs/clean-9.rst``). What the metal change moved against release
+2.0 is at the end.
 
 Timing across the levels
 ------------------------
@@ -26,14 +28,19 @@ Mode   Corner  Setup WNS       Setup TNS   Hold WNS       Hold TNS
 =====  ======  ==============  ==========  =============  ==========
 func   SS      +24.4 ps        0           +31.0 ps       0
 func   FF      +256.4 ps       0           +9.0 ps        0
-shift  SS      +252.1 ps       0           +31.0 ps       0
-shift  FF      +620.6 ps       0           +9.0 ps        0
+shift  SS      +174.9 ps       0           +31.0 ps       0
+shift  FF      +610.8 ps       0           +9.0 ps        0
 =====  ======  ==============  ==========  =============  ==========
 
 No endpoint fails in any of the four sessions (``CHECK flat-timing PASS``,
-run ``clean-7``). The worst setup slack is at SS in the func mode, and the
+run ``clean-9``). The worst setup slack is at SS in the func mode, and the
 worst hold slack is at FF, where both modes give +9.0 ps. The shift mode runs
-``core_clk`` at 10 ns.
+``core_clk`` at 10 ns, so its worst setup path is the 1 ns maximum delay from
+the bridge's held address on ``hclk`` through the read multiplexer into the
+read holding register's bit 2 (``u_host.u_regs.hold_rdata[2]``), whose
+multiplexer the metal change extended with INT_ENABLE[2]. The same path has
++174.9 ps in the func mode. In release 2.0 the worst shift path was the same
+kind of path into another bit, at +252.1 ps (run ``clean-7``).
 
 Static IR drop
 --------------
@@ -45,7 +52,7 @@ the top's drop to the worse partition's, which is an upper bound, since the
 top's worst point need not be the one that feeds the partition's worst cell.
 
 ==============================  ===================  ===================  =========
-Level, run clean-7              VDD                  VSS                  Limit
+Level, run clean-9              VDD                  VSS                  Limit
 ==============================  ===================  ===================  =========
 ``porgy_vfe`` (top)             0.57% (4.00 mV)      0.47% (3.32 mV)      2%
 ``vfe_bank``                    0.44% (3.06 mV)      0.46% (3.22 mV)      1%
@@ -54,7 +61,8 @@ Top and worse partition         1.01% (bank)         0.93% (bank)         3%
 ==============================  ===================  ===================  =========
 
 The percentages are those that ``check-ir`` prints (``CHECK ir PASS``, run
-``clean-7``), and the drops in mV are from each level's sign-off report. The
+``clean-9``, the same as in ``clean-7``), and the drops in mV are from each
+level's sign-off report of ``clean-7``. The
 drops are of the 0.7 V supply. The top's VSS drop is 0.475% in sign-off's
 report, which the check prints as 0.47% and the picture's title rounds to
 0.48%. The top's worst VDD node is the supply pin of the bank ``u_bank2``. Its
@@ -66,7 +74,8 @@ where release 1.1 had it at the pin of ``u_bank3``.
    :width: 100%
 
    Static drop of the top on VDD (below 0.7 V) and VSS (above ground), run
-   ``clean-7``. Each 1 um bin shows its worst node, and the cross marks the
+   ``clean-7`` (release 2.0, before the metal change, whose drops in
+   ``clean-9`` are the same to the digit). Each 1 um bin shows its worst node, and the cross marks the
    worst node of the rail. Blank bins have no node, such as the SRAMs and the
    gaps between rails. The top's analysis sees each partition as one node, so
    each shows as a single point in its outline, and the drop inside a partition
@@ -89,16 +98,16 @@ corner. The specification allows at most 8 cycles, the same for every bank.
 =========  ======  ======  ===================  ===================
 Bank       Stages  Cycles  Worst hop slack, SS  Worst hop slack, FF
 =========  ======  ======  ===================  ===================
-u_bank0    6       6       +342.3 ps            +673.1 ps
-u_bank1    6       6       +339.6 ps            +673.1 ps
+u_bank0    6       6       +342.2 ps            +673.1 ps
+u_bank1    6       6       +339.5 ps            +673.1 ps
 u_bank2    6       6       +390.3 ps            +673.1 ps
-u_bank3    6       6       +365.0 ps            +673.1 ps
+u_bank3    6       6       +364.8 ps            +673.1 ps
 =========  ======  ======  ===================  ===================
 
 For every bank the six hops run from the issue register through the crossbar
 slice, the bank's input register, the accumulator macro, the bank's output
 register and the crossbar slice again to the encoder's input register
-(``CHECK roundtrip PASS``, run ``clean-7``). At SS the worst hop of each bank
+(``CHECK roundtrip PASS``, run ``clean-9``). At SS the worst hop of each bank
 is the last one, from the crossbar slice to the encoder's mean registers. At
 FF it is the read from the accumulator macro into the bank's output register.
 
@@ -117,9 +126,10 @@ buffers, inverters and clock gates to the register and SRAM clock pins:
 
 * The clock tree ahead of the gates holds every buffer and inverter that a
   clock reaches without passing a clock gate (73 cells). It feeds the 12 clock
-  gates and the 472 registers that have none: the control unit, the host
-  interface on both clocks, four flops of the input stage, the reset flops and
-  one lockup latch. The check lists these 630 ungated clock pins in
+  gates and the 474 registers that have none: the control unit, the host
+  interface on both clocks with the metal change's two spare flops, four
+  flops of the input stage, the reset flops and one lockup latch. The check
+  lists these 632 ungated clock pins in
   ``build/checks/idle_power/ungated.txt``.
 * The gated branches hold the clock gates and every buffer and inverter after
   them, up to the clock pins.
@@ -131,14 +141,14 @@ The first four rows are internal and switching power. Leakage of all standard
 cells is its own row.
 
 =================================  ===========  =======  ===========  =======
-Standard cells, run clean-7        Full load    Share    Idle         Share
+Standard cells, run clean-9        Full load    Share    Idle         Share
 =================================  ===========  =======  ===========  =======
-Clock tree ahead of the gates      0.570 mW     1.2%     0.570 mW     43.9%
+Clock tree ahead of the gates      0.572 mW     1.2%     0.572 mW     43.9%
 Gated clock branches               11.064 mW    24.1%    0.005 mW     0.3%
-Registers                          23.914 mW    52.1%    0.527 mW     40.6%
+Registers                          23.916 mW    52.1%    0.529 mW     40.7%
 Other logic                        10.181 mW    22.2%    0.017 mW     1.3%
-Leakage                            0.158 mW     0.3%     0.179 mW     13.8%
-Total                              45.886 mW             1.297 mW
+Leakage                            0.158 mW     0.3%     0.179 mW     13.7%
+Total                              45.891 mW             1.302 mW
 =================================  ===========  =======  ===========  =======
 
 Idle is 2.8% of full load (``CHECK idle_power PASS 2.8%``), against the
@@ -167,7 +177,11 @@ The figure is an estimate, and it leaves out the following:
   netlist register and clock pin took it from its RTL counterpart by name.
   Every clock pin found one, but 396 netlist registers did not. That is the
   number of spare flops of all levels (54 in each bank, 60 in the encoder and
-  120 at the top), which are not in the RTL and have their clocks tied low.
+  120 at the top), which are not in the RTL. All but two have their clocks
+  tied low. The two that the metal change took (``spare_g6_4_flop_1`` for
+  STATUS.CLAMPED and ``spare_g8_4_flop_0`` for INT_ENABLE[2]) keep their
+  spare names, so their clock pins take the tree's activity but their outputs
+  take none from the RTL. Both change at most once a tile in the workload.
 * Glitches. Activity is carried from the RTL registers, clock gates and
   inputs, and OpenSTA propagates it through the logic by probability, which
   knows no delays and takes the inputs of a gate as independent.
@@ -217,3 +231,36 @@ path of the patched top is the release's own, from ``m_axis_vox_tready`` into
 the drain's data registers. The flat check's hold figure at FF is 0.3 ps lower
 than 1.1's because its sessions now read sign-off's extraction of every level
 (``runs/flat-1.rst``).
+
+What the metal change moved
+---------------------------
+
+Release 2.1 rewires 29 spare cells of the top on its metal layers and keeps
+every cell where release 2.0 had it (:doc:`eco`). Run ``clean-9`` measured
+both layouts in one run; ``clean-7`` gave release 2.0's figures equal:
+
+=============================================  ====================  ====================
+Figure (check)                                 Release 2.0           Release 2.1
+=============================================  ====================  ====================
+Setup at SS, func (sign-off slack)             +24.382 ps            +24.383 ps
+Hold at FF, func (sign-off slack)              +11.9 ps              +11.9 ps
+Flat setup at SS, func (check-flat-timing)     +24.4 ps              +24.4 ps
+Flat setup at SS, shift (check-flat-timing)    +252.1 ps             +174.9 ps
+Flat hold at FF (check-flat-timing)            +9.0 ps               +9.0 ps
+Core clock skew across corners                 28.8 ps               28.8 ps
+Mean-read round trip, worst hop slack          6 cycles, +339.6 ps   6 cycles, +339.5 ps
+Idle power, share of full load                 2.8% (1.297 mW)       2.8% (1.302 mW)
+SLVT share of the top                          7.5%                  7.5%
+Cells of the top, placed (sign-off)            41,017                41,017
+Wire length of the top (sign-off)              595,439 um            597,075 um
+Longest scan chain (check-scan)                1,955                 1,957
+Complete spare groups of the top, worst reach  60, 49.8 um           54, 97.3 um
+=============================================  ====================  ====================
+
+The release 2.0 column is clean-9's sign-off run of the released top and
+clean-7's own checks, which judged that layout, and the release 2.1 column
+is clean-9's sign-off run and own checks of the metal change. The change's
+nets add 1,636 um of wire. The shift-mode path is the read multiplexer's,
+described above. The reach after the change is a figure, not a bar: the
+spare check judges the reach as released (:doc:`checks`).
+
