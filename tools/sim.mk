@@ -11,7 +11,7 @@ CHECK_SIM_RTL = poppy sim --seed $(CHECK_SIM_SEED) -timescale 1ns/1ps --top {top
 CHECK_SIM_GATES = poppy sim --seed $(CHECK_SIM_SEED) -timescale 1ns/1ps -nospecify --top {top} -f {files} {args}
 CHECK_SIM_DUMP = $(CHECK_SIM_RTL) -vcd {vcd} +vcd_arrays
 
-.PHONY: check-reset-x check-scan check-idle-power check-probes checks-sim check-eco-mutants
+.PHONY: check-reset-x check-scan check-idle-power check-probes checks-sim check-eco-mutants check-bench-periods
 
 # Four-state run of the RTL from an unknown start
 check-reset-x:
@@ -42,3 +42,7 @@ check-probes:
 # Hand-written mutants of the ECO's change, each run through the patched bench
 check-eco-mutants: eco-source
 	python3 tests/eco_mutants.py --design $(ECO_DESIGN) --simulator '$(CHECK_SIM_RTL)'
+
+# Every run of the patched bench at core_clk periods from 0.800 to 1.000 ns
+check-bench-periods: eco-source
+	python3 tests/bench_periods.py --design $(ECO_DESIGN) --simulator '$(CHECK_SIM_RTL)'
