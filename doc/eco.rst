@@ -330,6 +330,47 @@ nets that ran on higher layers lose segments there, and the masks that
 change are M1 to M7 and V1 to V6. M8, M9, V7 and V8, the power grid's top,
 are untouched, and the frozen table holds them.
 
+Touching fewer masks
+~~~~~~~~~~~~~~~~~~~~
+
+Each mask that changes is a new reticle, so the cost of a metal change
+follows the number of masks more than the number of nets. Release 2.1's
+change redrew 70 nets and about 2,300 segments in run ``metal-1``, after
+3,900 when the nets' wires were destroyed first. The change's record in
+release run ``clean-9`` lists the segments that changed by layer:
+
+======  =====  =====  =====  =====  =====  =====  =====
+Layer   M1     M2     M3     M4     M5     M6     M7
+======  =====  =====  =====  =====  =====  =====  =====
+Wires   241    692    427    301    268    141    33
+Vias    241    298    140    124    75     63
+======  =====  =====  =====  =====  =====  =====  =====
+
+The vias in each column join that metal to the one above, from V1 (M1 to
+M2) to V6 (M6 to M7). Global routing kept the
+changed nets on M2 to M4, so the M5 to M7 segments come from detailed
+routing, which rips up a net whole, released segments included, and routes
+it again on whatever layers it finds free. A later change could keep to M1 to M4 and V1 to V3, seven masks of the
+thirteen, with three steps:
+
+* Hold every released wire. In a scratch session read from the DEF, each
+  released net is made special, with its present shapes as special wires,
+  so the router routes around them and never removes them.
+* Route only the new connections, on a band of layers. A released net that
+  gains a load gets a new branch from its nearest wire to the new pin, and
+  one that loses a load loses only the stub to that pin. The new nets and
+  branches are routed with the layers limited to M1 to M4, in global and in
+  detailed routing. The routed wires are then spliced into the patched DEF.
+* Hold the rest in sign-off. The configuration's ``[frozen]`` table then
+  lists M5 to M9 and V4 to V8 among its fixed layers, so a wire that strays
+  there fails.
+
+The band needs free tracks between the spares and the pins they join, which
+the change's global route must show before any detailed routing. A stub
+left on a released net after a load is removed adds capacitance and antenna
+area, and both must be checked again.
+This flow has not been built or run, so its figures are not known.
+
 Record
 ~~~~~~
 

@@ -181,7 +181,17 @@ The figure is an estimate, and it leaves out the following:
   tied low. The two that the metal change took (``spare_g6_4_flop_1`` for
   STATUS.CLAMPED and ``spare_g8_4_flop_0`` for INT_ENABLE[2]) keep their
   spare names, so their clock pins take the tree's activity but their outputs
-  take none from the RTL. Both change at most once a tile in the workload.
+  take none from the RTL. In the workload STATUS.CLAMPED can change at most
+  twice a tile (set at the tile's end, cleared by a write) and INT_ENABLE[2]
+  once a configuration, so the full-load window's three tiles hold at most 8
+  such changes and the idle window none. The error is bounded by letting
+  every change swing all 70 nets of the metal change (0.373 pF in sign-off's
+  extraction) through the full 0.7 V and charging 5 fJ of internal energy to
+  each of its 29 cells, which is more than any of them takes. That is at most
+  0.33 pJ a change, 2.6 pJ over the 42.2 us window or 0.06 uW, against
+  45.891 mW of full load. Idle power is not changed by it. Even if all 70
+  nets switched at every ``core_clk`` edge, they would add 91 uW, and idle
+  would stay at 3.0% of full load.
 * Glitches. Activity is carried from the RTL registers, clock gates and
   inputs, and OpenSTA propagates it through the logic by probability, which
   knows no delays and takes the inputs of a gate as independent.
