@@ -117,7 +117,7 @@ early-%: $$(if $$(filter vfe_bank,$$*),defs-vfe_bank,$(BUILD)/synth/$$*/synth.v)
 # Every step runs even after one has failed, and CI fails if any did. CI
 # places only the bank, so the floorplan check covers the bank alone.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model-test $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-eco check-eco-mutants check-reset-x \
+CI_STEPS := model-test $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-eco check-eco-mutants check-bench-periods check-reset-x \
 	synth-all place-vfe_bank equivalence $(foreach level,$(LEVELS),early-$(level)) ci-floorplan
 
 # Reference model against its hand-worked examples
@@ -178,6 +178,7 @@ signoff:
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-sim CHECK_DESIGN=$(ECO_DESIGN) || status=1; \
 	$(MAKE) check-eco-mutants || status=1; \
+	$(MAKE) check-bench-periods || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	exit $$status
