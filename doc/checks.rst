@@ -409,3 +409,22 @@ strap, and a copy with one ``VDD`` M9 shape given to ``VSS``. It can be run on
 its own::
 
     python3 scripts/check_handoff.py supply --lef build/handoff/porgy_vfe/porgy_vfe.lef
+
+Loosened testbench checks
+-------------------------
+
+Two checks of the testbench were loosened when it was made to hold at every
+``core_clk`` period from 0.8 to 1.0 ns. Both follow from the crossing window
+(Register bus in :doc:`interface`).
+
+* The handshake length of a register or weight access was judged at one edge
+  unless a change came within 50 ps of an edge, and then the access was left
+  out. The window is now 80 ps before a ``core_clk`` edge and 125 ps before
+  an ``hclk`` edge, so an access with a change 50 to 80 or 50 to 125 ps
+  before an edge may now end at either of two edges. Accesses inside the
+  window are no longer left out but judged against both edges, and with the
+  window 14 ps after an edge, a change 14 to 50 ps after one is judged at a
+  single edge again.
+* The ``irq`` latency after a write whose acknowledge can be either of two
+  core edges is bounded from the later edge. Before, such a write failed the
+  run, because its acknowledge edge could not be told.

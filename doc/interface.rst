@@ -32,8 +32,10 @@ Ports
      - in
      - 1
      - async
-     - engine reset, active low, asserted asynchronously, at least 32
-       ``core_clk`` cycles with both clocks running
+     - engine reset, active low, asserted asynchronously, with both clocks
+       running for at least 2 x (8 + n) ``core_clk`` cycles, where n is the
+       number of whole ``core_clk`` cycles that cover three ``hclk`` cycles
+       (32 cycles at 1.0 ns, 34 at 0.85 ns, 36 at 0.8 ns)
    * - ``hclk``
      - in
      - 1
@@ -412,11 +414,9 @@ clocks falls.
 Unmapped addresses are answered in the ``hclk`` domain without wait states.
 
 The handshake's timing is fixed in edges of the two clocks. The rules below
-hold where no edge of one clock falls within the setup or hold window of a
-change launched by the other. In silicon a change that lands in such a
-window may be taken one edge later, so an access can take one more ``hclk``
-cycle. Take H as the ``hclk`` edge that ends the first cycle of the data
-phase of an access that ends with OKAY.
+hold where no edge of one clock falls within the crossing window of a change
+launched by the other. Take H as the ``hclk`` edge that ends the first cycle
+of the data phase of an access that ends with OKAY.
 
 1. The bridge raises its request at H if it sees the previous access's
    acknowledge low at that edge, and otherwise at the first later ``hclk``
@@ -437,6 +437,38 @@ phase of an access that ends with OKAY.
 For example, with those clocks, an access whose H comes 0.27 ns before a
 ``core_clk`` edge has four wait states for a register and eight for a weight
 word, and one whose H comes 0.77 ns before one has five and nine.
+
+The crossing window comes from the first flop of the two-flop synchronizer
+that takes the change. A change is taken for certain at an edge of the
+capturing clock if it comes at least the flop's setup time plus that clock's
+setup uncertainty before the edge, and it is left for the next edge if it
+comes at least the hold time plus the hold uncertainty after it. In the
+layout every synchronizer's first flop is an ``SDFHx1_ASAP7_75t_R``. At the
+slews it sees there (up to 82 ps at D and 41 ps at CLK), its Liberty gives a
+setup of at most 50 ps and a hold of at most 4 ps at SS, and less at FF.
+With the clock uncertainties of the timing sign-off this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Capturing clock
+     - Window before its edge
+     - Window after its edge
+   * - ``core_clk`` (request)
+     - 50 + 30 = 80 ps
+     - 4 + 10 = 14 ps
+   * - ``hclk`` (acknowledge, reset flag, ``irq``)
+     - 50 + 75 = 125 ps
+     - 4 + 10 = 14 ps
+
+A change inside the window can be taken at either of the two edges around
+it, so that step of the rules can end one edge earlier or later. An access
+with such a step may complete at any ``hclk`` edge between the ends that the
+two choices give, and the acknowledge edge of rule 2 may be either of two. For
+example, with a ``core_clk`` of 2.5/3 ns the clocks keep one phase, and in
+the testbench every ``hclk`` edge falls 102 ps before a ``core_clk`` edge,
+just outside the window.
 
 Weight accesses end with ERROR outside IDLE (Weight memory), so the weight
 store's port never waits for the encoder's own reads. An access that ends

@@ -478,16 +478,18 @@ domain has seen it.
    * - first reset edge at every partition flop
      - 1
    * - "core in reset" flag register, two-flop synchronizer and bridge register
-       on ``hclk`` (3 x 2.5 ns)
-     - 8
+       on ``hclk`` (3 x 2.5 ns = 7.5 ns)
+     - n, the whole cycles that cover 7.5 ns
    * - total
-     - 16
+     - 8 + n
 
 The top units behind their own gates, and the register file's configuration
-copies, are covered by the same count (reset copy, gate, first reset edge). We
-double the 16 cycles to cover the phase of ``hclk`` against ``core_clk`` and the
-synchronizer's uncertain cycle on both crossings, so the minimum is 32
-``core_clk`` cycles with both clocks running.
+copies, are covered by the same count (reset copy, gate, first reset edge).
+The ``hclk`` part is a fixed time, so its count grows as ``core_clk`` gets
+faster: n is 8 at 1.0 ns, 9 at 0.85 ns and 10 at 0.8 ns. We double the total
+to cover the phase of ``hclk`` against ``core_clk`` and the synchronizer's
+uncertain cycle on both crossings, which gives the minimum in the Ports table
+of :doc:`interface`, 32 ``core_clk`` cycles at 1.0 ns.
 
 ``hresetn`` must be low for at least 2 ``hclk`` cycles. The first edge clears
 the bridge's state and its request flop. The second registers ``hreadyout``

@@ -11,7 +11,21 @@
    localparam int PHASE_IDLE = 0;
    localparam int PHASE_PASS1 = 1;
    localparam int PHASE_PASS2 = 3;
-@@ -260,7 +264,7 @@
+@@ -81,8 +85,11 @@
+   localparam int IRQ_DONE_SET = 1;
+   localparam int IRQ_DONE_CLEAR = 2;
+   localparam int IRQ_ENABLE = 3;
+-  localparam int IRQ_CAUSES = 4;
+-  localparam string IRQ_CAUSE_NAMES [IRQ_CAUSES] = '{"ABORT clear", "DONE set", "DONE clear", "INT_ENABLE write"};
++  localparam int IRQ_CLAMPED_SET = 4;
++  localparam int IRQ_CLAMPED_CLEAR = 5;
++  localparam int IRQ_CAUSES = 6;
++  localparam string IRQ_CAUSE_NAMES [IRQ_CAUSES] = '{"ABORT clear", "DONE set", "DONE clear", "INT_ENABLE write",
++                                                    "CLAMPED set", "CLAMPED clear"};
+   localparam int IRQ_HISTORY = 64;
+ 
+   real core_period = 1.0;
+@@ -275,7 +282,7 @@
    int timed_case_first = 0;
    int timed_point_edges [8];
    int tile_tlast_delay [MAX_TILES];
@@ -20,7 +34,7 @@
  
    // Point port closed by a TLAST or a core reset. closed_seq is the tile whose
    // drain (or ABORT) must end first, -1 for none.
-@@ -275,6 +279,9 @@
+@@ -290,6 +297,9 @@
    logic [31:0] int_enable = '0;
    int last_completed_voxels = 0;
    int last_completed_clamped = 0;
@@ -30,31 +44,7 @@
    int errors = 0;
    real core_fall_time = -1.0;
    real core_rise_time = -1.0;
-@@ -321,6 +328,23 @@
-   endtask
- 
-   // ---------------------------------------------------------------------------
-+  // Interrupt changes, timed for the latency checks
-+
-+  real irq_rise_time = -1.0;
-+  real irq_fall_time = -1.0;
-+  int irq_changes = 0;
-+
-+  always @(irq) begin
-+    if (irq === 1'b1) begin
-+      irq_rise_time = $realtime;
-+      irq_changes++;
-+    end else if (irq === 1'b0) begin
-+      irq_fall_time = $realtime;
-+      irq_changes++;
-+    end
-+  end
-+
-+  // ---------------------------------------------------------------------------
-   // Random numbers (xorshift, the same in every simulator)
- 
-   function automatic int unsigned random_next();
-@@ -1210,8 +1234,8 @@
+@@ -1342,8 +1352,8 @@
      case ({addr[15:2], 2'b00})
        ID: return 32'hFFFF_FFFF;
        CTRL: return 32'h3;
@@ -65,7 +55,7 @@
        TILE_COUNT: return 32'hFFFF_FFFF;
        LAST_VOXELS: return 32'h7FF;
        CLAMPED_POINTS: return 32'hFFF;
-@@ -1351,13 +1375,14 @@
+@@ -1483,13 +1493,14 @@
      int_enable = '0;
      last_completed_voxels = 0;
      last_completed_clamped = 0;
@@ -82,15 +72,17 @@
      reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'h0);
      reg_expect(LAST_VOXELS, 32'h7FF, 32'h0);
      reg_expect(CLAMPED_POINTS, 32'hFFF, 32'h0);
-@@ -1400,6 +1425,7 @@
-     logic [31:0] clamped;
-     int started_before;
-     bit next_ended;
+@@ -1573,6 +1584,9 @@
+     int first;
+     int last;
+     int changes;
 +    bit clamped_after;
++    bit rises;
++    bit falls;
      t = order[s];
      wait_ended(s);
  
-@@ -1410,6 +1436,8 @@
+@@ -1583,6 +1597,8 @@
        seq_abort_seen[s] = 1'b1;
        if (status[2] || status[0] || int'(status[6:4]) != PHASE_IDLE)
          fail($sformatf("tile %0d aborted: STATUS %08h, expected idle with DONE and BUSY clear", s, status));
@@ -99,7 +91,7 @@
        reg_read(TILE_COUNT, count);
        if (count !== 32'(tiles_started))
          fail($sformatf("tile %0d aborted: TILE_COUNT %0d, expected %0d", s, count, tiles_started));
-@@ -1418,11 +1446,20 @@
+@@ -1591,14 +1607,24 @@
        if (int_enable[0] && irq !== 1'b1)
          fail("irq low while STATUS.ABORT is set and enabled");
  
@@ -115,26 +107,38 @@
        // Source keeps the next tile waiting; nothing may be taken until ABORT is cleared
        core_cycles(abort_hold_cycles);
        seq_abort_cleared[s] = 1'b1;
-       reg_write(STATUS, ABORT);
--      if (int_enable[0])
-+      if (int_enable[0] && !(status_clamped && int_enable[2]))
++      falls = int_enable[0] && !(status_clamped && int_enable[2]);
+       changes = irq_changes;
+       write_at(STATUS, ABORT, first, last);
+-      if (int_enable[0] && first >= 0)
++      if (falls && first >= 0)
+         irq_follows(1'b0, first, last, changes, IRQ_ABORT_CLEAR, "the clear of STATUS.ABORT");
+-      else if (int_enable[0])
++      else if (falls)
          wait_irq(1'b0, 8);
        note($sformatf("tile %0d (case tile %0d) aborted as expected, TILE_COUNT %0d", s, t, count));
        return;
-@@ -1432,7 +1469,11 @@
+@@ -1608,10 +1634,16 @@
        core_cycles(1);
      if (seq_received[s] < tile_voxels[t])
        fail($sformatf("tile %0d: only %0d of %0d voxels after 100,000 cycles", s, seq_received[s], tile_voxels[t]));
--    if (int_enable[1])
 +
 +    // STATUS.CLAMPED sticks from the first completed tile with clamped points, unless a
 +    // test cleared it behind this tile's set
 +    clamped_after = seq_clamped_after[s] >= 0 ? seq_clamped_after[s] != 0 : status_clamped || tile_clamped[t] > 0;
-+    if (int_enable[1] || (int_enable[2] && clamped_after))
++    rises = int_enable[1] || (int_enable[2] && clamped_after);
+     load_edge = loading_edge(s);
+-    if (int_enable[1] && load_edge >= 0 && irq_at(edge_time(1'b0, load_edge)) === 1'b0)
+-      irq_follows(1'b1, load_edge, load_edge, -1, IRQ_DONE_SET, "the set of STATUS.DONE");
+-    else if (int_enable[1])
++    if (rises && load_edge >= 0 && irq_at(edge_time(1'b0, load_edge)) === 1'b0)
++      irq_follows(1'b1, load_edge, load_edge, -1, int_enable[1] ? IRQ_DONE_SET : IRQ_CLAMPED_SET,
++                  int_enable[1] ? "the set of STATUS.DONE" : "the set of STATUS.CLAMPED");
++    else if (rises)
        wait_irq(1'b1, 2000);
      do_wait_status(DONE, DONE, 0, 4000, status);
      check_complete(s);
-@@ -1457,12 +1498,32 @@
+@@ -1636,15 +1668,40 @@
        if (clamped[11:0] !== 12'(tile_clamped[t]))
          fail($sformatf("tile %0d (case tile %0d): CLAMPED_POINTS %0d, expected %0d", s, t, clamped[11:0],
                         tile_clamped[t]));
@@ -150,8 +154,12 @@
 +
 +    // CLAMPED alone first, which must leave DONE and SATURATED
 +    if (firmware_clears_clamped) begin
-+      reg_write(STATUS, CLAMPED);
++      falls = int_enable[2] && status_clamped && !int_enable[1];
++      changes = irq_changes;
++      write_at(STATUS, CLAMPED, first, last);
 +      status_clamped = 1'b0;
++      if (falls && first >= 0)
++        irq_follows(1'b0, first, last, changes, IRQ_CLAMPED_CLEAR, "the clear of STATUS.CLAMPED");
 +      read_status(status);
 +      if (status[7] || !status[2] || status[3] !== tile_saturated[t])
 +        fail($sformatf("tile %0d: STATUS %08h after writing CLAMPED alone, expected DONE kept, SATURATED %b", s, status,
@@ -159,16 +167,21 @@
 +      if (int_enable[2] && !int_enable[1])
 +        wait_irq(1'b0, 8);
 +    end
-     reg_write(STATUS, DONE | SATURATED);
--    if (int_enable[1] && !next_ended)
-+    if (int_enable[1] && !next_ended && !(status_clamped && int_enable[2]))
++    falls = int_enable[1] && !next_ended && !(status_clamped && int_enable[2]);
+     changes = irq_changes;
+     write_at(STATUS, DONE | SATURATED, first, last);
+-    if (int_enable[1] && !next_ended && first >= 0)
++    if (falls && first >= 0)
+       irq_follows(1'b0, first, last, changes, IRQ_DONE_CLEAR, "the clear of STATUS.DONE");
+-    else if (int_enable[1] && !next_ended)
++    else if (falls)
        wait_irq(1'b0, 8);
 +    if (int_enable[2] && status_clamped && irq !== 1'b1)
 +      fail("irq low after clearing DONE while STATUS.CLAMPED is set and enabled");
      last_completed_voxels = tile_voxels[t];
      last_completed_clamped = tile_clamped[t];
      note($sformatf("tile %0d (case tile %0d) done: %0d voxels, %0d points", s, t, seq_received[s], tile_beats[t]));
-@@ -1702,6 +1763,11 @@
+@@ -1884,6 +1941,11 @@
      started = tiles_started;
      if (tile_clamped[t] == last_completed_clamped)
        fail($sformatf("flushed tile %0d has the count of the last completed tile, %0d", t, last_completed_clamped));
@@ -180,7 +193,7 @@
      set_run(32'h0);
      released = s + 1;
      core_cycles(40);
-@@ -1717,7 +1783,7 @@
+@@ -1899,7 +1961,7 @@
      if (!seq_ended[s] || seq_accepted[s] != tile_beats[t])
        fail($sformatf("flush of tile %0d ended after %0d of %0d points", s, seq_accepted[s], tile_beats[t]));
      reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(started));
@@ -189,7 +202,7 @@
      reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
      reg_read(CLAMPED_POINTS, clamped);
      if (clamped[11:0] !== 12'(last_completed_clamped))
-@@ -1842,6 +1908,7 @@
+@@ -2024,6 +2086,7 @@
      read_status(status);
      if (status[1] || status[0])
        fail($sformatf("STATUS %08h at the end", status));
@@ -197,7 +210,7 @@
    endtask
  
    // Staging writes and COMMIT in pass 2, weight window refused during a tile
-@@ -1866,7 +1933,7 @@
+@@ -2048,7 +2111,7 @@
      reg_write(CLAMPED_POINTS, 32'h555);
      reg_expect(CLAMPED_POINTS, 32'hFFF, 32'h0);
      reg_write(STATUS, 32'hFFFF_FFFF);
@@ -206,7 +219,7 @@
      reg_expect(COMMIT, 32'hFFFF_FFFF, 32'h0);
      for (int i = 0; i < 5; i++) begin
        reg_write(unmapped[i], 32'hA5A5_5A5A);
-@@ -2274,7 +2341,7 @@
+@@ -2456,7 +2519,7 @@
        for (int i = 2; i < 6; i++)
          reg_expect(ORIGIN_X + 16'(4 * i), 32'hFFFF, values[i]);
        reg_expect(CTRL, 32'h3, RUN);
@@ -215,7 +228,7 @@
  
        // Read cut at cycle k, then a read in the first cycle after
        transfer_set(0, 1'b0, ORIGIN_Y, '0);
-@@ -2300,6 +2367,30 @@
+@@ -2482,6 +2545,30 @@
      reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'd1);
    endtask
  
@@ -246,8 +259,8 @@
    // Judge a core register read that a core reset may have hit
    function automatic void judge_read(int k, logic [15:0] expected);
      if (core_fall_time >= 0.0 && core_fall_time <= transfer_start_time[0] && core_rise_time >= transfer_start_time[0]) begin
-@@ -2324,11 +2415,32 @@
-     power_up(32, 2, 32'h3);
+@@ -2506,11 +2593,32 @@
+     power_up(core_reset_cycles, 2, 32'h3);
      run_sequence(0, order.size() - 1, 1'b1);
  
 -    // hresetn alone keeps both counts of the last tile, and a core reset alone clears them
@@ -281,17 +294,17 @@
      reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
      reg_read(CLAMPED_POINTS, clamped);
      if (clamped[11:0] !== 12'(last_completed_clamped))
-@@ -2336,6 +2448,9 @@
+@@ -2518,6 +2626,9 @@
      else
        note($sformatf("CLAMPED_POINTS %0d kept through hresetn", clamped[11:0]));
-     core_reset(32, 0.5);
+     core_reset(core_reset_cycles, 0.5);
 +    if (irq !== 1'b0)
 +      fail("irq high at the end of a core reset");
 +    first_after_core_reset();
      recover_core(1'b0);
  
      // Random start states
-@@ -2478,8 +2593,9 @@
+@@ -2660,8 +2771,9 @@
        tile_tlast_delay[t] = seq_tlast_edge[s] - seq_offer_edge[s];
      end
      aimed_reads(first);
@@ -303,7 +316,7 @@
    endtask
  
    // Reads of CLAMPED_POINTS aimed at the edge that loads it (value before the load) and at
-@@ -2519,20 +2635,17 @@
+@@ -2705,20 +2817,17 @@
      return request;
    endfunction
  
@@ -327,9 +340,9 @@
 -    if (last_completed_clamped == tile_clamped[t])
 -      fail($sformatf("aimed tile %0d: the counts before and after the load are both %0d", s, tile_clamped[t]));
  
-     // Release at the edge that, with the delay from offer to TLAST seen in the tile's
+     // Release at the first edge that, with the delay from offer to TLAST seen in the tile's
      // first play, puts the target edge where a request can be acknowledged
-@@ -2546,48 +2659,305 @@
+@@ -2731,45 +2840,285 @@
      #(core_period * 0.05);
      released = s + 1;
      wait_ended(s);
@@ -404,55 +417,37 @@
 +        note($sformatf("aimed tile %0d: read acknowledged %0d edges after the loading edge %0d (last beat at %0d) returned %0d",
 +                       s, offset, load_edge, load_edge - LOAD_AFTER_LAST_BEAT, data[11:0]));
 +    end
-     finish_tile(s);
-   endtask
- 
-   // ---------------------------------------------------------------------------
-+  // STATUS.CLAMPED and its interrupt
-+
-+  // irq follows a change of its sources at core edge n within one core_clk cycle and three
-+  // hclk cycles, so exactly one change since changes_before falls after that edge and by then
-+  task automatic irq_follows(logic level, int n, int changes_before, string cause);
-+    real start;
-+    real deadline;
-+    real changed;
-+    start = edge_time(1'b0, n);
-+    deadline = start + core_period + 3.0 * HCLK_PERIOD;
-+    if ($realtime < deadline)
-+      #(deadline - $realtime + 0.01);
-+    changed = level ? irq_rise_time : irq_fall_time;
-+    if (irq !== level || irq_changes != changes_before + 1 || changed <= start || changed > deadline)
-+      fail($sformatf("irq after %s at core edge %0d (%0.3f ns) is %b after %0d changes, the last to %b at %0.3f ns; expected one change to %b by %0.3f ns",
-+                     cause, n, start, irq, irq_changes - changes_before, level, changed, level, deadline));
-+    else
-+      note($sformatf("irq went to %b %0.3f ns after %s at core edge %0d", level, changed - start, cause, n));
++    finish_tile(s);
 +  endtask
++
++  // ---------------------------------------------------------------------------
++  // STATUS.CLAMPED and its interrupt
 +
 +  function automatic void irq_still(logic level, int changes_before, string during);
 +    if (irq !== level || irq_changes != changes_before)
 +      fail($sformatf("irq is %b after %0d changes %s, expected to stay %b", irq, irq_changes - changes_before, during, level));
 +  endfunction
 +
-+  // A register write, and the core edge that acknowledged it
-+  task automatic write_at(logic [15:0] addr, logic [31:0] data, output int edge_number);
-+    reg_write(addr, data);
-+    edge_number = bus_last_checked ? bus_last_acknowledge : -1;
-+    if (!bus_last_checked)
++  // A write whose acknowledge edge the irq checks need
++  task automatic timed_write(logic [15:0] addr, logic [31:0] data, output int first, output int last);
++    write_at(addr, data, first, last);
++    if (first < 0)
 +      fail($sformatf("write of %08h to %04h: the core edge of its acknowledge cannot be told", data, addr));
 +  endtask
 +
 +  task automatic set_int_enable(logic [31:0] value);
-+    int acknowledged;
++    int first;
++    int last;
 +    int changes;
 +    logic was_high;
 +    logic now_high;
 +    was_high = status_clamped && int_enable[2];
 +    now_high = status_clamped && value[2];
 +    changes = irq_changes;
-+    write_at(INT_ENABLE, value, acknowledged);
++    timed_write(INT_ENABLE, value, first, last);
 +    int_enable = value;
-+    if (now_high != was_high && acknowledged >= 0)
-+      irq_follows(now_high, acknowledged, changes, $sformatf("INT_ENABLE written with %0h", value));
++    if (now_high != was_high && first >= 0)
++      irq_follows(now_high, first, last, changes, IRQ_ENABLE, $sformatf("INT_ENABLE written with %0h", value));
 +    else if (now_high == was_high) begin
 +      hclk_cycles(4);
 +      irq_still(now_high, changes, $sformatf("after INT_ENABLE written with %0h", value));
@@ -460,15 +455,16 @@
 +  endtask
 +
 +  task automatic clear_clamped();
-+    int acknowledged;
++    int first;
++    int last;
 +    int changes;
 +    bit fall;
 +    fall = status_clamped && int_enable[2];
 +    changes = irq_changes;
-+    write_at(STATUS, CLAMPED, acknowledged);
++    timed_write(STATUS, CLAMPED, first, last);
 +    status_clamped = 1'b0;
-+    if (fall && acknowledged >= 0)
-+      irq_follows(1'b0, acknowledged, changes, "STATUS written with CLAMPED");
++    if (fall && first >= 0)
++      irq_follows(1'b0, first, last, changes, IRQ_CLAMPED_CLEAR, "STATUS written with CLAMPED");
 +    reg_expect(STATUS, CLAMPED, 32'h0);
 +  endtask
 +
@@ -526,7 +522,7 @@
 +    else if (landed)
 +      note($sformatf("aimed tile %0d: read of STATUS acknowledged at the setting edge %0d returned %08h", s, load_edge, status));
 +    finish_tile(s);
-+    irq_follows(1'b1, load_edge, changes, "the set of STATUS.CLAMPED");
++    irq_follows(1'b1, load_edge, load_edge, changes, IRQ_CLAMPED_SET, "the set of STATUS.CLAMPED");
 +
 +    // Clearing write at the setting edge with the bit already set: the set wins, irq stays
 +    changes = irq_changes;
@@ -537,7 +533,7 @@
 +                     s, status, load_edge));
 +    else if (landed)
 +      note($sformatf("aimed tile %0d: CLAMPED clear acknowledged at the setting edge %0d, STATUS reads %08h", s, load_edge, status));
-+    finish_tile(s);
+     finish_tile(s);
 +    irq_still(1'b1, changes, "through a clear that the set won");
 +
 +    // The same from a clear bit: the set wins and irq rises after the setting edge
@@ -552,7 +548,7 @@
 +      note($sformatf("aimed tile %0d: CLAMPED clear acknowledged at the setting edge %0d from a clear bit, STATUS reads %08h", s,
 +                     load_edge, status));
 +    finish_tile(s);
-+    irq_follows(1'b1, load_edge, changes, "the set of STATUS.CLAMPED against a clear");
++    irq_follows(1'b1, load_edge, load_edge, changes, IRQ_CLAMPED_SET, "the set of STATUS.CLAMPED against a clear");
 +
 +    // A tile without clamped points sets nothing, and the clear at its loading edge holds
 +    changes = irq_changes;
@@ -566,7 +562,7 @@
 +      note($sformatf("aimed tile %0d: CLAMPED clear acknowledged at the loading edge %0d of a tile without clamped points, STATUS reads %08h",
 +                     s, load_edge, status));
 +    finish_tile(s);
-+    irq_follows(1'b0, load_edge, changes, "a CLAMPED clear at the loading edge of a tile without clamped points");
++    irq_follows(1'b0, load_edge, load_edge, changes, IRQ_CLAMPED_CLEAR, "a CLAMPED clear at the loading edge of a tile without clamped points");
 +
 +    // Read at the edge after the set: the new value
 +    changes = irq_changes;
@@ -579,7 +575,7 @@
 +      note($sformatf("aimed tile %0d: read of STATUS acknowledged the edge after the setting edge %0d returned %08h", s, load_edge,
 +                     status));
 +    finish_tile(s);
-+    irq_follows(1'b1, load_edge, changes, "the set of STATUS.CLAMPED");
++    irq_follows(1'b1, load_edge, load_edge, changes, IRQ_CLAMPED_SET, "the set of STATUS.CLAMPED");
 +
 +    // Clearing write the edge after the set: the clear holds. irq stays low with
 +    // INT_ENABLE[2] at 0, as the bit is up for one cycle only.
@@ -647,13 +643,10 @@
 +    end
 +    firmware_clears_clamped = 1'b0;
 +    clear_clamped();
-+  endtask
-+
-+  // ---------------------------------------------------------------------------
-   // Main
+   endtask
  
-   initial begin
-@@ -2607,6 +2977,7 @@
+   // ---------------------------------------------------------------------------
+@@ -2792,6 +3141,7 @@
        seq_last_out_time[s] = -1.0;
        seq_offer_edge[s] = -1;
        seq_tlast_edge[s] = -1;

@@ -58,24 +58,39 @@ module porgy_vfe_tb;
   localparam int MAX_SEQ = 128;
   localparam int MAX_TRANSFERS = 8;
   localparam int MAX_EDGES = 16384;
-  localparam int EDGE_HISTORY = 8192;
 
   // Timed tiles and the bus handshake
   localparam int TIMED_GAP_PERCENT = 30;
   localparam int TIMED_REPORTS = 4;
   localparam real BUS_MARGIN = 40.0;
-  localparam real CROSSING_GUARD = 0.05;
+
+  // Crossing window (ns) before and after an edge of the capturing clock, core_clk then
+  // hclk: the first synchronizer flop's setup (50 ps) and hold (4 ps) with the uncertainty
+  // of that clock
+  localparam real CROSSING_WINDOW [2][2] = '{'{0.080, 0.014}, '{0.125, 0.014}};
 
   // CLAMPED_POINTS loads 11 edges after the last beat of a timed tile of all four banks
   localparam int LOAD_AFTER_LAST_BEAT = 11;
 
-  real core_period = 1.0;
-  real hclk_edge_time = 0.0;
+  // Phase of a core edge: its time after the hclk edge before it, in bins of 100 ps
+  localparam int PHASE_BIN_PS = 100;
+  localparam int PHASE_BINS = 25;
 
-  // Times of the latest clock edges; edge n of a clock is entry n mod EDGE_HISTORY
-  real core_edge_times [EDGE_HISTORY];
-  real hclk_edge_times [EDGE_HISTORY];
+  // Causes of irq changes that are timed
+  localparam int IRQ_ABORT_CLEAR = 0;
+  localparam int IRQ_DONE_SET = 1;
+  localparam int IRQ_DONE_CLEAR = 2;
+  localparam int IRQ_ENABLE = 3;
+  localparam int IRQ_CAUSES = 4;
+  localparam string IRQ_CAUSE_NAMES [IRQ_CAUSES] = '{"ABORT clear", "DONE set", "DONE clear", "INT_ENABLE write"};
+  localparam int IRQ_HISTORY = 64;
+
+  real core_period = 1.0;
+  real core_period_ps = 1000.0;
+  int core_reset_cycles = 32;
+  real hclk_edge_time = 0.0;
   int core_edge_count = 0;
+  bit phase_reached [PHASE_BINS] = '{default: 1'b0};
   int hclk_edge_count = 0;
 
   // Ports
@@ -311,6 +326,7 @@ module porgy_vfe_tb;
   task automatic finish_run();
     int total;
     bus_summary();
+    irq_summary();
     total = errors + ahb_check_errors + edge_check_errors;
     if (total == 0) begin
       $display("BENCH PASS");
@@ -319,6 +335,91 @@ module porgy_vfe_tb;
     end
     $finish;
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Interrupt timing
+
+  real irq_change_time [IRQ_HISTORY];
+  int irq_changes = 0;
+  bit irq_timed [IRQ_CAUSES][PHASE_BINS] = '{default: '{default: 1'b0}};
+  int irq_timed_changes [IRQ_CAUSES] = '{default: 0};
+
+  always @(irq)
+    if (irq === 1'b0 || irq === 1'b1) begin
+      irq_change_time[irq_changes % IRQ_HISTORY] = $realtime;
+      irq_changes++;
+    end
+
+  function automatic int phase_bin(int n);
+    longint after;
+    after = longint'(edge_time(1'b0, n) * 1000.0) - longint'(HCLK_START * 1000.0);
+    after = after % longint'(HCLK_PERIOD * 1000.0);
+    if (after < 0)
+      after += longint'(HCLK_PERIOD * 1000.0);
+    return int'(after) / PHASE_BIN_PS;
+  endfunction
+
+  // irq follows a change of its sources at core edge first, or at last where the causing
+  // write's acknowledge is one of two edges, within one core_clk cycle and three hclk cycles:
+  // exactly one change since changes_before, after that edge and by then. changes_before
+  // -1 counts from the edge.
+  task automatic irq_follows(logic level, int first, int last, int changes_before, int cause, string text);
+    real start;
+    real deadline;
+    real changed;
+    int count;
+    start = edge_time(1'b0, first);
+    deadline = edge_time(1'b0, last + 1) + 3.0 * HCLK_PERIOD;
+    if ($realtime < deadline)
+      #(deadline - $realtime + 0.001);
+    if (changes_before < 0) begin
+      changes_before = irq_changes;
+      while (changes_before > 0 && changes_before > irq_changes - IRQ_HISTORY
+             && irq_change_time[(changes_before - 1) % IRQ_HISTORY] > start)
+        changes_before--;
+    end
+    count = irq_changes - changes_before;
+    changed = count > 0 ? irq_change_time[changes_before % IRQ_HISTORY] : -1.0;
+    if (irq !== level || count != 1 || changed <= start || changed > deadline) begin
+      if (first == last)
+        fail($sformatf("irq after %s at core edge %0d (%0.3f ns) is %b after %0d changes, the first at %0.3f ns; expected one change to %b by %0.3f ns",
+                       text, first, start, irq, count, changed, level, deadline));
+      else
+        fail($sformatf("irq after %s at core edge %0d or %0d (%0.3f ns) is %b after %0d changes, the first at %0.3f ns; expected one change to %b by %0.3f ns",
+                       text, first, last, start, irq, count, changed, level, deadline));
+    end else begin
+      irq_timed[cause][phase_bin(first)] = 1'b1;
+      irq_timed_changes[cause]++;
+      note($sformatf("irq went to %b %0.3f ns after %s at core edge %0d", level, changed - start, text, first));
+    end
+  endtask
+
+  function automatic void irq_summary();
+    int reached;
+    int timed;
+    int phases [IRQ_CAUSES];
+    string text;
+    reached = 0;
+    timed = 0;
+    for (int b = 0; b < PHASE_BINS; b++) begin
+      bit any;
+      any = 1'b0;
+      for (int c = 0; c < IRQ_CAUSES; c++)
+        if (irq_timed[c][b])
+          any = 1'b1;
+      reached += int'(phase_reached[b]);
+      timed += int'(any);
+    end
+    text = "";
+    for (int c = 0; c < IRQ_CAUSES; c++) begin
+      phases[c] = 0;
+      for (int b = 0; b < PHASE_BINS; b++)
+        phases[c] += int'(irq_timed[c][b]);
+      text = {text, c > 0 ? ", " : "", $sformatf("%s at %0d (%0d changes)", IRQ_CAUSE_NAMES[c], phases[c],
+                                                  irq_timed_changes[c])};
+    end
+    note($sformatf("irq timed at %0d phases of %0d: %s", timed, reached, text));
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Random numbers (xorshift, the same in every simulator)
@@ -462,21 +563,26 @@ module porgy_vfe_tb;
   // ---------------------------------------------------------------------------
   // Clocks
 
+  // Rising edge n of core_clk at n periods and its falling edge at n + 1/2, each rounded to
+  // the 1 ps step, so that the mean period is exact at any period
+  function automatic real core_edge_time(real n);
+    return real'(longint'(n * core_period_ps)) / 1000.0;
+  endfunction
+
   task automatic start_clocks();
     fork
       forever begin
-        core_edge_times[core_edge_count % EDGE_HISTORY] = $realtime;
+        phase_reached[phase_bin(core_edge_count)] = 1'b1;
         core_edge_count++;
         core_clk = 1'b1;
-        #(core_period / 2.0);
+        #(core_edge_time(real'(core_edge_count) - 0.5) - $realtime);
         core_clk = 1'b0;
-        #(core_period / 2.0);
+        #(core_edge_time(real'(core_edge_count)) - $realtime);
       end
       begin
         #(HCLK_START);
         forever begin
           hclk_edge_time = $realtime;
-          hclk_edge_times[hclk_edge_count % EDGE_HISTORY] = $realtime;
           hclk_edge_count++;
           hclk = 1'b1;
           #(HCLK_PERIOD / 2.0);
@@ -926,12 +1032,14 @@ module porgy_vfe_tb;
   int bus_left_error = 0;
   int bus_left_reset = 0;
   int bus_left_previous = 0;
-  int bus_left_window = 0;
+  int bus_in_window = 0;
 
-  // Outcome of the last judged access, for reads aimed at a core edge
+  // Outcome of the last judged access: the earliest and latest core edge that can have
+  // acknowledged it
   bit bus_last_checked = 1'b0;
   bit bus_last_delayed = 1'b0;
   int bus_last_acknowledge = -1;
+  int bus_last_acknowledge_last = -1;
 
   always @(core_rst_n)
     core_reset_change = $realtime;
@@ -943,32 +1051,40 @@ module porgy_vfe_tb;
     return addr < 16'h001C || (addr >= ORIGIN_X && addr < 16'h0044) || (addr >= WEIGHT_BASE && addr < 16'h9000);
   endfunction
 
-  // Time of edge n of hclk or core_clk; edges still to come are extrapolated
+  // Time of edge n of hclk or core_clk
   function automatic real edge_time(bit bus_clock, int n);
-    int count;
-    real period;
-    count = bus_clock ? hclk_edge_count : core_edge_count;
-    period = bus_clock ? HCLK_PERIOD : core_period;
-    if (n >= count)
-      return (bus_clock ? hclk_edge_times[(count - 1) % EDGE_HISTORY] : core_edge_times[(count - 1) % EDGE_HISTORY])
-             + real'(n - count + 1) * period;
-    return bus_clock ? hclk_edge_times[n % EDGE_HISTORY] : core_edge_times[n % EDGE_HISTORY];
+    if (bus_clock)
+      return HCLK_START + real'(n) * HCLK_PERIOD;
+    return core_edge_time(real'(n));
   endfunction
 
-  // First edge after time t. An edge within the guard on either side of t is too close
-  // for the rules to hold.
-  function automatic int edge_after(bit bus_clock, real t, inout bit near);
+  // First edge after time t
+  function automatic int edge_after(bit bus_clock, real t);
     int n;
-    int oldest;
-    n = (bus_clock ? hclk_edge_count : core_edge_count) - 1;
-    oldest = n - EDGE_HISTORY + 2;
-    while (n > oldest && n > 0 && edge_time(bus_clock, n - 1) > t)
+    if (bus_clock)
+      n = int'($floor((t - HCLK_START) / HCLK_PERIOD));
+    else
+      n = int'($floor(t * 1000.0 / core_period_ps));
+    if (n < 0)
+      n = 0;
+    while (n > 0 && edge_time(bus_clock, n - 1) > t)
       n--;
     while (edge_time(bus_clock, n) <= t)
       n++;
-    if (edge_time(bus_clock, n) - t < CROSSING_GUARD || (n > 0 && t - edge_time(bus_clock, n - 1) < CROSSING_GUARD))
-      near = 1'b1;
     return n;
+  endfunction
+
+  // Edges that can take a change made at time t: the first edge after t, and where an edge
+  // lies in the crossing window of t, also the edge on the other side of t
+  function automatic void capture_edges(bit bus_clock, real t, output int first, output int last);
+    int n;
+    n = edge_after(bus_clock, t);
+    first = n;
+    last = n;
+    if (edge_time(bus_clock, n) - t < CROSSING_WINDOW[bus_clock][0])
+      last = n + 1;
+    if (n > 0 && t - edge_time(bus_clock, n - 1) < CROSSING_WINDOW[bus_clock][1])
+      first = n - 1;
   endfunction
 
   function automatic void bus_forget(real end_time);
@@ -978,18 +1094,20 @@ module porgy_vfe_tb;
 
   function automatic void judge_bus_access(int i);
     bit weight;
-    bit near;
     bit delayed;
     real start;
-    int request;
-    int capture;
-    int previous_low;
-    int predicted;
+    int request [2];
+    int capture [2];
+    int previous_low [2];
+    int acknowledge [2];
+    int predicted [2];
+    int other;
     int previous_kind;
     real previous_end_time;
     string kind;
     bus_last_checked = 1'b0;
     bus_last_acknowledge = -1;
+    bus_last_acknowledge_last = -1;
     if (!bus_mapped(transfer_addr[i]))
       return;
     weight = transfer_addr[i] >= WEIGHT_BASE;
@@ -1008,26 +1126,36 @@ module porgy_vfe_tb;
       return;
     end
 
+    // Each step below gives its earliest (index 0) and latest (1) edge. They differ only
+    // where a change falls in the crossing window, and the rules are monotonic, so the
+    // access may end at any edge between the two ends.
+
     // Rules 1 and 4: the request waits until the bridge sees the previous acknowledge low
-    near = 1'b0;
     delayed = 1'b0;
-    request = transfer_start_edge[i] + 1;
-    // An acknowledge from more than 1,000 hclk edges back has long fallen, and its edges
-    // may have left the records
-    if (previous_kind == 1 && transfer_start_edge[i] - bus_previous_end_edge < 1000) begin
-      capture = edge_after(1'b0, edge_time(1'b1, bus_previous_end_edge - 1), near);
-      previous_low = edge_after(1'b1, edge_time(1'b0, capture + 2), near) + 2;
-      if (previous_low > request) begin
-        request = previous_low;
-        delayed = 1'b1;
-      end
+    request = '{transfer_start_edge[i] + 1, transfer_start_edge[i] + 1};
+    if (previous_kind == 1) begin
+      capture_edges(1'b0, edge_time(1'b1, bus_previous_end_edge - 1), capture[0], capture[1]);
+      capture_edges(1'b1, edge_time(1'b0, capture[0] + 2), previous_low[0], other);
+      capture_edges(1'b1, edge_time(1'b0, capture[1] + 2), other, previous_low[1]);
+      for (int e = 0; e < 2; e++)
+        if (previous_low[e] + 2 > request[e]) begin
+          request[e] = previous_low[e] + 2;
+          delayed = 1'b1;
+        end
     end
 
     // Rules 2 and 3: the core acknowledges two or twelve core edges after it sees the
     // request, and the access completes three hclk edges after the acknowledge rises
-    capture = edge_after(1'b0, edge_time(1'b1, request), near);
-    predicted = edge_after(1'b1, edge_time(1'b0, capture + (weight ? 12 : 2)), near) + 3;
-    bus_last_acknowledge = capture + (weight ? 12 : 2);
+    capture_edges(1'b0, edge_time(1'b1, request[0]), capture[0], other);
+    capture_edges(1'b0, edge_time(1'b1, request[1]), other, capture[1]);
+    for (int e = 0; e < 2; e++)
+      acknowledge[e] = capture[e] + (weight ? 12 : 2);
+    capture_edges(1'b1, edge_time(1'b0, acknowledge[0]), predicted[0], other);
+    capture_edges(1'b1, edge_time(1'b0, acknowledge[1]), other, predicted[1]);
+    for (int e = 0; e < 2; e++)
+      predicted[e] += 3;
+    bus_last_acknowledge = acknowledge[0];
+    bus_last_acknowledge_last = acknowledge[1];
     bus_last_delayed = delayed;
 
     bus_previous_kind = 1;
@@ -1037,10 +1165,6 @@ module porgy_vfe_tb;
       bus_left_previous++;
       return;
     end
-    if (near) begin
-      bus_left_window++;
-      return;
-    end
     bus_last_checked = 1'b1;
     if (weight)
       bus_checked_weights++;
@@ -1048,22 +1172,30 @@ module porgy_vfe_tb;
       bus_checked_registers++;
     if (delayed)
       bus_delayed++;
-    if (transfer_end_edge[i] != predicted) begin
+    if (predicted[0] != predicted[1])
+      bus_in_window++;
+    if (transfer_end_edge[i] < predicted[0] || transfer_end_edge[i] > predicted[1]) begin
       kind = weight ? "weight" : "register";
       if (transfer_write[i])
         kind = {kind, " write"};
       else
         kind = {kind, " read"};
-      fail($sformatf("%s of %04h completed at hclk edge %0d, expected %0d: %0d wait states, expected %0d%s", kind,
-                     transfer_addr[i], transfer_end_edge[i], predicted, transfer_end_edge[i] - transfer_start_edge[i] - 1,
-                     predicted - transfer_start_edge[i] - 1, delayed ? ", request held for the previous acknowledge" : ""));
+      if (predicted[0] == predicted[1])
+        fail($sformatf("%s of %04h completed at hclk edge %0d, expected %0d: %0d wait states, expected %0d%s", kind,
+                       transfer_addr[i], transfer_end_edge[i], predicted[0], transfer_end_edge[i] - transfer_start_edge[i] - 1,
+                       predicted[0] - transfer_start_edge[i] - 1, delayed ? ", request held for the previous acknowledge" : ""));
+      else
+        fail($sformatf("%s of %04h completed at hclk edge %0d, expected %0d or %0d with an edge in the crossing window: %0d wait states, expected %0d or %0d%s",
+                       kind, transfer_addr[i], transfer_end_edge[i], predicted[0], predicted[1],
+                       transfer_end_edge[i] - transfer_start_edge[i] - 1, predicted[0] - transfer_start_edge[i] - 1,
+                       predicted[1] - transfer_start_edge[i] - 1, delayed ? ", request held for the previous acknowledge" : ""));
     end
   endfunction
 
   function automatic void bus_summary();
-    note($sformatf("bus handshake: %0d register and %0d weight accesses checked (%0d held for the previous acknowledge), left out %0d ERROR, %0d near a reset, %0d after an ERROR or cut access, %0d with edges too close",
-                   bus_checked_registers, bus_checked_weights, bus_delayed, bus_left_error, bus_left_reset,
-                   bus_left_previous, bus_left_window));
+    note($sformatf("bus handshake: %0d register and %0d weight accesses checked (%0d held for the previous acknowledge, %0d with an edge in the crossing window), left out %0d ERROR, %0d near a reset, %0d after an ERROR or cut access",
+                   bus_checked_registers, bus_checked_weights, bus_delayed, bus_in_window, bus_left_error, bus_left_reset,
+                   bus_left_previous));
     if (bus_checked_registers == 0)
       fail("bus handshake: no register access could be checked");
   endfunction
@@ -1391,6 +1523,43 @@ module porgy_vfe_tb;
     end
   endtask
 
+  // A register write, and the earliest and latest core edge that can have acknowledged it,
+  // -1 where the access could not be judged. Up to two idle hclk cycles go first, so that
+  // the acknowledge falls at every phase that the clocks allow.
+  task automatic write_at(logic [15:0] addr, logic [31:0] data, output int first, output int last);
+    transfer_set(0, 1'b1, addr, data);
+    transfer_gap[0] = int'(bus_random() % 3);
+    ahb_run(1, 1'b0);
+    if (transfer_error[0] || !transfer_done[0])
+      fail($sformatf("write of %08h to %04h: ERROR response", data, addr));
+    first = bus_last_checked ? bus_last_acknowledge : -1;
+    last = bus_last_checked ? bus_last_acknowledge_last : -1;
+  endtask
+
+  // The core edge that loads LAST_VOXELS, CLAMPED_POINTS and STATUS.DONE for tile s where
+  // the ports fix it (timed tiles of all four banks with 8 points or more), else -1
+  function automatic int loading_edge(int s);
+    int t;
+    t = order[s];
+    if (tile_timed_beats[t] != 4 * tile_beats[t] || tile_beats[t] < 8 || timed_banks(t) != 4'hF
+        || seq_tlast_edge[s] < 0)
+      return -1;
+    return seq_tlast_edge[s] + int'(edge_memory[tile_edge_base[t] + tile_timed_beats[t] - 1][23:0])
+           + LOAD_AFTER_LAST_BEAT;
+  endfunction
+
+  // The level of irq at time t, from its recorded changes
+  function automatic logic irq_at(real t);
+    logic level;
+    level = irq;
+    for (int c = irq_changes - 1; c >= 0 && c > irq_changes - IRQ_HISTORY; c--) begin
+      if (irq_change_time[c % IRQ_HISTORY] <= t)
+        break;
+      level = ~level;
+    end
+    return level;
+  endfunction
+
   // Firmware's end-of-tile work: status, counters, interrupt, then W1C
   task automatic do_finish_tile(int s, int abort_hold_cycles = 64);
     int t;
@@ -1400,6 +1569,10 @@ module porgy_vfe_tb;
     logic [31:0] clamped;
     int started_before;
     bit next_ended;
+    int load_edge;
+    int first;
+    int last;
+    int changes;
     t = order[s];
     wait_ended(s);
 
@@ -1421,8 +1594,11 @@ module porgy_vfe_tb;
       // Source keeps the next tile waiting; nothing may be taken until ABORT is cleared
       core_cycles(abort_hold_cycles);
       seq_abort_cleared[s] = 1'b1;
-      reg_write(STATUS, ABORT);
-      if (int_enable[0])
+      changes = irq_changes;
+      write_at(STATUS, ABORT, first, last);
+      if (int_enable[0] && first >= 0)
+        irq_follows(1'b0, first, last, changes, IRQ_ABORT_CLEAR, "the clear of STATUS.ABORT");
+      else if (int_enable[0])
         wait_irq(1'b0, 8);
       note($sformatf("tile %0d (case tile %0d) aborted as expected, TILE_COUNT %0d", s, t, count));
       return;
@@ -1432,7 +1608,10 @@ module porgy_vfe_tb;
       core_cycles(1);
     if (seq_received[s] < tile_voxels[t])
       fail($sformatf("tile %0d: only %0d of %0d voxels after 100,000 cycles", s, seq_received[s], tile_voxels[t]));
-    if (int_enable[1])
+    load_edge = loading_edge(s);
+    if (int_enable[1] && load_edge >= 0 && irq_at(edge_time(1'b0, load_edge)) === 1'b0)
+      irq_follows(1'b1, load_edge, load_edge, -1, IRQ_DONE_SET, "the set of STATUS.DONE");
+    else if (int_enable[1])
       wait_irq(1'b1, 2000);
     do_wait_status(DONE, DONE, 0, 4000, status);
     check_complete(s);
@@ -1460,8 +1639,11 @@ module porgy_vfe_tb;
     end
     if (int_enable[1] && irq !== 1'b1)
       fail("irq low while STATUS.DONE is set and enabled");
-    reg_write(STATUS, DONE | SATURATED);
-    if (int_enable[1] && !next_ended)
+    changes = irq_changes;
+    write_at(STATUS, DONE | SATURATED, first, last);
+    if (int_enable[1] && !next_ended && first >= 0)
+      irq_follows(1'b0, first, last, changes, IRQ_DONE_CLEAR, "the clear of STATUS.DONE");
+    else if (int_enable[1] && !next_ended)
       wait_irq(1'b0, 8);
     last_completed_voxels = tile_voxels[t];
     last_completed_clamped = tile_clamped[t];
@@ -2184,7 +2366,7 @@ module porgy_vfe_tb;
     wait_phase(PHASE_DRAIN, reached);
     for (int i = 0; i < 1000 && !sampled_valid; i++)
       core_cycles(1);
-    core_reset(32 + random_range(0, 8), 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
+    core_reset(core_reset_cycles + random_range(0, 8), 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
     hold_output = 1'b0;
     forget_core_state();
     core_cycles(16);
@@ -2206,7 +2388,7 @@ module porgy_vfe_tb;
     s = add_seq(2 < tile_total ? 2 : 0);
     release_seq(s);
     wait_phase(PHASE_PASS2, reached);
-    core_reset(32 + random_range(0, 64), 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
+    core_reset(core_reset_cycles + random_range(0, 64), 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
     if (!seq_ended[s])
       fail("tile ended by reset before its TLAST");
     seq_abandoned[s] = 1'b1;
@@ -2321,7 +2503,7 @@ module porgy_vfe_tb;
     logic [31:0] clamped;
     for (int t = 0; t < tile_total; t++)
       void'(add_seq(t));
-    power_up(32, 2, 32'h3);
+    power_up(core_reset_cycles, 2, 32'h3);
     run_sequence(0, order.size() - 1, 1'b1);
 
     // hresetn alone keeps both counts of the last tile, and a core reset alone clears them
@@ -2335,7 +2517,7 @@ module porgy_vfe_tb;
       fail($sformatf("CLAMPED_POINTS %0d after hresetn alone, expected %0d", clamped[11:0], last_completed_clamped));
     else
       note($sformatf("CLAMPED_POINTS %0d kept through hresetn", clamped[11:0]));
-    core_reset(32, 0.5);
+    core_reset(core_reset_cycles, 0.5);
     recover_core(1'b0);
 
     // Random start states
@@ -2352,7 +2534,7 @@ module porgy_vfe_tb;
         finish_tile(s);
       end else begin
         fork
-          core_reset(32, 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
+          core_reset(core_reset_cycles, 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
           if (kind == 2) begin
             hsync();
             ahb_reset(2);
@@ -2389,7 +2571,7 @@ module porgy_vfe_tb;
             hsync();
             hclk_cycles(k);
             fork
-              core_reset(32, 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
+              core_reset(core_reset_cycles, 0.05 + 0.9 * random_range(0, 1000) / 1000.0);
               if (kind == 2) begin
                 // Core still in reset in the first cycle after hresetn
                 ahb_reset(2);
@@ -2438,7 +2620,7 @@ module porgy_vfe_tb;
         for (int i = 0; i < 100000 && !sampled_valid; i++)
           core_cycles(1);
       end
-      core_reset(32 + random_range(0, 16), 0.02 + 0.96 * random_range(0, 1000) / 1000.0);
+      core_reset(core_reset_cycles + random_range(0, 16), 0.02 + 0.96 * random_range(0, 1000) / 1000.0);
       hold_output = 1'b0;
       if (seq_ended[s])
         seq_abandoned[s] = 1'b1;
@@ -2507,14 +2689,18 @@ module porgy_vfe_tb;
     return banks;
   endfunction
 
-  // The hclk edge whose request the core acknowledges at core edge n, or -1 for none
+  // The hclk edge whose request the core acknowledges at core edge n, or -1 where no
+  // request is acknowledged there, or one is but an edge of the handshake is in the window
   function automatic int request_edge_for(int n);
     int request;
-    bit near;
-    near = 1'b0;
-    request = edge_after(1'b1, edge_time(1'b0, n - 3), near);
-    near = 1'b0;
-    if (edge_after(1'b0, edge_time(1'b1, request), near) != n - 2 || near)
+    int first;
+    int last;
+    request = edge_after(1'b1, edge_time(1'b0, n - 3));
+    capture_edges(1'b0, edge_time(1'b1, request), first, last);
+    if (first != n - 2 || last != n - 2)
+      return -1;
+    capture_edges(1'b1, edge_time(1'b0, n), first, last);
+    if (first != last)
       return -1;
     return request;
   endfunction
@@ -2534,11 +2720,10 @@ module porgy_vfe_tb;
     if (last_completed_clamped == tile_clamped[t])
       fail($sformatf("aimed tile %0d: the counts before and after the load are both %0d", s, tile_clamped[t]));
 
-    // Release at the edge that, with the delay from offer to TLAST seen in the tile's
+    // Release at the first edge that, with the delay from offer to TLAST seen in the tile's
     // first play, puts the target edge where a request can be acknowledged
     release_edge = core_edge_count + 4;
-    for (int k = 0; k < 5 && request_edge_for(release_edge + tile_tlast_delay[t] + last_beat
-                                              + LOAD_AFTER_LAST_BEAT + offset) < 0; k++)
+    while (request_edge_for(release_edge + tile_tlast_delay[t] + last_beat + LOAD_AFTER_LAST_BEAT + offset) < 0)
       release_edge++;
     random_state = 32'h9E37_79B9 ^ (32'(timed_seed) * 32'h0001_0DCD) ^ (32'(t - timed_case_first + 1) * 32'h2C1B_3C6D);
     while (core_edge_count < release_edge)
@@ -2614,7 +2799,12 @@ module porgy_vfe_tb;
 
     if ($value$plusargs("period_ns=%f", period_option))
       core_period = period_option;
-    period_ps = int'(core_period * 1000.0);
+    core_period_ps = core_period * 1000.0;
+    period_ps = int'(core_period_ps);
+
+    // Shortest core reset: twice 8 core_clk cycles and the whole cycles that cover three
+    // hclk cycles
+    core_reset_cycles = 2 * (8 + int'($ceil(3.0 * HCLK_PERIOD * 1000.0 / core_period_ps - 1.0e-6)));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2632,7 +2822,8 @@ module porgy_vfe_tb;
       case_name = test_name;
     if (timeout_us == 0)
       timeout_us = 600;
-    note($sformatf("test %s, case %s, seed %0d, core period %0.3f ns", test_name, case_name, seed, core_period));
+    note($sformatf("test %s, case %s, seed %0d, core period %0.3f ns, core reset %0d cycles", test_name, case_name, seed,
+                   core_period, core_reset_cycles));
 
     load_case(case_name);
     start_clocks();
