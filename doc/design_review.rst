@@ -27,7 +27,7 @@ shows the fix; the testbench runs are described in :doc:`verification`.
        updates merge into the next tile.
      - Every gate enable is its functional enable OR the synchronized core
        reset. A partition has no ungated flop. The minimum core reset length is
-       derived from the longest reset pipeline (32 cycles, see the plan).
+       derived from the longest reset pipeline (32 cycles at 1.0 GHz, see the plan).
      - four-state reset simulation, ``reset_core``, ``reset_both`` (random
        start state, minimum length)
    * - DR-2

@@ -155,9 +155,10 @@ bridge drops its request at once, and the register file sees it low 3 x Tc later
 happen before the register file leaves reset, otherwise it would serve a request that has
 already been answered with ERROR:
 
-* ``core_rst`` must be high for at least **14 core cycles** (13 ns plus one cycle of margin).
-  The 32 cycles required of ``core_rst_n`` at the pin give about 34 cycles of ``core_rst``,
-  because the reset pipeline asserts after 2 edges and releases after 4.
+* ``core_rst`` must be high for at least **14 core cycles** (13 ns plus one cycle of margin),
+  and 17 at a ``Tc`` of 0.8 ns (12.4 ns plus one). The minimum required of ``core_rst_n`` at
+  the pin (32 cycles at 1.0 ns, 36 at 0.8 ns) gives two cycles more of ``core_rst``, because
+  the reset pipeline asserts after 2 edges and releases after 4.
 
 Both lengths assume that both clocks run at their functional periods during the reset.
 

@@ -174,8 +174,11 @@ of one domain alone):
 ==============  ============================  ==================================  ==========================
 Reset           Assertion                     Minimum length                      Release
 ==============  ============================  ==================================  ==========================
-``core_rst_n``  asynchronous, at any time     32 ``core_clk`` cycles with both    synchronized inside the
-                                              clocks running                      block
+``core_rst_n``  asynchronous, at any time     2 x (8 + n) ``core_clk`` cycles     synchronized inside the
+                                              with both clocks running, n the     block
+                                              whole ``core_clk`` cycles that
+                                              cover 3 ``hclk`` cycles (32 at
+                                              1.0 GHz)
 ``hresetn``     synchronous to ``hclk``       2 ``hclk`` cycles                   synchronous to ``hclk``
 ==============  ============================  ==================================  ==========================
 

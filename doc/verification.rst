@@ -244,7 +244,8 @@ after the table.
      - DR-2, DR-8
    * - reset_both
      - ``+test=reset_both +case=small +seed=3``
-     - Minimum lengths only (32 ``core_clk`` and 2 ``hclk`` cycles), from power-up on.
+     - Minimum lengths only (2 x (8 + n) ``core_clk`` cycles, 32 at 1.0 ns and 36 at 0.8 ns,
+       and 2 ``hclk`` cycles), from power-up on.
        After the case's tiles, ``hresetn`` alone with CLAMPED_POINTS at 6, which it must
        keep, and a core reset alone, which must clear it. Six resets (core, bus, both)
        at random points of random tiles, then a core reset and both resets in each
@@ -307,22 +308,25 @@ loading edge, which must return 9 from the tile before, and the second with a re
 edge later, which must return its own 9 rather than the 5 from before.
 
 A read's acknowledge can only fall at core edge C + 2, where C is the first core edge
-after an ``hclk`` edge. With the bench's clocks, five core edges take exactly two
-``hclk`` cycles, so only two core edges in five can be reached. The loading edge is
-moved onto one of them by choosing the edge at which the tile is offered:
+after an ``hclk`` edge. At 1.0 ns five core edges take exactly two ``hclk`` cycles, so
+only two core edges in five can be reached, and other periods reach other shares. The
+loading edge is moved onto a reachable one by choosing the edge at which the tile is
+offered:
 
 1. The first play of the tile gives the number of edges from the edge that samples its
    first point to the edge that takes its TLAST (the offer and TLAST edges are recorded
    by the stream engine).
 2. The loading edge of the aimed play is predicted as the offer edge plus that number,
-   plus the last beat's edge from ``edges.hex``, plus 11. The offer edge is the first of
-   the next five core edges for which the predicted target (the loading edge, or one
-   edge later) is reachable. The tile is released 0.05 periods after the edge before
-   it, so the stream engine offers it at that edge.
+   plus the last beat's edge from ``edges.hex``, plus 11. The offer edge is the first
+   core edge, four or more ahead, for which the predicted target (the loading edge, or
+   one edge later) is reachable. The tile is released 0.05 periods after the edge
+   before it, so the stream engine offers it at that edge.
 3. Once TLAST is taken, the loading edge is computed again from the real TLAST edge.
-   The request edge H is the first ``hclk`` edge after core edge target − 3, and must
-   be followed by core edge target − 2 with no edge within 50 ps. The read's address
-   phase is then driven in the ``hclk`` cycle that ends at H − 1.
+   The request edge H is the first ``hclk`` edge after core edge target − 3. The target
+   is reachable if the request is taken at core edge target − 2 and the acknowledge at
+   one ``hclk`` edge, both with no edge in the crossing window (Register bus in
+   :doc:`interface`). The read's address phase is then driven in the ``hclk`` cycle
+   that ends at H − 1.
 4. The read goes through the normal handshake check. It passes only if its address
    phase ended at H − 1, the check predicts the acknowledge at the target edge, the
    request was not held by the previous access, the access ends with OKAY and the
@@ -396,13 +400,12 @@ these, and counts each kind in the run's log:
 * every access whose address phase ends less than 40 ns after a register or weight
   access that ended with ERROR or was cut by ``hresetn``, because that access's
   acknowledge has no fixed timing,
-* every access in which a crossing edge lies within 50 ps of the edge that launched
-  the change, where a setup or hold window could move it.
-
-Unmapped addresses do not cross the clocks and are left to ``vfe_tb_ahb_check``. With
-the bench's clocks (1.0 ns and 2.5 ns from 0.731 ns) the closest edges of the two clocks
-are 0.231 ns apart, so the last kind never arises at the sign-off period. A previous
-access more than 1,000 ``hclk`` edges back is taken to have no effect.
+Unmapped addresses do not cross the clocks and are left to ``vfe_tb_ahb_check``. An
+access in which an edge of the capturing clock falls in the crossing window of a change
+is still judged. Each step of the handshake rules then gives an earliest and a latest
+edge, and the access passes if it completes at an ``hclk`` edge between the two ends.
+The run's log counts these accesses. With 1.0 ns and 2.5 ns from 0.731 ns the closest
+edges of the two clocks are 0.231 ns apart, so none arises at the sign-off period.
 
 Figures
 -------
