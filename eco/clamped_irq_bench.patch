@@ -11,7 +11,7 @@
    localparam int PHASE_IDLE = 0;
    localparam int PHASE_PASS1 = 1;
    localparam int PHASE_PASS2 = 3;
-@@ -81,8 +85,11 @@
+@@ -81,9 +85,14 @@
    localparam int IRQ_DONE_SET = 1;
    localparam int IRQ_DONE_CLEAR = 2;
    localparam int IRQ_ENABLE = 3;
@@ -23,9 +23,12 @@
 +  localparam string IRQ_CAUSE_NAMES [IRQ_CAUSES] = '{"ABORT clear", "DONE set", "DONE clear", "INT_ENABLE write",
 +                                                    "CLAMPED set", "CLAMPED clear"};
    localparam int IRQ_HISTORY = 64;
++  localparam int CLAMPED_REPLAYS = 8;
++  localparam int RELEASE_SEARCH = 64;
  
    real core_period = 1.0;
-@@ -275,7 +282,7 @@
+   real core_period_ps = 1000.0;
+@@ -275,7 +284,7 @@
    int timed_case_first = 0;
    int timed_point_edges [8];
    int tile_tlast_delay [MAX_TILES];
@@ -34,7 +37,7 @@
  
    // Point port closed by a TLAST or a core reset. closed_seq is the tile whose
    // drain (or ABORT) must end first, -1 for none.
-@@ -290,6 +297,9 @@
+@@ -290,6 +299,9 @@
    logic [31:0] int_enable = '0;
    int last_completed_voxels = 0;
    int last_completed_clamped = 0;
@@ -44,7 +47,7 @@
    int errors = 0;
    real core_fall_time = -1.0;
    real core_rise_time = -1.0;
-@@ -1342,8 +1352,8 @@
+@@ -1342,8 +1354,8 @@
      case ({addr[15:2], 2'b00})
        ID: return 32'hFFFF_FFFF;
        CTRL: return 32'h3;
@@ -55,7 +58,7 @@
        TILE_COUNT: return 32'hFFFF_FFFF;
        LAST_VOXELS: return 32'h7FF;
        CLAMPED_POINTS: return 32'hFFF;
-@@ -1483,13 +1493,14 @@
+@@ -1483,13 +1495,14 @@
      int_enable = '0;
      last_completed_voxels = 0;
      last_completed_clamped = 0;
@@ -72,7 +75,7 @@
      reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'h0);
      reg_expect(LAST_VOXELS, 32'h7FF, 32'h0);
      reg_expect(CLAMPED_POINTS, 32'hFFF, 32'h0);
-@@ -1573,6 +1584,9 @@
+@@ -1573,6 +1586,9 @@
      int first;
      int last;
      int changes;
@@ -82,7 +85,7 @@
      t = order[s];
      wait_ended(s);
  
-@@ -1583,6 +1597,8 @@
+@@ -1583,6 +1599,8 @@
        seq_abort_seen[s] = 1'b1;
        if (status[2] || status[0] || int'(status[6:4]) != PHASE_IDLE)
          fail($sformatf("tile %0d aborted: STATUS %08h, expected idle with DONE and BUSY clear", s, status));
@@ -91,7 +94,7 @@
        reg_read(TILE_COUNT, count);
        if (count !== 32'(tiles_started))
          fail($sformatf("tile %0d aborted: TILE_COUNT %0d, expected %0d", s, count, tiles_started));
-@@ -1591,14 +1607,24 @@
+@@ -1591,14 +1609,24 @@
        if (int_enable[0] && irq !== 1'b1)
          fail("irq low while STATUS.ABORT is set and enabled");
  
@@ -118,7 +121,7 @@
          wait_irq(1'b0, 8);
        note($sformatf("tile %0d (case tile %0d) aborted as expected, TILE_COUNT %0d", s, t, count));
        return;
-@@ -1608,10 +1634,16 @@
+@@ -1608,10 +1636,16 @@
        core_cycles(1);
      if (seq_received[s] < tile_voxels[t])
        fail($sformatf("tile %0d: only %0d of %0d voxels after 100,000 cycles", s, seq_received[s], tile_voxels[t]));
@@ -138,7 +141,7 @@
        wait_irq(1'b1, 2000);
      do_wait_status(DONE, DONE, 0, 4000, status);
      check_complete(s);
-@@ -1636,15 +1668,40 @@
+@@ -1636,15 +1670,40 @@
        if (clamped[11:0] !== 12'(tile_clamped[t]))
          fail($sformatf("tile %0d (case tile %0d): CLAMPED_POINTS %0d, expected %0d", s, t, clamped[11:0],
                         tile_clamped[t]));
@@ -181,7 +184,7 @@
      last_completed_voxels = tile_voxels[t];
      last_completed_clamped = tile_clamped[t];
      note($sformatf("tile %0d (case tile %0d) done: %0d voxels, %0d points", s, t, seq_received[s], tile_beats[t]));
-@@ -1884,6 +1941,11 @@
+@@ -1884,6 +1943,11 @@
      started = tiles_started;
      if (tile_clamped[t] == last_completed_clamped)
        fail($sformatf("flushed tile %0d has the count of the last completed tile, %0d", t, last_completed_clamped));
@@ -193,7 +196,7 @@
      set_run(32'h0);
      released = s + 1;
      core_cycles(40);
-@@ -1899,7 +1961,7 @@
+@@ -1899,7 +1963,7 @@
      if (!seq_ended[s] || seq_accepted[s] != tile_beats[t])
        fail($sformatf("flush of tile %0d ended after %0d of %0d points", s, seq_accepted[s], tile_beats[t]));
      reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'(started));
@@ -202,7 +205,7 @@
      reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
      reg_read(CLAMPED_POINTS, clamped);
      if (clamped[11:0] !== 12'(last_completed_clamped))
-@@ -2024,6 +2086,7 @@
+@@ -2024,6 +2088,7 @@
      read_status(status);
      if (status[1] || status[0])
        fail($sformatf("STATUS %08h at the end", status));
@@ -210,7 +213,7 @@
    endtask
  
    // Staging writes and COMMIT in pass 2, weight window refused during a tile
-@@ -2048,7 +2111,7 @@
+@@ -2048,7 +2113,7 @@
      reg_write(CLAMPED_POINTS, 32'h555);
      reg_expect(CLAMPED_POINTS, 32'hFFF, 32'h0);
      reg_write(STATUS, 32'hFFFF_FFFF);
@@ -219,7 +222,7 @@
      reg_expect(COMMIT, 32'hFFFF_FFFF, 32'h0);
      for (int i = 0; i < 5; i++) begin
        reg_write(unmapped[i], 32'hA5A5_5A5A);
-@@ -2456,7 +2519,7 @@
+@@ -2456,7 +2521,7 @@
        for (int i = 2; i < 6; i++)
          reg_expect(ORIGIN_X + 16'(4 * i), 32'hFFFF, values[i]);
        reg_expect(CTRL, 32'h3, RUN);
@@ -228,7 +231,7 @@
  
        // Read cut at cycle k, then a read in the first cycle after
        transfer_set(0, 1'b0, ORIGIN_Y, '0);
-@@ -2482,6 +2545,30 @@
+@@ -2482,6 +2547,30 @@
      reg_expect(TILE_COUNT, 32'hFFFF_FFFF, 32'd1);
    endtask
  
@@ -259,7 +262,7 @@
    // Judge a core register read that a core reset may have hit
    function automatic void judge_read(int k, logic [15:0] expected);
      if (core_fall_time >= 0.0 && core_fall_time <= transfer_start_time[0] && core_rise_time >= transfer_start_time[0]) begin
-@@ -2506,11 +2593,32 @@
+@@ -2506,11 +2595,32 @@
      power_up(core_reset_cycles, 2, 32'h3);
      run_sequence(0, order.size() - 1, 1'b1);
  
@@ -294,7 +297,7 @@
      reg_expect(LAST_VOXELS, 32'h7FF, 32'(last_completed_voxels));
      reg_read(CLAMPED_POINTS, clamped);
      if (clamped[11:0] !== 12'(last_completed_clamped))
-@@ -2518,6 +2626,9 @@
+@@ -2518,6 +2628,9 @@
      else
        note($sformatf("CLAMPED_POINTS %0d kept through hresetn", clamped[11:0]));
      core_reset(core_reset_cycles, 0.5);
@@ -304,19 +307,20 @@
      recover_core(1'b0);
  
      // Random start states
-@@ -2660,8 +2771,9 @@
+@@ -2660,8 +2773,10 @@
        tile_tlast_delay[t] = seq_tlast_edge[s] - seq_offer_edge[s];
      end
      aimed_reads(first);
 -    if (timed_tiles_checked != tile_total - first + aimed_reads_done)
 -      fail($sformatf("%0d of %0d timed tiles checked", timed_tiles_checked, tile_total - first + aimed_reads_done));
 +    aimed_status(first);
++    clamped_replays(first);
 +    if (timed_tiles_checked != tile_total - first + timed_replays)
 +      fail($sformatf("%0d of %0d timed tiles checked", timed_tiles_checked, tile_total - first + timed_replays));
    endtask
  
    // Reads of CLAMPED_POINTS aimed at the edge that loads it (value before the load) and at
-@@ -2705,20 +2817,17 @@
+@@ -2705,20 +2820,17 @@
      return request;
    endfunction
  
@@ -342,7 +346,7 @@
  
      // Release at the first edge that, with the delay from offer to TLAST seen in the tile's
      // first play, puts the target edge where a request can be acknowledged
-@@ -2731,45 +2840,285 @@
+@@ -2731,45 +2843,343 @@
      #(core_period * 0.05);
      released = s + 1;
      wait_ended(s);
@@ -521,7 +525,7 @@
 +                     s, load_edge, status));
 +    else if (landed)
 +      note($sformatf("aimed tile %0d: read of STATUS acknowledged at the setting edge %0d returned %08h", s, load_edge, status));
-+    finish_tile(s);
+     finish_tile(s);
 +    irq_follows(1'b1, load_edge, load_edge, changes, IRQ_CLAMPED_SET, "the set of STATUS.CLAMPED");
 +
 +    // Clearing write at the setting edge with the bit already set: the set wins, irq stays
@@ -533,7 +537,7 @@
 +                     s, status, load_edge));
 +    else if (landed)
 +      note($sformatf("aimed tile %0d: CLAMPED clear acknowledged at the setting edge %0d, STATUS reads %08h", s, load_edge, status));
-     finish_tile(s);
++    finish_tile(s);
 +    irq_still(1'b1, changes, "through a clear that the set won");
 +
 +    // The same from a clear bit: the set wins and irq rises after the setting edge
@@ -598,6 +602,64 @@
 +      set_int_enable(saved_enable);
 +  endtask
 +
++  function automatic int irq_phases(int cause);
++    int phases;
++    phases = 0;
++    for (int b = 0; b < PHASE_BINS; b++)
++      phases += int'(irq_timed[cause][b]);
++    return phases;
++  endfunction
++
++  // Timed tiles with clamped points played again with INT_ENABLE at ABORT and CLAMPED, so that
++  // the set of STATUS.CLAMPED raises irq on its own. We stop once that set has been timed at as
++  // many phases as the set of STATUS.DONE, and move each release by up to RELEASE_SEARCH edges
++  // to put the setting edge, predicted from the tile's first play, in a phase not yet timed.
++  task automatic clamped_replays(int first);
++    int tiles [$];
++    int tile;
++    int s;
++    int setting_delay;
++    int release_edge;
++    logic [31:0] saved_enable;
++    for (int t = first; t < tile_total; t++)
++      if (tile_clamped[t] > 0 && tile_beats[t] >= 8 && tile_timed_beats[t] == 4 * tile_beats[t]
++          && timed_banks(t) == 4'hF && !tile_timed_gaps[t])
++        tiles.push_back(t);
++    if (tiles.size() == 0) begin
++      fail("the timed case has no tile with clamped points to time the set of STATUS.CLAMPED alone");
++      return;
++    end
++    saved_enable = int_enable;
++    if (status_clamped)
++      clear_clamped();
++    set_int_enable(ENABLE_ABORT | ENABLE_CLAMPED);
++    firmware_clears_clamped = 1'b1;
++
++    for (int i = 0; i < CLAMPED_REPLAYS && irq_phases(IRQ_CLAMPED_SET) < irq_phases(IRQ_DONE_SET); i++) begin
++      tile = tiles[i % tiles.size()];
++      s = add_seq(tile);
++      program_config(tile);
++      setting_delay = tile_tlast_delay[tile] + LOAD_AFTER_LAST_BEAT
++                      + int'(edge_memory[tile_edge_base[tile] + tile_timed_beats[tile] - 1][23:0]);
++      release_edge = core_edge_count + 4;
++      for (int n = release_edge; n < core_edge_count + 4 + RELEASE_SEARCH; n++)
++        if (!irq_timed[IRQ_CLAMPED_SET][phase_bin(n + setting_delay)]) begin
++          release_edge = n;
++          break;
++        end
++      random_state = 32'h9E37_79B9 ^ (32'(timed_seed) * 32'h0001_0DCD) ^ (32'(tile - timed_case_first + 1) * 32'h2C1B_3C6D);
++      while (core_edge_count < release_edge)
++        @(posedge core_clk);
++      #(core_period * 0.05);
++      released = s + 1;
++      timed_replays++;
++      finish_tile(s);
++    end
++    firmware_clears_clamped = 1'b0;
++    if (int_enable != saved_enable)
++      set_int_enable(saved_enable);
++  endtask
++
 +  // STATUS.CLAMPED through a clamping tile, an abort and a tile without clamped points,
 +  // first with firmware clearing it after each tile, then left to stick
 +  task automatic clamped_sequence();
@@ -646,7 +708,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2792,6 +3141,7 @@
+@@ -2792,6 +3202,7 @@
        seq_last_out_time[s] = -1.0;
        seq_offer_edge[s] = -1;
        seq_tlast_edge[s] = -1;
