@@ -418,17 +418,20 @@ whose text is not found exactly once, or a run that ends without a bench
 verdict, fails the check, as a mutant that cannot be judged.
 
 On the patched copy of this release's sources (``make check-eco-mutants``,
-run by hand on 2026-12-25), 18 of the 19 mutants failed the bench, most in
+run by hand), 18 of the 19 mutants failed the bench, most in
 several runs. The cause one ``core_clk`` cycle late survived every run. It
 is waived in the table, with its reason, because it meets the specification:
 ``doc/interface.rst`` bounds ``irq``'s latency at one ``core_clk`` cycle and
-three ``hclk`` cycles after the change and does not fix it. The bench measured
-4.73 and 5.73 ns in its twelve timed changes, the same with the mutant, since
-the extra core cycle ended before the same ``hclk`` edge. With the design's
-two-stage synchronizer the latency is at most one ``core_clk`` and two
-``hclk`` cycles, so one more core cycle (1 ns) stays inside the bound's
-spare ``hclk`` cycle (2.5 ns) at every phase. The bench times ``irq`` at two of
-the five phases that the two clocks take to each other.
+three ``hclk`` cycles after the change and does not fix it. In the twelve
+runs at 1.0 ns the bench timed seven sets of STATUS.CLAMPED on their own, at
+4.23 to 5.73 ns on the unmutated copy and 4.73 to 6.73 ns on the mutant,
+against a bound of 8.5 ns (one ``core_clk`` cycle and three ``hclk`` cycles).
+With the design's two-stage synchronizer the latency is at most one
+``core_clk`` and two ``hclk`` cycles, so one more core cycle stays inside the
+bound's spare ``hclk`` cycle (2.5 ns) at every phase and every core period
+from 0.8 to 1.0 ns. The bench times each cause of ``irq`` at every phase of
+the two clocks that its runs reach, and prints the count (Register bus in
+:doc:`verification`).
 
 The check was seen to fail three ways: with ``--no-waivers`` on that mutant
 (``survivors: irq_a_cycle_late``); with a table whose edit for

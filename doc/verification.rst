@@ -142,8 +142,9 @@ Checks
        from before the load, and one acknowledged an edge later the new count (see
        below).
    * - ``irq``
-     - Rises while DONE or ABORT is set and enabled, and falls within 8 ``hclk`` cycles
-       of the W1C that clears the bit.
+     - Rises while DONE or ABORT is set and enabled. Where the core edge of the change
+       is known, exactly one change of ``irq`` must follow it within one ``core_clk``
+       cycle and three ``hclk`` cycles (Interrupt timing below).
    * - registers
      - Reset values, read-back of every staging register, COMMIT reading 0, reserved bits
        reading 0 on every read (bits 31 to 12 of CLAMPED_POINTS among them), writes to
@@ -387,6 +388,28 @@ flight may end with ERROR, or with OKAY and the value from before the reset. One
 ended before the reset must be OKAY. After the reset every staging register must read 0,
 so a write from before the reset that lands late fails the run.
 
+Interrupt timing
+~~~~~~~~~~~~~~~~
+
+The bench times ``irq`` after every change of its sources whose core edge it knows:
+the set of STATUS.DONE at the loading edge of a timed tile of all four banks, and the
+W1C clears and INT_ENABLE writes at the edge that acknowledges the write. Where that
+acknowledge can be either of two edges, because an edge falls in the crossing window,
+the bound counts from the later one. Exactly one change of ``irq`` must come after the
+edge and no later than one ``core_clk`` cycle and three ``hclk`` cycles after it.
+Register writes are preceded by zero to two idle ``hclk`` cycles at random, so that
+their acknowledges fall at every phase that the two clocks allow. The phase of a change
+is the time of its core edge after the ``hclk`` edge before it, in bins of 100 ps, and
+each run prints, for each cause, the number of phases at which it was timed, against
+the number that the run's core edges reach. At 1.0 ns the clocks take five phases to
+each other, and write acknowledges can only reach two of them. At 2.5/3 ns they keep
+three, and at the other periods of the period check the runs reach up to 25 bins.
+
+In the bench of the release 2.1 change, the clamping tiles of the timed run are played again with
+only ABORT and CLAMPED enabled, each release moved to a phase at which the set of
+STATUS.CLAMPED has not been timed, until it has been timed at as many phases as the set
+of DONE.
+
 Accesses left out of the bus check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -605,9 +628,8 @@ Not covered
 * WRAP bursts are not driven. Outside its transfer lists the bench drives random
   ``hsel``, address, control, ``hprot`` and ``hwdata`` with ``htrans`` IDLE, or random
   ``htrans`` with ``hsel`` low.
-* ``irq`` is checked at DONE, ABORT and their W1C only, and not against every STATUS
-  change. The interrupt's latency limit of three ``hclk`` cycles is checked loosely
-  (8 cycles).
+* The set of STATUS.ABORT is not timed, because the specification fixes no edge for it
+  at the ports. ``irq`` is only seen to rise while ABORT is set and enabled.
 * FLUSH written during a tile or with RUN = 0, FLUSH cleared while points are dropped,
   a W1C in the same cycle as the set, COMMIT in the same cycle as a tile start, and weight
   accesses racing a tile start are in the specification but have no directed test.
