@@ -85,6 +85,7 @@ include tools/flow.mk
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
+include scripts/grade.mk
 include scripts/docs.mk
 include flow/handoff.mk
 include tools/sim.mk

@@ -47,6 +47,7 @@ clean-7        all levels   make signoff      +24.4      0             +11.9    
 metal-1        porgy_vfe    metal change      +24.4      0             +11.9      n/a       0     93,115
 clean-8        all levels   make signoff      +24.4      0             +11.9      14        0     93,115
 clean-9        all levels   make signoff      +24.4      0             +11.9      14        0     93,115
+grade-1        all levels   flat timing       -142.6     -100,115      +9.0       n/a       n/a   n/a
 =============  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -160,6 +161,10 @@ Records
      - Release run of 2.1 at 97d99f5: every level and the metal change
        signed off with their release bars, the change's record item
        included, and every layout byte for byte clean-8's.
+   * - ``grade-1.rst``
+     - Release 2.1's layouts timed flat at the 1.2 GHz grade's 0.833 ns:
+       2,145 functional endpoints fail at SS by up to 142.6 ps, in 13
+       classes of path, and every other check of setup and hold passes.
 
 The metal-1, clean-8 and clean-9 rows give the metal change's sign-off
 figures (clean-8's and clean-9's runs, equal), and the area of the released
@@ -182,3 +187,7 @@ added up (5,894.9 and 87,220.6 um2). Like top-8's 93,246, this leaves out the
 taps (354.9 um2 in the top's final cell report). (a) The build of spares-1 no
 longer exists, and its final DEF and netlists of every level were byte for
 byte those of clean-7, so its figures are clean-7's.
+
+The grade-1 row is the flat timing of clean-9's final layouts of every level
+against the grade's top constraints, functional setup at SS and hold at FF,
+with sign-off's extraction. It is not a layout of the grade.
