@@ -778,3 +778,280 @@ What the models found:
 The models also showed what is not needed: the registered slot finder's result
 is never stale when the directory uses it in pass 1, and the drain never sees
 a response without its reserved room.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is release 2.1's function, STATUS.CLAMPED included, with
+``core_clk`` at 0.833 ns at SS. It is built from the patched sources as a
+second set of layouts beside the 1.0 GHz one, and the testbench, which holds
+at any core period from 0.8 to 1.0 ns, judges it unchanged. This section
+plans the grade from the timing of release 2.1's layouts at the new period.
+Nothing of the grade is built yet.
+
+The grade's limits are those of the 1.0 GHz levels with three changes:
+
+=========================================  ===============  ===============
+Limit                                      1.0 GHz          1.2 GHz grade
+=========================================  ===============  ===============
+``core_clk`` period, func mode             1.0 ns           0.833 ns
+Longest ``set_max_delay`` of the top       1.0 ns           0.833 ns
+SRAM loads for IR analysis, per macro      3.0, 1.2, 2.5    3.6, 1.44, 3.0
+(256x128, 256x34, 64x256, 2048x39)         and 3.5 mW       and 4.2 mW
+=========================================  ===============  ===============
+
+Everything else stands: the top's port budgets in ps, the uncertainties, the
+``hclk`` and shift clocks, the round trip, skew, idle power, IR, the SLVT
+share, the layers, the outline and its area, spares, scan, coverage, mutants
+and equivalence.
+
+Where the paths are
+~~~~~~~~~~~~~~~~~~~
+
+We timed release 2.1's final layouts of all levels flat at 0.833 ns, with
+sign-off's extraction and the grade's starting top constraints (run
+``grade-1``, ``make grade-paths``). Only functional setup at SS fails. Hold,
+the fast corner and the shift mode pass, and the crossings and the reset
+port meet their 833 ps bounds. The failing endpoints fall into these
+classes:
+
+===============================  =======  =========  ========  ===========================================
+Class                            Level    Endpoints  WNS, ps   What closes it
+===============================  =======  =========  ========  ===========================================
+quantizer                        top      126        -142.6    RTL retiming of the multiply, then
+                                                               threshold flavour
+encoder multiply and accumulate  encoder  418        -138.2    threshold flavour and sizing of the adder
+                                                               chain, RTL rebalance of the sum split for
+                                                               margin
+bank merge                       bank     104        -124.6    sizing of the held-row bypass select,
+                                                               threshold flavour
+ports                            top      206        -122.0    RTL retiming behind ``m_axis_vox_tready``,
+                                                               hold fix of the point inputs redone
+bank sweep divider               bank     372        -120.0    threshold flavour
+reset                            top      21         -105.0    threshold flavour and sizing of the
+                                                               ``core_rst`` copy's tree, or one more copy
+front end queues                 top      84         -94.9     sizing and placement
+encoder features                 encoder  28         -77.2     threshold flavour
+host and control                 top      18         -73.3     synthesis of the patched sources
+bank directory and queue         bank     32         -68.1     threshold flavour
+crossbar hops                    top      90         -52.4     threshold flavour of the spine repeaters
+SRAM output                      bank     632        -41.8     sizing of the directory read's fanout
+drain                            top      12         -18.3     threshold flavour
+scan inputs in func mode         bank     2          -8.2      the top's own scan budget (below)
+===============================  =======  =========  ========  ===========================================
+
+The worst paths are short chains of slow cells, not long wires. The encoder's
+multiply-accumulate path is 20 full adders deep, 19 of its 29 cells LVT, and
+the divider's is ten RVT full adders. From the kit's SS tables, LVT cells run
+at about 0.78 of RVT's delay and SLVT at about 0.64. Turning every RVT and LVT
+cell of a class's worst path into SLVT would gain about 296 ps on the divider,
+155 ps on the encoder's sum, 124 ps on the quantizer and 116 ps on the merge.
+That is an upper bound, since sizing and wire do not scale with it. The clock
+costs the worst paths only 9 to 52 ps after the credit for reconvergence
+pessimism, so useful skew can add little anywhere.
+
+The SLVT limit leaves room. Even if every RVT and LVT cell on every failing
+path became SLVT, the shares would be 12.5% in the bank, 16.6% in the encoder
+and 13.4% at the top, against 25%:
+
+=======  =======  ============  =====================  ==========
+Level    Cells    SLVT now      RVT and LVT on paths   If swapped
+=======  =======  ============  =====================  ==========
+bank     16,602   977 (5.9%)    1,102                  12.5%
+encoder  21,461   1,196 (5.6%)  2,374                  16.6%
+top      41,017   3,082 (7.5%)  2,413                  13.4%
+=======  =======  ============  =====================  ==========
+
+We start the grade's synthesis with the slow corner's target at 0.833 ns and
+all three flavours allowed, so most of the swap happens there, and repair
+after the tree finishes it. The worst path of the host and control class
+runs through the metal change's RVT spare cells, which the grade does not
+have, since it synthesizes the patched sources.
+
+Two classes need RTL changes. The quantizer's worst paths run from the
+committed reciprocal and the first stage's offset through the multiply into
+the second stage's registers (``s2_high``, ``s2_low``), 21 cells of which 10
+are already SLVT, and a swap and sizing alone leave them about 20 ps short.
+Splitting the product differently between the second stage and the key
+stage keeps the number of stages and so the behaviour at the ports. The port paths from
+``m_axis_vox_tready`` run through three hold buffers and about 215 ps of
+drain logic into flops that are clocked 84 ps early. With the port budget
+locked at 500 ps, 303 ps is left inside. The drain's output stage can take
+``tready`` into its output register's select alone and hand the rest of the
+decision to a register behind it, a skid stage that keeps every beat at the
+edge the specification gives. Each RTL change is a patch of its own,
+applied after release 2.1's patches, and names the timing report that calls
+for it. The testbench then judges the patched grade exactly as it judges
+release 2.1.
+
+If a class cannot be closed, the ports set the grade's period. As they stand,
+they need about 0.955 ns, because their slack grows one for one with the
+period. The quantizer with a swap alone would need about 0.85 ns. We found no
+class that the allowed fixes cannot close at 0.833 ns, but the ports are the
+risk, because their window is fixed by locked budgets.
+
+SRAM access
+~~~~~~~~~~~
+
+Every SRAM answers 218 ps after its clock (240 ps with the 10% derate of its
+typical-only view) and wants its inputs 50 ps before it. A read that is used
+in the same cycle then leaves 833 - 30 - 240 = 563 ps for the logic and wires
+after the macro, less the capture flop's setup of 20 to 35 ps. Two reads
+miss in ``grade-1``, both in the bank. The directory read into the insert
+queue (608 endpoints over the four banks) has 17 cells after the macro and
+misses by 41.8 ps, with one buffer driving a fanout of 39 (24.4 fF). The
+merge's read of one feature macro into its own write data, the scatter-max,
+misses by 12.9 ps, since it has 833 - 30 - 240 - 50 = 513 ps for the compare
+and select. Both close by sizing and threshold flavour. No other SRAM path
+fails, and a write from a register has 833 - 30 - 50 = 753 ps.
+
+Ports
+~~~~~
+
+The top's port budgets stay in ps, so the share inside the die shrinks by
+the whole 167 ps:
+
+=============================================  =======  ==============  ===============
+Ports                                          Outside  Inside, 1.0 ns  Inside, 0.833 ns
+=============================================  =======  ==============  ===============
+``s_axis_pts_*`` inputs, ``tready`` output     450 ps   520 ps          353 ps
+``m_axis_vox_*`` outputs, ``tready`` input     500 ps   470 ps          303 ps
+AHB and ``irq`` (on ``hclk``, 2.5 ns)          1000 ps  1425 ps         1425 ps
+=============================================  =======  ==============  ===============
+
+The point inputs miss by 43.7 ps because nine hold buffers, added against the
+fast corner, take 272 ps at SS. Their port registers are moved to the mean
+clock arrival of the front end, where the input's hold needs no more than a
+few buffers, and the hold fix is run again. The AHB side does not move.
+
+The scan inputs are timed in the func mode too, with 300 ps of the top's own
+budget outside, and ``scan_in`` into a bank misses by 8.2 ps. In func mode
+``scan_en`` is held at 0, so the path never carries data there, but it keeps a
+bound. The grade's func constraints give the scan inputs and outputs 200 ps,
+a budget of the project's own, and shift mode keeps its 10 ns.
+
+Mean-read round trip
+~~~~~~~~~~~~~~~~~~~~
+
+The round trip stays at six cycles on every bank (Mean-read round trip above),
+since the bench times the drain's first beat, which counts it.
+``MEAN_READ_LATENCY`` stays 6. At 1.0 ns the worst hop had 339.6 ps to spare
+at SS in release 2.1, and every hop passes at 0.833 ns in ``grade-1``. The
+tightest is the last, from the crossbar slice to the encoder's mean
+registers, whose top side takes 436 ps. ``check-roundtrip`` runs on the
+grade with its hops timed at 0.833 ns.
+
+Crossings
+~~~~~~~~~
+
+Every crossing between ``core_clk`` and ``hclk`` and the reset port keep a
+``set_max_delay`` of one core period, 833 ps. In release 2.1's layout the
+longest, from the bridge's held address to ``hold_rdata[2]`` through the
+metal change's read gates, takes 825 ps, 7.9 ps inside the bound. In the grade
+the read multiplexer comes from synthesis, and the bound is met by placement
+of the holding registers next to the register file. The synchronizers, their
+crossing window and the handshake's edge rules do not depend on the period
+(Register bus in :doc:`interface`).
+
+Partition port budgets at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.0 ns every partition port had 600 ps outside and 400 ps inside. At
+0.833 ns there are 803 ps after the setup uncertainty, and ``grade-1``
+measured both sides of the worst path through every port group of release
+2.1's layouts. We split each interface again from those sides. Each side gets at least its
+measured part, and the rest is shared in round figures:
+
+===============================================  =========  ===========  =======  ========
+Interface                                        Measured   Measured     Outside  Inside
+                                                 outside    inside       budget   budget
+===============================================  =========  ===========  =======  ========
+bank control, status, requests, responses,       202 ps     245 ps       450 ps   353 ps
+mean read inputs
+bank mean read outputs                           363 ps     158 ps       500 ps   303 ps
+bank root gate (``ctl_clk_en``, ``core_rst_n``)  170 ps     422 ps       353 ps   450 ps
+encoder control, status, tile configuration      216 ps     224 ps       450 ps   353 ps
+encoder points and means                         436 ps     215 ps       500 ps   303 ps
+encoder feature updates                          650 ps     173 ps       620 ps   183 ps
+encoder weight window input                      179 ps     367 ps       400 ps   403 ps
+encoder weight window output                     150 ps     203 ps       450 ps   353 ps
+bank scan inputs, func mode                      600 ps     209 ps       500 ps   303 ps
+===============================================  =========  ===========  =======  ========
+
+The root gate's inside figure is the one from the bank's own sign-off session
+(421.8 ps), which the flat session reads 20 ps lower. Most of it is the clock
+tree behind the gate, which is clocked 238 ps ahead of the registers' mean,
+and that does not shrink with the period. The encoder's feature updates are
+the tight interface: 650 ps outside and 173 ps inside add up to 823 ps, and
+only the reconvergence credit of the flat path let them pass. Their outside
+share must come down by about 30 ps, by placing the hub register at the
+spine edge under the encoder's pins and sizing the spine buffers, before the
+budget above holds. The scan inputs' outside share holds the top's own
+300 ps, which the grade's func constraints lower to 200 ps (Ports above). The
+grade's partition constraints are files of their own,
+by mode, since release 2.1's state a 1,000 ps period and 1,000 ps crossings.
+
+Clock tree and skew
+~~~~~~~~~~~~~~~~~~~
+
+The skew budget of 100 ps does not scale with the period and stays as it is.
+The trees of release 2.1 spread 24.4 ps at SS and 28.8 ps across corners. The
+root gate's early clock, needed to open the partition's tree in time, takes a
+fixed part of the gate path and is budgeted above.
+
+IR drop and idle power
+~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock, and leakage does not. Release 2.1's
+standard cells drew 45.891 mW at full load, 0.158 mW of it leakage, and the
+SRAM loads of the IR analysis grow by 1.2 in the grade's limits. Taking the
+whole of each level's drop as dynamic gives an upper bound at 1.2 GHz of
+1.2 times release 2.1's drops:
+
+==================  ================  ==========================  =======
+Rail drop           Release 2.1       1.2 GHz grade, bound        Limit
+==================  ================  ==========================  =======
+top                 0.57% / 0.47%     0.68% / 0.56%               2%
+bank                0.44% / 0.46%     0.53% / 0.55%               1%
+encoder             0.18% / 0.18%     0.22% / 0.22%               1%
+summed              1.01% / 0.93%     1.21% / 1.12%               3%
+==================  ================  ==========================  =======
+
+The grid is kept as it is. Idle power is mostly the clock tree ahead of the
+gates and the ungated registers, which also scale with the clock. With the
+leakage held, idle goes from 1.302 mW to about 1.53 mW and full load from
+45.891 to about 55.0 mW, 2.8% again against the limit of 15%. The grade's
+workload run measures both.
+
+Building both grades
+~~~~~~~~~~~~~~~~~~~~
+
+One checkout builds both grades, each in a build folder of its own, so that
+a run of one never touches the other's results:
+
+* ``make signoff`` builds the 1.0 GHz levels in ``build/`` as now.
+* ``make signoff GRADE=1200`` builds the grade in ``build/grade-1200/``. The
+  grade's copy of the sources is release 2.1's patched copy with the grade's
+  RTL patches (``grade/1200/*.patch``) applied after ``eco/*.patch``.
+  Synthesis and the flow read the grade's constraints
+  (``constraints/LEVEL_1200*.sdc``), and the flow's settings take the grade
+  from one variable, so the scripts stay shared. The sign-off configurations
+  are ``signoff/LEVEL_1200.toml``, each including the grade's locked limits.
+* The grade's top keeps release 2.1's outline, pins and pin order, so the SoC
+  can take either grade in the same place. Its configuration shows this with
+  a frozen table started from release 2.1's final top, which the 1.0 GHz
+  build provides:
+
+  .. code-block:: toml
+
+     [frozen]
+     start = "build/flow/results/asap7/porgy_vfe/metal/6_final.def"
+     keep = ["ports", "pins", "pin_order", "outline"]
+     reason = "the 1.2 GHz grade drops into the 1.0 GHz grade's place in the SoC"
+
+  The partitions may change inside that outline where a report shows the
+  need.
+
+The grade's starting top constraints are in the repository already, for the
+timing of ``grade-1``. Its partition constraints, flow settings, patches and
+sign-off configurations are not.
