@@ -1,9 +1,9 @@
 Simulation checks
 =================
 
-Three checks of our own cover what the sign-off command does not run: the
+Four checks of our own cover what the sign-off command does not run: the
 reset check of the RTL in four states, the scan shift through every chain,
-and the idle power target. Each prints one line,
+the idle power target and the testbench at other core clock periods. Each prints one line,
 ``CHECK name PASS|FAIL figure (details)``, and exits with 1 when it fails or
 cannot run. The command lines of the simulator stand in ``tools/sim.mk``,
 the testbenches and scripts in ``tests/``. Their work folders are under
@@ -52,6 +52,14 @@ idle_power  ``check-idle-power`` The bench's workload run is dumped, and   Glitc
                                  second line, ``idle_clock_tree``, checks
                                  that every ungated clock pin toggles
                                  twice a period in the idle window.
+bench       check-bench-periods  Every run of the patched bench on the     The unpatched bench, which the sign-off
+periods                          patched RTL, with ``core_clk`` at 0.800,  command runs at 1.0 ns, gate netlists, and
+                                 0.833, 2.5/3, 0.850, 0.900, 0.950 and     the periods in between. The sign-off
+                                 1.000 ns and ``hclk`` at 2.5 ns. A run    command's runs use Verilator, this check
+                                 passes with ``BENCH PASS``, exit 0 and    the simulator of ``tools/sim.mk``.
+                                 the period that the bench reports equal
+                                 to the one given. The bench's lines on
+                                 the ``irq`` phases it timed are printed.
 =========== ==================== ========================================= ===========================================
 
 The reset check watches these ports:
@@ -100,4 +108,6 @@ scan_shift   ``SI`` of one register of bank chain 1 tied to     Chain 1 never kn
 idle_power   Bench that did not compile, so no FIGURE lines     Fails as unable to run, naming ``load_start_ns``
 idle_power   Root clock buffer annotated at 0.1 toggles a       ``idle_clock_tree`` fails, 1 of 607 ungated clock
              cycle in the idle window                           pins not at 2
+bench        The bench of release 2.1, whose edge model         13 of 84 runs fail, at every period but 1.000 ns
+periods      assumed 1.0 ns against 2.5 ns
 ============ ================================================= =====================================================
