@@ -636,8 +636,8 @@ Partition port budgets
 
 Every partition port is registered on both sides, so each crossing is one
 register-to-register path of one 1.0 ns cycle. Budgets count from the mean
-clock arrival at the registers. After the 30 ps setup uncertainty, 970 ps are
-shared as 600 ps for the top and 400 ps for the partition:
+clock arrival at the registers. The cycle is shared as 600 ps for the top and
+400 ps for the partition, whose share also holds the 30 ps setup uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -699,9 +699,9 @@ In idle only the control unit, the input stage's port and wake flops, the host
 interface and the clock tree up to the gates are clocked. We first estimated
 that at about 5% of full load, but the idle power check measured 16.1% on the
 placed netlists, mostly from about 840 flops clocked in idle, 529 of them in the
-host interface. Its configuration copies now have gates of their own, and the
-figure with them has not been measured yet. The sustained workload marks a full-load window and an
-idle window for the power analysis.
+host interface. Its configuration copies now have gates of their own, and
+with them release 2.1 measured 2.8% (run ``clean-9``). The sustained workload
+marks a full-load window and an idle window for the power analysis.
 
 Protocol models
 ---------------
@@ -823,13 +823,14 @@ quantizer                        top      126        -142.6    RTL retiming of t
 encoder multiply and accumulate  encoder  418        -138.2    threshold flavour and sizing of the adder
                                                                chain, RTL rebalance of the sum split for
                                                                margin
-bank merge                       bank     104        -124.6    sizing of the held-row bypass select,
-                                                               threshold flavour
+bank merge                       bank     104        -124.6    RTL retiming of the bypass decision,
+                                                               sizing, threshold flavour
 ports                            top      206        -122.0    RTL retiming behind ``m_axis_vox_tready``,
                                                                hold fix of the point inputs redone
 bank sweep divider               bank     372        -120.0    threshold flavour
 reset                            top      21         -105.0    threshold flavour and sizing of the
-                                                               ``core_rst`` copy's tree, or one more copy
+                                                               ``core_rst`` copy's tree, or a parallel
+                                                               copy at the same edge
 front end queues                 top      84         -94.9     sizing and placement
 encoder features                 encoder  28         -77.2     threshold flavour
 host and control                 top      18         -73.3     synthesis of the patched sources
@@ -868,27 +869,46 @@ after the tree finishes it. The worst path of the host and control class
 runs through the metal change's RVT spare cells, which the grade does not
 have, since it synthesizes the patched sources.
 
-Two classes need RTL changes. The quantizer's worst paths run from the
-committed reciprocal and the first stage's offset through the multiply into
-the second stage's registers (``s2_high``, ``s2_low``), 21 cells of which 10
-are already SLVT, and a swap and sizing alone leave them about 20 ps short.
-Splitting the product differently between the second stage and the key
-stage keeps the number of stages and so the behaviour at the ports. The port paths from
-``m_axis_vox_tready`` run through three hold buffers and about 215 ps of
-drain logic into flops that are clocked 84 ps early. With the port budget
-locked at 500 ps, 303 ps is left inside. The drain's output stage can take
-``tready`` into its output register's select alone and hand the rest of the
-decision to a register behind it, a skid stage that keeps every beat at the
-edge the specification gives. Each RTL change is a patch of its own,
-applied after release 2.1's patches, and names the timing report that calls
-for it. The testbench then judges the patched grade exactly as it judges
-release 2.1.
+Four classes need RTL changes, each of which keeps the number of pipeline
+stages and so the behaviour at every functional port:
+
+* The quantizer's worst paths run from its tile copy of the reciprocal
+  (``u_quantizer.recip``) and the first stage's offset through the multiply
+  into the second stage's registers (``s2_high``, ``s2_low``), 21 cells of
+  which 10 are already SLVT. A swap and sizing alone leave them about 20 ps
+  short. The product is split differently between the second stage and the
+  key stage.
+* The bank merge misses by 124.6 ps, and a swap of its worst path gains
+  about 116 ps at best. The bypass decision (the held row's slot against the
+  incoming update) is taken a stage earlier from the input register, so only
+  a data select follows the SRAM read.
+* The encoder's sum gains about 155 ps from a swap against a 138.2 ps miss,
+  which sizing and wire would eat. The split between ``sum_low`` and
+  ``sum_high`` moves toward the low half. The encoder's latency stays, since
+  the drain's beat edges count it.
+* The port paths from ``m_axis_vox_tready`` run through three hold buffers
+  and about 215 ps of drain logic into flops clocked 84 ps early. With the
+  port budget locked at 500 ps, 303 ps is left inside, 219 ps after the early
+  clock, and the select tree to the 155 output bits and a mux must fit in
+  about 73 ps of it. The output stage becomes two registers side by side with
+  a pointer flop that picks the one that drives the port. ``tready`` then
+  drives only the pointer and the refill of the register just emptied, which
+  happens a cycle later, so beats still leave on consecutive edges.
+
+Each RTL change is a patch of its own, applied after release 2.1's patches,
+and names the timing report that calls for it. The testbench then judges the
+patched grade exactly as it judges release 2.1. The new registers join the
+scan chains, so the grade's chain lengths differ from release 2.1's and are
+handed off with its netlist. The rule on port behaviour covers the functional
+ports.
 
 If a class cannot be closed, the ports set the grade's period. As they stand,
 they need about 0.955 ns, because their slack grows one for one with the
 period. The quantizer with a swap alone would need about 0.85 ns. We found no
-class that the allowed fixes cannot close at 0.833 ns, but the ports are the
-risk, because their window is fixed by locked budgets.
+class that the allowed fixes cannot close at 0.833 ns, but the ports and the
+bank merge are the risks. Both are tried in a placed trial of the patched
+partition and top before the grade's RTL is frozen, and the grade's flat
+timing (``make grade-paths``) is run on them.
 
 SRAM access
 ~~~~~~~~~~~
@@ -903,7 +923,9 @@ misses by 41.8 ps, with one buffer driving a fanout of 39 (24.4 fF). The
 merge's read of one feature macro into its own write data, the scatter-max,
 misses by 12.9 ps, since it has 833 - 30 - 240 - 50 = 513 ps for the compare
 and select. Both close by sizing and threshold flavour. No other SRAM path
-fails, and a write from a register has 833 - 30 - 50 = 753 ps.
+fails, and a write from a register has 833 - 30 - 50 = 753 ps for the
+launching flop's clock-to-output and the logic. These SRAM figures rest on
+the macros' typical-only view and are estimates.
 
 Ports
 ~~~~~
@@ -928,10 +950,20 @@ The scan inputs are timed in the func mode too, with 300 ps of the top's own
 budget outside, and ``scan_in`` into a bank misses by 8.2 ps. In func mode
 ``scan_en`` is held at 0, so the path never carries data there, but it keeps a
 bound. The grade's func constraints give the scan inputs and outputs 200 ps,
-a budget of the project's own, and shift mode keeps its 10 ns.
+a budget of the project's own, and shift mode keeps its 10 ns. The bank's
+share of that path is split as 510 ps outside and 293 ps inside (below).
 
-Mean-read round trip
-~~~~~~~~~~~~~~~~~~~~
+Resets and the register bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset's minimum (Ports in :doc:`interface`) is 2 x (8 + 10) = 36
+``core_clk`` cycles at 0.833 ns, since nine cycles of 833 ps fall 3 ps short
+of three ``hclk`` cycles. The register bus handshake keeps its edge rules,
+which give four wait states for a register and eight for a weight word at
+0.833 ns, and five or seven where an edge falls in the crossing window.
+
+Round trip at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~
 
 The round trip stays at six cycles on every bank (Mean-read round trip above),
 since the bench times the drain's first beat, which counts it.
@@ -975,7 +1007,7 @@ encoder points and means                         436 ps     215 ps       500 ps 
 encoder feature updates                          650 ps     173 ps       620 ps   183 ps
 encoder weight window input                      179 ps     367 ps       400 ps   403 ps
 encoder weight window output                     150 ps     203 ps       450 ps   353 ps
-bank scan inputs, func mode                      600 ps     209 ps       500 ps   303 ps
+bank scan inputs, func mode                      600 ps     209 ps       510 ps   293 ps
 ===============================================  =========  ===========  =======  ========
 
 The root gate's inside figure is the one from the bank's own sign-off session
@@ -984,9 +1016,11 @@ tree behind the gate, which is clocked 238 ps ahead of the registers' mean,
 and that does not shrink with the period. The encoder's feature updates are
 the tight interface: 650 ps outside and 173 ps inside add up to 823 ps, and
 only the reconvergence credit of the flat path let them pass. Their outside
-share must come down by about 30 ps, by placing the hub register at the
-spine edge under the encoder's pins and sizing the spine buffers, before the
-budget above holds. The scan inputs' outside share holds the top's own
+share must come down by about 30 ps before the budget above holds, and the
+budget leaves 10 ps, where 1.0 ns kept 40 ps of skew share on each side. The
+encoder's update output registers move to its pin edge, which shortens the
+outside share without moving the hub register, whose other paths (the
+crossbar hops and the front end's insert queue) already miss. The scan inputs' outside share holds the top's own
 300 ps, which the grade's func constraints lower to 200 ps (Ports above). The
 grade's partition constraints are files of their own,
 by mode, since release 2.1's state a 1,000 ps period and 1,000 ps crossings.
@@ -1017,7 +1051,9 @@ encoder             0.18% / 0.18%     0.22% / 0.22%               1%
 summed              1.01% / 0.93%     1.21% / 1.12%               3%
 ==================  ================  ==========================  =======
 
-The grid is kept as it is. Idle power is mostly the clock tree ahead of the
+These are estimates until the grade's own IR runs exist. The swap to SLVT
+raises leakage, which the bound leaves out, but leakage was 0.3% of full
+load. The grid is kept as it is. Idle power is mostly the clock tree ahead of the
 gates and the ungated registers, which also scale with the clock. With the
 leakage held, idle goes from 1.302 mW to about 1.53 mW and full load from
 45.891 to about 55.0 mW, 2.8% again against the limit of 15%. The grade's
@@ -1039,8 +1075,9 @@ a run of one never touches the other's results:
   are ``signoff/LEVEL_1200.toml``, each including the grade's locked limits.
 * The grade's top keeps release 2.1's outline, pins and pin order, so the SoC
   can take either grade in the same place. Its configuration shows this with
-  a frozen table started from release 2.1's final top, which the 1.0 GHz
-  build provides:
+  a frozen table started from release 2.1's final top. That DEF comes from
+  the 1.0 GHz build, so ``make signoff GRADE=1200`` depends on the 1.0 GHz
+  top's metal stage:
 
   .. code-block:: toml
 
