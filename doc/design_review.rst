@@ -232,3 +232,202 @@ The budget recomputation of the review found the mean-read round trip, the
 SRAM read with merge, the port budgets, the partition areas and the idle power
 estimate consistent with the plan. Those figures are estimates until the
 routed design confirms them.
+
+1.2 GHz grade
+-------------
+
+The plan of the 1.2 GHz grade (Plan, 1.2 GHz grade) was reviewed from the
+requirements, the plan, the interface specification and the grade's locked
+limits alone, by working concrete cases at 0.833 ns. Rows G-1 to G-16 are its
+findings, and the plan was changed for each where the fix column says so.
+Rows J-1 to J-4 are the cases that the grade's work stated from the start.
+Most rows are covered by runs of the grade that do not exist yet, and they
+stay open until those runs have been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J-1
+     - high
+     - The bench held only at 1.0 ns against 2.5 ns. At 0.833 ns its core
+       edges drifted (half periods of 416.5 ps rounded to the step), its
+       acknowledge model and its aimed reads assumed the 1.0 to 2.5 relation,
+       and 13 of 84 runs at seven periods failed.
+     - Core edge n at n periods rounded to 1 ps, a crossing window from the
+       synchronizer's first flop and the clock uncertainty inside which
+       either outcome passes, and aimed reads that search for their edge.
+     - ``make check-bench-periods`` (every run at 0.800, 0.833, 2.5/3,
+       0.850, 0.900, 0.950 and 1.000 ns), in CI
+   * - J-2
+     - medium
+     - The core reset's minimum of 32 cycles holds the three ``hclk``
+       cycles (7.5 ns) as 8 core cycles, which is too few below 1.0 ns: the
+       same rule gives 36 cycles at 0.800 and 0.833 ns and 34 at 0.850 and
+       0.900 ns.
+     - The minimum is 2 x (8 + n) cycles, n the whole ``core_clk`` cycles
+       that cover three ``hclk`` cycles, and the bench's reset runs apply it
+       at each period.
+     - ``reset_core``, ``reset_both``, ``reset_edge`` at every period of
+       ``make check-bench-periods``
+   * - J-3
+     - high
+     - At 0.833 ns the 1.0 GHz budgets leave 233 ps inside a partition
+       port, and 333 ps inside the root gate's inputs (500 ps outside), where
+       the gate path takes 421.8 ps in the bank, most of it the clock tree
+       behind the gate, which does not shrink with the period.
+     - Each interface is split again from the measured sides of its paths
+       in ``grade-1`` (Plan, Partition port budgets at 0.833 ns).
+     - The grade's partition sign-off runs on its own constraints, and
+       ``make grade-paths`` on the grade's layouts
+   * - J-4
+     - high
+     - A retiming that adds a stage to the mean read moves every drain beat,
+       since the drain's first beat counts the six-cycle round trip.
+     - RTL changes move logic between stages and never add one on the
+       round trip. ``MEAN_READ_LATENCY`` stays 6.
+     - ``check-roundtrip`` on the grade, and the bench's timed tiles (drain
+       beats edge for edge)
+   * - G-1
+     - high
+     - The bank merge misses by 124.6 ps, and a swap of every RVT and LVT
+       cell of its worst path to SLVT gains about 116 ps at best. The merge
+       must stay one cycle.
+     - The bypass decision is taken a stage earlier from the input
+       register, so only a data select follows the SRAM read (plan changed).
+     - A placed trial of the patched bank with ``make grade-paths``, the
+       grade's ``vfe_bank`` sign-off, ``small`` (tiles
+       ``voxel_back_to_back`` and ``pass2_last_update``)
+   * - G-2
+     - high
+     - After a retiming behind ``m_axis_vox_tready``, the 303 ps inside
+       less the 84 ps early clock leaves about 73 ps for the select tree to
+       155 output bits and a mux. A select-only output register with a
+       registered pop also stops beats on consecutive edges.
+     - Two output registers side by side with a pointer flop. ``tready``
+       drives only the pointer and the refill a cycle later (plan changed).
+     - A placed trial of the patched top with ``make grade-paths``, the
+       bench's timed tiles and ``small`` with ``+stall=30``
+   * - G-3
+     - medium
+     - The plan named the committed reciprocal as the quantizer's start
+       point, which would mean that a COMMIT during a tile reaches it.
+     - The start point is the quantizer's own tile copy
+       (``u_quantizer.recip``) in ``grade-1``'s report, and the plan now
+       says so.
+     - ``commit_race`` (COMMIT during a tile), ``grade-1``
+   * - G-4
+     - medium
+     - The encoder's feature updates measure 650 + 173 = 823 ps against
+       803 ps, and pass only by the flat path's reconvergence credit. Moving
+       the hub register toward the encoder would lengthen the crossbar hops
+       and the insert path, which already miss.
+     - The encoder's update output registers move to its pin edge, and the
+       hub register stays (plan changed).
+     - The grade's top and encoder sign-off (port budgets and skew at the
+       port registers), ``make grade-paths``
+   * - G-5
+     - medium
+     - The encoder's sum gains about 155 ps from a swap against a 138.2 ps
+       miss, and the plan listed no patch for it. A changed latency would
+       move the drain's beats.
+     - A third RTL patch moves the split between ``sum_low`` and
+       ``sum_high``, keeping the stages (plan changed).
+     - The bench's timed tiles, the equivalence proof of the grade's
+       netlist against its patched RTL, the sign-off mutants
+   * - G-6
+     - medium
+     - At 0.833 ns a weight word can take seven wait states, where the
+       interface quotes four or five and eight or nine at 1.0 ns only. At
+       2.5/3 ns the clocks keep one phase, so the window cases never arise
+       there.
+     - The plan gives the wait states at 0.833 ns. The bench computes every
+       access from the edge rules at any period and runs both 0.833 and
+       2.5/3 ns.
+     - ``make check-bench-periods`` (the bus summary counts window
+       accesses)
+   * - G-7
+     - medium
+     - The minimum reset at 0.833 ns was not stated. Nine cycles of 833 ps
+       are 3 ps short of 7.5 ns, so it is 36, while at 2.5/3 ns nine cycles
+       are exactly 7.5 ns and it is 34.
+     - The plan states 36 cycles at 0.833 ns, and the bench takes n from
+       the period as given, 34 at 2.5/3 ns.
+     - Reset runs of ``make check-bench-periods``
+   * - G-8
+     - medium
+     - The bank's limits name the 256x128 macro ``fakeram_256x128``, unlike
+       the others' ``fakeram7_`` names. A wrong name would leave 20 macros
+       without load in the IR analysis.
+     - None needed: ``fakeram_256x128`` is the kit's master name of that
+       macro, and release 2.1's IR runs applied its load.
+     - The grade's ``vfe_bank`` IR sign-off
+   * - G-9
+     - low
+     - The retimings add registers to the scan chains, so the top's chain
+       lengths change, which the frozen table does not see.
+     - The rule on port behaviour covers the functional ports. The grade's
+       chain lengths are handed off with its netlist (plan changed).
+     - ``check-scan`` on the grade's netlists
+   * - G-10
+     - low
+     - With a func-mode scan budget of 200 ps, the bank's scan inputs still
+       need about 502 ps outside against 500.
+     - Split as 510 ps outside and 293 ps inside (plan changed).
+     - The grade's bank and top sign-off
+   * - G-11
+     - low
+     - The 1.0 GHz partition budget said 970 ps were shared as 600 and
+       400 ps.
+     - The text now puts the uncertainty in the partition's 400 ps.
+     - Document only
+   * - G-12
+     - low
+     - The plan's idle power text still said that the gated figure had not
+       been measured, and the grade's IR and idle figures were not marked as
+       estimates.
+     - Release 2.1's 2.8% is cited, and the grade's figures are marked as
+       estimates with the leakage of more SLVT cells left out.
+     - The grade's idle power check and IR sign-off
+   * - G-13
+     - low
+     - The grade's frozen table starts from the 1.0 GHz build's top, so the
+       grade cannot be built from a clean checkout alone.
+     - ``make signoff GRADE=1200`` depends on the 1.0 GHz top's metal
+       stage (plan changed).
+     - ``make signoff GRADE=1200`` from a clean checkout
+   * - G-14
+     - low
+     - "One more reset copy" as a stage would move the gating of the stream
+       ports from 2 to 3 edges after ``core_rst_n`` falls.
+     - A parallel copy at the same edge (plan changed).
+     - ``reset_edge`` (a point offered as the reset asserts)
+   * - G-15
+     - low
+     - The top's limits give 26,000 cells, and the plan counts 41,017.
+     - None needed: the limit is the synthesis estimate (23,913 cells of
+       the top in release 2.1), and 41,017 counts the placed cells with the
+       repair buffers, the clock tree and the spare cells.
+     - The grade's synthesis report
+   * - G-16
+     - low
+     - The SRAM margins rest on a typical-only view, and the 753 ps of the
+       write side leave out the launching flop.
+     - Marked as estimates, and the 753 ps are said to hold the flop's
+       clock-to-output and the logic (plan changed).
+     - The grade's ``vfe_bank`` sign-off (SRAM input endpoints)
+
+The review also worked these cases and found them to hold at 0.833 ns: the
+top's port arithmetic (353, 303 and 1,425 ps inside), the round trip's worst
+hop with about 152 ps to spare, the crossings' 825 ps against 833 ps, the
+bench at 2.5/3 ns with every ``hclk`` edge 102 ps before a core edge and
+outside the window, the IR bound (1.21% and 1.12% summed against 3%), idle
+power at about 2.8%, the SLVT shares if every path cell is swapped (12.5%,
+16.6% and 13.4%), the outline (136,932 um2, 1.5001) and the drain's beat
+edges, which are counted in cycles. The grade's sign-off runs and flat timing
+cover them.
