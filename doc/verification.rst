@@ -630,6 +630,12 @@ Not covered
   ``htrans`` with ``hsel`` low.
 * The set of STATUS.ABORT is not timed, because the specification fixes no edge for it
   at the ports. ``irq`` is only seen to rise while ABORT is set and enabled.
+* The crossing window is placed at the clock edges that the bench drives at the ports.
+  In silicon the two clocks' tree insertion delays, which differ by a few hundred ps,
+  and the launching flop's clock-to-output and wire move the window against the port
+  edges. The bench does not model them, so near the window a real access can end one
+  ``hclk`` edge away from the bench's expectation. The sign-off command bounds those
+  paths by their maximum delay, not by their cycle outcome.
 * FLUSH written during a tile or with RUN = 0, FLUSH cleared while points are dropped,
   a W1C in the same cycle as the set, COMMIT in the same cycle as a tile start, and weight
   accesses racing a tile start are in the specification but have no directed test.
