@@ -73,9 +73,10 @@ where release 1.1 had it at the pin of ``u_bank3``.
 .. figure:: images/porgy_vfe_ir.png
    :width: 100%
 
-   Static drop of the top on VDD (below 0.7 V) and VSS (above ground), run
-   ``clean-7`` (release 2.0, before the metal change, whose drops in
-   ``clean-9`` are the same to the digit). Each 1 um bin shows its worst node, and the cross marks the
+   Static drop of the top on VDD (below 0.7 V) and VSS (above ground), on
+   the metal change's layout of release 2.1, from the sign-off run of
+   ``porgy_vfe_metal`` in release run ``clean-10``. Each 1 um bin shows its
+   worst node, and the cross marks the
    worst node of the rail. Blank bins have no node, such as the SRAMs and the
    gaps between rails. The top's analysis sees each partition as one node, so
    each shows as a single point in its outline, and the drop inside a partition
@@ -84,7 +85,10 @@ where release 1.1 had it at the pin of ``u_bank3``.
 The picture is drawn by ``scripts/ir_picture.py`` (``make ir-picture``) from
 the voltage of every supply node that the sign-off command's IR run writes
 (``build/signoff/porgy_vfe/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``), with
-the outlines of the partitions and SRAMs from the top's final DEF.
+the outlines of the partitions and SRAMs from the top's final DEF. This one
+was drawn with ``--ir build/signoff/porgy_vfe_metal/ir``, so it shows the
+metal change's run. Its top drops (4.00 mV and 3.33 mV in that run's report)
+are those of the released top's run to within 0.01 mV.
 
 Mean-read round trip
 --------------------
