@@ -48,6 +48,7 @@ metal-1        porgy_vfe    metal change      +24.4      0             +11.9    
 clean-8        all levels   make signoff      +24.4      0             +11.9      14        0     93,115
 clean-9        all levels   make signoff      +24.4      0             +11.9      14        0     93,115
 grade-1        all levels   flat timing       -142.6     -100,115      +9.0       n/a       n/a   n/a
+clean-10       all levels   make signoff      +24.4      0             +11.9      14        0     93,115
 =============  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -161,13 +162,18 @@ Records
      - Release run of 2.1 at 97d99f5: every level and the metal change
        signed off with their release bars, the change's record item
        included, and every layout byte for byte clean-8's.
+   * - ``clean-10.rst``
+     - Release run of 2.2 at 779ed72: every level and the metal change
+       signed off with the bench that holds at any core period, with their
+       release bars, 84 of 84 bench runs at seven periods, and every layout
+       byte for byte clean-9's.
    * - ``grade-1.rst``
      - Release 2.1's layouts timed flat at the 1.2 GHz grade's 0.833 ns:
        2,145 functional endpoints fail at SS by up to 142.6 ps, in 13
        classes of path, and every other check of setup and hold passes.
 
-The metal-1, clean-8 and clean-9 rows give the metal change's sign-off
-figures (clean-8's and clean-9's runs, equal), and the area of the released
+The metal-1, clean-8, clean-9 and clean-10 rows give the metal change's sign-off
+figures (clean-8's, clean-9's and clean-10's runs, equal), and the area of the released
 top, which the change keeps.
 metal-1's overflow was not read, since only the changed nets were routed.
 
