@@ -13,6 +13,15 @@ clone carries, so nothing in the build reads them.
      - Commit
      - Run
      - Content
+   * - 2.2
+     - 779ed72
+     - ``clean-10``
+     - Release 2.1's design and layouts, byte for byte, signed off again
+       with a testbench that holds at every ``core_clk`` period from 0.8 to
+       1.0 ns, checked at seven periods in CI. The 1.2 GHz grade's locked
+       limits, the timing of release 2.1's layouts at its 0.833 ns
+       (``grade-1``), its plan and the review of the plan. The grade is
+       planned, not built.
    * - 2.1
      - 97d99f5
      - ``clean-9``
