@@ -12,7 +12,9 @@ release 2.1, on the metal change's layout of the top and release 2.0's layouts
 of the partitions, unless it names another run, and each table names the
 check or report that gave it. The earlier release run ``clean-8`` gave final
 layouts and netlists equal to clean-9's byte for byte, and the same check
-lines (``runs/clean-9.rst``). What the metal change moved against release
+lines (``runs/clean-9.rst``). Release 2.2's run ``clean-10`` rebuilt the same
+layouts byte for byte and printed the same figures, with two bench figures
+moved by its new bench (``runs/clean-10.rst``). What the metal change moved against release
 2.0 is at the end.
 
 Timing across the levels
