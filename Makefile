@@ -118,7 +118,7 @@ early-%: $$(if $$(filter vfe_bank,$$*),defs-vfe_bank,$(BUILD)/synth/$$*/synth.v)
 # Every step runs even after one has failed, and CI fails if any did. CI
 # places only the bank, so the floorplan check covers the bank alone.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model-test $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-eco check-eco-mutants check-bench-periods check-reset-x \
+CI_STEPS := model-test $(foreach level,$(LEVELS),ci-function-$(level)) check-eco-mutants check-bench-periods check-reset-x \
 	synth-all place-vfe_bank equivalence $(foreach level,$(LEVELS),early-$(level)) ci-floorplan
 
 # Reference model against its hand-worked examples
@@ -127,11 +127,6 @@ model-test:
 
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci/$* -j $(THREADS)
-
-# The ECO's patched copy, judged by its own configuration
-ci-function-eco: eco-source
-	cd $(ECO_SOURCE) && python3 -m pytest -q model/test_model.py
-	signoff run signoff/porgy_vfe_metal.toml --only lock,design,bench --out $(BUILD)/signoff/ci/porgy_vfe_metal -j $(THREADS)
 
 ci-floorplan:
 	$(MAKE) check-floorplan FLOW_PARTITIONS=vfe_bank
@@ -154,7 +149,7 @@ ci:
 # sign-off runs, whose reports some of them read, and the hand-off views come
 # last, from the final layouts and sign-off's extraction.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_CONFIGS := $(PARTITIONS) porgy_vfe porgy_vfe_metal
+SIGNOFF_CONFIGS := $(PARTITIONS) porgy_vfe
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(1).log 2>&1
 
 signoff:
@@ -166,18 +161,15 @@ signoff:
 	$(call signoff_run,vfe_bank) & bank=$$!; \
 	$(call signoff_run,vfe_encoder) & encoder=$$!; \
 	$(MAKE) $(BUILD)/synth/porgy_vfe/synth.v && $(MAKE) eco-porgy_vfe || status=1; \
-	$(MAKE) metal-porgy_vfe || status=1; \
 	wait $$bank $$encoder; \
-	$(call signoff_run,porgy_vfe) & top=$$!; \
-	$(call signoff_run,porgy_vfe_metal); \
-	wait $$top; \
+	$(call signoff_run,porgy_vfe); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  tail -1 $(BUILD)/signoff/$$config.log | sed "s/^/$$config: /"; \
 	  tail -1 $(BUILD)/signoff/$$config.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
-	$(MAKE) equivalence-porgy_vfe EQ_TOP_SYNTH=$(ECO_DIR)/synth/porgy_vfe/synth.v EQ_TOP_DESIGN=$(ECO_DESIGN) || status=1; \
+	$(MAKE) equivalence-porgy_vfe || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) checks-sim CHECK_DESIGN=$(ECO_DESIGN) || status=1; \
+	$(MAKE) checks-sim || status=1; \
 	$(MAKE) check-eco-mutants || status=1; \
 	$(MAKE) check-bench-periods || status=1; \
 	$(MAKE) handoff || status=1; \

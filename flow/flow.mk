@@ -104,8 +104,8 @@ flow_patch_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/patch
 # Levels whose final layout is the patch's rather than the ECO stage's, while
 # a functional ECO is released as a patch
 FLOW_PATCH_LEVELS ?=
-# Levels whose final layout is the metal-only change's
-FLOW_METAL_LEVELS ?= porgy_vfe
+# Levels whose final layout is the metal-only change's, while one is released
+FLOW_METAL_LEVELS ?=
 flow_final_variant = $(if $(filter $(1),$(FLOW_METAL_LEVELS)),metal,$(if $(filter $(1),$(FLOW_PATCH_LEVELS)),patch,eco))
 flow_final_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/$(call flow_final_variant,$(1))
 # The sign-off configuration that judges a patched layout, with its frozen table
@@ -132,7 +132,7 @@ patch-%: $(FLOW_PATCH_NETLISTS)/%/synth.v
 # Metal-only ECO on the final database of the ECO stage, written as the fill
 # stage of its own variant. The plan in METAL_PLAN_<level> maps the change
 # onto spare cells; no cell is added, removed, moved or resized.
-METAL_PLAN_porgy_vfe ?= eco/clamped_irq.metal.json
+METAL_PLAN_porgy_vfe ?=
 METAL_MIN_LAYER ?= M2
 METAL_MAX_LAYER ?= M4
 flow_metal_results = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/$(1)/metal

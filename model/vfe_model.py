@@ -299,6 +299,28 @@ def run_tile(config, memory, points):
     return result
 
 
+# STATUS.CLAMPED, from release 2.1
+
+def status_clamped(bit, load=None, clear=False, reset=False):
+    """STATUS.CLAMPED after one core edge. `load` is the value that CLAMPED_POINTS takes
+    at the edge (None where it keeps its value) and `clear` a STATUS write with bit 7 set
+    acknowledged there. A set wins over a clear at the same edge."""
+    if reset:
+        return False
+    if load:
+        return True
+    return bit and not clear
+
+
+def clamped_after_tiles(results, bit=False):
+    """STATUS.CLAMPED after a run of tiles with no STATUS write between them, None
+    standing for a flush. Aborted tiles and flushes load no count and leave the bit."""
+    for result in results:
+        load = None if result is None or result.aborted else result.clamped_points
+        bit = status_clamped(bit, load)
+    return bit
+
+
 # Drain timing of timed tiles
 
 DRAIN_BASE_EDGES = 99
