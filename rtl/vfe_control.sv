@@ -169,8 +169,11 @@ module vfe_control
           state_next = FLUSH_HOLD;
         end
       end
+      // flush_clear pulses once, at age 0. A CTRL write in the cycle of the
+      // clear keeps the written FLUSH, so from age 1 the state ends whatever
+      // the bit reads, and IDLE takes a FLUSH that is still set as a new flush.
       FLUSH_HOLD: begin
-        if (!ctrl_flush) begin
+        if (!ctrl_flush || age != 3'd0) begin
           state_next = IDLE;
         end
       end
