@@ -317,6 +317,26 @@ def test_other_orders():
     assert drain_beat_edges(timed_tile((1, 0), 2)) == [(0, 8 + 3 + 99)]
 
 
+def test_first_beat_at_fewer_channels_per_cycle():
+    # One point every 32/C cycles in pass 2; the rest of the drain is as at C = 8
+    for channels_per_cycle, period in ((2, 16), (4, 8), (8, 4)):
+        for count in (1, 5, 64):
+            keys = timed_tile((0, 1, 2, 3), count)
+            edges = drain_beat_edges(keys, channels_per_cycle=channels_per_cycle)
+            at_eight = drain_beat_edges(keys)
+            first = period * count + 3 * -(-count // 4) + 99
+            assert edges[0] == (0, first)
+            assert [edge - first for _, edge in edges] == [edge - at_eight[0][1] for _, edge in at_eight]
+
+
+def test_tiles_without_a_voxel_in_bank_0_are_not_timed():
+    assert drain_beat_edges(timed_tile((3, 0, 1, 2), 1)) is None
+    assert drain_beat_edges(timed_tile((1, 2, 3, 0), 3)) is None
+    assert drain_beat_edges(timed_tile((1, 0), 1)) is None
+    assert drain_beat_edges(timed_tile((3, 0, 1, 2), 2)) == [(0, 8 + 3 + 99)]
+    assert drain_beat_edges(timed_tile((1, 2, 3, 0), 4))[0] == (0, 16 + 3 + 99)
+
+
 def test_tiles_that_are_not_timed():
     keys = timed_tile((0, 1, 2, 3), 12)
     assert timed_order(keys) == (0, 1, 2, 3)

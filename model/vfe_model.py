@@ -347,7 +347,7 @@ def timed_order(keys):
     return None
 
 
-def drain_beat_edges(keys, source_gaps=False):
+def drain_beat_edges(keys, source_gaps=False, channels_per_cycle=8):
     """(bank, edge) of every beat whose edge is fixed, counted from the edge that takes
     TLAST, in the order the beats leave. None for a tile that is not timed."""
     order = timed_order(keys)
@@ -357,7 +357,13 @@ def drain_beat_edges(keys, source_gaps=False):
     voxels = [0] * BANKS
     for key in keys:
         voxels[bank_of(key)] += 1
-    first = 4 * points + 3 * max(voxels) + DRAIN_BASE_EDGES
+
+    # The drain asks bank 0 first, and an empty bank 0 delays the first beat
+    # by a DRAIN_EMPTY round trip, so such a tile is not timed.
+    if not voxels[0]:
+        return None
+    point_period = CHANNELS // channels_per_cycle
+    first = point_period * points + 3 * max(voxels) + DRAIN_BASE_EDGES
     banks = [bank for bank in range(BANKS) if voxels[bank]]
     if all(voxels[bank] >= 2 for bank in banks):
         gaps = [BANK_GAP_EDGES] * (len(banks) - 1)
