@@ -182,7 +182,7 @@ Reset           Assertion                     Minimum length                    
 ``hresetn``     synchronous to ``hclk``       2 ``hclk`` cycles                   synchronous to ``hclk``
 ==============  ============================  ==================================  ==========================
 
-``core_rst_n`` passes a two-flop synchronizer and one more flop before it
+``core_rst_n`` passes a two-flop synchronizer and two more flops before it
 reaches any logic. The stream ports see the reset two ``core_clk`` edges
 after ``core_rst_n`` falls and four after it rises, and ``s_axis_pts_tready``
 and ``m_axis_vox_tvalid`` stay low in between. After the release the engine

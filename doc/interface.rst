@@ -288,6 +288,8 @@ index left. A *timed tile* has N points (1 to 1,024) that meet all of these:
   or any other order of the four), and the source may leave gaps between
   the points, or the banks alternate between 0 and 1, starting with either,
   and the points come without gaps,
+* bank 0 holds at least one of the points (the drain asks bank 0 first, and
+  an empty bank costs a DRAIN_EMPTY round trip before the next is asked),
 * no core reset, abort or flush happens during the tile, CTRL.RUN stays 1,
   and ``m_axis_vox_tready`` is high from TLAST to the last beat.
 
@@ -296,14 +298,14 @@ would make the later insert wait behind the earlier one's directory write
 and end pass 1 a cycle later. Edges are rising edges of
 ``core_clk``, counted from edge 0, the edge that takes the tile's TLAST. With
 m the largest number of voxels in one bank (ceil(N/4) for an order of all
-four banks, ceil(N/2) when banks 0 and 1 alternate), the first voxel beat is
-taken at edge
+four banks, ceil(N/2) when banks 0 and 1 alternate) and C the channels per
+cycle, the first voxel beat is taken at edge
 
-   E = 4N + 3m + 99
+   E = (32/C)N + 3m + 99
 
 so ``m_axis_vox_tvalid`` rises just after edge E - 1. For example a timed tile
-of 64 points in the order 0, 1, 2, 3 sends its first beat at edge 403. The
-stages add up as follows:
+of 64 points in the order 0, 1, 2, 3 sends its first beat at edge 403 with
+C = 8. At C = 8 the stages add up as follows:
 
 .. list-table::
    :header-rows: 1
@@ -343,6 +345,10 @@ stages add up as follows:
        slice request register at D + 4 (22 edges after the last UPDATE, Tile
        flow in :doc:`plan`), the beat lands at D + 11, passes the send
        register and is in the port register at D + 13, and is taken at D + 14.
+
+With C = 2 or 4 a point takes 32/C cycles in pass 2, so pass 2 is
+(32/C - 4)N edges longer in all, and the drain and the beat layout below are
+as at C = 8.
 
 The banks drain in the order 0, 1, 2, 3, and the bank of each beat can be
 read from its key on ``m_axis_vox_tuser``. Where every bank that holds
@@ -512,7 +518,7 @@ writes, with OKAY. Every register is reset by the core reset, not by
    * - 0x008
      - STATUS
      - RO, W1C
-     - 0
+     - 0x51
      - engine state and sticky events
    * - 0x00C
      - INT_ENABLE
@@ -602,7 +608,8 @@ writes, with OKAY. Every register is reset by the core reset, not by
      - FLUSH
      - RW, self-clearing
      - 1 makes the engine, once idle with RUN = 1, take and drop points up to
-       and including the next TLAST, then the bit clears itself. No tile
+       and including the next TLAST, then the bit clears itself at the third
+       ``core_clk`` edge after the edge that takes that TLAST. No tile
        starts while it is 1. Writing 0 cancels a flush that is still waiting
        for RUN. Once the engine drops points, the flush runs to its TLAST.
 
@@ -622,7 +629,9 @@ writes, with OKAY. Every register is reset by the core reset, not by
      - ABORT
      - RO, W1C
      - a tile was aborted by a directory overflow or a 2,049th point. While
-       it is 1 the engine takes no point.
+       it is 1 the engine takes no point. It is set as the clear after the
+       aborted tile ends, once the tile's points up to TLAST have been
+       dropped. The edge is free beyond that order.
    * - [2]
      - DONE
      - RO, W1C
@@ -634,7 +643,8 @@ writes, with OKAY. Every register is reset by the core reset, not by
    * - [6:4]
      - PHASE
      - RO
-     - IDLE 0, PASS1 1, SWEEP 2, PASS2 3, DRAIN 4, CLEAR 5
+     - IDLE 0, PASS1 1, SWEEP 2, PASS2 3, DRAIN 4, CLEAR 5. From a core
+       reset until the clear after it ends, PHASE reads CLEAR and BUSY 1.
    * - [7]
      - CLAMPED
      - RO, W1C
@@ -676,8 +686,8 @@ clamping itself is unchanged by the count.
 CLAMPED_POINTS is loaded at the same core edge as LAST_VOXELS and
 STATUS.DONE, after the tile's last beat has been taken. In a timed tile of
 all four banks with N of 8 or more (Voxel stream, Drain timing) that is the
-11th edge after the edge that takes the last beat. The register changes at
-no other time:
+11th edge after the edge that takes the last beat. In other tiles the edge
+is free. The register changes at no other time:
 
 * An aborted tile loads neither register, so both keep the values of the
   last completed tile.
@@ -759,6 +769,13 @@ memory or port, and says where the order is free.
        the source is between tiles.
    * - CTRL.FLUSH set with RUN = 0
      - The flush waits, with ``tready`` low, until RUN is 1.
+   * - CTRL.FLUSH written while a flush ends
+     - A write of FLUSH = 1 acknowledged (Register bus, rule 2) at or before
+       the second ``core_clk`` edge after the edge that takes the flushed
+       TLAST is taken up by the running flush, and the bit then clears with
+       it. A write acknowledged at the third edge or later starts a new
+       flush, which drops points up to and including the next TLAST once the
+       engine is idle with RUN = 1.
    * - STATUS W1C write in the cycle the same bit is set
      - The set wins, so the bit reads 1 and no event is lost.
    * - Weight access during a tile or a clear
@@ -767,8 +784,13 @@ memory or port, and says where the order is free.
      - The access started first finishes first. A tile start waits for a
        weight access in progress (``tready`` rises a few cycles later), and a
        weight access that arrives after the tile has started ends with ERROR.
+       A weight access that the core sees in the cycle of the tile start ends
+       with OKAY without delaying the tile, and that tile uses a written
+       word.
    * - AHB access during a core reset
-     - Register and weight accesses end with ERROR and have no effect.
+     - Register and weight accesses end with ERROR. A register access and a
+       weight read have no effect. A weight write may or may not have written
+       its word, and the other seven words of its row are kept.
        Unmapped addresses answer OKAY as usual. The bridge sees a reset up to
        three ``hclk`` cycles late, so an access whose core side had already
        finished when the reset asserted can still end with OKAY. Its read data
