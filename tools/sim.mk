@@ -39,10 +39,11 @@ checks-sim:
 check-probes:
 	python3 tests/probe_check.py --design $(CHECK_DESIGN) --simulator '$(CHECK_SIM_RTL)'
 
-# Hand-written mutants of the ECO's change, each run through the patched bench
+# Hand-written mutants of the STATUS.CLAMPED logic, each run through the bench of
+# the ECO copy, which equals the sources while no patch is open
 check-eco-mutants: eco-source
 	python3 tests/eco_mutants.py --design $(ECO_DESIGN) --simulator '$(CHECK_SIM_RTL)'
 
-# Every run of the patched bench at core_clk periods from 0.800 to 1.000 ns
+# Every bench run of the ECO copy at core_clk periods from 0.800 to 1.000 ns
 check-bench-periods: eco-source
 	python3 tests/bench_periods.py --design $(ECO_DESIGN) --simulator '$(CHECK_SIM_RTL)'
