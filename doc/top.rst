@@ -259,7 +259,7 @@ as follows.
      - TLAST has been taken
    * - FLUSH_HOLD
      - IDLE
-     - CTRL.FLUSH reads back clear
+     - CTRL.FLUSH reads back clear, or its first cycle has passed
    * - PASS1
      - PASS1
      - TLAST taken, queue empty and every response written (to SWEEP), or an abort
@@ -374,9 +374,12 @@ FLUSH
 ^^^^^
 
 With RUN = 1 and ABORT = 0 in IDLE, CTRL.FLUSH opens the front end, which takes and drops
-beats up to and including the next TLAST. The controller then pulses ``flush_clear`` and
-waits for CTRL.FLUSH to read back clear before it goes back to IDLE. No tile starts while
-FLUSH is set.
+beats up to and including the next TLAST. The controller then pulses ``flush_clear`` in
+the first cycle of FLUSH_HOLD and goes back to IDLE after the second at the latest. A CTRL
+write in the cycle of the clear wins (:doc:`host`, Register file), so FLUSH can still be
+set, and IDLE then takes it as a new flush. FLUSH_HOLD does not wait for the bit to fall,
+because the clear comes only once and the engine would stop with a point waiting. No tile
+starts while FLUSH is set.
 
 Reset
 ^^^^^
