@@ -174,7 +174,7 @@ a used spare flop must be found on a chain. A chain may be longer than the
 stitching reported by the used spare flops found on it. The release's longest
 chain still bounds every chain of a functional patch, which may append its
 flops as one segment, but not of a metal change, which splices each flop
-behind its neighbour. Release 2.1's two flops lengthen the chain of
+behind its neighbour. Release 2.1's two flops lengthened the chain of
 ``scan_in[21]`` from 1,955 to 1,957 registers. Unused spare flops are still
 left out by name, but one spliced into a chain without a record entry makes
 that chain longer than reported. Where a metal change was written and no
@@ -265,9 +265,9 @@ layout counted, used or not, and a reach above the limit fails. It then
 prints, as a figure for the next change, the complete groups that the change
 left and the worst reach to them. Release 2.1 used 6 of the top's 60 groups,
 all around the register file, and left 54 complete groups with a worst reach
-of 97.3 um (development run ``metal-1``). The released top's own reach is
-49.8 um, so using any cell of 22 of its 60 groups alone takes that figure
-above 50 um (``spare_g2_4`` and ``spare_g2_6`` both give 59.5 um).
+of 97.3 um (development run ``metal-1``). That top's own reach was 49.8 um,
+so using any cell of 22 of its 60 groups alone took the figure above 50 um
+(``spare_g2_4`` and ``spare_g2_6`` both gave 59.5 um).
 
 The metal mode was tried on copies of the released top's DEF, edited in the
 build folder. In the good copy the NAND2 of ``spare_g3_1`` takes two nets of a

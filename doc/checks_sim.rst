@@ -52,11 +52,12 @@ idle_power  ``check-idle-power`` The bench's workload run is dumped, and   Glitc
                                  second line, ``idle_clock_tree``, checks
                                  that every ungated clock pin toggles
                                  twice a period in the idle window.
-bench       check-bench-periods  Every run of the patched bench on the     The unpatched bench, which the sign-off
-periods                          patched RTL, with ``core_clk`` at 0.800,  command runs at 1.0 ns, gate netlists, and
-                                 0.833, 2.5/3, 0.850, 0.900, 0.950 and     the periods in between. The sign-off
-                                 1.000 ns and ``hclk`` at 2.5 ns. A run    command's runs use Verilator, this check
-                                 passes with ``BENCH PASS``, exit 0 and    the simulator of ``tools/sim.mk``.
+bench       check-bench-periods  Every run of the bench on the RTL of the  Gate netlists and the periods in between.
+periods                          ECO's copy, which now equals the sources  The sign-off command runs the same bench at
+                                 (:doc:`eco`), with ``core_clk`` at 0.800, 1.0 ns with Verilator, this check with the
+                                 0.833, 2.5/3, 0.850, 0.900, 0.950 and     simulator of ``tools/sim.mk``.
+                                 1.000 ns and ``hclk`` at 2.5 ns. A run
+                                 passes with ``BENCH PASS``, exit 0 and
                                  the period that the bench reports equal
                                  to the one given. The bench's lines on
                                  the ``irq`` phases it timed are printed.

@@ -398,8 +398,8 @@ stay open until those runs have been made.
      - low
      - The grade's frozen table starts from the 1.0 GHz build's top, so the
        grade cannot be built from a clean checkout alone.
-     - ``make signoff GRADE=1200`` depends on the 1.0 GHz top's metal
-       stage (plan changed).
+     - ``make signoff GRADE=1200`` depends on the 1.0 GHz top's final
+       layout, the timing ECO stage's (plan changed).
      - ``make signoff GRADE=1200`` from a clean checkout
    * - G-14
      - low

@@ -19,12 +19,12 @@ still rebuilds the released top exactly. The change lives in ``eco/`` as
 patches taken from the project's root, which ``make eco-source`` applies with
 ``patch -p1``, in name order, to a copy of ``rtl/``, ``tb/``, ``model/``,
 ``tests/cases/`` and ``design.json`` under ``build/eco/source``. Without a
-patch the copy equals the released sources. ``scripts/eco_design.py`` then
-writes ``build/eco/design.json``, the copy's design JSON with every file
-named from the project's root. The ECO's synthesis
-(``build/eco/synth/porgy_vfe/synth.v``) reads the copy with the top's own
-constraints and script, so its cells are named as the released synthesis
-names them.
+patch the copy equals the released sources, as it does now (Metal-only
+change, below). ``scripts/eco_design.py`` then writes
+``build/eco/design.json``, the copy's design JSON with every file named from
+the project's root. The ECO's synthesis (``build/eco/synth/porgy_vfe/synth.v``)
+reads the copy with the top's own constraints and script, so its cells are
+named as the released synthesis names them.
 
 An ECO adds the following to the repository:
 
@@ -210,26 +210,35 @@ must change before it draws another patch.
 Metal-only change
 -----------------
 
-Release 2.1 adds STATUS.CLAMPED and INT_ENABLE[2] (:doc:`interface`,
-Registers) as the first metal-only change. The released top keeps every
-cell, place and size, its fill included, and the change is built from spare
-cells (:doc:`floorplan`, Spare cells) and new wiring alone. The partitions are
-untouched. ``make metal-porgy_vfe`` writes the change as the ``metal``
-variant of the top, from the routed database of the ECO stage, and from then
-on that variant is the top's final layout (``FLOW_METAL_LEVELS``).
+Release 2.1 added STATUS.CLAMPED and INT_ENABLE[2] (:doc:`interface`,
+Registers) as the first metal-only change, and release 2.2 kept its layout.
+The top kept every cell, place and size, its fill included, and the change
+was built from spare cells (:doc:`floorplan`, Spare cells) and new wiring
+alone. The partitions were untouched. ``make metal-porgy_vfe`` writes such a
+change as the ``metal`` variant of the top, from the routed database of the
+ECO stage, and while the change is released that variant is the top's final
+layout (``FLOW_METAL_LEVELS``, with the plan named in
+``METAL_PLAN_porgy_vfe``).
+
+The change is now part of the sources, and the top is laid out from them
+again. Both variables are empty, so the top's final layout is the ECO stage's.
+The change's patches and plan are kept in ``eco/release-2.1/``, which make
+does not read, and they run at release 2.2's commit 779ed72, whose sources and
+layout they were made for. The rest of this section describes the change as
+release 2.1 made it, which is also how the next one would be made.
 
 Plan
 ~~~~
 
-We start from the ECO's synthesis and the patch stage's cone extraction
+We started from the ECO's synthesis and the patch stage's cone extraction
 (``eco_patch.py``, with the spare cells left out of the released netlist).
-On the register file it finds two new registers and three released sinks
+On the register file it found two new registers and three released sinks
 whose logic changes: the D inputs of ``irq_level``, ``hold_rdata[7]`` and
-``hold_rdata[2]``. Its other hits are sinks whose logic synthesis built
-another way with the same function. The synthesized cones use AO, OA and
-wide AND cells that no spare group holds, so the gates are drawn again by
+``hold_rdata[2]``. Its other hits were sinks whose logic synthesis built
+another way with the same function. The synthesized cones used AO, OA and
+wide AND cells that no spare group holds, so the gates were drawn again by
 hand in the forms that a group offers, reading released nets that the same
-random-word search finds:
+random-word search found:
 
 * the set condition is ``last_voxels_load`` and the OR of the twelve count
   bits. The bits are read where their buffer chains end beside the register
@@ -242,17 +251,16 @@ random-word search finds:
   flops' D pins. ``hold_rdata[7]`` reads the complement of its old D logic,
   which leaves the released inverter that drove that pin with no load.
 
-The plan is ``eco/clamped_irq.metal.json``. It names for each gate its
-function, its inputs and the group that takes it. ``metal_plan.py`` picks
+The plan is ``eco/release-2.1/clamped_irq.metal.json``. It names for each gate
+its function, its inputs and the group that takes it. ``metal_plan.py`` picks
 the cell in that group, checks the plan's five D functions against the ECO's
-synthesis in 65,536 random words (it stops if any word differs) and writes
-the edits. A group holds one NAND2, NOR2, AOI22, OAI22 and XNOR2, two
-inverters and two flops, and a function can take a cell of another kind with
-some pins on one net or left on the tie: NOR2 as an AOI22 with both pins of
-each pair joined, NAND2 as an OAI22 joined the same way or as an AOI22 with
-its B pins tied, and an inverter as an XNOR2 or NOR2 with B tied. Counted
-against the six groups within reach of the register file and the count
-bits' nets:
+synthesis in 65,536 random words (it stops if any word differs) and writes the
+edits. A group holds one NAND2, NOR2, AOI22, OAI22 and XNOR2, two inverters
+and two flops, and a function can take a cell of another kind with some pins
+on one net or left on the tie: NOR2 as an AOI22 with both pins of each pair
+joined, NAND2 as an OAI22 joined the same way or as an AOI22 with its B pins
+tied, and an inverter as an XNOR2 or NOR2 with B tied. Counted against the six
+groups within reach of the register file and the count bits' nets:
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +295,7 @@ bits' nets:
      - 2 SDFHx1
      - 12 SDFHx1
 
-Twenty-nine spare cells are used, from groups ``spare_g6_2``, ``g6_4``,
+Twenty-nine spare cells were used, from groups ``spare_g6_2``, ``g6_4``,
 ``g6_6``, ``g7_3``, ``g7_5`` and ``g8_4``:
 
 .. include:: eco_metal_plan.rst
@@ -306,16 +314,16 @@ takes that flop's ``scan_en`` net. It is spliced into that flop's chain right
 behind it: the spare's SI joins the chain's net, and the first pin behind it
 whose fanout is scan alone moves to the spare's QN. A buffer that also feeds
 logic stays where it is, so the splice never moves a functional load.
-STATUS.CLAMPED's flop (``spare_g6_4_flop_1``) follows ``slice_rst[1]`` and
-INT_ENABLE[2]'s (``spare_g8_4_flop_0``) follows ``hold_rdata[9]``. Both
-neighbours are on the chain of ``scan_in[21]``, which grows from 1,955 to
-1,957 registers. Neither needs a lockup latch.
+In release 2.1, STATUS.CLAMPED's flop (``spare_g6_4_flop_1``) followed
+``slice_rst[1]`` and INT_ENABLE[2]'s (``spare_g8_4_flop_0``) followed
+``hold_rdata[9]``. Both neighbours were on the chain of ``scan_in[21]``, which
+grew from 1,955 to 1,957 registers. Neither needed a lockup latch.
 
 Timing and routing
 ~~~~~~~~~~~~~~~~~~
 
 No repair runs, since it would add or size cells. Timing was closed by the
-plan itself. The critical path runs from count bit 0, whose chain of
+plan itself. The critical path ran from count bit 0, whose chain of
 buffers ends about 610 ps after the clock edge, through the OR tree into
 STATUS.CLAMPED. The first plan put the tree's gates wherever a greedy pick
 found cells and missed by 155 ps, and grouping the tree in the three groups
@@ -323,12 +331,12 @@ beside the count bits' nets still missed by 33 ps. Reading the late bits
 one buffer earlier and moving bit 0 into the shortest branch closed it
 (runs/metal-1). No spare buffer was needed.
 
-Only the nets whose pins changed are routed again, with global routing
-limited to M2 to M4 for them. Their wires are kept, so the detailed router
-reroutes each from what it has. It still redraws whole nets, so released
-nets that ran on higher layers lose segments there, and the masks that
-change are M1 to M7 and V1 to V6. M8, M9, V7 and V8, the power grid's top,
-are untouched, and the frozen table holds them.
+Only the nets whose pins changed are routed again, with global routing limited
+to M2 to M4 for them. Their wires are kept, so the detailed router reroutes
+each from what it has. It still redraws whole nets, so released nets that ran
+on higher layers lose segments there, and release 2.1's change touched the
+masks of M1 to M7 and V1 to V6. M8, M9, V7 and V8, the power grid's top, were
+untouched, and the frozen table holds them.
 
 Touching fewer masks
 ~~~~~~~~~~~~~~~~~~~~
@@ -383,46 +391,50 @@ the counts. ``make metal-picture`` draws the change
 Sign-off of the change
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/porgy_vfe_metal.toml`` judges the change with the top's locked
-limits. It reads ``build/eco/design.json``, the ECO's synthesis and the
-``metal`` layout. Its frozen table starts from the released top's final DEF
-and keeps the ports, pins, pin order, outline, base layers and clock tree,
-with only the two spare flops excepted from the tree, since they add sinks
-to released leaf nets. Its goals allow no cell added, removed, moved or
-resized, and a bound on rerouted nets that is derived from the plan in the
-configuration.
+``signoff/porgy_vfe_metal.toml`` judged the change with the top's locked
+limits in releases 2.1 and 2.2. It stays in the tree, and ``make signoff`` no
+longer runs it. It reads ``build/eco/design.json``, the ECO's synthesis and
+the ``metal`` layout. Its frozen table starts from the released top's final
+DEF and keeps the ports, pins, pin order, outline, base layers and clock tree,
+with only the two spare flops excepted from the tree, since they add sinks to
+released leaf nets. Its goals allow no cell added, removed, moved or resized,
+and a bound on rerouted nets that is derived from release 2.1's plan in the
+configuration, so the next change must derive its own.
 
-Both proofs of the top run on the change's final netlist, against the ECO's
-synthesis and that synthesis against the patched RTL. The spare flops keep
-their names (``spare_g6_4_flop_1``, ``spare_g8_4_flop_0``) and are not
-renamed. The equivalence checks match them to ``status_clamped`` and
-``int_enable[2]`` by their next-state functions, as they match any renamed
-register.
+In releases 2.1 and 2.2 both proofs of the top ran on the change's final
+netlist, against the ECO's synthesis and that synthesis against the patched
+RTL. The spare flops kept their names (``spare_g6_4_flop_1``,
+``spare_g8_4_flop_0``), and the equivalence checks matched them to
+``status_clamped`` and ``int_enable[2]`` by their next-state functions, as
+they match any renamed register. The proofs now take the top laid out from
+the sources, its synthesis and the sources' RTL.
 
 
 Hand-written mutants of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's mutant check draws its mutants from the whole top, and
-in the release runs none of them fell in the new logic. ``make
-check-eco-mutants`` therefore runs the patched bench, all twelve runs in the
-simulator, on nineteen mutants of the change that ``tests/eco_mutants.json``
-lists as exact edits to the patched copy's ``vfe_regs.sv``: the clear winning
-over the set at one edge, a set on any load, on odd counts only, from a count
-of 2, from the count loaded before, by an abort and one edge late, the clear
-on bit 6, on any write or never, either new bit kept through a core reset,
-INT_ENABLE[2] not written or not read, STATUS.CLAMPED read at bit 8, the cause
-enabled by INT_ENABLE[1], by nothing or never raised, and the cause one
-``core_clk`` cycle late. The unmutated copy must pass every run first. An edit
-whose text is not found exactly once, or a run that ends without a bench
-verdict, fails the check, as a mutant that cannot be judged.
+in the release runs of 2.1 and 2.2 none of them fell in the new logic. ``make
+check-eco-mutants`` therefore runs the bench of the ECO's copy, all twelve
+runs in the simulator, on nineteen mutants of the change that
+``tests/eco_mutants.json`` lists as exact edits to the copy's ``vfe_regs.sv``.
+The copy now equals the sources (Sources of an ECO, above), so the mutants
+judge the sources' own RTL and bench. They are the clear winning over the set
+at one edge, a set on any load, on odd counts only, from a count of 2, from
+the count loaded before, by an abort and one edge late, the clear on bit 6, on
+any write or never, either new bit kept through a core reset, INT_ENABLE[2]
+not written or not read, STATUS.CLAMPED read at bit 8, the cause enabled by
+INT_ENABLE[1], by nothing or never raised, and the cause one ``core_clk``
+cycle late. The unmutated copy must pass every run first. An edit whose text
+is not found exactly once, or a run that ends without a bench verdict, fails
+the check, as a mutant that cannot be judged.
 
-On the patched copy of this release's sources (``make check-eco-mutants``,
-run by hand), 18 of the 19 mutants failed the bench, most in
-several runs. The cause one ``core_clk`` cycle late survived every run. It
-is waived in the table, with its reason, because it meets the specification:
-``doc/interface.rst`` bounds ``irq``'s latency at one ``core_clk`` cycle and
-three ``hclk`` cycles after the change and does not fix it. In the twelve
+On release 2.2's patched copy (``make check-eco-mutants``, run by hand),
+18 of the 19 mutants failed the bench, most in several runs. The cause one
+``core_clk`` cycle late survived every run. It is waived in the table, with
+its reason, because it meets the specification, which bounds ``irq``'s
+latency at one ``core_clk`` cycle and three ``hclk`` cycles after the change
+and does not fix it (Register bus in :doc:`interface`). In the twelve
 runs at 1.0 ns the bench timed seven sets of STATUS.CLAMPED on their own, at
 4.23 to 5.73 ns on the unmutated copy and 4.73 to 6.73 ns on the mutant,
 against a bound of 8.5 ns (one ``core_clk`` cycle and three ``hclk`` cycles).
@@ -430,8 +442,8 @@ With the design's two-stage synchronizer the latency is at most one
 ``core_clk`` and two ``hclk`` cycles, so one more core cycle stays inside the
 bound's spare ``hclk`` cycle (2.5 ns) at every phase and every core period
 from 0.8 to 1.0 ns. The bench times each cause of ``irq`` at every phase of
-the two clocks that its runs reach, and prints the count (Register bus in
-:doc:`verification`).
+the two clocks that its runs reach, and prints the count (Interrupt timing
+in :doc:`verification`).
 
 The check was seen to fail three ways: with ``--no-waivers`` on that mutant
 (``survivors: irq_a_cycle_late``); with a table whose edit for

@@ -273,23 +273,25 @@ porgy_vfe      4 on core_clk,     ``scan_in[24:20]`` and
                1 on hclk          ``scan_out[24:20]``
 =============  =================  ===================================
 
-In the released top, ``scan_in[23]`` has no port buffer. The port buffering
-before global placement gave it one (``input156``), as it did every other scan
-input, but the repair inside the timing-driven global placement rebuffered the
-net to the first flop of its chain (``u_drain.beats[5][0]``, 76 um east and
-138 um north of the pin) and took ``input156`` out, leaving its own
-``rebuffer381`` at the port. The repair after global routing then put
-``load_slew8359`` in front of that. In the final DEF the port drives
-``load_slew8359``, then ``rebuffer381`` and ``load_slew8365``, and then the
-flop's scan input. None of these buffers is dont_touch, because only the
-inputs named in ``FLOOR_PORT_BUFFERS`` get a dont_touch buffer of their own
-after global placement. Four other scan inputs (8, 10, 17 and 24) also meet a
-repair buffer at the pin but keep their port buffer behind it. Sign-off's
-electrical check accepts any buffer between a port and its logic, and at the
-top it found no bare port. The scan shift check shifted its chain of 1,953
-registers without an error. We leave the port as it is, because the base
-layers of the released top are frozen from release 2.0 on and the metal-only
-change that follows may add no cell.
+In release 2.0's top, which releases 2.1 and 2.2 kept, ``scan_in[23]`` had
+no port buffer. The port buffering before global placement gave it one
+(``input156``), as it did every other scan input, but the repair inside the
+timing-driven global placement rebuffered the net to the first flop of its
+chain (``u_drain.beats[5][0]``, 76 um east and 138 um north of the pin) and
+took ``input156`` out, leaving its own ``rebuffer381`` at the port. The
+repair after global routing then put ``load_slew8359`` in front of that. In
+the final DEF the port drove ``load_slew8359``, then ``rebuffer381`` and
+``load_slew8365``, and then the flop's scan input. None of these buffers is
+dont_touch, because only the inputs named in ``FLOOR_PORT_BUFFERS`` get a
+dont_touch buffer of their own after global placement. Four other scan
+inputs (8, 10, 17 and 24) also met a repair buffer at the pin but kept their
+port buffer behind it. Sign-off's electrical check accepts any buffer
+between a port and its logic, and at the top it found no bare port. The scan
+shift check shifted its chain of 1,953 registers without an error. We left
+the port as it was, because the base layers were frozen from release 2.0 on
+and the metal-only change that followed could add no cell. The top laid out
+again from the sources goes through the same steps, and whether a scan input
+is bare again shows in its release run's records.
 
 Clock tree
 ----------
@@ -417,10 +419,9 @@ check measures them on the bank's placed layout (:doc:`checks`, Spare cells).
 
 Release 2.1's metal change took 29 cells from six of the top's groups, all
 around the register file and the ends of the clamped-point counter's buffer
-chains (:doc:`eco`, Metal-only change). The 54 groups left complete reach
-every cell within 97.3 um, so a later change near the register file will
-need cells from those six groups' remaining cells or from farther away. The
-partitions' groups are untouched.
+chains (:doc:`eco`, Metal-only change). The top is now laid out again from
+the sources, which hold that change, and the new layout places fresh spare
+groups, so no spare cell of any level is used.
 
 Checks
 ------

@@ -176,9 +176,10 @@ still while the engine idles. The staging gate opens for a write to one of the c
 registers, the committed gate for COMMIT with bit 0 set, and the tile gate for
 ``tile_start``. Each enable is ORed with ``core_rst``, so the copies see the reset.
 
-STATUS bits 1 to 3 are sticky and cleared by writing 1. A set pulse in the cycle of a clear
-wins. A CTRL write in the cycle of ``flush_clear`` wins, so FLUSH keeps the written value.
-``irq`` follows the status and enable bits one core cycle plus 2 to 3 ``hclk`` cycles later.
+STATUS bits 1 to 3 and 7 (CLAMPED) are sticky and cleared by writing 1. A set pulse in the
+cycle of a clear wins. A CTRL write in the cycle of ``flush_clear`` wins, so FLUSH keeps the
+written value. ``irq`` follows the status and enable bits one core cycle plus 2 to 3
+``hclk`` cycles later.
 
 Verification
 ------------

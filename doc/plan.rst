@@ -782,12 +782,13 @@ a response without its reserved room.
 1.2 GHz grade
 -------------
 
-The 1.2 GHz grade is release 2.1's function, STATUS.CLAMPED included, with
-``core_clk`` at 0.833 ns at SS. It is built from the patched sources as a
-second set of layouts beside the 1.0 GHz one, and the testbench, which holds
-at any core period from 0.8 to 1.0 ns, judges it unchanged. This section
-plans the grade from the timing of release 2.1's layouts at the new period.
-Nothing of the grade is built yet.
+The 1.2 GHz grade has the function of the sources, STATUS.CLAMPED and the
+repaired end of FLUSH_HOLD (Phase controller in :doc:`top`) included, with
+``core_clk`` at 0.833 ns at SS. It is built from the sources with the grade's
+RTL changes, as a second set of layouts beside the 1.0 GHz one, and the
+testbench, which holds at any core period from 0.8 to 1.0 ns, judges it
+unchanged. This section plans the grade from the timing of release 2.1's
+layouts at the new period. Nothing of the grade is built yet.
 
 The grade's limits are those of the 1.0 GHz levels with three changes:
 
@@ -833,7 +834,7 @@ reset                            top      21         -105.0    threshold flavour
                                                                copy at the same edge
 front end queues                 top      84         -94.9     sizing and placement
 encoder features                 encoder  28         -77.2     threshold flavour
-host and control                 top      18         -73.3     synthesis of the patched sources
+host and control                 top      18         -73.3     synthesis of the sources
 bank directory and queue         bank     32         -68.1     threshold flavour
 crossbar hops                    top      90         -52.4     threshold flavour of the spine repeaters
 SRAM output                      bank     632        -41.8     sizing of the directory read's fanout
@@ -856,7 +857,7 @@ path became SLVT, the shares would be 12.5% in the bank, 16.6% in the encoder
 and 13.4% at the top, against 25%:
 
 =======  =======  ============  =====================  ==========
-Level    Cells    SLVT now      RVT and LVT on paths   If swapped
+Level    Cells    SLVT          RVT and LVT on paths   If swapped
 =======  =======  ============  =====================  ==========
 bank     16,602   977 (5.9%)    1,102                  12.5%
 encoder  21,461   1,196 (5.6%)  2,374                  16.6%
@@ -865,9 +866,10 @@ top      41,017   3,082 (7.5%)  2,413                  13.4%
 
 We start the grade's synthesis with the slow corner's target at 0.833 ns and
 all three flavours allowed, so most of the swap happens there, and repair
-after the tree finishes it. The worst path of the host and control class
-runs through the metal change's RVT spare cells, which the grade does not
-have, since it synthesizes the patched sources.
+after the tree finishes it. In release 2.1's layout the worst path of the
+host and control class runs through the metal change's RVT spare cells. The
+grade synthesizes that logic with the rest of the sources, so no spare cell
+is on its paths.
 
 Four classes need RTL changes, each of which keeps the number of pipeline
 stages and so the behaviour at every functional port:
@@ -895,10 +897,10 @@ stages and so the behaviour at every functional port:
   drives only the pointer and the refill of the register just emptied, which
   happens a cycle later, so beats still leave on consecutive edges.
 
-Each RTL change is a patch of its own, applied after release 2.1's patches,
-and names the timing report that calls for it. The testbench then judges the
-patched grade exactly as it judges release 2.1. The new registers join the
-scan chains, so the grade's chain lengths differ from release 2.1's and are
+Each RTL change is a patch of its own, applied to the sources, and names the
+timing report that calls for it. The testbench then judges the patched grade
+exactly as it judges the 1.0 GHz grade. The new registers join the scan
+chains, so the grade's chain lengths differ from the 1.0 GHz top's and are
 handed off with its netlist. The rule on port behaviour covers the functional
 ports.
 
@@ -979,7 +981,7 @@ Crossings
 Every crossing between ``core_clk`` and ``hclk`` and the reset port keep a
 ``set_max_delay`` of one core period, 833 ps. In release 2.1's layout the
 longest, from the bridge's held address to ``hold_rdata[2]`` through the
-metal change's read gates, takes 825 ps, 7.9 ps inside the bound. In the grade
+metal change's read gates, took 825 ps, 7.9 ps inside the bound. In the grade
 the read multiplexer comes from synthesis, and the bound is met by placement
 of the holding registers next to the register file. The synchronizers, their
 crossing window and the handshake's edge rules do not depend on the period
@@ -1023,7 +1025,7 @@ outside share without moving the hub register, whose other paths (the
 crossbar hops and the front end's insert queue) already miss. The scan inputs' outside share holds the top's own
 300 ps, which the grade's func constraints lower to 200 ps (Ports above). The
 grade's partition constraints are files of their own,
-by mode, since release 2.1's state a 1,000 ps period and 1,000 ps crossings.
+by mode, since the 1.0 GHz ones state a 1,000 ps period and 1,000 ps crossings.
 
 Clock tree and skew
 ~~~~~~~~~~~~~~~~~~~
@@ -1067,22 +1069,21 @@ a run of one never touches the other's results:
 
 * ``make signoff`` builds the 1.0 GHz levels in ``build/`` as now.
 * ``make signoff GRADE=1200`` builds the grade in ``build/grade-1200/``. The
-  grade's copy of the sources is release 2.1's patched copy with the grade's
-  RTL patches (``grade/1200/*.patch``) applied after ``eco/*.patch``.
-  Synthesis and the flow read the grade's constraints
+  grade's RTL patches (``grade/1200/*.patch``) are applied to a copy of the
+  sources. Synthesis and the flow read the grade's constraints
   (``constraints/LEVEL_1200*.sdc``), and the flow's settings take the grade
   from one variable, so the scripts stay shared. The sign-off configurations
   are ``signoff/LEVEL_1200.toml``, each including the grade's locked limits.
-* The grade's top keeps release 2.1's outline, pins and pin order, so the SoC
-  can take either grade in the same place. Its configuration shows this with
-  a frozen table started from release 2.1's final top. That DEF comes from
-  the 1.0 GHz build, so ``make signoff GRADE=1200`` depends on the 1.0 GHz
-  top's metal stage:
+* The grade's top keeps the 1.0 GHz top's outline, pins and pin order, so
+  the SoC can take either grade in the same place. Its configuration shows
+  this with a frozen table started from the 1.0 GHz top's final layout, the
+  timing ECO stage's. That DEF comes from the 1.0 GHz build, so
+  ``make signoff GRADE=1200`` depends on that stage:
 
   .. code-block:: toml
 
      [frozen]
-     start = "build/flow/results/asap7/porgy_vfe/metal/6_final.def"
+     start = "build/flow/results/asap7/porgy_vfe/eco/6_final.def"
      keep = ["ports", "pins", "pin_order", "outline"]
      reason = "the 1.2 GHz grade drops into the 1.0 GHz grade's place in the SoC"
 

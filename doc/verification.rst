@@ -129,7 +129,9 @@ Checks
        20 ps after an edge and one 20 ps before the next.
    * - STATUS
      - DONE at the end of each tile, SATURATED as in ``tiles.hex``, ABORT for aborted
-       tiles (then PHASE is IDLE and BUSY and DONE are 0), PHASE never above 5.
+       tiles (then PHASE is IDLE and BUSY and DONE are 0), PHASE never above 5. CLAMPED
+       set by every completed tile with clamped points and kept until a W1C write or a
+       core reset.
    * - counters
      - TILE_COUNT equals the tiles taken since the last core reset, aborted tiles
        included. LAST_VOXELS is the voxel count of the last completed tile and is kept
@@ -142,9 +144,9 @@ Checks
        from before the load, and one acknowledged an edge later the new count (see
        below).
    * - ``irq``
-     - Rises while DONE or ABORT is set and enabled. Where the core edge of the change
-       is known, exactly one change of ``irq`` must follow it within one ``core_clk``
-       cycle and three ``hclk`` cycles (Interrupt timing below).
+     - Rises while DONE, ABORT or CLAMPED is set and enabled. Where the core edge of the
+       change is known, exactly one change of ``irq`` must follow it within one
+       ``core_clk`` cycle and three ``hclk`` cycles (Interrupt timing below).
    * - registers
      - Reset values, read-back of every staging register, COMMIT reading 0, reserved bits
        reading 0 on every read (bits 31 to 12 of CLAMPED_POINTS among them), writes to
@@ -392,23 +394,22 @@ Interrupt timing
 ~~~~~~~~~~~~~~~~
 
 The bench times ``irq`` after every change of its sources whose core edge it knows:
-the set of STATUS.DONE at the loading edge of a timed tile of all four banks, and the
-W1C clears and INT_ENABLE writes at the edge that acknowledges the write. Where that
-acknowledge can be either of two edges, because an edge falls in the crossing window,
-the bound counts from the later one. Exactly one change of ``irq`` must come after the
-edge and no later than one ``core_clk`` cycle and three ``hclk`` cycles after it.
-Register writes are preceded by zero to two idle ``hclk`` cycles at random, so that
-their acknowledges fall at every phase that the two clocks allow. The phase of a change
-is the time of its core edge after the ``hclk`` edge before it, in bins of 100 ps, and
-each run prints, for each cause, the number of phases at which it was timed, against
+the sets of STATUS.DONE and STATUS.CLAMPED at the loading edge of a timed tile of all
+four banks, and the W1C clears and INT_ENABLE writes at the edge that acknowledges the
+write. Where that acknowledge can be either of two edges, because an edge falls in the
+crossing window, the bound counts from the later one. Exactly one change of ``irq`` must
+come after the edge and no later than one ``core_clk`` cycle and three ``hclk`` cycles
+after it. Register writes are preceded by zero to two idle ``hclk`` cycles at random, so
+that their acknowledges fall at every phase that the two clocks allow. The phase of a
+change is the time of its core edge after the ``hclk`` edge before it, in bins of 100 ps,
+and each run prints, for each cause, the number of phases at which it was timed, against
 the number that the run's core edges reach. At 1.0 ns the clocks take five phases to
 each other, and write acknowledges can only reach two of them. At 2.5/3 ns they keep
 three, and at the other periods of the period check the runs reach up to 25 bins.
 
-In the bench of the release 2.1 change, the clamping tiles of the timed run are played again with
-only ABORT and CLAMPED enabled, each release moved to a phase at which the set of
-STATUS.CLAMPED has not been timed, until it has been timed at as many phases as the set
-of DONE.
+The clamping tiles of the timed run are then played again with only ABORT and CLAMPED
+enabled, each release moved to a phase at which the set of STATUS.CLAMPED has not been
+timed, until it has been timed at as many phases as the set of DONE.
 
 Accesses left out of the bus check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -604,9 +605,9 @@ listed:
 Not covered
 -----------
 
-* Only CLAMPED_POINTS is read at its loading edge. LAST_VOXELS, which the
-  specification loads at the same edge, is read only after DONE, and STATUS.DONE only
-  by polling.
+* Only CLAMPED_POINTS and STATUS.CLAMPED are read at the edge that loads them.
+  LAST_VOXELS, which the specification loads at the same edge, is read only after DONE,
+  and STATUS.DONE only by polling.
 * The aimed reads cover the timed tiles of all four banks only, where the loading edge
   is fixed, and both tiles are in the order 0, 1, 2, 3.
 * A flush meets a CLAMPED_POINTS other than 0 once, in the small run, from idle with
@@ -637,8 +638,9 @@ Not covered
   ``hclk`` edge away from the bench's expectation. The sign-off command bounds those
   paths by their maximum delay, not by their cycle outcome.
 * FLUSH written during a tile or with RUN = 0, FLUSH cleared while points are dropped,
-  a W1C in the same cycle as the set, COMMIT in the same cycle as a tile start, and weight
-  accesses racing a tile start are in the specification but have no directed test.
+  a W1C of DONE, ABORT or SATURATED in the same cycle as its set, COMMIT in the same
+  cycle as a tile start, and weight accesses racing a tile start are in the
+  specification but have no directed test.
 * TILE_COUNT wrapping at 2^32 is not reached.
 * The bench may not look inside the design, so the mean-read round trip and the gap
   between the last update and the first drain request are measured by the probe
