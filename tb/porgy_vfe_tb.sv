@@ -2826,7 +2826,6 @@ module porgy_vfe_tb;
                               output int load_edge, output bit landed);
     int last_beat;
     int release_edge;
-    int request;
     landed = 1'b0;
     s = add_seq(t);
     program_config(t);
@@ -2846,17 +2845,28 @@ module porgy_vfe_tb;
     timed_replays++;
 
     load_edge = seq_tlast_edge[s] + last_beat + LOAD_AFTER_LAST_BEAT;
-    request = request_edge_for(load_edge + offset);
-    if (request < 0) begin
+    if (request_edge_for(load_edge + offset) < 0) begin
       fail($sformatf("aimed tile %0d: TLAST %0d edges after the offer instead of %0d, so no access can be acknowledged at edge %0d",
                      s, seq_tlast_edge[s] - seq_offer_edge[s], tile_tlast_delay[t], load_edge + offset));
       return;
     end
+    access_at(request_edge_for(load_edge + offset), write, addr, wdata, $sformatf("aimed tile %0d", s), landed);
+  endtask
+
+  // A register access whose request rises at hclk edge request, acknowledged at the core
+  // edges that judge_bus_access predicts for it (bus_last_acknowledge to
+  // bus_last_acknowledge_last). landed is 0, after a failure, where the access started late,
+  // was held by the previous one or ended with ERROR.
+  task automatic access_at(int request, bit write, logic [15:0] addr, logic [31:0] wdata, string who, output bit landed);
+    int first;
+    int last;
+    landed = 1'b0;
+    request_acknowledges(request, first, last);
 
     // The address phase ends at the hclk edge before the request rises, so the master
     // starts one edge earlier
     if (hclk_edge_count > request - 2) begin
-      fail($sformatf("aimed tile %0d: hclk edge %0d has passed before the access could start", s, request - 2));
+      fail($sformatf("%s: hclk edge %0d has passed before the access could start", who, request - 2));
       return;
     end
     while (hclk_edge_count < request - 2)
@@ -2865,14 +2875,21 @@ module porgy_vfe_tb;
     transfer_set(0, write, addr, wdata);
     ahb_run(1, 1'b0);
     if (transfer_error[0] || transfer_start_edge[0] != request - 1 || !bus_last_checked || bus_last_delayed
-        || bus_last_acknowledge != load_edge + offset)
-      fail($sformatf("aimed tile %0d: %s of %04h not acknowledged at core edge %0d (address phase to hclk edge %0d, expected %0d, acknowledge %0d%s%s)",
-                     s, write ? "write" : "read", addr, load_edge + offset, transfer_start_edge[0], request - 1,
-                     bus_last_acknowledge, transfer_error[0] ? ", ERROR" : "",
+        || bus_last_acknowledge != first || bus_last_acknowledge_last != last)
+      fail($sformatf("%s: %s of %04h not acknowledged at core edge %0d%s (address phase to hclk edge %0d, expected %0d, acknowledge %0d%s%s)",
+                     who, write ? "write" : "read", addr, first, last != first ? $sformatf(" or %0d", last) : "",
+                     transfer_start_edge[0], request - 1, bus_last_acknowledge, transfer_error[0] ? ", ERROR" : "",
                      bus_last_delayed ? ", held for the previous acknowledge" : ""));
     else
       landed = 1'b1;
   endtask
+
+  // Core edges that can acknowledge a register request raised at hclk edge request
+  function automatic void request_acknowledges(int request, output int first, output int last);
+    capture_edges(1'b0, edge_time(1'b1, request), first, last);
+    first += 2;
+    last += 2;
+  endfunction
 
   task automatic aimed_play(int t, int offset);
     int s;
