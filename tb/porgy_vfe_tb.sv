@@ -272,6 +272,7 @@ module porgy_vfe_tb;
   logic sampled_ready = 1'b0;
   logic sampled_valid = 1'b0;
   int voxel_valid_cycles = 0;
+  int voxels_taken = 0;
 
   // Drain of the timed tile in flight, in edges from the one that took its TLAST
   int timed_seq = -1;
@@ -743,6 +744,7 @@ module porgy_vfe_tb;
     int t;
     int line;
     s = drain_seq;
+    voxels_taken++;
     if (s < 0) begin
       fail($sformatf("voxel %06h sent with no tile draining", voxel_key));
       return;
@@ -812,10 +814,13 @@ module porgy_vfe_tb;
     closed_seq = seq_cut[s] ? -1 : s;
     offered_edges = 0;
 
-    // Cut by a core reset: the design drops the rest of the tile under FLUSH
+    // Cut by a core reset or flushed: the design drops the rest of the tile under FLUSH
     if (seq_cut[s]) begin
-      if (s_axis_pts_tlast)
+      if (s_axis_pts_tlast) begin
         seq_ended[s] = 1'b1;
+        seq_tlast_time[s] = $realtime;
+        seq_tlast_edge[s] = core_edge_count;
+      end
       return;
     end
 
@@ -952,14 +957,15 @@ module porgy_vfe_tb;
           fail($sformatf("s_axis_pts_tready high while STATUS.ABORT of tile %0d is set", p));
 
       // After TLAST or a reset, tready waits for the drain and then rises at the earliest
-      // at the fourth edge after the first edge that samples tvalid high
+      // at the fourth edge after the first edge that samples tvalid high. An idle engine
+      // with FLUSH set may raise it before a point is offered, to drop the next tile.
       if (reset_acted && core_rst_n === 1'b1 && core_reset_edges == 0 && port_closed
           && s_axis_pts_tready === 1'b1 && offered_edges < 5) begin
         if (closed_seq >= 0 && !closing_tile_gone())
           fail($sformatf("s_axis_pts_tready high after the TLAST of tile %0d, before its drain ended", closed_seq));
-        else if (offered_edges == 0)
+        else if (offered_edges == 0 && !(drive_seq < order.size() && seq_cut[drive_seq]))
           fail("s_axis_pts_tready high in idle with no point offered");
-        else
+        else if (offered_edges > 0)
           fail($sformatf("s_axis_pts_tready high %0d edges after a point was first offered to the idle engine",
                          offered_edges - 1));
       end
@@ -3200,6 +3206,335 @@ module porgy_vfe_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // FLUSH written again as a flush ends
+
+  // Offsets of the second write from the edge T that takes the flushed TLAST, the last
+  // offset at which the running flush takes the write up, and the edge from T by which a
+  // CTRL read must return FLUSH = 0 after an ordinary flush
+  localparam int RACE_FIRST = -3;
+  localparam int RACE_LAST = 12;
+  localparam int RACE_TAKEN_UP = 2;
+  localparam int FLUSH_CLEARED_BY = 4;
+  localparam int RACE_WAIT_CYCLES = 3000;
+
+  // Offer edges tried for an aimed access. Near 2.5/3 ns the clocks drift by 1 ps an hclk
+  // cycle, so an edge can stay in the crossing window for about 280 core edges.
+  localparam int RACE_SEARCH = 512;
+
+  localparam int RACE_NONE = 0;
+  localparam int RACE_READ = 1;
+  localparam int RACE_WRITE = 2;
+
+  int race_flushed = -1;
+  int race_behind [2];
+  int race_delay = -1;
+  int race_start = -1;
+  bit race_exact [RACE_LAST - RACE_FIRST + 1];
+  bit race_window [RACE_LAST - RACE_FIRST + 1];
+
+  // The tile behind the flushed one that a write of FLUSH acknowledged at T + offset drops:
+  // none (-1) up to RACE_TAKEN_UP, then the first, unless it has started by the edge of the
+  // write, and else the second
+  function automatic int race_dropped(int offset);
+    if (offset <= RACE_TAKEN_UP)
+      return -1;
+    return offset < race_start ? 0 : 1;
+  endfunction
+
+  function automatic logic [3:0] voxel_banks(int t);
+    logic [3:0] banks;
+    banks = '0;
+    for (int i = 0; i < tile_voxels[t]; i++)
+      banks[key_bank(voxel_memory[tile_voxel_base[t] + i][535:512])] = 1'b1;
+    return banks;
+  endfunction
+
+  function automatic string race_offset(int offset);
+    return offset < 0 ? $sformatf("T - %0d", -offset) : $sformatf("T + %0d", offset);
+  endfunction
+
+  // The hclk edge of a request that the core acknowledges at T + offset with T at edge
+  // tlast, or -1. Only the core side has to be exact. A request that can be acknowledged
+  // at either of two edges is taken only for a write whose outcome is the same at both,
+  // and never at T + 2 to T + 4.
+  function automatic int race_request(int tlast, int offset, int kind, output bit window);
+    int target;
+    int first;
+    int last;
+    int either;
+    target = tlast + offset;
+    either = -1;
+    window = 1'b0;
+    for (int request = edge_after(1'b1, edge_time(1'b0, target - 4)); edge_time(1'b1, request) < edge_time(1'b0, target - 1);
+         request++) begin
+      request_acknowledges(request, first, last);
+      if (first == target && last == target)
+        return request;
+      if (first <= target && last >= target && race_dropped(first - tlast) == race_dropped(last - tlast))
+        either = request;
+    end
+    if (kind != RACE_WRITE || (offset >= RACE_TAKEN_UP && offset <= RACE_TAKEN_UP + 2))
+      return -1;
+    window = either >= 0;
+    return either;
+  endfunction
+
+  // One flush of race_flushed from idle, with both tiles of race_behind offered right behind
+  // it, and at most one CTRL access aimed at T + offset. A trial that stops with a tile
+  // waiting fails, and firmware then clears FLUSH so that the next trial starts clean.
+  task automatic race_trial(int offset, int kind, output logic [31:0] rdata);
+    int flushed;
+    int behind [2];
+    int dropped;
+    int release_edge;
+    int tlast;
+    int request;
+    int first;
+    int last;
+    int count_before;
+    int voxels_before;
+    int processed;
+    int voxels;
+    int wait_cycles;
+    bit window;
+    bit landed;
+    bit stopped;
+    string who;
+    logic [31:0] count;
+    logic [31:0] control;
+    logic [31:0] status;
+    rdata = 'x;
+    case (kind)
+      RACE_WRITE: who = $sformatf("flush race, write at %s", race_offset(offset));
+      RACE_READ: who = $sformatf("flush race, CTRL read at %s", race_offset(offset));
+      default: who = "flush race, no access";
+    endcase
+    reg_read(TILE_COUNT, count);
+    count_before = int'(count);
+    voxels_before = voxels_taken;
+    flushed = add_seq(race_flushed);
+    seq_cut[flushed] = 1'b1;
+    for (int i = 0; i < 2; i++)
+      behind[i] = add_seq(race_behind[i]);
+
+    // With tlast high between tiles, a flush's tready falls for a cycle after each cycle
+    // that it is high, so the source lowers it to fix the edge of the flush's first point.
+    s_axis_pts_tlast = 1'b0;
+    set_run(RUN | FLUSH);
+
+    // Offer edge that puts T + offset where an access can be acknowledged
+    release_edge = core_edge_count + 4;
+    request = -1;
+    window = 1'b0;
+    if (kind != RACE_NONE) begin
+      for (int n = release_edge; n < release_edge + RACE_SEARCH && request < 0; n++) begin
+        request = race_request(n + race_delay, offset, kind, window);
+        if (request >= 0)
+          release_edge = n;
+      end
+      if (request < 0) begin
+        fail($sformatf("%s: no offer edge within %0d edges puts the access there", who, RACE_SEARCH));
+        kind = RACE_NONE;
+      end
+    end
+    dropped = kind == RACE_WRITE ? race_dropped(offset) : -1;
+    if (dropped >= 0)
+      seq_cut[behind[dropped]] = 1'b1;
+    while (core_edge_count < release_edge)
+      @(posedge core_clk);
+    #(core_period * 0.05);
+    released = behind[1] + 1;
+
+    if (kind != RACE_NONE) begin
+      access_at(request, kind == RACE_WRITE, CTRL, RUN | FLUSH, who, landed);
+      rdata = transfer_rdata[0];
+      first = bus_last_acknowledge;
+      last = bus_last_acknowledge_last;
+    end
+    for (int i = 0; i < RACE_WAIT_CYCLES && !seq_ended[flushed]; i++)
+      core_cycles(1);
+    if (!seq_ended[flushed]) begin
+      fail($sformatf("%s: flushed tile %0d ended after %0d of %0d points", who, flushed, seq_accepted[flushed],
+                     tile_beats[race_flushed]));
+      finish_run();
+    end
+    tlast = seq_tlast_edge[flushed];
+    if (kind == RACE_NONE && race_delay < 0) begin
+      race_delay = tlast - seq_offer_edge[flushed];
+      note($sformatf("flush race: flushed tile %0d (case tile %0d, %0d points) offered at core edge %0d, TLAST taken at edge %0d",
+                     flushed, race_flushed, tile_beats[race_flushed], seq_offer_edge[flushed], tlast));
+    end else if (tlast != release_edge + race_delay) begin
+      fail($sformatf("%s: flushed TLAST taken at core edge %0d, %0d edges after the offer instead of %0d", who, tlast,
+                     tlast - seq_offer_edge[flushed], race_delay));
+    end
+    if (kind == RACE_WRITE && landed && tlast == release_edge + race_delay) begin
+      if (first == last)
+        race_exact[offset - RACE_FIRST] = 1'b1;
+      else begin
+        race_window[offset - RACE_FIRST] = 1'b1;
+        note($sformatf("%s: acknowledge at %s or %s, an edge in the crossing window, and both outcomes are the same",
+                       who, race_offset(first - tlast), race_offset(last - tlast)));
+      end
+    end
+
+    // Each tile behind processed or dropped whole. A tile that waits with nothing taken for
+    // RACE_WAIT_CYCLES has met a stopped engine.
+    stopped = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      for (wait_cycles = 0; wait_cycles < RACE_WAIT_CYCLES && !seq_ended[behind[i]]; wait_cycles++)
+        core_cycles(1);
+      if (!seq_ended[behind[i]]) begin
+        reg_read(CTRL, control);
+        read_status(status);
+        fail($sformatf("%s: engine stopped with tile %0d waiting, %0d of %0d points taken: CTRL %08h, STATUS %08h, s_axis_pts_tready low for %0d cycles",
+                       who, behind[i], seq_accepted[behind[i]], tile_beats[race_behind[i]], control, status, wait_cycles));
+        if (seq_accepted[behind[i]] != 0)
+          finish_run();
+
+        // FLUSH cleared by firmware: the waiting tiles then run
+        for (int j = i; j < 2; j++)
+          seq_cut[behind[j]] = 1'b0;
+        stopped = 1'b1;
+        set_run(RUN);
+        for (int j = 0; j < RACE_WAIT_CYCLES && !seq_ended[behind[i]]; j++)
+          core_cycles(1);
+        if (!seq_ended[behind[i]]) begin
+          fail($sformatf("%s: tile %0d still waits after FLUSH was cleared", who, behind[i]));
+          finish_run();
+        end
+      end
+      if (!seq_cut[behind[i]]) begin
+        for (wait_cycles = 0; wait_cycles < RACE_WAIT_CYCLES && seq_received[behind[i]] < tile_voxels[race_behind[i]];
+             wait_cycles++)
+          core_cycles(1);
+        if (seq_received[behind[i]] < tile_voxels[race_behind[i]]) begin
+          fail($sformatf("%s: tile %0d sent %0d of %0d voxels in %0d cycles after its TLAST", who, behind[i],
+                         seq_received[behind[i]], tile_voxels[race_behind[i]], wait_cycles));
+          seq_abandoned[behind[i]] = 1'b1;
+        end else
+          finish_tile(behind[i]);
+      end else if (seq_accepted[behind[i]] != tile_beats[race_behind[i]])
+        fail($sformatf("%s: tile %0d dropped after %0d of %0d points", who, behind[i], seq_accepted[behind[i]],
+                       tile_beats[race_behind[i]]));
+    end
+
+    // Idle with nothing left
+    wait_idle();
+    processed = 0;
+    voxels = 0;
+    for (int i = 0; i < 2; i++)
+      if (!seq_cut[behind[i]]) begin
+        processed++;
+        voxels += tile_voxels[race_behind[i]];
+      end
+    reg_read(CTRL, control);
+    read_status(status);
+    reg_read(TILE_COUNT, count);
+    if (control[1:0] !== RUN[1:0])
+      fail($sformatf("%s: CTRL reads %08h at the end, expected RUN only", who, control));
+    if ((status & (BUSY | ABORT | DONE | PHASE)) !== 32'h0) begin
+      fail($sformatf("%s: STATUS %08h at the end, expected idle", who, status));
+      reg_write(STATUS, status & (DONE | SATURATED | CLAMPED));
+      status_clamped = 1'b0;
+    end
+    if (int'(count) != count_before + processed)
+      fail($sformatf("%s: TILE_COUNT went from %0d to %0d with %0d tiles processed", who, count_before, count, processed));
+    if (voxels_taken - voxels_before != voxels)
+      fail($sformatf("%s: %0d voxels sent, expected %0d", who, voxels_taken - voxels_before, voxels));
+    if (drive_seq != released || s_axis_pts_tvalid)
+      fail($sformatf("%s: points left at the source, tile %0d beat %0d", who, drive_seq, drive_beat));
+    if (m_axis_vox_tvalid !== 1'b0)
+      fail($sformatf("%s: a voxel beat is pending at the end", who));
+    if (kind == RACE_WRITE)
+      note($sformatf("%s (core edge %0d, T at %0d): tile %0d %s, tile %0d %s%s", who, first, tlast,
+                     behind[0], seq_cut[behind[0]] ? "dropped" : "processed",
+                     behind[1], seq_cut[behind[1]] ? "dropped" : "processed",
+                     stopped ? " once firmware had cleared FLUSH" : ""));
+    else if (kind == RACE_NONE && race_start < 0) begin
+      // The start opens the input stage's clock gate, and tready rises once that clock has
+      // run two cycles, so the first point is taken at the third edge after the start
+      race_start = edge_after(1'b0, seq_first_time[behind[0]]) - 3 - tlast;
+      note($sformatf("flush race: tile %0d behind the flush took its first point at %s, so it started at %s", behind[0],
+                     race_offset(race_start + 3), race_offset(race_start)));
+    end
+  endtask
+
+  // Firmware writes RUN and FLUSH while the source is between tiles, and writes them again
+  // once for each edge from T + RACE_FIRST to T + RACE_LAST around the edge T that takes the
+  // flushed TLAST. Two tiles follow the flushed one at once.
+  task automatic test_flush_race();
+    int shortest;
+    int exact;
+    string window;
+    string missed;
+    logic [31:0] data;
+    bit cleared;
+    // The first tile behind has voxels in all four banks, so that every bank reads means
+    // in this run, and the second is the shortest left
+    race_flushed = longest_tile(1'b0);
+    race_behind = '{-1, -1};
+    for (int i = 0; i < 2; i++) begin
+      shortest = -1;
+      for (int t = 0; t < tile_total; t++)
+        if (!tile_aborted[t] && t != race_flushed && t != race_behind[0] && (i == 1 || voxel_banks(t) == 4'hF)
+            && (shortest < 0 || tile_beats[t] < tile_beats[shortest]))
+          shortest = t;
+      race_behind[i] = shortest;
+    end
+    if (race_behind[0] < 0 || race_behind[1] < 0 || tile_beats[race_flushed] < 8) begin
+      fail("case needs a tile of 8 points or more, a tile of all four banks and one more tile, none of them aborted");
+      finish_run();
+    end
+    for (int i = 0; i < 8; i++)
+      if ((tile_config(race_behind[0], i) & CONFIG_MASK[i]) !== (tile_config(race_behind[1], i) & CONFIG_MASK[i])) begin
+        fail($sformatf("case tiles %0d and %0d have different configurations", race_behind[0], race_behind[1]));
+        finish_run();
+      end
+    power_up(40, 4, 32'h0);
+    program_config(race_behind[0]);
+
+    // Ordinary flushes: the delay from offer to TLAST, the start of the tile behind, and
+    // the first edge at which CTRL reads FLUSH = 0. A read at T returns the bit from
+    // before the TLAST is taken.
+    race_trial(0, RACE_NONE, data);
+    cleared = 1'b0;
+    for (int offset = 0; offset <= FLUSH_CLEARED_BY && !cleared; offset++) begin
+      race_trial(offset, RACE_READ, data);
+      if (data[1] !== 1'b1 && offset == 0) begin
+        cleared = 1'b1;
+        fail($sformatf("flush race: CTRL read at T returned %08h, FLUSH clear before the flushed TLAST", data));
+      end else if (data[1] !== 1'b1) begin
+        cleared = 1'b1;
+        note($sformatf("flush race: CTRL first reads FLUSH = 0 at %s (%08h)", race_offset(offset), data));
+      end
+    end
+    if (!cleared)
+      fail($sformatf("flush race: CTRL still reads FLUSH = 1 at %s after an ordinary flush", race_offset(FLUSH_CLEARED_BY)));
+
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++)
+      race_trial(offset, RACE_WRITE, data);
+
+    // Edges reached
+    exact = 0;
+    window = "";
+    missed = "";
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+      if (race_exact[offset - RACE_FIRST])
+        exact++;
+      else if (race_window[offset - RACE_FIRST])
+        window = {window, " ", race_offset(offset)};
+      else
+        missed = {missed, " ", race_offset(offset)};
+    end
+    note($sformatf("flush race: writes acknowledged exactly at %0d of %0d edges from %s to %s; only in the crossing window:%s; missed:%s",
+                   exact, RACE_LAST - RACE_FIRST + 1, race_offset(RACE_FIRST), race_offset(RACE_LAST),
+                   window == "" ? " none" : window, missed == "" ? " none" : missed));
+    for (int offset = RACE_TAKEN_UP; offset <= RACE_TAKEN_UP + 2; offset++)
+      if (!race_exact[offset - RACE_FIRST])
+        fail($sformatf("flush race: no write acknowledged exactly at %s", race_offset(offset)));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -3277,6 +3612,7 @@ module porgy_vfe_tb;
       "abort_pair": test_abort_pair();
       "config": test_config();
       "commit_race": test_commit_race();
+      "flush_race": test_flush_race();
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
       "reset_both": test_reset_both();
