@@ -6,8 +6,8 @@ plan alone. Each finding below was shown with a concrete failing case, and the
 design was changed before the RTL was written. Findings R2-1 to R2-5 came from
 the same kind of review of the later changes to the tile flow and the reset
 scheme. Row C-1 is the register added later for clamped points, with the bench
-cases that check it. The last column names the testbench run or flow run that
-shows the fix; the testbench runs are described in :doc:`verification`.
+cases that check it, and row F-1 a fault of the flush found after release. The
+last column names the testbench run or flow run that shows the fix; the testbench runs are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +227,17 @@ shows the fix; the testbench runs are described in :doc:`verification`.
        clamped points, then an overflow), ``reset_both`` (``hresetn``, then
        the core reset), and the reads aimed at the loading edge behind
        ``small``
+   * - F-1
+     - high
+     - FLUSH_HOLD waited for CTRL.FLUSH to fall after its single
+       ``flush_clear`` pulse. A CTRL write with FLUSH = 1 acknowledged at
+       that pulse's edge wins, so the bit stayed set, no tile started and
+       ``tready`` stayed low until firmware wrote FLUSH = 0.
+     - FLUSH_HOLD ends from its second cycle whatever the bit reads, and
+       IDLE takes a FLUSH still set as a new flush. The outcome of the race
+       is a row of Where requests meet in the interface.
+     - ``flush_race`` (a write at each edge from T - 3 to T + 12 of the
+       flushed TLAST, two tiles behind)
 
 The budget recomputation of the review found the mean-read round trip, the
 SRAM read with merge, the port budgets, the partition areas and the idle power

@@ -609,8 +609,9 @@ writes, with OKAY. Every register is reset by the core reset, not by
      - RW, self-clearing
      - 1 makes the engine, once idle with RUN = 1, take and drop points up to
        and including the next TLAST, then the bit clears itself at the third
-       ``core_clk`` edge after the edge that takes that TLAST. No tile
-       starts while it is 1. Writing 0 cancels a flush that is still waiting
+       ``core_clk`` edge after the edge that takes that TLAST, so a read
+       acknowledged from the fourth edge on returns 0. No tile starts while
+       it is 1. Writing 0 cancels a flush that is still waiting
        for RUN. Once the engine drops points, the flush runs to its TLAST.
 
 .. list-table:: STATUS fields

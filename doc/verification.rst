@@ -192,8 +192,7 @@ after the table.
        each, and the grid's corners), each from idle, with random gaps and stalls and
        both interrupts enabled. Then the case's most clamped tile is flushed from idle
        and played again. Then the 19 timed tiles of ``timing``, with their drain
-       checked edge for edge, and the two reads aimed at the loading edge. They ride on
-       this run because the sign-off command takes at most twelve runs.
+       checked edge for edge, and the two reads aimed at the loading edge.
      - DR-3, DR-4
    * - full
      - ``+test=full +case=full``
@@ -228,6 +227,17 @@ after the table.
      - ``+test=commit_race +case=config``
      - Case 2.
      - DR-11
+   * - flush_race
+     - ``+test=flush_race +case=small``
+     - Case 6, the longest tile of ``small``, flushed from idle with tiles 15 and 0
+       behind it, sixteen times. Each time firmware writes RUN and FLUSH again so that
+       the core acknowledges the write at one edge from T - 3 to T + 12, with T the edge
+       that takes the flushed TLAST. Up to T + 2 both tiles behind must run. From T + 3
+       exactly one is dropped whole, the first unless it has started by the write's
+       edge. T + 2 to T + 4 must be hit exactly, and the run fails on an engine that
+       takes no point for 3,000 cycles. Two plain flushes first give the start of the
+       tile behind and the first edge at which CTRL reads FLUSH = 0 (T + 4).
+     - F-1
    * - abort_pair
      - ``+test=abort_pair +case=overflow``
      - Case 1, played twice: firmware first waits 600 cycles before clearing each ABORT,
@@ -637,7 +647,8 @@ Not covered
   edges. The bench does not model them, so near the window a real access can end one
   ``hclk`` edge away from the bench's expectation. The sign-off command bounds those
   paths by their maximum delay, not by their cycle outcome.
-* FLUSH written during a tile or with RUN = 0, FLUSH cleared while points are dropped,
+* FLUSH written during a tile (other than as a flush ends) or with RUN = 0, FLUSH
+  cleared while points are dropped,
   a W1C of DONE, ABORT or SATURATED in the same cycle as its set, COMMIT in the same
   cycle as a tile start, and weight accesses racing a tile start are in the
   specification but have no directed test.
@@ -649,7 +660,7 @@ Not covered
 Probe check
 -----------
 
-``make check-probes`` runs all twelve runs of the bench in the four-state simulator
+``make check-probes`` runs every run of the bench in the four-state simulator
 with a probe module bound into ``porgy_vfe``. It checks that every mean read is
 registered in the encoder's mean input register exactly 6 ``core_clk`` periods after
 the issue register, measured in time on the encoder's own clock edge, with mean reads
