@@ -45,7 +45,15 @@ proc net_pins { block } {
   return $pins
 }
 
-if { $setup < 0 || $hold < 0 } {
+# A level may ask for setup slack to spare (ECO_SETUP_MARGIN, in ps), which
+# the repair then takes as its setup margin.
+set setup_floor 0
+if { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" } {
+  set setup_floor $::env(ECO_SETUP_MARGIN)
+  set ::env(SETUP_SLACK_MARGIN) $setup_floor
+}
+
+if { $setup < $setup_floor || $hold < 0 } {
   set block [ord::get_db_block]
   remove_fillers
   set before [net_pins $block]
@@ -53,7 +61,7 @@ if { $setup < 0 || $hold < 0 } {
   # Only the side that misses is repaired, since a full repair resizes cells
   # on paths that meet and moves their neighbours.
   set sides {}
-  if { $setup < 0 } {
+  if { $setup < $setup_floor } {
     lappend sides -setup
   }
   if { $hold < 0 } {

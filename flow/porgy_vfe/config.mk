@@ -56,6 +56,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_DIR)/common/pdn_top.tcl
 
+# Timing ECO
+# Flat timing across the levels takes its port budgets from the mean clock
+# arrival of every register, the partitions' included, and reads the stream
+# port paths about 9 ps worse than the top's own run does. The ECO stage
+# therefore repairs the top's setup to 20 ps.
+export ECO_SETUP_MARGIN = 20
+
 # Final views
 # The partitions' own layouts, from their last step, go into the top's GDS.
 # The M9 straps become supply pins before the final DEF, GDS and views are
