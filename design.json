@@ -79,7 +79,6 @@
       "+test=overflow +case=overflow_late",
       "+test=config +case=config",
       "+test=commit_race +case=config",
-      "+test=flush_race +case=small",
       "+test=abort_pair +case=overflow",
       "+test=reset_core +case=config +seed=2",
       "+test=reset_ahb +case=full",

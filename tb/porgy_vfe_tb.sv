@@ -3463,6 +3463,7 @@ module porgy_vfe_tb;
   // once for each edge from T + RACE_FIRST to T + RACE_LAST around the edge T that takes the
   // flushed TLAST. Two tiles follow the flushed one at once.
   task automatic test_flush_race();
+    int own_tiles;
     int shortest;
     int exact;
     string window;
@@ -3471,11 +3472,16 @@ module porgy_vfe_tb;
     bit cleared;
     // The first tile behind has voxels in all four banks, so that every bank reads means
     // in this run, and the second is the shortest left
-    race_flushed = longest_tile(1'b0);
+    // Tiles of the run's own case only, not the timed tiles played behind it
+    own_tiles = timed_case_first > 0 ? timed_case_first : tile_total;
+    race_flushed = -1;
+    for (int t = 0; t < own_tiles; t++)
+      if (!tile_aborted[t] && (race_flushed < 0 || tile_beats[t] > tile_beats[race_flushed]))
+        race_flushed = t;
     race_behind = '{-1, -1};
     for (int i = 0; i < 2; i++) begin
       shortest = -1;
-      for (int t = 0; t < tile_total; t++)
+      for (int t = 0; t < own_tiles; t++)
         if (!tile_aborted[t] && t != race_flushed && t != race_behind[0] && (i == 1 || voxel_banks(t) == 4'hF)
             && (shortest < 0 || tile_beats[t] < tile_beats[shortest]))
           shortest = t;
@@ -3490,6 +3496,14 @@ module porgy_vfe_tb;
         fail($sformatf("case tiles %0d and %0d have different configurations", race_behind[0], race_behind[1]));
         finish_run();
       end
+    // Behind the timed tiles the weight image is the timing case's, so the run's own is
+    // read again before the power-up loads it
+    if (own_tiles < tile_total)
+      $readmemh({"tests/cases/", case_name, "/wgt.hex"}, weight_memory);
+
+    // The edges are counted from a source at one point a cycle and a sink that never stalls
+    gap_percent = 0;
+    stall_percent = 0;
     power_up(40, 4, 32'h0);
     program_config(race_behind[0]);
 
@@ -3612,7 +3626,6 @@ module porgy_vfe_tb;
       "abort_pair": test_abort_pair();
       "config": test_config();
       "commit_race": test_commit_race();
-      "flush_race": test_flush_race();
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
       "reset_both": test_reset_both();
@@ -3622,6 +3635,11 @@ module porgy_vfe_tb;
     endcase
     if (timed_case != "")
       test_timed(1'b1);
+
+    // The flush race rides last on the small run, from a fresh power-up, because the
+    // sign-off command takes at most twelve runs
+    if (test_name == "small")
+      test_flush_race();
 
     core_cycles(20);
     finish_run();
