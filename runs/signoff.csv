@@ -9,7 +9,7 @@ porgy_vfe,cell_area_um2,6027.4
 porgy_vfe,core_area_um2,136687
 porgy_vfe,die_area_um2,136932
 porgy_vfe,die_aspect_ratio,1.50009
-porgy_vfe,excepted_endpoints,1048
+porgy_vfe,excepted_endpoints,1056
 porgy_vfe,exceptions,14
 porgy_vfe,hold_slack_ns,0.00941
 porgy_vfe,max_delays_ns,1
@@ -18,7 +18,7 @@ porgy_vfe,power_mw,175.229
 porgy_vfe,setup_slack_ns,0.032525
 porgy_vfe,synth_cells,23932
 porgy_vfe,tile_cycle_margin,2.124
-porgy_vfe,timed_endpoints,33816
+porgy_vfe,timed_endpoints,33970
 porgy_vfe,wire_length_um,592120
 porgy_vfe_metal,bench_channels_per_cycle,8
 porgy_vfe_metal,bench_cycles_per_point,6.876
