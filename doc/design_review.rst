@@ -236,8 +236,8 @@ last column names the testbench run or flow run that shows the fix; the testbenc
      - FLUSH_HOLD ends from its second cycle whatever the bit reads, and
        IDLE takes a FLUSH still set as a new flush. The outcome of the race
        is a row of Where requests meet in the interface.
-     - ``flush_race`` (a write at each edge from T - 3 to T + 12 of the
-       flushed TLAST, two tiles behind)
+     - ``small`` (the flush race at its end: a write at each edge from
+       T - 3 to T + 12 of the flushed TLAST, two tiles behind)
 
 The budget recomputation of the review found the mean-read round trip, the
 SRAM read with merge, the port budgets, the partition areas and the idle power

@@ -13,6 +13,15 @@ clone carries, so nothing in the build reads them.
      - Commit
      - Run
      - Content
+   * - 2.3
+     - 000261f
+     - ``clean-12``
+     - STATUS.CLAMPED and INT_ENABLE[2] folded into the sources, and
+       FLUSH_HOLD ends after its first cycle, so that a FLUSH written as a
+       flush ends starts a new flush instead of stopping the engine
+       (design review row F-1, the flush race of the ``small`` run). The top is laid out
+       again and its timing ECO stage repairs setup to 20 ps. The
+       partitions are unchanged.
    * - 2.2
      - 779ed72
      - ``clean-10``
@@ -74,7 +83,9 @@ The RTL freeze is declared again at the content of ``rtl/`` at commit
 2000b64. CLAMPED_POINTS was released as an ECO on top of release 1.1's
 sources, and 2.0 folds it into those sources and lays out a new base, so
 the freeze starts from there. A later change to ``rtl/`` needs a reason from
-a run record, a review or a failing test.
+a run record, a review or a failing test. Release 2.3's two changes have
+theirs: release 2.1's reviewed and released change, and the failing flush
+race of the ``small`` run.
 
 Release 1.1
 -----------
@@ -233,6 +244,39 @@ quantizer sits, and along the east edge of ``u_bank1``.
 
 .. image:: images/porgy_vfe_patch.png
    :width: 100%
+
+Release 2.3
+-----------
+
+Release 2.3 repairs a hang of the flush. FLUSH_HOLD waited for CTRL.FLUSH to
+fall after its single ``flush_clear`` pulse, and a CTRL write acknowledged at
+that pulse's edge wins over the clear, so a FLUSH written then stayed set and
+no tile started. The state now ends from its second cycle whatever the bit
+reads, and IDLE takes a FLUSH that is still set as a new flush. The interface
+gives the outcome of the race in Where requests meet, and the bench's
+``small`` run ends with a flush race that writes the second FLUSH at every
+edge from three before to twelve after the flushed TLAST. On release 2.2's
+RTL that run fails at T + 3.
+
+A metal-only repair would have needed a third spare-cell plan on top of
+release 2.1's, so the release lays the top out again instead. The three
+patches of release 2.1 are applied to ``rtl/``, ``model/`` and ``tb/``, and
+they and the metal plan are kept in ``eco/release-2.1/``, outside the build
+and CI. The partitions' sources did not change, and they were laid out again
+with their recorded figures. The new top met its own sign-off by a thin
+margin, and flat timing across the levels missed by 3.8 ps at the drain's
+data registers, so the top's timing ECO stage now repairs setup to 20 ps
+(run ``top-10``).
+
+Rebuilding release 2.2
+----------------------
+
+Release 2.2's top is release 2.1's metal change, built from the patches and
+plan that are now in ``eco/release-2.1/``. To rebuild it, clone the
+repository with ``git clone --no-tags``, check out 779ed72 and run ``make
+signoff THREADS=8`` there with HOME unset, as run ``clean-10`` did. That
+commit applies the patches from ``eco/`` and builds the ``metal`` variant of
+the top.
 
 Rebuilding release 2.0
 ----------------------

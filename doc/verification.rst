@@ -192,8 +192,19 @@ after the table.
        each, and the grid's corners), each from idle, with random gaps and stalls and
        both interrupts enabled. Then the case's most clamped tile is flushed from idle
        and played again. Then the 19 timed tiles of ``timing``, with their drain
-       checked edge for edge, and the two reads aimed at the loading edge.
-     - DR-3, DR-4
+       checked edge for edge, and the two reads aimed at the loading edge. Last, from a
+       fresh power-up with the source's gaps and the sink's stalls off, the flush
+       race: case tile 6, the longest, flushed from idle with tiles 15 and 0 behind it,
+       sixteen times. Each time firmware writes RUN and FLUSH again so that the core
+       acknowledges the write at one edge from T - 3 to T + 12, with T the edge that
+       takes the flushed TLAST. Up to T + 2 both tiles behind must run. From T + 3
+       exactly one is dropped whole, the first unless it has started by the write's
+       edge. T + 2 to T + 4 must be hit exactly, and the run fails on an engine that
+       takes no point for 3,000 cycles. Two plain flushes first give the start of the
+       tile behind and the first edge at which CTRL reads FLUSH = 0 (T + 4). The
+       timed tiles and the race ride on this run because the sign-off command takes
+       at most twelve runs.
+     - DR-3, DR-4, F-1
    * - full
      - ``+test=full +case=full``
      - The 1,000-voxel tile twice, streamed. The second copy only comes out right if the
@@ -227,17 +238,6 @@ after the table.
      - ``+test=commit_race +case=config``
      - Case 2.
      - DR-11
-   * - flush_race
-     - ``+test=flush_race +case=small``
-     - Case 6, the longest tile of ``small``, flushed from idle with tiles 15 and 0
-       behind it, sixteen times. Each time firmware writes RUN and FLUSH again so that
-       the core acknowledges the write at one edge from T - 3 to T + 12, with T the edge
-       that takes the flushed TLAST. Up to T + 2 both tiles behind must run. From T + 3
-       exactly one is dropped whole, the first unless it has started by the write's
-       edge. T + 2 to T + 4 must be hit exactly, and the run fails on an engine that
-       takes no point for 3,000 cycles. Two plain flushes first give the start of the
-       tile behind and the first edge at which CTRL reads FLUSH = 0 (T + 4).
-     - F-1
    * - abort_pair
      - ``+test=abort_pair +case=overflow``
      - Case 1, played twice: firmware first waits 600 cycles before clearing each ABORT,
