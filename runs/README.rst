@@ -49,6 +49,8 @@ clean-8        all levels   make signoff      +24.4      0             +11.9    
 clean-9        all levels   make signoff      +24.4      0             +11.9      14        0     93,115
 grade-1        all levels   flat timing       -142.6     -100,115      +9.0       n/a       n/a   n/a
 clean-10       all levels   make signoff      +24.4      0             +11.9      14        0     93,115
+top-10         porgy_vfe    GDS, ECO          +32.5      0             +9.4       80        0     93,248
+clean-12       all levels   make signoff      +32.5      0             +9.4       80        0     93,248
 =============  ===========  ================  =========  ============  =========  ========  ====  ==============
 
 Area is cells, taps and macros (blocks included at the top), after detailed
@@ -167,6 +169,15 @@ Records
        signed off with the bench that holds at any core period, with their
        release bars, 84 of 84 bench runs at seven periods, and every layout
        byte for byte clean-9's.
+   * - ``top-10.rst``
+     - The top laid out from the folded sources: flat timing missed by
+       3.8 ps at the drain's data registers, so the timing ECO stage repairs
+       the top's setup to 20 ps.
+   * - ``clean-12.rst``
+     - Release run of 2.3 at 000261f: every level signed off with its
+       release bar, the new top with both proofs and every own check
+       passing, and all three layouts byte for byte those of top-10's
+       working build.
    * - ``grade-1.rst``
      - Release 2.1's layouts timed flat at the 1.2 GHz grade's 0.833 ns:
        2,145 functional endpoints fail at SS by up to 142.6 ps, in 13
@@ -193,6 +204,13 @@ added up (5,894.9 and 87,220.6 um2). Like top-8's 93,246, this leaves out the
 taps (354.9 um2 in the top's final cell report). (a) The build of spares-1 no
 longer exists, and its final DEF and netlists of every level were byte for
 byte those of clean-7, so its figures are clean-7's.
+
+The top-10 and clean-12 rows give the top's sign-off figures after the ECO
+stage (top-10's own sign-off runs judged slack, size, placement, routing and
+power only, and the first layout's +5.3 ps and +8.8 ps are in its record).
+The overflow is the total of the top's final congestion report in global
+routing, and the area is sign-off's cell area and macro area of the top added
+up (6,027.4 and 87,220.6 um2), read as for clean-7.
 
 The grade-1 row is the flat timing of clean-9's final layouts of every level
 against the grade's top constraints, functional setup at SS and hold at FF,
